@@ -1,0 +1,597 @@
+Patchouli-MBF specification
+===========================
+
+Patchouli-MBF is the receive micro-beamformer and coded channel multiplexer of
+one matrix-probe die. Eight dies tile a 32 by 32 element cardiac array. Each die
+takes 128 12-bit element samples every 37.5 ns from the ADC array to its
+north, delays every element by a dynamically focused fractional amount, sums
+the elements into eight 16-element subapertures, and folds the eight sums onto
+two 22-bit cable channels with per-subaperture pseudo-random sign codes. The
+block runs at 133.33 MHz (7.5 ns) in IHP SG13G2, and one sample period is
+exactly five core cycles.
+
+This document is the plan of record. It refines the architecture plan and its
+design review. The ports, registers and line timing that a user sees are in
+the interface note; this one gives every rule and number behind them. Where it
+departs from the architecture plan, `Departures from the architecture plan`_
+says why.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Block
+     - ``mbf_top``
+   * - Hardened partition, four instances west to east
+     - ``mbf_partition``, ``u_partition0`` to ``u_partition3``
+   * - Clocks (SDC names)
+     - ``core_clk``, ``ctl_clk``, ``adc_clk`` (generated at the divider),
+       ``adc_clk_out0`` to ``adc_clk_out3`` (forwarded, at the top's ports),
+       ``adc_clk_out`` (at the partition's port)
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets
+     - ``core_rst_n``, ``ctl_rst_n``
+   * - Sizing parameter
+     - ``LANES`` of ``mbf_partition``, 7 to 10, default 8
+
+Element map and number formats
+------------------------------
+
+The die covers 16 columns by 8 rows of the array. Its first column is
+``16*DIE_POS.COL`` and its first row ``8*DIE_POS.ROW``. Partition ``p`` takes
+die columns ``4p`` to ``4p+3``. Inside a partition, element ``e`` (0 to 31)
+sits at die column ``4p + (e mod 4)`` and die row ``e div 4``, so elements 0
+to 15 form subaperture 0 and elements 16 to 31 subaperture 1. History SRAM
+``m`` of a partition holds elements ``8m`` to ``8m+7``. The subaperture number
+of partition ``p``, subaperture ``b`` is ``j = 2p + b``. Coded channel 0
+combines subapertures 0, 2, 4 and 6, and channel 1 subapertures 1, 3, 5 and 7.
+
+Element positions are counted in half pitches from the array centre, so that
+they are odd integers:
+
+* ``X = 2*(16*COL + 4p + (e mod 4)) - 31``
+* ``Y = 2*(8*ROW + (e div 4)) - 31``
+* ``r2 = X*X + Y*Y``, from 2 to 1922
+* ``d2 = 1922 - r2``, from 0 to 1920, the focusing weight
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Format
+   * - ADC sample ``x``
+     - 12-bit two's complement
+   * - Interpolated sample
+     - ``y = 8*y0 + f*(y1 - y0)``, 15-bit two's complement, exact
+   * - Subaperture sum
+     - 19-bit two's complement, exact
+   * - Coded channel
+     - 22-bit two's complement, exact (reaches +2^20)
+   * - Pointer ``P``
+     - unsigned, 6 integer and 24 fraction bits (30 bits), 0 to 58.875
+   * - Rate ``R``
+     - two's complement, 2^-24 sample per sample (23 bits), -2^21 to +2^21
+   * - Rate change ``C``
+     - two's complement, 2^-24 sample per sample squared (19 bits)
+
+Delay
+-----
+
+The delay of an element is ``5 + P`` samples. The visible pointer is the
+integer part ``Pint = P[29:24]`` and the fraction ``f = P[23:21]``, a step of
+37.5 / 8 = 4.69 ns. The rule of *A new digital phased array system for
+dynamic focusing and steering with reduced sampling rate* (Song and Park,
+section I) asks for delay quantization under an eighth of a carrier period,
+which this step meets for every carrier below 26.7 MHz.
+
+For receive sample ``i`` of a line, captured as line sample ``t = S + i``, the
+element's output is::
+
+    m  = t - 5 - Pint
+    y0 = x(m)          (newer sample)
+    y1 = x(m - 1)      (older sample)
+    y  = 8*y0 + f*(y1 - y0)
+
+with ``P = P(i)``, the pointer after ``i`` steps. The oldest sample used is
+``t - 64`` and the newest ``t - 5``.
+
+Stepping
+~~~~~~~~
+
+The pointer holds its loaded value ``P(0)`` through the prime period. During
+receive, after its use for receive sample ``i``, each element steps once::
+
+    P(i+1) = clampP(P(i) + R(i))       clampP to [0, 58.875]
+    R(i+1) = clampR(R(i) + C)          clampR to [-2^21, +2^21]
+
+A step whose exact result falls outside its range takes the nearest bound and
+sets ``sum_error[0]`` for that sample, which the top turns into
+``ERROR.CLAMP``. The rate bound is 1/8 sample per sample (2^21 in 2^-24
+units), so ``Pint`` changes by at most 1 per sample, and a decrease of ``Pint``
+comes at most once in any seven consecutive samples.
+
+Guard bits
+~~~~~~~~~~
+
+The accumulators are exact, so the hardware never drifts from the reference
+model. The guard bits set how finely the beam engine can express a line. The
+longest line is 4,095 receive samples (``RX_LENGTH`` has 12 bits). With 24
+fraction bits a rate LSB adds up to 4095 x 2^-24 = 2^-12 sample over the
+longest line, far below the 1/16 sample that half a visible step allows. A
+rate-change LSB adds up to 4095^2 / 2 x 2^-24 = 0.5 sample, so the curvature
+of a line is expressed to half a sample at its far end, which the accuracy
+check in the reference model allows for. The 21 bits below the visible
+fraction are the guard bits.
+
+Beam table and beam engine
+--------------------------
+
+The beam table is one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with one 64-bit
+entry per line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - ``seed``
+     - Code seed
+   * - [25:16]
+     - ``sx``
+     - Steering slope along X, signed, 2^-8 sample per half pitch
+   * - [35:26]
+     - ``sy``
+     - Steering slope along Y, signed, 2^-8 sample per half pitch
+   * - [45:36]
+     - ``k0``
+     - Focus offset, signed, 2^-12 sample per unit of ``d2``
+   * - [55:46]
+     - ``k1``
+     - Focus rate, signed, 2^-23 sample per sample per unit of ``d2``
+   * - [63:56]
+     - ``k2``
+     - Focus rate change, signed, 2^-24 sample per sample squared per unit
+       of ``d2``
+
+Following the same paper (section IV), steering and focusing are computed
+apart. Steering is linear in the element position and fixed for the line.
+Focusing depends on the element's radius alone, and only it sets the rate and
+the rate change. For element ``e`` of partition ``p`` the engine computes,
+exactly::
+
+    steer = sx*X + sy*Y + 31*(|sx| + |sy|)        (2^-8 sample, never negative)
+    focus = d2 * k0                               (2^-12 sample)
+    P0    = steer * 2^16 + focus * 2^12           (2^-24 sample)
+    P(0)  = clampP(P0)
+    R(0)  = d2 * k1 * 2
+    C     = d2 * k2
+
+Receive focusing delays the central elements most, because their echoes
+arrive first. The focusing terms are therefore weighted by ``d2``, the
+distance of ``r2`` from the array's largest value, so that a focused line
+uses ``k0 >= 0``, ``k1 <= 0`` and ``k2 >= 0`` and its focusing part is never
+negative. The elements at the array corners carry no focusing delay and are
+the common reference. ``R(0)`` stays within the rate bound for every field
+value (1920 x 512 x 2 is below 2^21). A clamped ``P(0)`` sets
+``ERROR.CLAMP``. The steering offset ``31*(|sx| + |sy|)`` and the focusing
+reference are the same on every die, so the eight dies keep one delay
+origin.
+
+At line start the engine reads the line's entry once, seeds the code
+generators and loads the 128 delay states over a broadcast load bus, one
+element per cycle, partition 0 element 0 first and partition 3 element 31
+last, with ``load_valid`` raised at the addressed partition only. The engine
+has priority on the table. Loading ends about 140 cycles after the trigger,
+well before the prime period.
+
+Receive sequence
+----------------
+
+The sequencer runs on the ungated ``core_clk``. Line sample ``s`` is counted
+from ``C(0)`` as the interface note defines. With ``S`` the receive start and
+``L`` the receive length taken at the trigger:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Phase
+     - Line samples
+     - Work
+   * - Load
+     - from the trigger, about 28 samples
+     - Regional gates open at ``T+2``; the engine loads every delay state
+   * - Fill
+     - up to ``S - 33``
+     - The history SRAMs fill; nothing is read
+   * - Prime
+     - ``S - 32`` to ``S - 1``
+     - Windows are set up from the loaded pointers and fetched; pointers do
+       not step; no sums
+   * - Receive
+     - ``S`` to ``S + L - 1``
+     - Pointers step; one pair of sums per sample
+   * - Drain
+     - to ``C(S + L + 5)``
+     - The last coded pair leaves; then the gates close
+
+``S`` is at least 70 (a smaller ``RX_START`` is raised to 70 and sets
+``ERROR.START_RAISED``), so the 64-sample history and the 5-sample latency are
+refilled after the gates open, and the prime period starts after loading has
+ended. The sequencer tells the partitions the phase of each sample on
+``seq_prime`` and ``seq_receive``, driven in the cycle before that sample's
+capture edge, together with ``sample_strobe``.
+
+The regional gates are opened by ungated sequencer flops one edge after the
+trigger is seen, so the gated clocks run from ``T+2``, within three cycles of
+the trigger.
+
+Partition
+---------
+
+Sample capture and history
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+384 capture flops take ``adc_sample`` at each capture edge (``sample_strobe``
+high in the cycle before). A 6-bit sample counter ``t`` in the partition
+counts capture edges, so sample indices below are modulo 64. The counter
+only runs while the partition's clock runs, which is harmless because every
+line refills its history.
+
+Each element ``e`` has a 12-bit hold register. Let ``k = e mod 8`` be its
+place in SRAM ``m = e div 8`` and ``g = k[2]`` its group. Pair ``q`` (0 to 31)
+of the element holds samples ``2q + g`` (bits [11:0]) and ``2q + g + 1`` (bits
+[27:16]) at word address ``{k[2:0], q[4:0]}``. Bits [15:12] and [31:28] are
+written as 0.
+
+When sample ``t`` is captured, elements with ``t - g`` odd complete pair
+``q = ((t - 1 - g) mod 64) div 2`` and write ``{hold, x(t)}`` on port A within
+that sample period; the other elements load ``x(t)`` into their hold
+register. Every SRAM therefore takes exactly four writes in every period, one
+hold register per element is enough, and the word written in the period of
+sample ``t`` is never one that a read of the same period addresses (see
+`Fetch and grant`_).
+
+Windows
+~~~~~~~
+
+Each element keeps a window of three slots, each holding one SRAM word (two
+samples), for pairs ``Q``, ``Q+1`` and ``Q+2`` (modulo 32). Window sample
+``2j`` and ``2j+1`` are the two samples of slot ``j``. Each slot is empty,
+pending (fetch requested) or full.
+
+With ``a = (t - 6 - Pint) mod 64`` the index of the older sample ``y1``, the
+window is kept so that ``u = (a - g - 2Q) mod 64`` is 0 or 1 when the element
+is processed, and then ``y1`` is window sample ``u`` and ``y0`` window sample
+``u+1``, both in slots 0 and 1. Slot 2 is the prefetch.
+
+The state of each element is processed once per sample period, in the period
+that follows ``C(t+1)`` for sample ``t``:
+
+1. At the first prime sample of a line the window is set up:
+   ``Q = ((a - g) mod 64) div 2`` and every slot is empty.
+2. During receive the element's ``y`` is formed from slots 0 and 1. A slot
+   used while not full sets ``sum_error[1]`` (``ERROR.UNDERRUN``); the value
+   in the slot is used anyway.
+3. During receive the element steps (see `Stepping`_).
+4. During prime and receive the window advances to sample ``t+1``: with the
+   new ``a`` and ``u``, if ``u`` is 2 or 3 the slots move down by one, ``Q``
+   grows by one and slot 2 becomes empty.
+
+An element requests a fetch while it has an empty slot, for the lowest such
+slot ``j`` and pair ``Q + j``. The returned word fills the slot that then
+holds that pair, if it is still pending; a word whose pair has moved out of
+the window is dropped.
+
+At the rate bound ``a`` advances by at most 9/8 samples per period on
+average, so each element needs at most 9/16 word per period and each SRAM at
+most 4.5 reads in its five read slots. A word requested in the period after
+``C(t+1)`` is first used for sample ``t+3``, three periods (15 cycles) later,
+because ``u`` must pass 3 before ``y0`` reaches the new slot.
+
+Fetch and grant
+~~~~~~~~~~~~~~~
+
+Per SRAM, a round-robin arbiter grants one requesting element each cycle and
+drives port B's address ``{k, Q + j}``. Request, grant, the slot state
+(empty to pending) and the round-robin pointer form one loop that closes in
+a single cycle. Port B's ``DOUT`` goes straight into a 32-bit read register in
+the band (the SRAM's clock-to-output of 5.3 ns at the slow corner leaves
+about 1.6 ns), and the registered word fills the slot one cycle later. A word
+must be in its slot no later than 14 cycles after its request; with requests
+from at most two elements of one SRAM in any cycle, the wait at the rate bound
+stays within 8 cycles, so the fill comes within 12 cycles.
+
+The newest sample of a word requested in the period after ``C(t+1)`` is at
+most ``t``, whose pair was written in the period after ``C(t)``. The word
+written in the same period as a read is the pair ending at ``t+1`` or later,
+which a read can only meet with ``Pint`` of 63 or more, outside the clamp. A
+fetch can read a word after it has been overwritten only in the first periods
+of the prime phase, where that word leaves the window within two periods; 32
+prime samples leave every window filled from fresh reads before receive
+starts.
+
+Interpolation lanes
+~~~~~~~~~~~~~~~~~~~
+
+``LANES`` lanes serve the 32 elements. Each lane serves a contiguous run of
+at most five elements, one per cycle of the period, reading the element's
+state, forming ``y``, and writing the stepped state back. Lanes are assigned
+per subaperture, because a band of 16 elements needs four lanes of at most
+five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - LANES
+     - Subaperture 0 (band A)
+     - Subaperture 1 (band B)
+   * - 7
+     - 0-4, 5-9, 10-14
+     - 15-19, 20-23, 24-27, 28-31
+   * - 8
+     - 0-3, 4-7, 8-11, 12-15
+     - 16-19, 20-23, 24-27, 28-31
+   * - 9
+     - 0-3, 4-7, 8-11, 12-15
+     - 16-19, 20-22, 23-25, 26-28, 29-31
+   * - 10
+     - 0-3, 4-6, 7-9, 10-12, 13-15
+     - 16-19, 20-22, 23-25, 26-28, 29-31
+
+At 7 lanes the band B lane that serves elements 15 to 19 imports element 15's
+window through the east column and returns its product to the subaperture 0
+adder. Every ``LANES`` value keeps the rate of one sample per element per
+period.
+
+Subaperture adders
+~~~~~~~~~~~~~~~~~~
+
+Two accumulators sum the products of elements 0 to 15 and 16 to 31. For
+receive sample ``t`` the partition presents ``sum_sub0``, ``sum_sub1`` and
+``sum_error`` with a one-cycle ``sum_valid`` in a fixed cycle of the period
+that starts at ``C(t+2)``, no later than its fourth cycle, and holds them until
+the next ``sum_valid``.
+
+Top
+---
+
+Code generators and channel combiner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight 16-bit Fibonacci LFSRs with the polynomial x^16 + x^14 + x^13 + x^11 + 1,
+one per subaperture ``j``. At line start LFSR ``j`` is loaded with
+``seed ^ spread(j)``, or with ``16'h8000`` when that is zero, where
+``spread(j) = (j * 16'h9E37) mod 2^16``. The eight loaded states are
+non-zero and distinct for every seed, because no two values of ``spread``
+differ in bit 15 alone. A plain ``seed ^ j`` would leave the eight states
+equal above bit 2, and since the first sixteen code bits of a Fibonacci
+LFSR are its loaded bits, all eight codes would agree on samples 3 to 15 of
+every line. With ``spread`` the codes agree on at most one of the first 64
+samples over the seeds we tried (every 97th seed). For receive sample ``i``
+the code bit of subaperture ``j`` is ``b = state[0]``. After that sample the
+state steps::
+
+    feedback = state[0] ^ state[2] ^ state[3] ^ state[5]
+    state    = {feedback, state[15:1]}
+
+Each coded channel is the sum of its four subaperture sums, each negated where
+its code bit is 1::
+
+    coded_ch0(i) = sum over p of (b(2p) ? -sum_sub0(p) : +sum_sub0(p))
+    coded_ch1(i) = sum over p of (b(2p+1) ? -sum_sub1(p) : +sum_sub1(p))
+
+The receiver's decoder must use the same seeding rule, including the
+replacement of a zero state.
+
+Register file and AXI4-Lite slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave and the control registers run on ``ctl_clk``. Because ``ctl_clk`` is
+synchronous with ``core_clk``, control registers reach the sequencer and the
+core-domain status reaches the read multiplexer over ordinary timed paths.
+Two signals still pass through two-flop synchronizers, because an
+asynchronous reset can change them at any time: the core side's ready flag
+into the control domain, and the table request into the core domain (with
+its acknowledge back).
+
+Beam-table accesses from AXI follow a four-phase request and acknowledge
+between the domains. The low word of an entry is staged in the control
+domain with the entry number and a valid bit. A high-word write sends the
+core side the entry number, 64 bits of data and a 64-bit mask (all ones for a
+whole entry, the upper half for a high word alone), which the core side
+writes through the SRAM's bit mask.
+
+``CORE_READY`` is a core-domain flag, cleared by ``core_rst_n`` and set once
+the core domain is out of reset and no table request is pending. While it is
+low the slave answers table accesses with ``SLVERR`` at once and drops a
+pending request. Because the flag stays low until the request has dropped,
+a core reset in the middle of an access can neither hang the bus nor leave a
+stale request behind.
+
+Sticky error bits are held in the core domain. A write of 1 from the control
+domain lasts one ``ctl_clk`` cycle, which is two ``core_clk`` cycles, and a
+set event in the same cycle wins.
+
+Clock root
+~~~~~~~~~~
+
+The clock root holds the ``adc_clk`` divider, the five regional clock gates,
+the reset synchronizers and the ``ctl_clk`` test-mode clock mux. Clock gates
+(``sg13g2_slgcp_1``, with ``test_mode`` on the test enable), the clock mux,
+the ``adc_clk`` output gate, synchronizers and reset synchronizers are each
+behind a wrapper module.
+
+The divider's mod-5 phase counter is clocked at leaf arrival like every other
+register and gives ``sample_strobe``. It stands still after a core reset and
+is started by the first accepted trigger, so that ``C(0) = T+4``; after that
+it runs until the next core reset. A single output flop at the trunk root,
+fed from the counter, makes ``adc_clk``: it rises one edge before each capture
+edge and falls two edges later. The flop is ANDed with ``not test_mode`` in a
+wrapped gate that drives the ``adc_clk`` trunk. Because the counter starts
+from rest, ``adc_clk`` never gives a short pulse at start; a core reset can
+cut one pulse short.
+
+Resets assert asynchronously and release on the second edge of their domain's
+clock. With ``test_mode`` high the synchronizers are bypassed, so scan
+controls the resets directly.
+
+Pipeline latency
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event, receive sample ``i``, ``t = S + i``
+     - Edge or cycle
+   * - Newest sample used captured
+     - ``C(t - 5)``
+   * - Line sample ``t`` captured
+     - ``C(t)``
+   * - Element state processed
+     - period after ``C(t + 1)``
+   * - Partition sums valid
+     - period after ``C(t + 2)``, by its fourth cycle
+   * - Coded pair registered, ``coded_valid`` in the next cycle
+     - ``C(t + 4)``
+
+Clocking
+--------
+
+``core_clk`` enters at the south edge's west end. A root buffer drives two
+hand-placed H-tree trunks in the top strip, the ``core_clk`` trunk and, after
+the divider's output flop, the ``adc_clk`` trunk: root to the block midpoint,
+then to the two quarter points, then to the four partition taps under each
+partition's clock pins. The five regional gates sit at the taps, one under
+each partition's ``core_clk`` pin and one at the midpoint for the top
+datapath. Below each gate the clock tree is built by CTS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Plan
+   * - Insertion delay at most 5.1 ns
+     - about 3.9 mm of trunk (1.6 ns estimated), gate 0.3 ns, partition
+       tree 1.5 ns
+   * - Partition clock pins within 0.25 ns
+     - identical H-tree branches, measured at the four pins
+   * - Skew 0.6 ns in a partition, 0.8 ns across the block
+     - the top region's tree balanced to the partition leaves' arrival,
+       taken from the partition's timing view
+   * - ``adc_clk_out`` within 0.4 ns
+     - the ``adc_clk`` H-tree mirrors the core trunk; the feed-through in
+       each partition is identical
+   * - ``adc_clk_out`` 0 to 2.5 ns after the partition's leaf edge
+     - trunk and feed-through sized for 1.3 ns, which keeps the capture
+       single-cycle with 0.5 ns of margin at both corners and no exception
+   * - Gate enables
+     - launched from ungated sequencer flops at leaf arrival and captured at
+       gates about 2 ns earlier; 5.5 ns remain for at most 3.9 mm of
+       buffered wire
+
+``ctl_clk`` enters at the south edge beside the AXI pins. Its tree is
+balanced to the ``core_clk`` leaf arrival in the top strip, so paths between
+the two are timed both ways with ordinary single-cycle checks. In ``shift``,
+``test_mode`` forces every gate open, the clock mux gives the control domain
+``core_clk``, and ``adc_clk_out`` is held low. ``shift`` runs ``core_clk`` at
+25 MHz with ``scan_en`` high.
+
+No flop is clocked by ``adc_clk``. The only flop clocked ahead of the leaves
+is the divider's output flop at the trunk root (setup slack about 3 ns, hold
+met by the late launch), which the skew scripts list as clock generation.
+
+Flops behind regional gates: every flop of the partitions and of the top
+datapath (beam engine, code generators, combiner, sum and load registers).
+Ungated: the sequencer, the clock root, the beam table's port logic and the
+control domain, a few percent of all flops against the 10% allowed.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3.5:1, fixed at RTL freeze from the
+synthesized area at 52% utilization. Utilization is synthesized standard-cell
+area, before scan, tree and repair, over the core area free of macros and
+their halos, at each level. The four partitions sit in a row near the north
+edge with 20-um channels. A 20-um row band along the north edge holds the
+top's buffers for the 1,540 north ports. The top's logic and beam table sit in
+a strip along the south edge: the clock root at the southwest corner, the AXI
+slave and registers next, the beam table flipped with its pins up near the
+middle with the engine and sequencer beside it, and the code generators and
+combiner at the east end beside the coded outputs.
+
+Each partition stacks, from south to north: a south band (sum and control
+registers, load-bus entry, ``core_clk`` pin at mid-edge), SRAM0 flipped with
+its pins up, band A (subaperture 0), SRAM1 with pins down and SRAM2 flipped,
+band B (subaperture 1), SRAM3 with pins down, and a north band (capture, hold
+and write sequencing under the sample pins, in element order). The SRAMs stand
+in a column along the west side and a logic column runs along the east side,
+where the four write buses run from the north band to the bands. The 384-bit
+sample bus never crosses an SRAM, since the SRAMs block Metal1 to Metal4. No
+SRAM is rotated. Band heights follow the first synthesis.
+
+Partitions route on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. The Metal5 straps cross the SRAMs'
+upright Metal4 supply pins. The top routes up to TopMetal1; its TopMetal1
+straps run over the partitions on the partitions' own pitch and offset.
+TopMetal2 belongs to the chip. The static IR limit of 3% is shared as 1.5% in
+the partition and 1.5% in the top.
+
+Scan
+----
+
+Full scan on ``core_clk``: two chains per partition and two in the top, ten
+chains of up to about 2,600 flops. SRAMs are not scanned, and their memory
+enables are held off while ``scan_en`` is high. Scan ports stand in the RTL,
+with ``scan_out`` driven low until the chains are stitched.
+
+Departures from the architecture plan
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Reason
+   * - Die position register ``DIE_POS``; element positions counted from the
+       array centre
+     - The focusing delay depends on the element's distance from the array
+       centre, which a die cannot know otherwise
+   * - Phase counter held after reset and started by the first trigger
+     - Dies released from reset one edge apart would sample 7.5 ns apart
+       for ever; a common trigger aligns them without a short pulse
+   * - Staged low word keeps its entry number; a lone high-word write goes
+       through the bit mask
+     - A high-word write must never combine with another entry's low word
+   * - ``CORE_READY`` handshake on table accesses
+     - A core reset alone must not hang the AXI bus
+   * - LFSR state ``seed ^ spread(j)``, ``16'h8000`` for zero
+     - A zero state would stop a code generator for the whole line, and a
+       plain ``seed ^ j`` would give the eight codes equal bits on most of
+       the first sixteen samples
+   * - Focusing weighted by ``d2 = 1922 - r2``
+     - With ``r2`` as the weight a focused line needs a negative focusing
+       part that the unsigned pointer cannot hold, so every unsteered
+       focused line clamped
+   * - Element state processed one period after capture; 32-sample prime
+       period before receive
+     - Gives each fetched word three periods before first use and keeps
+       every read behind the newest completed write
+   * - Step done by the lanes, one element per cycle
+     - Five elements share one pointer and rate adder instead of one each
+   * - ``sum_error`` carries two bits
+     - Saturation and underrun are reported apart

@@ -1,0 +1,36 @@
+include = "signoff/mbf_top.limits.toml"
+design = "designs/mbf_top.json"
+related_clocks = [["core_clk", "ctl_clk"]]
+
+[files]
+synth = "build/mbf_top/synth.v"
+odb = "build/mbf_top/final.odb"
+gds = "build/mbf_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "mbf_partition"
+lef = "build/mbf_partition/views/mbf_partition.lef"
+gds = "build/mbf_partition/final.gds"
+lib = { slow = "build/mbf_partition/views/mbf_partition_slow.lib", typical = "build/mbf_partition/views/mbf_partition_typ.lib", fast = "build/mbf_partition/views/mbf_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbf_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbf_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
