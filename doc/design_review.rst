@@ -25,7 +25,8 @@ case; a name in *italics* is planned and not yet run.
        written in an earlier period
      - bench run ``pointer_limits`` (pointers at 0 and 58.875, a rate into
        0); RTL assertion that no port B read addresses the word port A
-       writes in the same period
+       writes in the same period, in idle and receive (during prime a late
+       fetch can, and the specification explains why that is harmless)
    * - R2
      - Only the rate saturates, so a pointer of 63.5 with rate +1/8 wraps to
        0 after four steps and the read jumps 32 words without an error

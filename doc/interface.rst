@@ -307,8 +307,9 @@ Reset
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Ends any line at once. Clock gates close, the partitions and the
-       top's core logic reset, ``coded_valid`` is low and the coded channels
+     - Ends any line at once. The partitions and the top's core logic
+       reset, with the regional clock gates held open while the reset lasts
+       and closed after it, ``coded_valid`` is low and the coded channels
        read 0. The sample clock stops low until the next accepted trigger.
        ``STATUS``, ``ERROR`` and ``LINES_DONE`` clear. Table contents and
        control registers are kept. ``CORE_READY`` reads 0 until the core

@@ -192,7 +192,9 @@ generators and loads the 128 delay states over a broadcast load bus, one
 element per cycle, partition 0 element 0 first and partition 3 element 31
 last, with ``load_valid`` raised at the addressed partition only. The engine
 has priority on the table. Loading ends about 140 cycles after the trigger,
-well before the prime period.
+well before the prime period. Loads must come only while the partitions are
+idle, because a load uses the lane's write port and would take the place of
+another element's step.
 
 Receive sequence
 ----------------
@@ -258,9 +260,9 @@ When sample ``t`` is captured, elements with ``t - g`` odd complete pair
 ``q = ((t - 1 - g) mod 64) div 2`` and write ``{hold, x(t)}`` on port A within
 that sample period; the other elements load ``x(t)`` into their hold
 register. Every SRAM therefore takes exactly four writes in every period, one
-hold register per element is enough, and the word written in the period of
-sample ``t`` is never one that a read of the same period addresses (see
-`Fetch and grant`_).
+hold register per element is enough, and during receive the word written in
+the period of sample ``t`` is never one that a read of the same period
+addresses (see `Fetch and grant`_).
 
 Windows
 ~~~~~~~
@@ -279,7 +281,8 @@ The state of each element is processed once per sample period, in the period
 that follows ``C(t+1)`` for sample ``t``:
 
 1. At the first prime sample of a line the window is set up:
-   ``Q = ((a - g) mod 64) div 2`` and every slot is empty.
+   ``Q = ((a - g) mod 64) div 2`` and every slot is empty. A load marks the
+   element for set-up, and an element marked so requests no fetch.
 2. During receive the element's ``y`` is formed from slots 0 and 1. A slot
    used while not full sets ``sum_error[1]`` (``ERROR.UNDERRUN``); the value
    in the slot is used anyway.
@@ -307,19 +310,26 @@ drives port B's address ``{k, Q + j}``. Request, grant, the slot state
 (empty to pending) and the round-robin pointer form one loop that closes in
 a single cycle. Port B's ``DOUT`` goes straight into a 32-bit read register in
 the band (the SRAM's clock-to-output of 5.3 ns at the slow corner leaves
-about 1.6 ns), and the registered word fills the slot one cycle later. A word
-must be in its slot no later than 14 cycles after its request; with requests
-from at most two elements of one SRAM in any cycle, the wait at the rate bound
-stays within 8 cycles, so the fill comes within 12 cycles.
+about 1.6 ns), and the registered word fills the slot one cycle later, so a
+slot is full three cycles after its grant. A word must be in its slot no
+later than 14 cycles after its request; with requests from at most two
+elements of one SRAM in any cycle, the wait at the rate bound stays within 8
+cycles, so the fill comes within 11 cycles.
 
 The newest sample of a word requested in the period after ``C(t+1)`` is at
 most ``t``, whose pair was written in the period after ``C(t)``. The word
 written in the same period as a read is the pair ending at ``t+1`` or later,
-which a read can only meet with ``Pint`` of 63 or more, outside the clamp. A
-fetch can read a word after it has been overwritten only in the first periods
-of the prime phase, where that word leaves the window within two periods; 32
-prime samples leave every window filled from fresh reads before receive
-starts.
+which a read can only meet with ``Pint`` of 63 or more, outside the clamp.
+
+The prime phase is the exception. At set-up every SRAM has 24 fetches
+waiting, and with the pointers standing still only 0.2 spare reads per cycle
+drain them, so the backlog can last up to about 24 of the 32 prime samples.
+A late fetch for a pointer near 58 can then address the word being written in
+the same period, or read it after it has been overwritten. Such a word is the
+oldest of its window and leaves it within two periods, and the 32 prime
+samples leave every window filled from fresh reads before receive starts.
+The check that no read meets the same period's write therefore covers idle
+and receive only.
 
 Interpolation lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -359,9 +369,9 @@ Subaperture adders
 ~~~~~~~~~~~~~~~~~~
 
 Two accumulators sum the products of elements 0 to 15 and 16 to 31. For
-receive sample ``t`` the partition presents ``sum_sub0``, ``sum_sub1`` and
-``sum_error`` with a one-cycle ``sum_valid`` in a fixed cycle of the period
-that starts at ``C(t+2)``, no later than its fourth cycle, and holds them until
+receive sample ``t`` the partition registers ``sum_sub0``, ``sum_sub1`` and
+``sum_error`` at edge ``C(t+2)+3`` and raises ``sum_valid`` in the cycle after
+that edge, the fourth cycle of the period, and holds them until
 the next ``sum_valid``.
 
 Top
@@ -378,8 +388,9 @@ non-zero and distinct for every seed, because no two values of ``spread``
 differ in bit 15 alone. A plain ``seed ^ j`` would leave the eight states
 equal above bit 2, and since the first sixteen code bits of a Fibonacci
 LFSR are its loaded bits, all eight codes would agree on samples 3 to 15 of
-every line. With ``spread`` the codes agree on at most one of the first 64
-samples over the seeds we tried (every 97th seed). For receive sample ``i``
+every line. With ``spread`` the eight codes agree on at most three of the
+first 64 samples for any seed, and on one for every seed but the eight that
+take the zero replacement (the model's tests go through all 65,536 seeds). For receive sample ``i``
 the code bit of subaperture ``j`` is ``b = state[0]``. After that sample the
 state steps::
 
@@ -445,7 +456,11 @@ cut one pulse short.
 
 Resets assert asynchronously and release on the second edge of their domain's
 clock. With ``test_mode`` high the synchronizers are bypassed, so scan
-controls the resets directly.
+controls the resets directly. While the core domain is in reset the five
+regional gates are held open, so every gated register also sees clock edges
+with its reset low. A register without a reset input is then flushed from
+reset registers ahead of it, and a simulator that starts with the reset
+already low still resets the gated registers.
 
 Pipeline latency
 ----------------
@@ -463,7 +478,7 @@ Pipeline latency
    * - Element state processed
      - period after ``C(t + 1)``
    * - Partition sums valid
-     - period after ``C(t + 2)``, by its fourth cycle
+     - registered at ``C(t + 2) + 3``
    * - Coded pair registered, ``coded_valid`` in the next cycle
      - ``C(t + 4)``
 

@@ -1,0 +1,136 @@
+// Delay state and three-slot history window of one element.
+module mbf_element (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             state_write,
+  input  logic [29:0]      write_pointer,
+  input  logic [22:0]      write_rate,
+  input  logic             load,
+  input  logic [18:0]      load_change,
+
+  input  logic             window_write,
+  input  logic             window_setup,
+  input  logic             window_shift,
+  input  logic [4:0]       window_pair,
+  input  logic [1:0]       window_first,
+
+  input  logic             grant,
+  input  logic [2:0]       fill,
+  input  logic [23:0]      fill_word,
+
+  output logic [29:0]      pointer,
+  output logic [22:0]      rate,
+  output logic [18:0]      change,
+  output logic [4:0]       pair_base,      // pair held by logical slot 0
+  output logic [1:0]       first_slot,     // physical slot that is logical slot 0
+  output logic [2:0][1:0]  slot_state,
+  output logic             init,
+  output logic [2:0][23:0] window,
+  output logic             request,
+  output logic [4:0]       request_pair
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] PENDING = 2'd1;
+  localparam logic [1:0] FULL = 2'd2;
+
+  logic [2:0] empty;
+  logic [2:0] logical_empty;
+  logic [2:0] logical_take;
+  logic [2:0] take;
+  logic [1:0] offset;
+  logic [2:0] clear;
+  logic [2:0] accept;
+
+  // DELAY STATE
+  always_ff @(posedge clk) begin
+    if (state_write) begin
+      pointer <= write_pointer;
+      rate <= write_rate;
+    end
+    if (load) begin
+      change <= load_change;
+    end
+  end
+
+  // FETCH REQUEST
+  // Slots are kept in place and renamed by first_slot, so a shift moves no data.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      empty[s] = slot_state[s] == EMPTY;
+    end
+
+    case (first_slot)
+      2'd1: logical_empty = {empty[0], empty[2], empty[1]};
+      2'd2: logical_empty = {empty[1], empty[0], empty[2]};
+      default: logical_empty = empty;
+    endcase
+
+    logical_take = logical_empty & ~(logical_empty - 3'd1);
+    offset = {logical_take[2], logical_take[1]};
+
+    case (first_slot)
+      2'd1: take = {logical_take[1], logical_take[0], logical_take[2]};
+      2'd2: take = {logical_take[0], logical_take[2], logical_take[1]};
+      default: take = logical_take;
+    endcase
+  end
+
+  assign request = ~init & (|empty);
+  assign request_pair = pair_base + {3'd0, offset};
+
+  // SLOT STATES
+  // A shift or setup empties its slots even when a grant or fill lands in the same cycle.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      clear[s] = window_write & (window_setup | (window_shift & (first_slot == 2'(s))));
+      accept[s] = fill[s] & (slot_state[s] == PENDING);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_state <= {3{EMPTY}};
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (clear[s]) begin
+          slot_state[s] <= EMPTY;
+        end else if (grant & take[s]) begin
+          slot_state[s] <= PENDING;
+        end else if (accept[s]) begin
+          slot_state[s] <= FULL;
+        end
+      end
+    end
+  end
+
+  // WINDOW POSITION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_base <= '0;
+      first_slot <= '0;
+      init <= 1'b1;
+    end else begin
+      if (window_write) begin
+        pair_base <= window_pair;
+        first_slot <= window_first;
+      end
+      if (load) begin
+        init <= 1'b1;
+      end else if (window_write & window_setup) begin
+        init <= 1'b0;
+      end
+    end
+  end
+
+  // WINDOW DATA
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (accept[s]) begin
+        window[s] <= fill_word;
+      end
+    end
+  end
+
+endmodule
