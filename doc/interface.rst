@@ -309,7 +309,7 @@ Reset
    * - ``core_rst_n`` alone
      - Ends any line at once. The partitions and the top's core logic
        reset, with the regional clock gates held open while the reset lasts
-       and closed after it, ``coded_valid`` is low and the coded channels
+       and for three cycles after it, then closed, ``coded_valid`` is low and the coded channels
        read 0. The sample clock stops low until the next accepted trigger.
        ``STATUS``, ``ERROR`` and ``LINES_DONE`` clear. Table contents and
        control registers are kept. ``CORE_READY`` reads 0 until the core
@@ -350,7 +350,9 @@ partition is hardened and delivered with its own views.
    * - ``rst_n``
      - in
      - south
-     - Core-domain reset from the top's synchronizer
+     - Core-domain reset from the top's synchronizer. The partition
+       synchronizes its release again on its own ``core_clk`` (bypassed
+       while ``test_mode`` is high)
    * - ``adc_clk``
      - in
      - south
@@ -366,16 +368,19 @@ partition is hardened and delivered with its own views.
    * - ``sample_strobe``
      - in
      - south
-     - High in the cycle before each capture edge
+     - High in the cycle two edges before each capture edge. The
+       partition registers it at its entry
    * - ``seq_prime``, ``seq_receive``
      - in
      - south
-     - Mode of the sample captured at the next capture edge: prime,
-       receive or (both low) idle. Sampled with ``sample_strobe``
+     - Mode of the sample captured at the capture edge that follows
+       ``sample_strobe``: prime, receive or (both low) idle. Sampled with
+       ``sample_strobe``
    * - ``load_valid``
      - in
      - south
-     - Writes one element's delay state in this cycle
+     - Writes one element's delay state. The load bus is registered at the
+       partition's entry and may be driven only while the partition is idle
    * - ``load_element[4:0]``
      - in
      - south

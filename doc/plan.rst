@@ -38,7 +38,7 @@ Levels and names
    * - Resets
      - ``core_rst_n``, ``ctl_rst_n``
    * - Sizing parameter
-     - ``LANES`` of ``mbf_partition``, 7 to 10, default 8
+     - ``LANES`` of ``mbf_partition``, 7 to 10, default 7
 
 Element map and number formats
 ------------------------------
@@ -231,8 +231,11 @@ from ``C(0)`` as the interface note defines. With ``S`` the receive start and
 ``ERROR.START_RAISED``), so the 64-sample history and the 5-sample latency are
 refilled after the gates open, and the prime period starts after loading has
 ended. The sequencer tells the partitions the phase of each sample on
-``seq_prime`` and ``seq_receive``, driven in the cycle before that sample's
-capture edge, together with ``sample_strobe``.
+``seq_prime`` and ``seq_receive``, driven two cycles before that sample's
+capture edge together with the partitions' ``sample_strobe``, which the
+partitions register at their entry. The partitions also register the load
+bus at their entry and synchronize their reset again, so that no path from
+the top's strip enters a partition's logic unregistered.
 
 The regional gates are opened by ungated sequencer flops one edge after the
 trigger is seen, so the gated clocks run from ``T+2``, within three cycles of
@@ -244,8 +247,8 @@ Partition
 Sample capture and history
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-384 capture flops take ``adc_sample`` at each capture edge (``sample_strobe``
-high in the cycle before). A 6-bit sample counter ``t`` in the partition
+384 capture flops take ``adc_sample`` at each capture edge (the registered
+``sample_strobe`` high in the cycle before). A 6-bit sample counter ``t`` in the partition
 counts capture edges, so sample indices below are modulo 64. The counter
 only runs while the partition's clock runs, which is harmless because every
 line refills its history.
@@ -456,11 +459,12 @@ cut one pulse short.
 
 Resets assert asynchronously and release on the second edge of their domain's
 clock. With ``test_mode`` high the synchronizers are bypassed, so scan
-controls the resets directly. While the core domain is in reset the five
-regional gates are held open, so every gated register also sees clock edges
-with its reset low. A register without a reset input is then flushed from
-reset registers ahead of it, and a simulator that starts with the reset
-already low still resets the gated registers.
+controls the resets directly. While the core domain is in reset, and for
+three cycles after, the five regional gates are held open. Every gated
+register then sees clock edges with its reset low, the partitions' own reset
+synchronizers release while their clocks run, a register without a reset
+input is flushed from reset registers ahead of it, and a simulator that
+starts with the reset already low still resets the gated registers.
 
 Pipeline latency
 ----------------

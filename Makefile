@@ -1,0 +1,100 @@
+THREADS ?= 4
+STRICT ?= 1
+LEVEL ?= mbf_partition
+export THREADS STRICT
+
+PARTITION_FILES ?= rtl/partition/files.f
+TOP_FILES ?= rtl/top/files.f
+PARTITION_SDC ?= constraints/mbf_partition.sdc
+TOP_SDC ?= constraints/mbf_top.sdc
+
+FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
+PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow typ fast,build/mbf_partition/mbf_partition_$(corner).lib)
+
+.PHONY: all synth floorplan place abstract mbf_partition mbf_top ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.DELETE_ON_ERROR:
+
+all: mbf_partition mbf_top
+
+# A stage runs again when the content of its inputs changes. Each stamp
+# holds the checksums of those inputs and is rewritten only when they
+# differ, so a touched but unchanged file restarts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_VALUES)"; sha256sum $(filter-out FORCE,$^); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+define timed
+	@mkdir -p build/$(1)/reports
+	@start=$$(date +%s); $(2) || exit 1; \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
+endef
+
+# $(1) level, $(2) file list, $(3) SDC, $(4) views of hardened blocks
+define level_rules
+$(1)_RTL := $(2) $$(filter %.sv %.v %.svh,$$(shell cat $(2) 2>/dev/null))
+
+build/$(1)/stamps/synth: STAMP_VALUES = $(2)
+build/$(1)/stamps/synth: $$($(1)_RTL) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/synth.v: build/$(1)/stamps/synth
+	$$(call timed,$(1),LEVEL=$(1) FILES="$(2)" TMPDIR=/tmp yosys -q -l build/$(1)/synth.log -c flow/lib/synth.tcl,synth)
+
+build/$(1)/stamps/floorplan: STAMP_VALUES = $(3)
+build/$(1)/stamps/floorplan: build/$(1)/synth.v build/$(1)/kept_cells.txt $(3) $(4) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl FORCE
+	$$(stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > /dev/null,floorplan)
+
+build/$(1)/stamps/place: STAMP_VALUES = $(3)
+build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/layout_image.py flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/place.log flow/lib/place.tcl > /dev/null,place)
+
+build/$(1)/kept_cells.txt: build/$(1)/synth.v
+endef
+
+$(eval $(call level_rules,mbf_partition,$(PARTITION_FILES),$(PARTITION_SDC),))
+$(eval $(call level_rules,mbf_top,$(PARTITION_FILES) $(TOP_FILES),$(TOP_SDC),$(PARTITION_VIEWS)))
+
+# PARTITION VIEWS
+build/mbf_partition/stamps/abstract: STAMP_VALUES = $(PARTITION_SDC)
+build/mbf_partition/stamps/abstract: build/mbf_partition/3_place.odb $(PARTITION_SDC) $(FLOW_LIB) flow/lib/abstract.tcl flow/mbf_partition/setup.tcl FORCE
+	$(stamp)
+
+$(PARTITION_VIEWS) &: build/mbf_partition/stamps/abstract
+	$(call timed,mbf_partition,for corner in slow typ fast; do LEVEL=mbf_partition CORNER=$$corner SDC=$(PARTITION_SDC) openroad -no_init -exit -log build/mbf_partition/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; done,abstract)
+
+# TARGETS
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+place: build/$(LEVEL)/3_place.odb
+abstract: $(PARTITION_VIEWS)
+mbf_partition: build/mbf_partition/3_place.odb $(PARTITION_VIEWS)
+mbf_top: build/mbf_top/3_place.odb
+
+# CI
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place LEVEL=mbf_partition > build/ci-flow.log 2>&1 || { tail -n 30 build/ci-flow.log; echo "ci-flow: FAIL (see build/ci-flow.log)"; exit 1; }; \
+	echo "ci-flow: PASS mbf_partition $$(cat build/mbf_partition/reports/place_summary.txt), $$(( $$(date +%s) - start )) s"
+
+check-floorplan: build/$(LEVEL)/3_place.odb
+	LEVEL=$(LEVEL) DATABASE=build/$(LEVEL)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-selftest: build/mbf_partition/3_place.odb
+	LEVEL=mbf_partition openroad -no_init -exit tests/cases/check_floorplan_broken.tcl
+	@if LEVEL=mbf_partition DATABASE=build/check_floorplan_selftest/broken.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > build/check_floorplan_selftest/check.log 2>&1; then \
+	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (a rotated SRAM passed)"; exit 1; \
+	else \
+	  grep "^MISS" build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: PASS (the check failed on the broken database)"; \
+	fi
+
+clean:
+	rm -rf build/mbf_partition build/mbf_top build/check_floorplan_selftest build/ci-flow.log

@@ -1,0 +1,36 @@
+# KIT VIEWS
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+
+proc sram_lef {master} {
+  return $::kit_ref/sg13g2_sram/lef/$master.lef
+}
+
+proc sram_lib {master corner} {
+  return $::kit_ref/sg13g2_sram/lib/${master}_$::sram_corner($corner).lib
+}
+
+# CELL CHOICES
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set min_buffer {sg13g2_buf_1 A X}
+set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+
+# Probe, retention and clock-gate cells are kept out of mapping and repair.
+# The clock gates and the clock mux come only from the RTL wrappers.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set site CoreSite
+set row_height 3.78
+set site_width 0.48

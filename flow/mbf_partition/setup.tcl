@@ -1,0 +1,44 @@
+# DESIGN
+set design mbf_partition
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set clock_port core_clk
+set clock_period_ns 7.5
+
+# SYNTHESIS
+set blackbox_modules {}
+
+# FLOORPLAN
+set core_utilization 0.52
+set utilization_tolerance 0.03
+set core_margin 4.8
+set logic_column_width 360.0
+set partition_channel 20.16
+set macro_halo 10.0
+set sram_stack_gap 6.0
+set band_weights {south 50 a 170 b 170 north 115}
+set sram_orientations {MX R0 MX R0}
+
+# PLACEMENT
+set place_density 0.62
+
+# PINS
+set sample_bus adc_sample
+set sample_clock adc_clk_out
+set feedthrough_clock adc_clk
+set pin_layer_vertical Metal4
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set supply_pin_layer TopMetal1
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 76.8
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# SCAN
+set scan_chain_count 2

@@ -1,0 +1,49 @@
+# DESIGN
+set design mbf_top
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set partition_master mbf_partition
+array set macro_views {}
+foreach corner {slow typ fast} {
+  dict set macro_views(build/mbf_partition/mbf_partition.lef) $corner build/mbf_partition/mbf_partition_$corner.lib
+}
+set clock_port core_clk
+set clock_period_ns 7.5
+
+# SYNTHESIS
+set blackbox_modules {mbf_partition}
+set blackbox_macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_margin 4.8
+set side_margin 20.16
+set partition_channel 20.16
+set port_band_height 20.0
+set minimum_strip_logic 40.0
+set macro_halo 4.0
+set macro_orientations {RM_IHPSG13_1P_256x64_c2_bm_bist MX mbf_partition R0}
+
+# PINS
+set sample_bus adc_sample
+set sample_clock adc_clk_out
+set east_patterns {coded_*}
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# PLACEMENT
+set place_density 0.55
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set supply_pin_layer TopMetal1
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 76.8
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# SCAN
+set scan_chain_count 2
