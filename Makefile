@@ -11,7 +11,7 @@ TOP_SDC ?= constraints/mbf_top.sdc
 FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
 PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow typ fast,build/mbf_partition/mbf_partition_$(corner).lib)
 
-.PHONY: all synth floorplan place abstract mbf_partition mbf_top ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top
@@ -79,6 +79,9 @@ mbf_partition: build/mbf_partition/3_place.odb $(PARTITION_VIEWS)
 mbf_top: build/mbf_top/3_place.odb
 
 # CI
+ci:
+	scripts/ci.sh
+
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place LEVEL=mbf_partition > build/ci-flow.log 2>&1 || { tail -n 30 build/ci-flow.log; echo "ci-flow: FAIL (see build/ci-flow.log)"; exit 1; }; \
@@ -91,7 +94,10 @@ check-floorplan-selftest: build/mbf_partition/3_place.odb
 	LEVEL=mbf_partition openroad -no_init -exit tests/cases/check_floorplan_broken.tcl
 	@if LEVEL=mbf_partition DATABASE=build/check_floorplan_selftest/broken.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > build/check_floorplan_selftest/check.log 2>&1; then \
-	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (a rotated SRAM passed)"; exit 1; \
+	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (the broken database passed)"; exit 1; \
+	elif ! grep -q "^MISS.*is rotated" build/check_floorplan_selftest/check.log || \
+	     ! grep -q "^MISS port adc_sample\[0\] has no buffer" build/check_floorplan_selftest/check.log; then \
+	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (a planted fault was not reported)"; exit 1; \
 	else \
 	  grep "^MISS" build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: PASS (the check failed on the broken database)"; \
 	fi

@@ -88,10 +88,18 @@ set_output_delay {*}$core_io -min 0.0 [get_ports adc_clk_out]
 
 # south edge
 set south_inputs {sample_strobe seq_* load_* scan_in*}
-if {$mode eq "func"} {
-    lappend south_inputs rst_n
-}
 set_input_delay {*}$core_io -max 4.0 [get_ports $south_inputs]
 set_input_delay {*}$core_io -min 0.0 [get_ports $south_inputs]
 set_output_delay {*}$core_io -max 4.0 [get_ports {sum_* scan_out*}]
 set_output_delay {*}$core_io -min 0.0 [get_ports {sum_* scan_out*}]
+
+# RESET
+
+# rst_n asserts asynchronously and is released through the partition's own synchronizer. The input delay of
+# zero only names a clock for it. One core cycle bounds the wire to the synchronizer, and removal is not checked
+# because the release is timed from the synchronizer's output.
+if {$mode eq "func"} {
+    set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}

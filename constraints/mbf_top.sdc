@@ -97,8 +97,16 @@ for {set partition 0} {$partition < 4} {incr partition} {
 # The forwarded clock port carries the 0 to 2.5 ns window after the leaf edge as an output delay, so that it
 # counts as constrained. The timer does not trace a clock into the port where its own generated clock starts,
 # so the window is not checked by these lines.
-set_output_delay {*}$core_io -max 5.0 [get_ports adc_clk_out*]
-set_output_delay {*}$core_io -min 0.0 [get_ports adc_clk_out*]
+if {$mode eq "func"} {
+    set_output_delay {*}$core_io -max 5.0 [get_ports adc_clk_out*]
+    set_output_delay {*}$core_io -min 0.0 [get_ports adc_clk_out*]
+}
+
+# In shift each partition holds its adc_clk_out low behind an AND with test_mode. The partition's timing model
+# has no logic function to carry that constant to the port, so it is set on the partition's pins.
+if {$mode eq "shift"} {
+    set_case_analysis 0 [get_pins {u_partition0/adc_clk_out u_partition1/adc_clk_out u_partition2/adc_clk_out u_partition3/adc_clk_out}]
+}
 
 # coded channels
 set_output_delay {*}$core_io -max 3.0 [get_ports {coded_ch0[*] coded_ch1[*] coded_valid}]

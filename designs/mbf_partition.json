@@ -4,6 +4,7 @@
     "rtl/common/mbf_clock_and.sv",
     "rtl/common/mbf_clock_buffer.sv",
     "rtl/common/mbf_history_ram.sv",
+    "rtl/common/mbf_reset_sync.sv",
     "rtl/partition/mbf_capture.sv",
     "rtl/partition/mbf_element.sv",
     "rtl/partition/mbf_fetch.sv",
@@ -33,7 +34,6 @@
     "top": "mbf_top_tb",
     "files": [
       "rtl/common/mbf_sync.sv",
-      "rtl/common/mbf_reset_sync.sv",
       "rtl/common/mbf_clock_gate.sv",
       "rtl/common/mbf_clock_mux.sv",
       "rtl/common/mbf_beam_table_ram.sv",

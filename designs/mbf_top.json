@@ -4,8 +4,8 @@
     "rtl/common/mbf_clock_and.sv",
     "rtl/common/mbf_clock_buffer.sv",
     "rtl/common/mbf_history_ram.sv",
-    "rtl/common/mbf_sync.sv",
     "rtl/common/mbf_reset_sync.sv",
+    "rtl/common/mbf_sync.sv",
     "rtl/common/mbf_clock_gate.sv",
     "rtl/common/mbf_clock_mux.sv",
     "rtl/common/mbf_beam_table_ram.sv",

@@ -15,8 +15,13 @@ Testbench
   has twice that period, and its rising edges are set in the same time step
   as every other ``core_clk`` rising edge.
 * Inputs change 1 ns after a clock edge, so that the next edge takes them.
-  ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, except for a short
-  stretch of ``test_mode`` at the end of ``registers``.
+  ``scan_in`` is held at 0. ``scan_en`` is raised only in ``table`` and
+  ``registers``, and ``test_mode`` only at the end of ``registers``.
+* For test mode the bench stops ``ctl_clk`` low and then raises
+  ``test_mode`` while ``core_clk`` is low, so the control clock mux switches
+  between two low inputs. The AXI master then runs on ``core_clk``, and the
+  control and core domains are taken to be out of reset as soon as their
+  reset pins are high.
 * The ADC model presents sample ``s`` of the case stimulus 2 ns after each
   rising edge of ``adc_clk_out[0]``, which lies inside the 1.0 to 3.4 ns
   window. The bench counts ``s`` from the ``C(0)`` that the interface note
@@ -52,8 +57,8 @@ From the first reset on, at every ``core_clk`` edge:
 * ``coded_valid`` is high in exactly the cycle after ``C(S+i+4)`` for
   ``i`` from 0 to ``L-1`` and in no other cycle, so a line gives ``L`` pairs,
   one every five cycles. The pair is compared with its expected value.
-* The coded channels change only with ``coded_valid`` and read 0 while the
-  core domain is in reset.
+* The coded channels change only with ``coded_valid``. They and
+  ``status_error`` read 0 while the core domain is in reset.
 * ``BVALID`` and ``RVALID`` come only for an open access, and the slave's
   ready and valid outputs stay low until the control domain has left reset.
 
@@ -114,17 +119,19 @@ Runs
    * - ``table``
      - table writes and reads with no trigger since reset; lone high-word
        writes with and without a stage for another entry; partial strobes;
-       a trigger after the low word of entry 0 and before its high word; a
-       table read at the line's trigger
+       a whole-entry write while ``scan_en`` is high; a trigger after the
+       low word of entry 0 and before its high word; a table read at the
+       line's trigger
      - read-back values and responses; the staged low word is not visible;
-       the line between the halves matches the old entry's expected data and
-       the next line the new entry's
+       the entry written under ``scan_en`` is unchanged; the line between
+       the halves matches the old entry's expected data and the next line
+       the new entry's
      - R9, R4, S3, table-access rules
    * - ``core_reset``
-     - ``core_rst_n`` alone in mid-receive with a table read in flight;
-       accesses during the reset; a trigger in the first cycle after the
-       core domain leaves reset
-     - outputs clear at once; ``STATUS``, ``ERROR`` and ``LINES_DONE`` read
+     - ``core_rst_n`` alone in mid-receive with a table read in flight and
+       ``TRIGGER_IGNORED`` set; accesses during the reset; a trigger in the
+       first cycle after the core domain leaves reset
+     - outputs, ``status_error`` included, clear at once; ``STATUS``, ``ERROR`` and ``LINES_DONE`` read
        0; table accesses answer ``SLVERR`` with data 0 and change nothing;
        control registers kept; the access in flight is answered; the
        sample clock stays low until the trigger; the new line starts with
@@ -149,7 +156,9 @@ Runs
      - line timing rules
    * - ``registers``
      - every register; constant stimulus lines on three entries with
-       ``RX_START`` 10, ``RX_LENGTH`` 6 and 0; ``test_mode`` at the end
+       ``RX_START`` 10, ``RX_LENGTH`` 6 and 0; a line with ``scan_en``
+       high during its fill; ``test_mode`` at the end, with ``ctl_clk``
+       stopped, AXI accesses, a control reset and two core resets
      - reset values, read and write of each RW register, ``ID``, address
        bits [1:0] ignored, unmapped reads and writes answer ``SLVERR`` (reads
        return 0), strobes other than ``4'hF`` answer ``SLVERR`` and change
@@ -157,13 +166,58 @@ Runs
        together (write taken first), ``STATUS`` during and between lines,
        ``LINES_DONE``, ``ERROR`` write-one-to-clear and ``status_error``,
        length 0 taken as 1, ``ENABLE`` at 0 holding the line index at 0,
-       LFSR zero-state replacement (seed 0), ``adc_clk_out`` low in
-       ``test_mode``
-     - register map, AXI rules
+       LFSR zero-state replacement (seed 0); the history keeps its old
+       samples while ``scan_en`` is high; in test mode ``adc_clk_out`` low
+       with the sample clock running, register and table access on
+       ``core_clk``, a write taken in the first cycle after ``ctl_rst_n``
+       rises and control registers reset, a line from a trigger two edges
+       after ``core_rst_n`` rises
+     - register map, AXI rules, test mode, ``scan_en``
    * - ``basic``
      - cases ``basic``, ``rx_length_0`` and ``lanes``
      - every pair; ``ERROR`` after each case
      - case contract
+
+Scan enable and test mode
+-------------------------
+
+The ``scan_en`` line in ``registers`` needs a prediction that does not
+depend on the delays. Its entry has ``sx`` and ``sy`` at -511 and no
+focusing, so at ``DIE_POS`` 0 every loaded pointer lies above 58.875, is
+clamped there and sets ``CLAMP``. With ``S`` at 70, receive samples 3 to 7
+then read line samples 10 to 13. The line before runs on constant 0x800, so
+every history word holds 0x800. In the ``scan_en`` line the ADC model
+presents 0x7FF for line samples 10 to 13 and 0x800 for all others, and
+``scan_en`` is high from ``C(10)`` to ``C(16)``, which covers the write of
+every pair that holds one of those samples. Nothing is read during the fill,
+so only the writes are affected. With the writes held off, every element
+still reads 0x800 and each pair equals the constant-stimulus prediction. An
+SRAM that takes a write while ``scan_en`` is high stores 0x7FF and moves the
+sum of its eight elements for receive samples 3 to 7.
+
+The test-mode section in ``registers`` runs after that line, while the
+sample clock is running, so the per-edge check sees ``adc_clk_out`` held low
+against a live divider. Its steps are:
+
+* ``ctl_clk`` stops, ``test_mode`` rises, and ``ID``, ``RX_START`` and table
+  entry 9 are written and read on ``core_clk``.
+* ``ctl_rst_n`` is low for two edges. A write of ``RX_LENGTH`` is presented
+  as it rises and must be taken at the next edge, and ``RX_START`` and
+  ``CTRL`` must read their reset values.
+* ``core_rst_n`` is released with ``line_trigger`` low at the next edge and
+  high at the one after. Through a synchronizer the domain would leave reset
+  at that second edge and ignore the trigger, so the bench expects
+  ``status_busy`` from the following cycle. A second core reset ends the
+  line at once.
+* ``test_mode`` falls while ``core_clk`` is low, ``ctl_clk`` restarts, both
+  domains are reset, and entry 9 must read back unchanged.
+
+Both ``scan_en`` checks raise ``scan_en`` with the clocks running and
+``test_mode`` low. That is only meaningful while ``scan_en`` reaches the SRAM
+enables alone, as in the RTL and the synthesized netlist. Once the scan
+chains are stitched, every flop shifts while ``scan_en`` is high, so
+``table`` and ``registers`` cannot pass on a stitched netlist. Gate-level runs
+were not made here.
 
 Running
 -------
@@ -177,11 +231,10 @@ pairs it compared.
 Results
 -------
 
-All twelve runs were made on the RTL of this checkout, with the RTL's own
-assertions switched off (``+verilator+noassert``). With them on, every run
-stops at the partition's ``history_order`` assertion five cycles after its
-first trigger, so the bench results below stand only for the port
-behaviour.
+All twelve runs were made on the RTL of this checkout with the RTL's own
+assertions on (``--assert``), once from zero starts and once from random
+starts (``+verilator+rand+reset+2``), and passed with the same figures. The
+runs of sign-off's ``bench`` check also passed.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +276,7 @@ behaviour.
      - 424
      - pass
    * - ``table``
-     - 1,950
+     - 2,038
      - 2
      - 64
      - pass
@@ -243,9 +296,9 @@ behaviour.
      - 128
      - pass
    * - ``registers``
-     - 2,715
-     - 5
-     - 20
+     - 3,437
+     - 7
+     - 36
      - pass
    * - ``basic``
      - 3,049
@@ -253,8 +306,110 @@ behaviour.
      - 146
      - pass
 
-The twelve runs take about 1.1 s together. The checks were seen to fail
+The twelve runs take about 1.5 s together. The checks were seen to fail
 on bad input: against a stand-in top whose outputs are tied low every run
 fails, and a copy of the bench with one expected token flipped, or with the
-stimulus shifted by one sample, fails the data-driven runs. Gate-level runs,
-coverage and mutants were not run here.
+stimulus shifted by one sample, fails the data-driven runs. The new checks
+were seen to fail on copies of the RTL with one change each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Change
+     - Run
+     - First failure
+   * - ``scan_en`` ignored by the write enable of SRAM 0 of partition 2
+     - ``registers``
+     - pairs 3 and 4 of the ``scan_en`` line
+   * - ``scan_en`` ignored by the beam table's memory enable
+     - ``table``
+     - entry 5 reads the word written under ``scan_en``
+   * - control reset synchronizer output tied high in test mode
+     - ``registers``
+     - ``RX_START`` reads 0xAB after the reset
+   * - core reset synchronizer not bypassed in test mode
+     - ``registers``
+     - ``status_busy`` low after the trigger
+   * - ``core_clk`` input of the control clock mux tied high
+     - ``registers``
+     - no ``RVALID`` in test mode
+   * - ``status_error`` flop without reset
+     - ``core_reset``, ``triggers``
+     - ``status_error`` high during the core reset
+
+Mutants
+-------
+
+Sign-off's mutant check (``signoff run signoff/mbf_top.toml --only
+design,bench,mutants``) was run before and after the ``scan_en``, test-mode
+and ``status_error`` checks, on the same RTL and the same draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - all modules, 30
+     - 26 caught
+     - 24
+     - 27
+   * - control logic, 20
+     - 14 caught
+     - 14 (2 equivalent)
+     - 15 (2 equivalent)
+
+Mutants 17, 18 and 21 are now caught by ``registers`` and 98 by
+``core_reset``. These survivors remain, and no short test from the ports
+reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 5
+     - request bit stuck at 1 in the read enable of SRAM 2, partition 0
+     - The extra reads address word 0 and go out only in cycles without a
+       request. A fill from one lands on a slot of element 16 that is
+       pending for the same word, one cycle ahead of the real fill, and
+       differs from it only if port A wrote that word in between, which the
+       fetch timing rules out in receive
+   * - 20
+     - ``test_mode`` input of partition 1's ``adc_clk`` gate stuck at 0
+     - The clock root already gates ``adc_clk`` with ``test_mode``, so the
+       partition's own gate never sees it high in test mode. Only a bench
+       of ``mbf_partition`` reaches it
+   * - 24
+     - slot 0 state bit stuck at 1 in lane 2 of partition 0
+     - An empty slot 0 looks full to the ``UNDERRUN`` check only. The
+       fetch bandwidth covers the rate bound, and the step clamps hold every
+       rate to it, so no input sets ``UNDERRUN``
+   * - 91
+     - ``init`` of element 22, partition 2, without reset
+     - Every line loads every element, which sets ``init``, and the window
+       set-up at the first prime sample empties the slots, so requests made
+       between a reset and the load reach no output
+   * - 95
+     - bit 15 of ``LINES_DONE`` stuck at 0
+     - Needs 32,768 lines
+   * - 103, 106
+     - slot compare of the fill stuck at 1 for elements 22 and 25 of
+       partition 3
+     - A returned word fills every pending slot of the element. Two slots
+       are pending at once only when a second shift comes before the first
+       fetch returns, which needs falling pointers and a queue at that SRAM
+       during receive. None of the cases does this for those elements, and
+       a case that does must come from the reference model
+   * - 108
+     - ``table_read`` stuck at 1 as the load condition of ``receive_end``
+     - ``receive_end`` is then recomputed every cycle from
+       ``receive_start`` and ``receive_length``, which change only when a
+       line is accepted, so it holds the same value whenever it is read
+
+Gate-level runs and coverage were not run here.

@@ -27,6 +27,10 @@ array set target_sides {
   mbf_partition {adc_sample* north adc_clk_out north * south}
   mbf_top {adc_sample* north adc_clk_out* north coded_* east * south}
 }
+array set clock_ports {
+  mbf_partition {core_clk adc_clk adc_clk_out}
+  mbf_top {core_clk ctl_clk adc_clk_out*}
+}
 array set clock_pin_place {
   mbf_partition middle
   mbf_top west
@@ -166,6 +170,61 @@ if {![info exists clock_x]} {
   miss [format "clock pin %s at %.0f%% of the south edge, planned mid-edge" $clock_port [expr {100 * $clock_x}]]
 } elseif {$clock_pin_place($level) eq "west" && $clock_x > 0.1} {
   miss [format "clock pin %s at %.0f%% of the south edge, planned at the west end" $clock_port [expr {100 * $clock_x}]]
+}
+
+# PORT BUFFERS
+# Every switching port drives, or is driven by, a buffer of its own. At the
+# top every north port's buffer stands in the port band above the
+# partitions. Clock ports, ports without loads and ports tied to a
+# constant are left out.
+set band_bottom [[[block] getCoreArea] yMax]
+foreach inst $macros {
+  if {[string match mbf_* [[$inst getMaster] getName]]} {
+    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set unbuffered 0
+set outside_band 0
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set clock 0
+  foreach pattern $clock_ports($level) {
+    if {[string match $pattern $name]} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    incr unbuffered
+    if {$unbuffered <= 5} {
+      miss "port $name has no buffer of its own"
+    }
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  if {$level eq "mbf_top" && [$pin_box yMax] == [$die yMax] && [[$inst getBBox] yMin] < $band_bottom} {
+    incr outside_band
+    if {$outside_band <= 5} {
+      miss "buffer [$inst getName] of north port $name lies below the port band"
+    }
+  }
+}
+if {$unbuffered > 5} {
+  miss "$unbuffered ports in all have no buffer of their own"
+}
+if {$outside_band > 5} {
+  miss "$outside_band north port buffers in all lie below the port band"
 }
 
 # SCAN

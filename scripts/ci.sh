@@ -5,58 +5,57 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 LOGS=build/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
+# Each step leaves its log and a result file, so that steps can run side by side.
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "=== $name: $*"
     if "$@" >"$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$LOGS/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        echo "FAIL $name ($((SECONDS - start)) s), see $LOGS/$name.log" | tee "$LOGS/$name.result"
         tail -n 25 "$LOGS/$name.log"
     fi
 }
 
-# A verdict line of SIGNOFF FAIL or ERROR fails the step even where the exit code would not.
+# A verdict of SIGNOFF FAIL or ERROR fails the step, and so does a missing verdict.
 signoff_step() {
     local log=$1
     shift
-    signoff "$@" | tee "$log.verdict"
+    signoff "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
-    grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log.verdict" && [ "$status" -eq 0 ]
+    grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log" && [ "$status" -eq 0 ]
 }
 
-# MODEL AND UNIT TESTS
+# FUNCTION AT BOTH LEVELS, IN THE BACKGROUND
+step signoff_function_partition signoff_step "$LOGS/function_partition.verdict" run signoff/mbf_partition.toml \
+    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_partition &
+step signoff_function_top signoff_step "$LOGS/function_top.verdict" run signoff/mbf_top.toml \
+    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_top &
+
+# MODEL AND PARTITION TESTS
 step model_tests python3 -m pytest -q model/tests
 step lanes tests/lanes/run.sh
 
-# FUNCTION AT BOTH LEVELS
-step signoff_function_partition signoff_step "$LOGS/function_partition" run signoff/mbf_partition.toml \
-    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_partition
-step signoff_function_top signoff_step "$LOGS/function_top" run signoff/mbf_top.toml \
-    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_top
-
-# FLOW THROUGH GLOBAL PLACEMENT OF THE PARTITION
+# FLOW THROUGH PLACEMENT OF THE PARTITION
 step flow_partition make ci-flow THREADS="$THREADS"
-step floorplan_check make check-floorplan LEVEL=mbf_partition STAGE=ci
-step floorplan_check_selftest make check-floorplan-selftest
+step floorplan_check make check-floorplan LEVEL=mbf_partition THREADS="$THREADS"
+step floorplan_check_selftest make check-floorplan-selftest THREADS="$THREADS"
 
 # CONSTRAINTS BEFORE ROUTING
-step early_partition signoff_step "$LOGS/early_partition" run signoff/mbf_partition.toml \
-    --early build/mbf_partition/ci/3_1_global_place.odb -j "$THREADS" --out build/signoff/ci-early-mbf_partition
+step early_partition signoff_step "$LOGS/early_partition.verdict" run signoff/mbf_partition.toml \
+    --early build/mbf_partition/3_place.odb -j "$THREADS" --out build/signoff/ci-early-mbf_partition
 step synth_top make synth LEVEL=mbf_top THREADS="$THREADS"
-step early_top signoff_step "$LOGS/early_top" run signoff/mbf_top.toml \
+step early_top signoff_step "$LOGS/early_top.verdict" run signoff/mbf_top.toml \
     --early build/mbf_top/synth.v -j "$THREADS" --out build/signoff/ci-early-mbf_top
 
-echo "failed steps: ${failures[*]:-none}"
+wait
+
+passed=$(cat "$LOGS"/*.result | grep -c '^PASS')
+failed=$(cat "$LOGS"/*.result | grep -c '^FAIL')
+grep -h '^FAIL' "$LOGS"/*.result || true
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,3 +24,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Partition port budgets, derived in the constraints note
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "adc_sample*"
+modes = ["func", "shift"]
+input_ns = [1.0, 3.8]
+against = "pin"
+
+[[timing.port]]
+name = "load_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "sample_strobe"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+optional = true
+
+[[timing.port]]
+name = "sum_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+optional = true

@@ -15,9 +15,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "mbf_partition"
-lef = "build/mbf_partition/views/mbf_partition.lef"
+lef = "build/mbf_partition/mbf_partition.lef"
 gds = "build/mbf_partition/final.gds"
-lib = { slow = "build/mbf_partition/views/mbf_partition_slow.lib", typical = "build/mbf_partition/views/mbf_partition_typ.lib", fast = "build/mbf_partition/views/mbf_partition_fast.lib" }
+lib = { slow = "build/mbf_partition/mbf_partition_slow.lib", typical = "build/mbf_partition/mbf_partition_typ.lib", fast = "build/mbf_partition/mbf_partition_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -34,3 +34,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Port budgets that the locked limits leave to the implementation
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 3.8]
+optional = true
+
+[[timing.port]]
+name = "adc_sample*"
+modes = ["shift"]
+input_ns = [1.0, 3.4]
+
+[[timing.port]]
+name = "line_trigger"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "status_*"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "coded_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]

@@ -19,7 +19,7 @@ module mbf_top_tb;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 
-  localparam int AXI_TIMEOUT      = 200;       // ctl_clk cycles
+  localparam int AXI_TIMEOUT      = 200;       // host_clk cycles
   localparam int WATCHDOG_CYCLES  = 400000;    // core_clk cycles
   localparam int MAX_PRINTED      = 40;
 
@@ -31,18 +31,26 @@ module mbf_top_tb;
   real period_ns = 7.5;
   logic core_clk = 1'b0;
   logic ctl_clk = 1'b0;
+  logic host_clk = 1'b0;             // clock of the control domain, for the AXI master
+  bit   ctl_clk_held = 1'b0;
+  logic test_mode = 1'b0;
 
   // Both clocks change in the same step, so that a ctl_clk rising edge and
-  // its core_clk edge are one event for every flop.
+  // its core_clk edge are one event for every flop. In test mode the control
+  // domain runs on core_clk, and host_clk follows it.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1'b1;
-      ctl_clk = ~ctl_clk;
+      if (!ctl_clk_held)
+        ctl_clk = ~ctl_clk;
+      host_clk = test_mode ? 1'b1 : ctl_clk;
       #(period_ns / 2.0);
       core_clk = 1'b0;
+      if (test_mode)
+        host_clk = 1'b0;
     end
   end
 
@@ -77,7 +85,6 @@ module mbf_top_tb;
   wire           s_axi_rvalid;
   logic          s_axi_rready = 1'b1;
 
-  logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [9:0]    scan_in = '0;
   wire  [9:0]    scan_out;
@@ -132,6 +139,9 @@ module mbf_top_tb;
   // STIMULUS
 
   logic [31:0] stimulus_seed = 32'd1;
+  logic [31:0] window_seed = 32'd1;   // used for line samples window_first to window_last
+  int          window_first = -1;
+  int          window_last = -1;
 
   function automatic logic [11:0] stimulus(input logic [31:0] sample, input int element, input logic [31:0] seed);
     logic [31:0] hash;
@@ -441,6 +451,8 @@ module mbf_top_tb;
       if (core_reset_now) begin
         if (coded_ch0 !== '0 || coded_ch1 !== '0)
           fail($sformatf("coded channels not 0 during core reset at edge %0d", cycle));
+        if (status_error !== 1'b0)
+          fail($sformatf("status_error high during core reset at edge %0d", cycle));
       end else if (hold_known && !coded_valid && (coded_ch0 !== coded0_previous || coded_ch1 !== coded1_previous)) begin
         fail($sformatf("coded channels changed without coded_valid at edge %0d", cycle));
       end
@@ -461,7 +473,7 @@ module mbf_top_tb;
       trigger_previous = 1'b1;
     end else if (!core_up) begin
       release_edges++;
-      if (release_edges >= 2) begin
+      if (release_edges >= 2 || test_mode) begin
         core_up = 1'b1;
         trigger_previous = 1'b1;
       end
@@ -490,13 +502,15 @@ module mbf_top_tb;
   // Samples follow each rising edge of the forwarded clock by 2 ns, inside
   // the 1.0 to 3.4 ns window, and are captured at the next core edge.
   always @(posedge adc_clk_out[0]) begin
-    longint capture_edge;
-    longint sample;
+    longint      capture_edge;
+    longint      sample;
+    logic [31:0] seed;
     capture_edge = cycle + 1;
     #2;
     sample = (capture_edge - line_c0) / 5;
+    seed = (sample >= window_first && sample <= window_last) ? window_seed : stimulus_seed;
     for (int n = 0; n < 128; n++)
-      adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, stimulus_seed);
+      adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, seed);
   end
 
   // AXI PROTOCOL MONITOR
@@ -506,7 +520,11 @@ module mbf_top_tb;
   int writes_open = 0;
   int reads_open = 0;
 
-  always @(posedge ctl_clk) begin
+  // The synchronizer is bypassed in test mode, so the domain is up as soon as
+  // ctl_rst_n is high.
+  always @(posedge host_clk) begin
+    if (test_mode && ctl_rst_n)
+      ctl_up = 1'b1;
     if (checks_on) begin
       if (!ctl_up && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail($sformatf("AXI ready or valid high while the control domain is in reset (edge %0d)", cycle));
@@ -553,14 +571,14 @@ module mbf_top_tb;
     endcase
   endfunction
 
-  // Inputs change 1 ns after a ctl_clk edge, and ready and valid are
+  // Inputs change 1 ns after a host_clk edge, and ready and valid are
   // sampled at the edge.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output longint taken_edge);
     int waited;
     response = 2'b11;
     taken_edge = -1;
-    @(posedge ctl_clk);
+    @(posedge host_clk);
     #1;
     s_axi_awaddr = address;
     s_axi_awvalid = 1'b1;
@@ -570,7 +588,7 @@ module mbf_top_tb;
 
     waited = 0;
     forever begin
-      @(posedge ctl_clk);
+      @(posedge host_clk);
       if (s_axi_awready && s_axi_wready)
         break;
       if (s_axi_awready != s_axi_wready)
@@ -591,7 +609,7 @@ module mbf_top_tb;
 
     waited = 0;
     forever begin
-      @(posedge ctl_clk);
+      @(posedge host_clk);
       if (s_axi_bvalid) begin
         response = s_axi_bresp;
         break;
@@ -613,14 +631,14 @@ module mbf_top_tb;
     response = 2'b11;
     data = '0;
     taken_edge = -1;
-    @(posedge ctl_clk);
+    @(posedge host_clk);
     #1;
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
 
     waited = 0;
     forever begin
-      @(posedge ctl_clk);
+      @(posedge host_clk);
       if (s_axi_arready)
         break;
       waited++;
@@ -637,7 +655,7 @@ module mbf_top_tb;
 
     waited = 0;
     forever begin
-      @(posedge ctl_clk);
+      @(posedge host_clk);
       if (s_axi_rvalid) begin
         response = s_axi_rresp;
         data = s_axi_rdata;
@@ -680,6 +698,35 @@ module mbf_top_tb;
     axi_read(address, data, response, taken_edge);
     if (response !== OKAY)
       fail($sformatf("read of %h: response %0d", address, response));
+  endtask
+
+  // Presents a write at once and expects it taken at the next host_clk edge.
+  task automatic write_first_cycle(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    @(posedge host_clk);
+    if (!(s_axi_awready && s_axi_wready))
+      fail($sformatf("write to %h in the first cycle after the control reset was not taken", address));
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    response = 2'b11;
+    for (int waited = 0; waited < AXI_TIMEOUT; waited++) begin
+      @(posedge host_clk);
+      if (s_axi_bvalid) begin
+        response = s_axi_bresp;
+        break;
+      end
+    end
+    #1;
+    if (response !== OKAY)
+      fail($sformatf("write to %h after the control reset: response %0d", address, response));
+    else
+      shadow_write(address, data);
   endtask
 
   function automatic logic [11:0] table_address(input int entry, input bit high);
@@ -775,12 +822,12 @@ module mbf_top_tb;
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     shadow_reset();
-    repeat (6) @(posedge ctl_clk);
+    repeat (6) @(posedge host_clk);
     checks_on = 1'b1;
     #1;
     core_rst_n = 1'b1;
     ctl_rst_n = 1'b1;
-    repeat (4) @(posedge ctl_clk);
+    repeat (4) @(posedge host_clk);
     #1;
     wait_core_ready();
   endtask
@@ -797,6 +844,28 @@ module mbf_top_tb;
     #1;
     core_rst_n = 1'b1;
     wait_edges(2);
+  endtask
+
+  // TEST MODE
+
+  // ctl_clk stops low and test_mode rises while core_clk is low, so the
+  // control clock mux switches between two low inputs and makes no edge.
+  task automatic enter_test_mode();
+    @(negedge ctl_clk);
+    #1;
+    ctl_clk_held = 1'b1;
+    @(negedge core_clk);
+    #1;
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge core_clk);
+    #1;
+    test_mode = 1'b0;
+    @(posedge core_clk);
+    #1;
+    ctl_clk_held = 1'b0;
   endtask
 
   // CASE RUNNER
@@ -906,6 +975,14 @@ module mbf_top_tb;
     reg_write(table_address(5, 1'b1), 32'hDEADBEEF, SLVERR, 4'hC);
     table_check(5, 32'h55555555, 32'h66666666);
 
+    // Scan enable holds the table's memory enable off
+    scan_en = 1'b1;
+    axi_write(table_address(5, 1'b0), 32'hCAFEF00D, 4'hF, response, taken_edge);
+    axi_write(table_address(5, 1'b1), 32'hCAFEF00D, 4'hF, response, taken_edge);
+    wait_edges(4);
+    scan_en = 1'b0;
+    table_check(5, 32'h55555555, 32'h66666666);
+
     // Trigger between the two halves of an entry write
     load_case(PROTOCOL_CASE, ok);
     if (!ok)
@@ -958,9 +1035,13 @@ module mbf_top_tb;
     case_parameters(case_line_last);
     reg_write(REG_CTRL, 32'd1);
 
-    // Core reset in mid-receive, with a table read in flight
+    // Core reset in mid-receive, with a table read in flight and an error set
     expect_line(EXPECT_CASE, 0);
     trigger_now();
+    trigger_seen_at(line_trigger_edge + 20);
+    wait_edges(2);
+    if (status_error !== 1'b1)
+      fail("status_error low after an ignored trigger");
     reset_edge = line_c0 + 5 * (line_start + line_length / 2 + 4) + 2;
     fork
       begin
@@ -1025,39 +1106,16 @@ module mbf_top_tb;
     wait_until_edge(line_c0 + 5 * (line_start + line_length / 2));
 
     // Control reset in mid-line, first access as soon as the domain is up
-    @(posedge ctl_clk);
+    @(posedge host_clk);
     #1;
     ctl_rst_n = 1'b0;
     shadow_reset();
-    repeat (3) @(posedge ctl_clk);
+    repeat (3) @(posedge host_clk);
     #1;
     ctl_rst_n = 1'b1;
-    repeat (2) @(posedge ctl_clk);
+    repeat (2) @(posedge host_clk);
     #1;
-    s_axi_awaddr = REG_RX_LENGTH;
-    s_axi_wdata = 32'h000000AB;
-    s_axi_wstrb = 4'hF;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
-    @(posedge ctl_clk);
-    if (!(s_axi_awready && s_axi_wready))
-      fail("write in the first cycle after the control reset was not taken");
-    #1;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    response = 2'b11;
-    for (int waited = 0; waited < AXI_TIMEOUT; waited++) begin
-      @(posedge ctl_clk);
-      if (s_axi_bvalid) begin
-        response = s_axi_bresp;
-        break;
-      end
-    end
-    #1;
-    if (response !== OKAY)
-      fail($sformatf("write after the control reset: response %0d", response));
-    else
-      shadow_write(REG_RX_LENGTH, 32'h000000AB);
+    write_first_cycle(REG_RX_LENGTH, 32'h000000AB);
     reg_check(REG_RX_LENGTH, 32'h000000AB);
 
     // The line runs on with the parameters taken at its trigger
@@ -1295,10 +1353,73 @@ module mbf_top_tb;
     reg_write(REG_CTRL, 32'd0);
     reg_check(REG_STATUS, status_value(1'b0, 0));
 
-    // Test mode holds the forwarded clock low
-    test_mode = 1'b1;
+    // Scan enable holds the history writes off
+    // Every pointer clamps to 58.875, so receive samples 3 to 7 read line
+    // samples 10 to 13. Those are presented as 0x7FF between lines of 0x800,
+    // and with their writes held off the history still holds 0x800 there.
+    table_write(0, 32'h06011234, 32'h00000008);
+    reg_write(REG_LINE_LAST, 32'd0);
+    reg_write(REG_RX_LENGTH, 32'd16);
+    reg_write(REG_DIE_POS, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    window_seed = 32'd1;
+    window_first = 10;
+    window_last = 13;
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_until_edge(line_c0 + 5 * 10);
+    scan_en = 1'b1;
+    wait_until_edge(line_c0 + 5 * 16);
+    scan_en = 1'b0;
+    wait_line_done();
+    window_first = -1;
+    window_last = -1;
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h1);
+    reg_write(REG_ERROR, 32'hF);
+
+    // Test mode with ctl_clk stopped: the control domain runs on core_clk
+    // and the forwarded clock stays low while the sample clock runs
+    enter_test_mode();
     wait_edges(12);
-    test_mode = 1'b0;
+    reg_check(REG_ID, ID_VALUE);
+    reg_write(REG_RX_START, 32'h000000AB);
+    reg_check(REG_RX_START, 32'h000000AB);
+    table_write(9, 32'h13579BDF, 32'h2468ACE0);
+    table_check(9, 32'h13579BDF, 32'h2468ACE0);
+
+    // Control reset acts without the synchronizer
+    @(posedge host_clk);
+    #1;
+    ctl_rst_n = 1'b0;
+    shadow_reset();
+    repeat (2) @(posedge host_clk);
+    #1;
+    ctl_rst_n = 1'b1;
+    write_first_cycle(REG_RX_LENGTH, 32'h000000CD);
+    reg_check(REG_RX_START, 32'd70);
+    reg_check(REG_CTRL, 32'd0);
+    reg_check(REG_RX_LENGTH, 32'h000000CD);
+
+    // Core reset acts without the synchronizer, so a trigger two edges
+    // after the release already starts a line
+    reg_write(REG_CTRL, 32'd1);
+    core_reset_assert();
+    wait_edges(3);
+    expect_line(EXPECT_NONE, 0);
+    core_rst_n = 1'b1;
+    trigger_seen_at(cycle + 2);
+    if (!line_active)
+      fail("no line from a trigger two edges after a core reset in test mode");
+    wait_edges(10);
+    core_reset_assert();
+    wait_edges(3);
+    core_reset_release();
+    leave_test_mode();
+
+    reset_both();
+    reg_check(REG_ID, ID_VALUE);
+    table_check(9, 32'h13579BDF, 32'h2468ACE0);
   endtask
 
   // RUN CONTROL

@@ -52,10 +52,11 @@ scan_replace
 
 # POWER GRID
 source flow/$level/pdn.tcl
-pdngen
 
 # CHECKS
 stop_on_misses macros [check_macros]
 stop_on_misses supply [check_supply_pins]
+check_power_grid -net VDD -floorplanning -error_file $out/reports/floorplan_grid_VDD.txt
+check_power_grid -net VSS -floorplanning -error_file $out/reports/floorplan_grid_VSS.txt
 
 write_db $out/2_floorplan.odb

@@ -25,6 +25,7 @@ proc sram_lib {master corner} {
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set min_buffer {sg13g2_buf_1 A X}
+set tie_separation 5.0
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 
 # Probe, retention and clock-gate cells are kept out of mapping and repair.

@@ -40,7 +40,25 @@ setattr -set keep 1 t:sg13g2_*
 setattr -set keep 1 t:RM_IHPSG13_*
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -run :fine
+synth -top $design -flatten -run :coarse
+yosys proc
+flatten
+opt_clean
+
+# KEPT REGISTERS
+# The RTL marks duplicated registers (regional gate enables, per-lane
+# copies) with a keep attribute on the variable. A keep on the wire alone
+# does not stop opt_merge from merging the flops behind it, nor wreduce from
+# folding the equal bits of one multi-bit flop. The flops that drive such
+# wires, or the wires joined to them across a flattened port, are split
+# into single bits and each bit is kept. opt_clean first turns the port
+# buffers of flatten into plain aliases, which %a follows.
+select -set keep_nets w:* a:keep %i %a
+simplemap @keep_nets %ci1 {t:$*dff*} %i
+setattr -set keep 1 @keep_nets %ci1 w:* %d
+tee -q -o $out/reports/synth_kept_nets.txt select -list @keep_nets
+
+synth -top $design -flatten -run coarse:fine
 tee -q -o $out/kept_cells.txt select -list t:sg13g2_*
 synth -top $design -run fine:check
 chformal -remove

@@ -266,6 +266,17 @@ proc band_rows {} {
   return $bands
 }
 
+proc macros_beside {low high} {
+  set names {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $high && [$box yMax] > $low} {
+      lappend names [string map {\\ {}} [lindex [split [$inst getName] .] 0]]
+    }
+  }
+  return $names
+}
+
 proc report_placed_level {file} {
   set handle [open $file w]
   set cells 0
@@ -295,9 +306,28 @@ proc report_placed_level {file} {
   puts $handle ""
 
   # Utilization by band, from south to north
-  puts $handle [format "%-24s %10s %12s %12s %8s" band "height um" "rows um2" "cells um2" "util %"]
-  foreach band [band_rows] {
+  # Bands free of macros take the level's band names in order. The others
+  # are named after the macros beside them.
+  set bands [band_rows]
+  set free_bands 0
+  foreach band $bands {
+    if {[llength [macros_beside {*}$band]] == 0} {
+      incr free_bands
+    }
+  }
+  set names [expr {[llength $::band_names] == $free_bands ? $::band_names : {}}]
+  puts $handle [format "%-24s %-18s %10s %12s %12s %8s" band "y um" "height um" "rows um2" "cells um2" "util %"]
+  foreach band $bands {
     lassign $band low high
+    set beside [macros_beside $low $high]
+    if {[llength $beside] == 0} {
+      set label [expr {[llength $names] > 0 ? [lindex $names 0] : "logic"}]
+      set names [lrange $names 1 end]
+    } elseif {[llength $beside] <= 2} {
+      set label "beside [join $beside { }]"
+    } else {
+      set label "beside [llength $beside] macros"
+    }
     set rows 0.0
     foreach row [[block] getRows] {
       set box [$row getBBox]
@@ -316,9 +346,9 @@ proc report_placed_level {file} {
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
       }
     }
-    set name [format "%.1f to %.1f" [microns $low] [microns $high]]
+    set span [format "%.1f to %.1f" [microns $low] [microns $high]]
     set percent [expr {$rows > 0 ? 100.0 * $used / $rows : 0.0}]
-    puts $handle [format "%-24s %10.1f %12.0f %12.0f %8.1f" $name [microns [expr {$high - $low}]] $rows $used $percent]
+    puts $handle [format "%-24s %-18s %10.1f %12.0f %12.0f %8.1f" $label $span [microns [expr {$high - $low}]] $rows $used $percent]
   }
   puts $handle ""
 
@@ -339,6 +369,13 @@ proc fix_cell_at {inst x y} {
   set row [dbu $::row_height]
   set x [expr {[$core xMin] + round(([dbu $x] - [$core xMin]) / double($site)) * $site}]
   set y [expr {[$core yMin] + round(([dbu $y] - [$core yMin]) / double($row)) * $row}]
+  # The cell takes its row's orientation, or its supply pins miss the rails.
+  foreach site_row [[block] getRows] {
+    if {[[$site_row getBBox] yMin] == $y} {
+      $inst setOrient [$site_row getOrient]
+      break
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
@@ -352,6 +389,69 @@ proc driver_instance {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# REPAIR
+# repair_timing can string long chains of rebuffer cells on one path and
+# then fail on it. Chains longer than the limit are taken out again. A
+# chain is counted back from each rebuffer cell through the rebuffer cells
+# that drive it.
+proc remove_rebuffer_chains {limit report} {
+  set depth [dict create]
+  set buffers {}
+  foreach inst [[block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set chain [list $inst]
+    set driver [rebuffer_driver $inst]
+    while {$driver ne "NULL" && ![dict exists $depth [$driver getName]]} {
+      lappend chain $driver
+      set driver [rebuffer_driver $driver]
+    }
+    set base [expr {$driver eq "NULL" ? 0 : [dict get $depth [$driver getName]]}]
+    foreach link [lreverse $chain] {
+      incr base
+      dict set depth [$link getName] $base
+    }
+  }
+
+  set removed {}
+  set longest 0
+  foreach inst $buffers {
+    set length [dict get $depth [$inst getName]]
+    set longest [expr {max($longest, $length)}]
+    if {$length > $limit} {
+      for {set link $inst} {$link ne "NULL"} {set link [rebuffer_driver $link]} {
+        if {[$link getName] ni $removed} {
+          lappend removed [$link getName]
+        }
+      }
+    }
+  }
+  set handle [open $report w]
+  puts $handle "rebuffer cells      [llength $buffers]"
+  puts $handle "longest chain       $longest"
+  puts $handle "chain limit         $limit"
+  puts $handle "cells removed       [llength $removed]"
+  close $handle
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+}
+
+proc rebuffer_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [driver_instance [$iterm getNet]]
+      if {$driver ne "NULL" && [string match rebuffer* [$driver getName]]} {
+        return $driver
+      }
     }
   }
   return NULL

@@ -23,3 +23,5 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $supply_pin_layer]
+
+pdngen

@@ -20,6 +20,13 @@ set sram_orientations {MX R0 MX R0}
 
 # PLACEMENT
 set place_density 0.62
+set band_names {south "band A" gap "band B" north}
+
+# TIMING REPAIR
+set setup_margin 0.2
+set repair_passes 5
+set repair_tns_percent 100
+set rebuffer_chain_limit 8
 
 # PINS
 set sample_bus adc_sample

@@ -45,3 +45,39 @@ add_pdn_stripe -grid table -layer Metal5 -width $macro_strap_width -pitch $macro
 add_pdn_connect -grid table -layers {Metal4 Metal5}
 add_pdn_connect -grid table -layers [list Metal5 $supply_pin_layer]
 
+pdngen
+
+# STRAPS OVER THE PARTITIONS
+# pdngen cuts the core straps at every macro. Over each partition the cut
+# strap is laid again on the partition's own TopMetal1 supply pins, edge to
+# edge, so that it joins the pieces below and above and the pins become
+# part of one continuous strap. The new segments are supply pins too, like
+# the rest of the strap.
+set strap_layer [[[block] getTech] findLayer $supply_pin_layer]
+foreach inst $partitions {
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is [$inst getOrient]; the straps over it assume R0"
+  }
+  set box [$inst getBBox]
+  set origin_x [lindex [$inst getOrigin] 0]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set supply_pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $supply_pin_layer} {
+          continue
+        }
+        set x_low [expr {$origin_x + [$shape xMin]}]
+        set x_high [expr {$origin_x + [$shape xMax]}]
+        odb::dbSBox_create $swire $strap_layer $x_low [$box yMin] $x_high [$box yMax] STRIPE
+        odb::dbBox_create $supply_pin $strap_layer $x_low [$box yMin] $x_high [$box yMax]
+      }
+    }
+  }
+}

@@ -32,6 +32,13 @@ set pin_layer_horizontal Metal3
 
 # PLACEMENT
 set place_density 0.55
+set band_names {strip "port band"}
+
+# TIMING REPAIR
+set setup_margin 0.2
+set repair_passes 5
+set repair_tns_percent 100
+set rebuffer_chain_limit 8
 
 # ROUTING
 set min_routing_layer Metal2

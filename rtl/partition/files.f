@@ -1,6 +1,7 @@
 rtl/common/mbf_clock_and.sv
 rtl/common/mbf_clock_buffer.sv
 rtl/common/mbf_history_ram.sv
+rtl/common/mbf_reset_sync.sv
 rtl/partition/mbf_capture.sv
 rtl/partition/mbf_element.sv
 rtl/partition/mbf_fetch.sv

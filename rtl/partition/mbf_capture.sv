@@ -1,45 +1,65 @@
 // Sample capture, pair hold registers and port A write schedule.
 module mbf_capture (
-  input  logic         clk,
-  input  logic [383:0] adc_sample,
-  input  logic         sample_strobe,
-  input  logic [3:0]   phase,
-  input  logic         hold_group,      // group that holds the captured sample
-  input  logic [4:0]   write_pair,
-  output logic [3:0]   write_enable,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [383:0]     adc_sample,
+  input  logic [3:0]       capture_strobe,  // one copy per SRAM
+  input  logic [3:0][1:0]  hold_strobe,     // per SRAM and group
+  input  logic [4:0]       write_pair,
+  output logic [3:0]       write_enable,
   output logic [3:0][7:0]  write_address,
   output logic [3:0][31:0] write_data
 );
 
   logic [11:0] sample [32];
   logic [11:0] hold [32];
-  logic [1:0]  place;
-  logic        write_group;
+
+  // One-hot element of SRAM m that writes in this cycle. Each SRAM keeps its
+  // own copy, so that the select of its data mux stays local.
+  (* keep *) logic [3:0][7:0] write_slot;
 
   // CAPTURE AND HOLD
   // Only the group that completes no pair with this sample keeps it for the next period.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
-      if (sample_strobe) begin
+      if (capture_strobe[e / 8]) begin
         sample[e] <= adc_sample[12 * e +: 12];
       end
-      if (sample_strobe & (hold_group == e[2])) begin
+      if (hold_strobe[e / 8][e % 8 / 4]) begin
         hold[e] <= sample[e];
       end
     end
   end
 
-  // PORT A WRITES
-  assign write_group = ~hold_group;
-  assign place = {phase[3] | phase[2], phase[3] | phase[1]};
+  // WRITE SCHEDULE
+  // The group that has just held a sample completes its pairs in the next
+  // four cycles, one element per cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        for (int g = 0; g < 2; g++) begin
+          write_slot[m][4 * g] <= hold_strobe[m][g];
+          for (int c = 1; c < 4; c++) begin
+            write_slot[m][4 * g + c] <= write_slot[m][4 * g + c - 1];
+          end
+        end
+      end
+    end
+  end
 
+  // PORT A WRITES
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      write_enable[m] = |phase;
-      write_address[m] = {write_group, place, write_pair};
+      write_enable[m] = |write_slot[m];
+      write_address[m] = {|write_slot[m][7:4],
+                          |{write_slot[m][7:6], write_slot[m][3:2]},
+                          |{write_slot[m][7], write_slot[m][5], write_slot[m][3], write_slot[m][1]},
+                          write_pair};
       write_data[m] = '0;
-      for (int c = 0; c < 4; c++) begin
-        write_data[m] |= {32{phase[c]}} & {4'd0, sample[8 * m + 4 * write_group + c], 4'd0, hold[8 * m + 4 * write_group + c]};
+      for (int k = 0; k < 8; k++) begin
+        write_data[m] |= {32{write_slot[m][k]}} & {4'd0, sample[8 * m + k], 4'd0, hold[8 * m + k]};
       end
     end
   end

@@ -1,6 +1,6 @@
 // Receive partition of 32 elements with its four history SRAMs.
 module mbf_partition #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic                   core_clk,
   input  logic                   rst_n,
@@ -50,7 +50,20 @@ module mbf_partition #(
     return found;
   endfunction
 
-  logic [4:0]             phase;            // one-hot cycle of the sample period
+  logic                   reset_n;
+
+  (* keep *) logic        strobe;           // sequencing copy of the entry strobe
+  (* keep *) logic [3:0]  capture_strobe;   // sample registers of SRAM m
+  (* keep *) logic [3:0][1:0] hold_strobe;  // hold registers of SRAM m, group g
+  logic                   entry_prime;
+  logic                   entry_receive;
+  logic                   entry_load;
+  logic [4:0]             entry_element;
+  logic [29:0]            entry_pointer;
+  logic [22:0]            entry_rate;
+  logic [18:0]            entry_change;
+
+  (* keep *) logic [4:0]  phase;            // one-hot cycle of the sample period
   logic [5:0]             sample_count;
   logic                   captured_prime;
   logic                   captured_receive;
@@ -58,6 +71,10 @@ module mbf_partition #(
   logic                   process_receive;
   logic [4:0]             write_pair;
   logic [31:0]            load_strobe;
+  logic [LANES-1:0]       load_lane;
+  logic [29:0]            load_pointer_staged;
+  logic [22:0]            load_rate_staged;
+  logic [18:0]            load_change_staged;
 
   logic [3:0]             write_enable;
   logic [3:0][7:0]        write_address;
@@ -97,11 +114,51 @@ module mbf_partition #(
   logic                   clock_enable;
   logic                   adc_clk_gated;
 
+  // RESET
+  mbf_reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reset_n)
+  );
+
+  // ENTRY REGISTERS
+  // The strobe arrives two edges before each capture edge and is registered
+  // here in several copies, so that no copy drives more than about a hundred
+  // enables. The hold copies also carry the group that keeps the sample.
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      strobe <= 1'b0;
+      capture_strobe <= '0;
+      hold_strobe <= '0;
+      entry_prime <= 1'b0;
+      entry_receive <= 1'b0;
+      entry_load <= 1'b0;
+    end else begin
+      strobe <= sample_strobe;
+      capture_strobe <= {4{sample_strobe}};
+      for (int m = 0; m < 4; m++) begin
+        hold_strobe[m][0] <= sample_strobe & ~sample_count[0];
+        hold_strobe[m][1] <= sample_strobe & sample_count[0];
+      end
+      entry_prime <= seq_prime;
+      entry_receive <= seq_receive;
+      entry_load <= load_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    entry_element <= load_element;
+    entry_pointer <= load_pointer;
+    entry_rate <= load_rate;
+    entry_change <= load_change;
+  end
+
   // SAMPLE TIMING
   // The elements work on the sample before the newest, so its mode is kept
   // one period longer.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       phase <= '0;
       sample_count <= '0;
       captured_prime <= 1'b0;
@@ -109,11 +166,11 @@ module mbf_partition #(
       process_prime <= 1'b0;
       process_receive <= 1'b0;
     end else begin
-      phase <= {phase[3:0], sample_strobe};
-      if (sample_strobe) begin
+      phase <= {phase[3:0], strobe};
+      if (strobe) begin
         sample_count <= sample_count + 6'd1;
-        captured_prime <= seq_prime;
-        captured_receive <= seq_receive;
+        captured_prime <= entry_prime;
+        captured_receive <= entry_receive;
         process_prime <= captured_prime;
         process_receive <= captured_receive;
       end
@@ -125,15 +182,15 @@ module mbf_partition #(
   assign write_pair = sample_count[0] ? sample_count[5:1] : sample_count[5:1] - 5'd1;
 
   mbf_capture u_capture (
-    .clk           (core_clk),
-    .adc_sample    (adc_sample),
-    .sample_strobe (sample_strobe),
-    .phase         (phase[3:0]),
-    .hold_group    (sample_count[0]),
-    .write_pair    (write_pair),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data)
+    .clk            (core_clk),
+    .rst_n          (reset_n),
+    .adc_sample     (adc_sample),
+    .capture_strobe (capture_strobe),
+    .hold_strobe    (hold_strobe),
+    .write_pair     (write_pair),
+    .write_enable   (write_enable),
+    .write_address  (write_address),
+    .write_data     (write_data)
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_memory
@@ -150,7 +207,7 @@ module mbf_partition #(
 
     mbf_fetch u_fetch (
       .clk          (core_clk),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .request      (request[8 * m +: 8]),
       .request_pair (request_pair[8 * m +: 8]),
       .pair_base    (pair_base[8 * m +: 8]),
@@ -164,12 +221,30 @@ module mbf_partition #(
     );
   end
 
-  // ELEMENTS
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      load_strobe[e] = load_valid & (load_element == 5'(e));
+  // LOAD DECODE
+  // The element is decoded one cycle after the entry, so that the strobe
+  // reaches the lanes' write ports from a flop.
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      load_strobe <= '0;
+      load_lane <= '0;
+    end else begin
+      for (int e = 0; e < 32; e++) begin
+        load_strobe[e] <= entry_load & (entry_element == 5'(e));
+      end
+      for (int l = 0; l < LANES; l++) begin
+        load_lane[l] <= entry_load & (entry_element >= 5'(lane_first(l))) & ({1'b0, entry_element} < 6'(lane_first(l + 1)));
+      end
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    load_pointer_staged <= entry_pointer;
+    load_rate_staged <= entry_rate;
+    load_change_staged <= entry_change;
+  end
+
+  // ELEMENTS
 
   for (genvar e = 0; e < 32; e++) begin : g_element
     localparam int LANE = lane_of(e);
@@ -177,12 +252,12 @@ module mbf_partition #(
 
     mbf_element u_element (
       .clk           (core_clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .state_write   (state_write[LANE][PLACE]),
       .write_pointer (write_pointer[LANE]),
       .write_rate    (write_rate[LANE]),
       .load          (load_strobe[e]),
-      .load_change   (load_change),
+      .load_change   (load_change_staged),
       .window_write  (window_write[LANE][PLACE]),
       .window_setup  (window_setup[LANE]),
       .window_shift  (window_shift[LANE]),
@@ -211,8 +286,8 @@ module mbf_partition #(
       .COUNT (lane_first(l + 1) - lane_first(l))
     ) u_lane (
       .clk            (core_clk),
-      .rst_n          (rst_n),
-      .phase          (phase),
+      .rst_n          (reset_n),
+      .strobe         (strobe),
       .sample_count   (sample_count),
       .prime          (process_prime),
       .receive        (process_receive),
@@ -225,8 +300,9 @@ module mbf_partition #(
       .init           (init),
       .window         (window),
       .load_strobe    (load_strobe),
-      .load_pointer   (load_pointer),
-      .load_rate      (load_rate),
+      .load_here      (load_lane[l]),
+      .load_pointer   (load_pointer_staged),
+      .load_rate      (load_rate_staged),
       .state_write    (state_write[l]),
       .write_pointer  (write_pointer[l]),
       .write_rate     (write_rate[l]),
@@ -244,13 +320,13 @@ module mbf_partition #(
   end
 
   // SUBAPERTURE SUMS
-  // The last element of a sample is read in phase 4 and reaches the adder
-  // stage in phase 2 of the next period.
+  // The last element of a sample is read in phase 4 and reaches the
+  // accumulate stage in phase 2 of the next period.
   mbf_sum #(
     .LANES (LANES)
   ) u_sum (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .last           (phase[2]),
     .period_end     (phase[4]),
     .receive        (process_receive),
@@ -288,7 +364,7 @@ module mbf_partition #(
   // covers idle and receive only.
   for (genvar m = 0; m < 4; m++) begin : g_check
     always @(posedge core_clk) begin
-      if (rst_n & ~process_prime & read_enable[m]) begin
+      if (reset_n & ~process_prime & read_enable[m]) begin
         history_order : assert ((read_address[m][7] == sample_count[0]) | (read_address[m][4:0] != write_pair));
       end
     end

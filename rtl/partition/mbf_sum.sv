@@ -1,17 +1,17 @@
 // Subaperture adders and the per-sample error bits.
 module mbf_sum #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             last,           // last element of a sample in the adder stage
+  input  logic             last,           // last element of a sample in the accumulate stage
   input  logic             period_end,
   input  logic             receive,
 
   input  logic [LANES-1:0][14:0] product,
   input  logic [LANES-1:0] product_valid,
   input  logic [LANES-1:0] product_high,
-  input  logic [LANES-1:0] clamp_error,
+  input  logic [LANES-1:0] clamp_error,    // one cycle after the product
   input  logic [LANES-1:0] underrun_error,
 
   output logic [18:0]      sum_sub0,
@@ -20,84 +20,99 @@ module mbf_sum #(
   output logic [1:0]       sum_error
 );
 
-  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int GROUPS = (LANES + 3) / 4;
 
-  logic [2*PAIRS-1:0][15:0] term0;
-  logic [2*PAIRS-1:0][15:0] term1;
-  logic [PAIRS-1:0][15:0]   pair0;
-  logic [PAIRS-1:0][15:0]   pair1;
-  logic [1:0]               pair_error;
-  logic [18:0]              part0;
-  logic [18:0]              part1;
-  logic [18:0]              total0;
-  logic [18:0]              total1;
-  logic [1:0]               error_total;
-  logic [18:0]              accumulator0;
-  logic [18:0]              accumulator1;
-  logic [1:0]               error_seen;
-  logic                     sample_receive;
+  logic [1:0][4*GROUPS-1:0][18:0] term;      // subaperture, lane
+  logic [1:0][GROUPS-1:0][18:0]   group_total;
+  logic [1:0][GROUPS-1:0][16:0]   group;
+  logic [1:0][18:0]               total;
+  logic [1:0][18:0]               accumulator;
+  logic [1:0]                     error_total;
+  logic [1:0]                     error_seen;
+  logic                           sample_receive;
+
+  // ADDERS
+  // Sums are reduced in carry-save form, and the last add picks its upper
+  // ten bits by the carry out of the lower nine, since synthesis maps every
+  // adder as a ripple chain.
+  function automatic logic [1:0][18:0] compress(logic [18:0] a, logic [18:0] b, logic [18:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [18:0] resolve(logic [1:0][18:0] saved);
+    logic [9:0] low;
+    logic [9:0] high;
+    logic [9:0] high_carry;
+    low = {1'b0, saved[0][8:0]} + {1'b0, saved[1][8:0]};
+    high = saved[0][18:9] + saved[1][18:9];
+    high_carry = saved[0][18:9] + saved[1][18:9] + 10'd1;
+    resolve = {low[9] ? high_carry : high, low[8:0]};
+  endfunction
 
   // LANE TERMS
-  for (genvar l = 0; l < 2 * PAIRS; l++) begin : g_term
+  for (genvar l = 0; l < 4 * GROUPS; l++) begin : g_term
     if (l < LANES) begin : g_lane
-      assign term0[l] = (product_valid[l] & ~product_high[l]) ? 16'(signed'(product[l])) : 16'd0;
-      assign term1[l] = (product_valid[l] & product_high[l]) ? 16'(signed'(product[l])) : 16'd0;
+      assign term[0][l] = (product_valid[l] & ~product_high[l]) ? 19'(signed'(product[l])) : 19'd0;
+      assign term[1][l] = (product_valid[l] & product_high[l]) ? 19'(signed'(product[l])) : 19'd0;
     end else begin : g_pad
-      assign term0[l] = '0;
-      assign term1[l] = '0;
+      assign term[0][l] = '0;
+      assign term[1][l] = '0;
     end
   end
 
-  // PAIR SUMS
-  // Lanes are added in pairs first to keep the accumulate stage short.
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pair0[p] <= '0;
-        pair1[p] <= '0;
-      end else begin
-        pair0[p] <= term0[2 * p] + term0[2 * p + 1];
-        pair1[p] <= term1[2 * p] + term1[2 * p + 1];
+  // GROUP SUMS
+  // Four lanes are added ahead of the accumulator to keep its stage short.
+  always_comb begin
+    logic [1:0][18:0] saved;
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        saved = compress(term[b][4 * g], term[b][4 * g + 1], term[b][4 * g + 2]);
+        saved = compress(saved[0], saved[1], term[b][4 * g + 3]);
+        group_total[b][g] = resolve(saved);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_error <= '0;
+      group <= '0;
     end else begin
-      pair_error <= {|underrun_error, |clamp_error};
-    end
-  end
-
-  always_comb begin
-    part0 = '0;
-    part1 = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      part0 = part0 + 19'(signed'(pair0[p]));
-      part1 = part1 + 19'(signed'(pair1[p]));
+      for (int b = 0; b < 2; b++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group[b][g] <= group_total[b][g][16:0];
+        end
+      end
     end
   end
 
   // ACCUMULATE
-  assign total0 = accumulator0 + part0;
-  assign total1 = accumulator1 + part1;
-  assign error_total = error_seen | pair_error;
+  // The error bits come from the lanes one cycle later than the products,
+  // so they join here without a group stage.
+  always_comb begin
+    logic [1:0][18:0] saved;
+    for (int b = 0; b < 2; b++) begin
+      saved = compress(accumulator[b], 19'(signed'(group[b][0])), 19'(signed'(group[b][1])));
+      for (int g = 2; g < GROUPS; g++) begin
+        saved = compress(saved[0], saved[1], 19'(signed'(group[b][g])));
+      end
+      total[b] = resolve(saved);
+    end
+  end
+
+  assign error_total = error_seen | {|underrun_error, |clamp_error};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator0 <= '0;
-      accumulator1 <= '0;
+      accumulator <= '0;
       error_seen <= '0;
       sample_receive <= 1'b0;
     end else begin
       if (last) begin
-        accumulator0 <= '0;
-        accumulator1 <= '0;
+        accumulator <= '0;
         error_seen <= '0;
       end else begin
-        accumulator0 <= total0;
-        accumulator1 <= total1;
+        accumulator <= total;
         error_seen <= error_total;
       end
       if (period_end) begin
@@ -116,8 +131,8 @@ module mbf_sum #(
     end else begin
       sum_valid <= last & sample_receive;
       if (last & sample_receive) begin
-        sum_sub0 <= total0;
-        sum_sub1 <= total1;
+        sum_sub0 <= total[0];
+        sum_sub1 <= total[1];
         sum_error <= error_total;
       end
     end

@@ -5,7 +5,7 @@ module mbf_beam_engine (
   input  logic        start,
   input  logic [63:0] table_data,
   input  logic [2:0]  die_position,     // {ROW, COL}
-  output logic        seed_load,
+  output logic [7:0]  seed_load,        // one copy per code generator
   output logic [15:0] seed,
   output logic [3:0]  load_valid,
   output logic [4:0]  load_element,
@@ -18,20 +18,33 @@ module mbf_beam_engine (
   localparam logic signed [22:0] POINTER_LIMIT = 23'sd241152;   // 58.875 samples in 2^-12 units
 
   // ENTRY
+  // The table output goes straight into a register without an enable,
+  // because the SRAM's clock-to-output leaves little of the cycle. The
+  // word read for the line is there at the start edge.
+  logic [63:0] table_word;
   logic [63:0] entry;
+  logic        entry_load;
   logic        offset_load;
+
+  (* keep *) logic [7:0] seed_flop;
+
+  assign seed_load = seed_flop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_word <= 64'd0;
       entry <= 64'd0;
-      seed_load <= 1'b0;
+      entry_load <= 1'b0;
+      seed_flop <= 8'd0;
       offset_load <= 1'b0;
     end else begin
-      if (start) begin
-        entry <= table_data;
+      table_word <= table_data;
+      if (entry_load) begin
+        entry <= table_word;
       end
-      seed_load <= start;
-      offset_load <= seed_load;
+      entry_load <= start;
+      seed_flop <= {8{entry_load}};
+      offset_load <= seed_flop[0];
     end
   end
 
@@ -62,7 +75,7 @@ module mbf_beam_engine (
       slope_magnitude <= 11'd0;
       steer_offset <= 16'd0;
     end else begin
-      if (seed_load) begin
+      if (seed_flop[0]) begin
         slope_magnitude <= {1'b0, slope_x_magnitude} + {1'b0, slope_y_magnitude};
       end
       if (offset_load) begin
@@ -95,6 +108,8 @@ module mbf_beam_engine (
   // is {u, 1} with its top bit inverted.
   logic [4:0]        column;
   logic [4:0]        row;
+  logic              p_valid;
+  logic [6:0]        p_element;
   logic signed [5:0] x_position;
   logic signed [5:0] y_position;
   logic [4:0]        x_magnitude;
@@ -102,10 +117,24 @@ module mbf_beam_engine (
 
   assign column = {die_position[0], element[6:5], element[1:0]};
   assign row = {die_position[2:1], element[4:2]};
-  assign x_position = {~column[4], column[3:0], 1'b1};
-  assign y_position = {~row[4], row[3:0], 1'b1};
-  assign x_magnitude = {column[4] ? column[3:0] : ~column[3:0], 1'b1};
-  assign y_magnitude = {row[4] ? row[3:0] : ~row[3:0], 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_element <= 7'd0;
+      x_position <= 6'sd0;
+      y_position <= 6'sd0;
+      x_magnitude <= 5'd0;
+      y_magnitude <= 5'd0;
+    end else begin
+      p_valid <= issuing;
+      p_element <= element;
+      x_position <= {~column[4], column[3:0], 1'b1};
+      y_position <= {~row[4], row[3:0], 1'b1};
+      x_magnitude <= {column[4] ? column[3:0] : ~column[3:0], 1'b1};
+      y_magnitude <= {row[4] ? row[3:0] : ~row[3:0], 1'b1};
+    end
+  end
 
   // STAGE A: STEERING PRODUCTS AND SQUARES
   logic               a_valid;
@@ -124,8 +153,8 @@ module mbf_beam_engine (
       a_x_square <= 10'd0;
       a_y_square <= 10'd0;
     end else begin
-      a_valid <= issuing;
-      a_element <= element;
+      a_valid <= p_valid;
+      a_element <= p_element;
       a_steer_x <= slope_x * x_position;
       a_steer_y <= slope_y * y_position;
       a_x_square <= x_magnitude * x_magnitude;
@@ -138,29 +167,44 @@ module mbf_beam_engine (
   logic               b_valid;
   logic [6:0]         b_element;
   logic [15:0]        b_steer;
-  logic [10:0]        b_weight;     // 1922 - r2
+  logic [10:0]        weight;       // 1922 - r2
+
+  // One copy of the weight for each pair of focus products, to keep the
+  // fanout of each bit low on the multiplier inputs.
+  (* keep *) logic [10:0] b_weight_offset;
+  (* keep *) logic [10:0] b_weight_rate;
+  (* keep *) logic [10:0] b_weight_change;
 
   // never negative, at most 63488
   assign steer_sum = a_steer_x + a_steer_y + $signed({1'b0, steer_offset});
+  assign weight = 11'd1922 - ({1'b0, a_x_square} + {1'b0, a_y_square});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_element <= 7'd0;
       b_steer <= 16'd0;
-      b_weight <= 11'd0;
+      b_weight_offset <= 11'd0;
+      b_weight_rate <= 11'd0;
+      b_weight_change <= 11'd0;
     end else begin
       b_valid <= a_valid;
       b_element <= a_element;
       b_steer <= steer_sum[15:0];
-      b_weight <= 11'd1922 - ({1'b0, a_x_square} + {1'b0, a_y_square});
+      b_weight_offset <= weight;
+      b_weight_rate <= weight;
+      b_weight_change <= weight;
     end
   end
 
   // STAGE C: FOCUS PARTIAL PRODUCTS
   // Each product with the focusing weight is split at bit 6 to keep the stage short.
-  logic signed [6:0]  weight_low;
-  logic signed [5:0]  weight_high;
+  logic signed [6:0]  offset_weight_low;
+  logic signed [5:0]  offset_weight_high;
+  logic signed [6:0]  rate_weight_low;
+  logic signed [5:0]  rate_weight_high;
+  logic signed [6:0]  change_weight_low;
+  logic signed [5:0]  change_weight_high;
   logic               c_valid;
   logic [6:0]         c_element;
   logic [15:0]        c_steer;
@@ -171,8 +215,12 @@ module mbf_beam_engine (
   logic signed [13:0] c_change_low;
   logic signed [12:0] c_change_high;
 
-  assign weight_low = {1'b0, b_weight[5:0]};
-  assign weight_high = {1'b0, b_weight[10:6]};
+  assign offset_weight_low = {1'b0, b_weight_offset[5:0]};
+  assign offset_weight_high = {1'b0, b_weight_offset[10:6]};
+  assign rate_weight_low = {1'b0, b_weight_rate[5:0]};
+  assign rate_weight_high = {1'b0, b_weight_rate[10:6]};
+  assign change_weight_low = {1'b0, b_weight_change[5:0]};
+  assign change_weight_high = {1'b0, b_weight_change[10:6]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,12 +237,12 @@ module mbf_beam_engine (
       c_valid <= b_valid;
       c_element <= b_element;
       c_steer <= b_steer;
-      c_offset_low <= weight_low * focus_offset;
-      c_offset_high <= weight_high * focus_offset;
-      c_rate_low <= weight_low * focus_rate;
-      c_rate_high <= weight_high * focus_rate;
-      c_change_low <= weight_low * focus_change;
-      c_change_high <= weight_high * focus_change;
+      c_offset_low <= offset_weight_low * focus_offset;
+      c_offset_high <= offset_weight_high * focus_offset;
+      c_rate_low <= rate_weight_low * focus_rate;
+      c_rate_high <= rate_weight_high * focus_rate;
+      c_change_low <= change_weight_low * focus_change;
+      c_change_high <= change_weight_high * focus_change;
     end
   end
 

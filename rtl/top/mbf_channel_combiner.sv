@@ -17,87 +17,125 @@ module mbf_channel_combiner (
 );
 
   // ARRIVAL
-  // Sums of receive sample t arrive in one of the first four cycles after
-  // C(t+2) and are held here until the next capture edge C(t+3).
-  logic                    sum_arrived;
+  // The partitions hold their sums until the next sum_valid, so the sums
+  // are registered at every edge without an enable. Sums of receive sample
+  // t are registered in the partitions at C(t+2)+3 and are here from the
+  // edge after, so arrived falls in the strobe cycle before C(t+3).
+  logic                    arrived;
+  logic                    sum_pending;
+  logic                    sum_ready;
   logic [3:0][18:0]        held_sub0;
   logic [3:0][18:0]        held_sub1;
-  logic                    sum_pending;
-
-  assign sum_arrived = |sum_valid;
+  logic [3:0][1:0]         held_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      arrived <= 1'b0;
+      sum_pending <= 1'b0;
       held_sub0 <= '0;
       held_sub1 <= '0;
-      sum_pending <= 1'b0;
+      held_error <= '0;
       clamp_event <= 1'b0;
       underrun_event <= 1'b0;
     end else begin
-      if (sum_arrived) begin
-        held_sub0 <= sum_sub0;
-        held_sub1 <= sum_sub1;
-      end
-      if (sum_arrived) begin
-        sum_pending <= 1'b1;
-      end else if (sample_strobe) begin
-        sum_pending <= 1'b0;
-      end
-      clamp_event <= sum_arrived & (sum_error[0][0] | sum_error[1][0] | sum_error[2][0] | sum_error[3][0]);
-      underrun_event <= sum_arrived & (sum_error[0][1] | sum_error[1][1] | sum_error[2][1] | sum_error[3][1]);
+      arrived <= |sum_valid;
+      sum_pending <= sum_ready & ~sample_strobe;
+      held_sub0 <= sum_sub0;
+      held_sub1 <= sum_sub1;
+      held_error <= sum_error;
+      clamp_event <= arrived & (held_error[0][0] | held_error[1][0] | held_error[2][0] | held_error[3][0]);
+      underrun_event <= arrived & (held_error[0][1] | held_error[1][1] | held_error[2][1] | held_error[3][1]);
     end
   end
 
-  // SIGNS
-  // Taken at capture edge C(t+3), where the code generators also step.
-  logic [3:0][19:0]        signed_sub0;
-  logic [3:0][19:0]        signed_sub1;
+  assign sum_ready = arrived | sum_pending;
+
+  // SAMPLE AND CODES
+  // Taken at capture edge C(t+3). The code generators step at the edge
+  // after, from a registered pulse, so their 128 flops hang off a flop.
+  logic [3:0][18:0]        taken_sub0;
+  logic [3:0][18:0]        taken_sub1;
+  logic [7:0]              taken_code;
   logic                    coded_pending;
 
-  assign code_step = sample_strobe & sum_pending;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      signed_sub0 <= '0;
-      signed_sub1 <= '0;
+      taken_sub0 <= '0;
+      taken_sub1 <= '0;
+      taken_code <= 8'd0;
       coded_pending <= 1'b0;
-    end else if (sample_strobe) begin
-      for (int p = 0; p < 4; p++) begin
-        signed_sub0[p] <= code[2*p] ? -$signed({held_sub0[p][18], held_sub0[p]}) : $signed({held_sub0[p][18], held_sub0[p]});
-        signed_sub1[p] <= code[2*p+1] ? -$signed({held_sub1[p][18], held_sub1[p]}) : $signed({held_sub1[p][18], held_sub1[p]});
+      code_step <= 1'b0;
+    end else begin
+      if (sample_strobe) begin
+        taken_sub0 <= held_sub0;
+        taken_sub1 <= held_sub1;
+        taken_code <= code;
+        coded_pending <= sum_ready;
       end
-      coded_pending <= sum_pending;
+      code_step <= sample_strobe & sum_ready;
     end
   end
 
-  // ADDER TREE
-  logic signed [20:0] pair_ch0_low;
-  logic signed [20:0] pair_ch0_high;
-  logic signed [20:0] pair_ch1_low;
-  logic signed [20:0] pair_ch1_high;
-  logic signed [21:0] total_ch0;
-  logic signed [21:0] total_ch1;
+  // CARRY-SAVE TREE
+  // A negated sum is formed as its complement plus one, and the four ones
+  // of a channel are added as a fifth operand. Three carry-save levels
+  // reduce the five operands to two, modulo 2^22, which is exact because
+  // every coded value fits in 22 bits.
+  function automatic logic [21:0] carry_out(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [1:0][3:0][21:0] term;
+  logic [1:0][21:0]      ones;
+  logic [1:0][21:0]      first_sum;
+  logic [1:0][21:0]      first_carry;
+  logic [1:0][21:0]      second_sum;
+  logic [1:0][21:0]      second_carry;
+  logic [1:0][21:0]      save_sum;
+  logic [1:0][21:0]      save_carry;
+
+  for (genvar p = 0; p < 4; p++) begin : g_term
+    assign term[0][p] = {{3{taken_sub0[p][18]}}, taken_sub0[p]} ^ {22{taken_code[2*p]}};
+    assign term[1][p] = {{3{taken_sub1[p][18]}}, taken_sub1[p]} ^ {22{taken_code[2*p+1]}};
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_tree
+    assign ones[c] = 22'(taken_code[c]) + 22'(taken_code[c+2]) + 22'(taken_code[c+4]) + 22'(taken_code[c+6]);
+    assign first_sum[c] = term[c][0] ^ term[c][1] ^ term[c][2];
+    assign first_carry[c] = carry_out(term[c][0], term[c][1], term[c][2]);
+    assign second_sum[c] = first_sum[c] ^ first_carry[c] ^ term[c][3];
+    assign second_carry[c] = carry_out(first_sum[c], first_carry[c], term[c][3]);
+    assign save_sum[c] = second_sum[c] ^ second_carry[c] ^ ones[c];
+    assign save_carry[c] = carry_out(second_sum[c], second_carry[c], ones[c]);
+  end
+
+  // FINAL ADDERS
+  // The last addition of each channel is split at bit 11 over two edges,
+  // because a 22-bit adder does not fit one cycle on this kit.
+  logic [1:0][21:0] partial_sum;
+  logic [1:0][21:0] partial_carry;
+  logic [1:0][11:0] low_total;
+  logic [1:0][21:0] total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_ch0_low <= 21'sd0;
-      pair_ch0_high <= 21'sd0;
-      pair_ch1_low <= 21'sd0;
-      pair_ch1_high <= 21'sd0;
-      total_ch0 <= 22'sd0;
-      total_ch1 <= 22'sd0;
+      partial_sum <= '0;
+      partial_carry <= '0;
+      low_total <= '0;
+      total <= '0;
     end else begin
-      pair_ch0_low <= $signed(signed_sub0[0]) + $signed(signed_sub0[1]);
-      pair_ch0_high <= $signed(signed_sub0[2]) + $signed(signed_sub0[3]);
-      pair_ch1_low <= $signed(signed_sub1[0]) + $signed(signed_sub1[1]);
-      pair_ch1_high <= $signed(signed_sub1[2]) + $signed(signed_sub1[3]);
-      total_ch0 <= pair_ch0_low + pair_ch0_high;
-      total_ch1 <= pair_ch1_low + pair_ch1_high;
+      partial_sum <= save_sum;
+      partial_carry <= save_carry;
+      for (int c = 0; c < 2; c++) begin
+        low_total[c] <= {1'b0, partial_sum[c][10:0]} + {1'b0, partial_carry[c][10:0]};
+        total[c] <= {partial_sum[c][21:11] + partial_carry[c][21:11] + 11'(low_total[c][11]), low_total[c][10:0]};
+      end
     end
   end
 
   // OUTPUT
-  // Registered at capture edge C(t+4), two cycles after the tree settles.
+  // The total of sample t is ready three edges after C(t+3) and is
+  // registered at C(t+4).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coded_ch0 <= 22'd0;
@@ -105,8 +143,8 @@ module mbf_channel_combiner (
       coded_valid <= 1'b0;
     end else begin
       if (sample_strobe & coded_pending) begin
-        coded_ch0 <= total_ch0;
-        coded_ch1 <= total_ch1;
+        coded_ch0 <= total[0];
+        coded_ch1 <= total[1];
       end
       coded_valid <= sample_strobe & coded_pending;
     end
@@ -114,6 +152,6 @@ module mbf_channel_combiner (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) (sum_valid == 4'b0000) || (sum_valid == 4'b1111));
-  assert property (@(posedge clk) disable iff (!rst_n) !(sum_arrived && sample_strobe));
+  assert property (@(posedge clk) disable iff (!rst_n) !((sum_valid != 4'b0000) && sample_strobe));
 
 endmodule

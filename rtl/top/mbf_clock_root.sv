@@ -5,7 +5,7 @@ module mbf_clock_root (
   input  logic       core_rst_n,
   input  logic       ctl_rst_n,
   input  logic       test_mode,
-  input  logic       line_accept,
+  input  logic       line_start,
   input  logic [4:0] gate_enable,      // partitions 0 to 3, then the datapath
   output logic [3:0] partition_clk,
   output logic       datapath_clk,
@@ -13,7 +13,8 @@ module mbf_clock_root (
   output logic       core_reset_n,
   output logic       ctl_reset_n,
   output logic       sample_strobe,
-  output logic       strobe_next,
+  output logic       partition_strobe,
+  output logic       sequence_strobe,
   output logic       adc_clk
 );
 
@@ -41,16 +42,17 @@ module mbf_clock_root (
   );
 
   // PHASE COUNTER
-  // One-hot, all zero at rest. The first accepted trigger at edge T loads
-  // phase 1, so phase 4 (the strobe) falls in the cycle before T+4.
+  // One-hot, all zero at rest. The start pulse of the first line, in the
+  // cycle after T, loads phase 2, so phase 4 (the strobe) falls in the
+  // cycle before T+4.
   logic [4:0] phase;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       phase <= 5'b00000;
     end else if (phase == 5'b00000) begin
-      if (line_accept) begin
-        phase <= 5'b00010;
+      if (line_start) begin
+        phase <= 5'b00100;
       end
     end else begin
       phase <= {phase[3:0], phase[4]};
@@ -58,7 +60,22 @@ module mbf_clock_root (
   end
 
   assign sample_strobe = phase[4];
-  assign strobe_next = phase[3];
+  assign sequence_strobe = phase[2];
+
+  // PARTITION STROBE
+  // A copy of phase 3 that drives only the partition pins, which keeps the
+  // long wire off the counter and the adc_clk flop.
+  (* keep *) logic partition_strobe_flop;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      partition_strobe_flop <= 1'b0;
+    end else begin
+      partition_strobe_flop <= phase[2];
+    end
+  end
+
+  assign partition_strobe = partition_strobe_flop;
 
   // ADC CLOCK
   // This flop sits at the trunk root, ahead of the leaves, and is the only
@@ -83,44 +100,39 @@ module mbf_clock_root (
   );
 
   // REGIONAL GATES
-  // The gates are held open while the core domain is in reset, so that every
-  // gated register sees clock edges with its reset low, whatever state the
-  // gates were in when the reset came.
-  logic [4:0] gate_open;
-
-  assign gate_open = gate_enable | {5{~core_reset_n}};
-
+  // The sequencer's enable flops are set by the core reset, so the gates
+  // are open while it lasts and for three cycles after.
   mbf_clock_gate u_gate_partition0 (
     .clk       (core_clk),
-    .enable    (gate_open[0]),
+    .enable    (gate_enable[0]),
     .test_mode (test_mode),
     .gated_clk (partition_clk[0])
   );
 
   mbf_clock_gate u_gate_partition1 (
     .clk       (core_clk),
-    .enable    (gate_open[1]),
+    .enable    (gate_enable[1]),
     .test_mode (test_mode),
     .gated_clk (partition_clk[1])
   );
 
   mbf_clock_gate u_gate_partition2 (
     .clk       (core_clk),
-    .enable    (gate_open[2]),
+    .enable    (gate_enable[2]),
     .test_mode (test_mode),
     .gated_clk (partition_clk[2])
   );
 
   mbf_clock_gate u_gate_partition3 (
     .clk       (core_clk),
-    .enable    (gate_open[3]),
+    .enable    (gate_enable[3]),
     .test_mode (test_mode),
     .gated_clk (partition_clk[3])
   );
 
   mbf_clock_gate u_gate_datapath (
     .clk       (core_clk),
-    .enable    (gate_open[4]),
+    .enable    (gate_enable[4]),
     .test_mode (test_mode),
     .gated_clk (datapath_clk)
   );

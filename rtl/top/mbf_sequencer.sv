@@ -3,8 +3,7 @@ module mbf_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        line_trigger,
-  input  logic        sample_strobe,
-  input  logic        strobe_next,
+  input  logic        sequence_strobe,  // three edges before each capture edge
   input  logic        enable,
   input  logic [7:0]  line_last,
   input  logic [11:0] rx_start,
@@ -14,8 +13,7 @@ module mbf_sequencer (
   input  logic        engine_clamp,
   input  logic        sum_clamp,
   input  logic        sum_underrun,
-  output logic        line_accept,
-  output logic [4:0]  gate_enable,
+  output logic [4:0]  gate_enable,      // partitions 0 to 3, then the datapath
   output logic        table_read,
   output logic        engine_start,
   output logic [2:0]  line_die_position,
@@ -29,6 +27,15 @@ module mbf_sequencer (
 );
 
   localparam logic [11:0] START_MINIMUM = 12'd70;
+  localparam logic [11:0] PRIME_LAST = 12'd31;      // 32 prime samples
+  localparam logic [11:0] DRAIN_LAST = 12'd5;       // line ends at C(S+L+5)
+
+  typedef enum logic [1:0] {
+    FILL,
+    PRIME,
+    RECEIVE,
+    DRAIN
+  } segment_t;
 
   // TRIGGER EDGE
   // No reset here: the first sample after reset is taken at the edge where
@@ -36,47 +43,57 @@ module mbf_sequencer (
   // trigger held high through the reset never counts as a rising edge.
   logic trigger_previous;
   logic trigger_rise;
+  logic line_accept;
   logic line_end;
-  logic trigger_ignored;
-  logic start_raised;
 
   always_ff @(posedge clk) begin
     trigger_previous <= line_trigger;
   end
 
+  // The trigger pin arrives late in the cycle, so only busy, the start
+  // pulse and the ignored flag are set from it. Everything else starts
+  // from the start pulse one edge later.
   assign trigger_rise = line_trigger & ~trigger_previous;
   assign line_accept = trigger_rise & enable & (~busy | line_end);
-  assign trigger_ignored = trigger_rise & enable & busy & ~line_end;
-  assign start_raised = rx_start < START_MINIMUM;
 
   // LINE PARAMETERS
-  logic [11:0] receive_start;
-  logic [11:0] receive_length;
-  logic [11:0] prime_first;
-  logic [12:0] receive_end;
-  logic [13:0] final_sample;
+  // Sampled at every edge, so the values held in the cycle after T are
+  // the ones taken at T. The derived counts are formed here, off the
+  // start path.
+  logic        start_raised;
+  logic [11:0] fill_last;
+  logic [11:0] receive_last;
+  logic        receive_single;
+  logic [2:0]  die_position_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      receive_start <= START_MINIMUM;
-      receive_length <= 12'd1;
-      line_die_position <= 3'd0;
-      prime_first <= 12'd0;
-      receive_end <= 13'd0;
-      final_sample <= 14'd0;
+      start_raised <= 1'b0;
+      fill_last <= START_MINIMUM - 12'd33;
+      receive_last <= 12'd0;
+      receive_single <= 1'b1;
+      die_position_taken <= 3'd0;
     end else begin
-      if (line_accept) begin
-        receive_start <= start_raised ? START_MINIMUM : rx_start;
-        receive_length <= (rx_length == 12'd0) ? 12'd1 : rx_length;
-        line_die_position <= die_position;
-      end
-      if (table_read) begin
-        prime_first <= receive_start - 12'd32;
-        receive_end <= {1'b0, receive_start} + {1'b0, receive_length};
-      end
-      if (engine_start) begin
-        final_sample <= {1'b0, receive_end} + 14'd5;
-      end
+      start_raised <= rx_start < START_MINIMUM;
+      fill_last <= (rx_start < START_MINIMUM) ? START_MINIMUM - 12'd33 : rx_start - 12'd33;
+      receive_last <= (rx_length == 12'd0) ? 12'd0 : rx_length - 12'd1;
+      receive_single <= rx_length <= 12'd1;
+      die_position_taken <= die_position;
+    end
+  end
+
+  logic [11:0] line_receive_last;
+  logic        line_receive_single;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_receive_last <= 12'd0;
+      line_receive_single <= 1'b1;
+      line_die_position <= 3'd0;
+    end else if (table_read) begin
+      line_receive_last <= receive_last;
+      line_receive_single <= receive_single;
+      line_die_position <= die_position_taken;
     end
   end
 
@@ -92,59 +109,109 @@ module mbf_sequencer (
   end
 
   // GATE ENABLES
-  // Set one edge after the trigger is seen, so the gated clocks run from T+2.
+  // Kept apart in synthesis, one flop per gate. They are set by the reset
+  // and cleared three cycles after the domain leaves it unless a line has
+  // started, so the partitions' own reset synchronizers see clock edges.
+  (* keep *) logic [4:0] gate_flop;
+  logic [2:0] reset_hold;
+  logic       reset_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 5'b00000;
+      reset_hold <= 3'b111;
+    end else begin
+      reset_hold <= {1'b0, reset_hold[2:1]};
+    end
+  end
+
+  assign reset_done = reset_hold[0] & ~reset_hold[1] & ~busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_flop <= 5'b11111;
     end else if (table_read) begin
-      gate_enable <= 5'b11111;
-    end else if (line_end) begin
-      gate_enable <= 5'b00000;
+      gate_flop <= 5'b11111;
+    end else if (line_end | reset_done) begin
+      gate_flop <= 5'b00000;
     end
   end
 
-  // SAMPLE COUNT
-  // Each sample's mode is set at the edge before its capture edge. The
-  // hold count keeps the first capture edge of a line at T+4 or later.
-  logic [1:0]  hold_count;
-  logic [13:0] sample_count;
-  logic        final_pending;
+  assign gate_enable = gate_flop;
+
+  // SAMPLE SEQUENCE
+  // A sample is updated three edges before its capture edge, so that its
+  // phase reaches the partitions two edges before. Each segment counts
+  // down, and the flag for its last sample is formed one update ahead.
+  // The start pulse blocks an update that would put line sample 0 before
+  // T+4.
+  segment_t    segment;
+  logic [11:0] countdown;
+  logic        segment_last;
   logic        sample_update;
+  logic        end_due;
 
-  assign sample_update = busy & strobe_next & (hold_count == 2'd0);
-  assign line_end = busy & final_pending & sample_strobe;
+  assign sample_update = busy & sequence_strobe & ~table_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_count <= 2'd0;
-    end else if (line_accept) begin
-      hold_count <= 2'd2;
-    end else if (hold_count != 2'd0) begin
-      hold_count <= hold_count - 2'd1;
+      segment <= FILL;
+      countdown <= 12'd0;
+      segment_last <= 1'b0;
+      seq_prime <= 1'b0;
+      seq_receive <= 1'b0;
+      end_due <= 1'b0;
+    end else begin
+      end_due <= 1'b0;
+      if (table_read) begin
+        segment <= FILL;
+        countdown <= fill_last;
+        segment_last <= 1'b0;
+      end else if (sample_update) begin
+        seq_prime <= segment == PRIME;
+        seq_receive <= segment == RECEIVE;
+        if (segment_last) begin
+          case (segment)
+            FILL: begin
+              segment <= PRIME;
+              countdown <= PRIME_LAST;
+              segment_last <= 1'b0;
+            end
+            PRIME: begin
+              segment <= RECEIVE;
+              countdown <= line_receive_last;
+              segment_last <= line_receive_single;
+            end
+            RECEIVE: begin
+              segment <= DRAIN;
+              countdown <= DRAIN_LAST;
+              segment_last <= 1'b0;
+            end
+            default: begin
+              segment <= FILL;
+              end_due <= 1'b1;
+            end
+          endcase
+        end else begin
+          countdown <= countdown - 12'd1;
+          segment_last <= countdown == 12'd1;
+        end
+      end
     end
   end
 
+  // LINE END
+  // Registered, one edge before the capture edge C(S+L+5) where it acts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_end <= 1'b0;
       busy <= 1'b0;
-      sample_count <= 14'd0;
-      seq_prime <= 1'b0;
-      seq_receive <= 1'b0;
-      final_pending <= 1'b0;
-    end else if (line_accept) begin
-      busy <= 1'b1;
-      sample_count <= 14'd0;
-      seq_prime <= 1'b0;
-      seq_receive <= 1'b0;
-      final_pending <= 1'b0;
-    end else if (line_end) begin
-      busy <= 1'b0;
-      final_pending <= 1'b0;
-    end else if (sample_update) begin
-      seq_prime <= (sample_count == {2'b00, prime_first}) | (seq_prime & (sample_count != {2'b00, receive_start}));
-      seq_receive <= (sample_count == {2'b00, receive_start}) | (seq_receive & (sample_count != {1'b0, receive_end}));
-      final_pending <= sample_count == final_sample;
-      sample_count <= sample_count + 14'd1;
+    end else begin
+      line_end <= end_due;
+      if (line_accept) begin
+        busy <= 1'b1;
+      end else if (line_end) begin
+        busy <= 1'b0;
+      end
     end
   end
 
@@ -167,12 +234,22 @@ module mbf_sequencer (
 
   // ERROR BITS
   // A clear from the control domain lasts two core cycles and is applied in
-  // the first only, so an event in the second cycle is kept.
+  // the first only, so an event in the second cycle is kept. The ignored
+  // trigger is registered first, off the late trigger pin.
+  logic       trigger_ignored;
   logic       clear_previous;
   logic [3:0] error_set;
   logic [3:0] error_next;
 
-  assign error_set = {trigger_ignored, line_accept & start_raised, sum_underrun, engine_clamp | sum_clamp};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_ignored <= 1'b0;
+    end else begin
+      trigger_ignored <= trigger_rise & enable & busy & ~line_end;
+    end
+  end
+
+  assign error_set = {trigger_ignored, table_read & start_raised, sum_underrun, engine_clamp | sum_clamp};
   assign error_next = (error & ~(error_clear & {4{~clear_previous}})) | error_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,5 +267,6 @@ module mbf_sequencer (
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(seq_prime && seq_receive));
   assert property (@(posedge clk) disable iff (!rst_n) !(line_end && sample_update));
+  assert property (@(posedge clk) disable iff (!rst_n) !(table_read && line_end));
 
 endmodule

@@ -22,9 +22,11 @@ module mbf_table_port (
 );
 
   // REQUEST
-  logic request_seen;
-  logic access;
-  logic access_done;
+  logic        request_seen;
+  logic        access;
+  logic        access_done;
+  logic        access_taken;
+  logic [31:0] read_half;
 
   mbf_sync u_request_sync (
     .clk (clk),
@@ -34,21 +36,28 @@ module mbf_table_port (
 
   // A request still raised from before a core reset is never served: the
   // ready flag is set only after the request has been seen low.
-  assign access = request_seen & core_ready & ~access_done & ~acknowledge & ~engine_read;
+  assign access = request_seen & core_ready & ~access_done & ~access_taken & ~acknowledge & ~engine_read;
 
+  // The SRAM output goes into a register without an enable, because its
+  // clock-to-output leaves little of the cycle. The read word and the
+  // acknowledge follow one edge later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
       access_done <= 1'b0;
+      access_taken <= 1'b0;
       acknowledge <= 1'b0;
+      read_half <= 32'd0;
       read_word <= 32'd0;
     end else begin
       core_ready <= core_ready | ~request_seen;
       access_done <= access;
-      if (access_done & ~request_write) begin
-        read_word <= request_word ? memory_read_data[63:32] : memory_read_data[31:0];
+      access_taken <= access_done;
+      read_half <= request_word ? memory_read_data[63:32] : memory_read_data[31:0];
+      if (access_taken & ~request_write) begin
+        read_word <= read_half;
       end
-      if (access_done) begin
+      if (access_taken) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;

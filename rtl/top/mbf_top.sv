@@ -42,27 +42,29 @@ module mbf_top (
   logic       core_reset_n;
   logic       ctl_reset_n;
   logic       sample_strobe;
-  logic       strobe_next;
+  logic       partition_strobe;
+  logic       sequence_strobe;
   logic       adc_clk;
-  logic       line_accept;
+  logic       table_read;
   logic [4:0] gate_enable;
 
   mbf_clock_root u_clock_root (
-    .core_clk       (core_clk),
-    .ctl_clk        (ctl_clk),
-    .core_rst_n     (core_rst_n),
-    .ctl_rst_n      (ctl_rst_n),
-    .test_mode      (test_mode),
-    .line_accept    (line_accept),
-    .gate_enable    (gate_enable),
-    .partition_clk  (partition_clk),
-    .datapath_clk   (datapath_clk),
-    .ctl_domain_clk (ctl_domain_clk),
-    .core_reset_n   (core_reset_n),
-    .ctl_reset_n    (ctl_reset_n),
-    .sample_strobe  (sample_strobe),
-    .strobe_next    (strobe_next),
-    .adc_clk        (adc_clk)
+    .core_clk         (core_clk),
+    .ctl_clk          (ctl_clk),
+    .core_rst_n       (core_rst_n),
+    .ctl_rst_n        (ctl_rst_n),
+    .test_mode        (test_mode),
+    .line_start       (table_read),
+    .gate_enable      (gate_enable),
+    .partition_clk    (partition_clk),
+    .datapath_clk     (datapath_clk),
+    .ctl_domain_clk   (ctl_domain_clk),
+    .core_reset_n     (core_reset_n),
+    .ctl_reset_n      (ctl_reset_n),
+    .sample_strobe    (sample_strobe),
+    .partition_strobe (partition_strobe),
+    .sequence_strobe  (sequence_strobe),
+    .adc_clk          (adc_clk)
   );
 
   // SEQUENCER
@@ -75,7 +77,6 @@ module mbf_top (
   logic        engine_clamp;
   logic        sum_clamp;
   logic        sum_underrun;
-  logic        table_read;
   logic        engine_start;
   logic [2:0]  line_die_position;
   logic [7:0]  line_index;
@@ -88,8 +89,7 @@ module mbf_top (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .line_trigger      (line_trigger),
-    .sample_strobe     (sample_strobe),
-    .strobe_next       (strobe_next),
+    .sequence_strobe   (sequence_strobe),
     .enable            (enable),
     .line_last         (line_last),
     .rx_start          (rx_start),
@@ -99,7 +99,6 @@ module mbf_top (
     .engine_clamp      (engine_clamp),
     .sum_clamp         (sum_clamp),
     .sum_underrun      (sum_underrun),
-    .line_accept       (line_accept),
     .gate_enable       (gate_enable),
     .table_read        (table_read),
     .engine_start      (engine_start),
@@ -164,7 +163,7 @@ module mbf_top (
   );
 
   // BEAM ENGINE
-  logic        seed_load;
+  logic [7:0]  seed_load;
   logic [15:0] seed;
   logic [3:0]  load_valid;
   logic [4:0]  load_element;
@@ -199,7 +198,7 @@ module mbf_top (
     ) u_code_generator (
       .clk   (datapath_clk),
       .rst_n (core_reset_n),
-      .load  (seed_load),
+      .load  (seed_load[j]),
       .seed  (seed),
       .step  (code_step),
       .code  (code[j])
@@ -219,7 +218,7 @@ module mbf_top (
     .adc_clk       (adc_clk),
     .adc_clk_out   (adc_clk_out[0]),
     .adc_sample    (adc_sample[383:0]),
-    .sample_strobe (sample_strobe),
+    .sample_strobe (partition_strobe),
     .seq_prime     (seq_prime),
     .seq_receive   (seq_receive),
     .load_valid    (load_valid[0]),
@@ -243,7 +242,7 @@ module mbf_top (
     .adc_clk       (adc_clk),
     .adc_clk_out   (adc_clk_out[1]),
     .adc_sample    (adc_sample[767:384]),
-    .sample_strobe (sample_strobe),
+    .sample_strobe (partition_strobe),
     .seq_prime     (seq_prime),
     .seq_receive   (seq_receive),
     .load_valid    (load_valid[1]),
@@ -267,7 +266,7 @@ module mbf_top (
     .adc_clk       (adc_clk),
     .adc_clk_out   (adc_clk_out[2]),
     .adc_sample    (adc_sample[1151:768]),
-    .sample_strobe (sample_strobe),
+    .sample_strobe (partition_strobe),
     .seq_prime     (seq_prime),
     .seq_receive   (seq_receive),
     .load_valid    (load_valid[2]),
@@ -291,7 +290,7 @@ module mbf_top (
     .adc_clk       (adc_clk),
     .adc_clk_out   (adc_clk_out[3]),
     .adc_sample    (adc_sample[1535:1152]),
-    .sample_strobe (sample_strobe),
+    .sample_strobe (partition_strobe),
     .seq_prime     (seq_prime),
     .seq_receive   (seq_receive),
     .load_valid    (load_valid[3]),

@@ -12,5 +12,19 @@ read_db build/mbf_partition/3_place.odb
 set sram [lindex [macro_instances] 0]
 $sram setPlacementStatus PLACED
 $sram setOrient R90
+
+# One load of the first sample port's buffer moved to the port side, so
+# that the port has no buffer of its own.
+set port_net [[[block] findBTerm {adc_sample[0]}] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set buffered_net [[$port_buffer findITerm X] getNet]
+foreach iterm [$buffered_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $port_net
+    break
+  }
+}
+
 file mkdir build/check_floorplan_selftest
 write_db build/check_floorplan_selftest/broken.odb

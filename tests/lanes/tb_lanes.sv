@@ -126,17 +126,20 @@ module tb_lanes;
   end
 
   // SEQUENCE
-  // One sample period is five cycles, and the strobe, mode, adc_clk rise and
-  // the new sample are all driven in the cycle before the capture edge.
+  // One sample period is five cycles. The strobe and the mode come two
+  // cycles before the capture edge, and the adc_clk rise and the new sample
+  // in the cycle before it.
   task automatic run_sample(int line, int s);
     for (int cycle = 0; cycle < 5; cycle++) begin
       @(posedge core_clk);
-      sample_strobe <= (cycle == 4);
+      sample_strobe <= (cycle == 3);
       adc_clk <= (cycle == 4) || (cycle == 0);
       load_valid <= 1'b0;
-      if (cycle == 4) begin
+      if (cycle == 3) begin
         seq_prime <= (s >= rx_start - PRIME_SAMPLES) && (s < rx_start);
         seq_receive <= (s >= rx_start) && (s < rx_start + rx_length);
+      end
+      if (cycle == 4) begin
         for (int e = 0; e < 32; e++) begin
           adc_sample[12 * e +: 12] <= stimulus(s, 32 * partition + e, z);
         end
