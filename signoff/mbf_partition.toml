@@ -9,6 +9,11 @@ gds = "build/mbf_partition/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The beam table is not in the partition. Its entry serves the top-level
+# bench, in which the partition is tested where it stands.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbf_partition.sdc"]

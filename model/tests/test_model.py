@@ -199,7 +199,7 @@ def test_cases_match_generator(tmp_path):
     finally:
         sys.argv = argv
     names = sorted(os.listdir(tmp_path))
-    assert names == sorted(os.listdir(CASES))
+    assert names == sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
     for name in names:
         files = sorted(os.listdir(tmp_path / name))
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(CASES, name), files, shallow=False)
