@@ -399,7 +399,7 @@ module mbf_top (
   );
 
   // SCAN
-  // Chains are stitched after synthesis.
-  assign scan_out = 10'd0;
+  // Chains 8 and 9 of the top are stitched after placement.
+  assign scan_out = {2'b00, partition_scan_out[3], partition_scan_out[2], partition_scan_out[1], partition_scan_out[0]};
 
 endmodule
