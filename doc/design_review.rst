@@ -56,8 +56,8 @@ case; a name in *italics* is planned and not yet run.
      - Lanes are assigned per band for 8 to 10; at 7 the band B lane imports
        element 15's window and returns its product to the subaperture 0
        adder
-     - *LANES test* (elaboration and short simulation of the partition at
-       LANES 7 to 10)
+     - LANES test (``tests/lanes/run.sh``: elaboration and short simulation
+       of the partition at LANES 7 to 10 against the reference model)
    * - R6
      - A divider clocked at the root feeds leaf registers 3.2 ns later, so
        skew is 3.4 ns and hold on ``sample_strobe`` fails

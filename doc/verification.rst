@@ -15,8 +15,8 @@ Testbench
   has twice that period, and its rising edges are set in the same time step
   as every other ``core_clk`` rising edge.
 * Inputs change 1 ns after a clock edge, so that the next edge takes them.
-  ``scan_in`` is held at 0. ``scan_en`` is raised only in ``table`` and
-  ``registers``, and ``test_mode`` only at the end of ``registers``.
+  ``scan_in`` and ``scan_en`` are held at 0, and ``test_mode`` is raised
+  only at the end of ``registers``.
 * For test mode the bench stops ``ctl_clk`` low and then raises
   ``test_mode`` while ``core_clk`` is low, so the control clock mux switches
   between two low inputs. The AXI master then runs on ``core_clk``, and the
@@ -119,13 +119,11 @@ Runs
    * - ``table``
      - table writes and reads with no trigger since reset; lone high-word
        writes with and without a stage for another entry; partial strobes;
-       a whole-entry write while ``scan_en`` is high; a trigger after the
-       low word of entry 0 and before its high word; a table read at the
-       line's trigger
+       a trigger after the low word of entry 0 and before its high word; a
+       table read at the line's trigger
      - read-back values and responses; the staged low word is not visible;
-       the entry written under ``scan_en`` is unchanged; the line between
-       the halves matches the old entry's expected data and the next line
-       the new entry's
+       the line between the halves matches the old entry's expected data
+       and the next line the new entry's
      - R9, R4, S3, table-access rules
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-receive with a table read in flight and
@@ -156,9 +154,9 @@ Runs
      - line timing rules
    * - ``registers``
      - every register; constant stimulus lines on three entries with
-       ``RX_START`` 10, ``RX_LENGTH`` 6 and 0; a line with ``scan_en``
-       high during its fill; ``test_mode`` at the end, with ``ctl_clk``
-       stopped, AXI accesses, a control reset and two core resets
+       ``RX_START`` 10, ``RX_LENGTH`` 6 and 0; ``test_mode`` at the end,
+       with ``ctl_clk`` stopped, AXI accesses, a control reset and two core
+       resets
      - reset values, read and write of each RW register, ``ID``, address
        bits [1:0] ignored, unmapped reads and writes answer ``SLVERR`` (reads
        return 0), strobes other than ``4'hF`` answer ``SLVERR`` and change
@@ -166,38 +164,68 @@ Runs
        together (write taken first), ``STATUS`` during and between lines,
        ``LINES_DONE``, ``ERROR`` write-one-to-clear and ``status_error``,
        length 0 taken as 1, ``ENABLE`` at 0 holding the line index at 0,
-       LFSR zero-state replacement (seed 0); the history keeps its old
-       samples while ``scan_en`` is high; in test mode ``adc_clk_out`` low
+       LFSR zero-state replacement (seed 0); in test mode ``adc_clk_out`` low
        with the sample clock running, register and table access on
        ``core_clk``, a write taken in the first cycle after ``ctl_rst_n``
        rises and control registers reset, a line from a trigger two edges
        after ``core_rst_n`` rises
-     - register map, AXI rules, test mode, ``scan_en``
+     - register map, AXI rules, test mode
    * - ``basic``
      - cases ``basic``, ``rx_length_0`` and ``lanes``
      - every pair; ``ERROR`` after each case
      - case contract
 
-Scan enable and test mode
--------------------------
+Scan enable
+-----------
 
-The ``scan_en`` line in ``registers`` needs a prediction that does not
-depend on the delays. Its entry has ``sx`` and ``sy`` at -511 and no
-focusing, so at ``DIE_POS`` 0 every loaded pointer lies above 58.875, is
-clamped there and sets ``CLAMP``. With ``S`` at 70, receive samples 3 to 7
-then read line samples 10 to 13. The line before runs on constant 0x800, so
-every history word holds 0x800. In the ``scan_en`` line the ADC model
-presents 0x7FF for line samples 10 to 13 and 0x800 for all others, and
-``scan_en`` is high from ``C(10)`` to ``C(16)``, which covers the write of
-every pair that holds one of those samples. Nothing is read during the fill,
-so only the writes are affected. With the writes held off, every element
-still reads 0x800 and each pair equals the constant-stimulus prediction. An
-SRAM that takes a write while ``scan_en`` is high stores 0x7FF and moves the
-sum of its eight elements for receive samples 3 to 7.
+The two ``scan_en`` checks sit in a bench of their own
+(``tb/mbf_scan_enable_tb.sv``, module ``mbf_scan_enable_tb``), which sign-off
+runs as an extra bench of ``mbf_top`` for mutants and coverage. Both raise
+``scan_en`` with the clocks running and ``test_mode`` low. That is only
+meaningful while ``scan_en`` reaches the SRAM enables alone, as in the RTL
+and the synthesized netlist. Once the chains are stitched every flop shifts
+while ``scan_en`` is high, so these checks are kept out of the main bench,
+which sign-off also runs on both netlists. The scan-enable bench is a copy of
+the main bench's clocks, line model, ADC model and AXI master with the test
+mode and case-file parts left out.
 
-The test-mode section in ``registers`` runs after that line, while the
-sample clock is running, so the per-edge check sees ``adc_clk_out`` held low
-against a live divider. Its steps are:
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``table_scan``
+     - entry 5 written and read, then a whole-entry write while
+       ``scan_en`` is high, then a new write with ``scan_en`` low
+     - entry 5 is unchanged after the write under ``scan_en`` and takes the
+       later write
+   * - ``history_scan``
+     - a line on constant 0x800 that writes every history word, then a
+       line with ``scan_en`` high during its fill
+     - every pair of both lines against the constant-stimulus prediction;
+       ``ERROR`` reads ``CLAMP`` only
+
+The ``scan_en`` line needs a prediction that does not depend on the delays.
+Its entry has ``sx`` and ``sy`` at -511 and no focusing, so at ``DIE_POS`` 0
+every loaded pointer lies above 58.875, is clamped there and sets ``CLAMP``.
+With ``S`` at 70, receive samples 3 to 7 then read line samples 10 to 13.
+The ADC model presents 0x7FF for line samples 10 to 13 and 0x800 for all
+others, and ``scan_en`` is high from ``C(10)`` to ``C(16)``, which covers the
+write of every pair that holds one of those samples. Nothing is read during
+the fill, so only the writes are affected. With the writes held off, every
+element still reads the 0x800 left by the line before, and each pair equals
+the constant-stimulus prediction. An SRAM that takes a write while
+``scan_en`` is high stores 0x7FF and moves the sum of its eight elements for
+receive samples 3 to 7.
+
+Test mode
+---------
+
+The test-mode section in ``registers`` runs after the constant-stimulus
+lines, while the sample clock is running, so the per-edge check sees
+``adc_clk_out`` held low against a live divider. Its steps are:
 
 * ``ctl_clk`` stops, ``test_mode`` rises, and ``ID``, ``RX_START`` and table
   entry 9 are written and read on ``core_clk``.
@@ -212,29 +240,24 @@ against a live divider. Its steps are:
 * ``test_mode`` falls while ``core_clk`` is low, ``ctl_clk`` restarts, both
   domains are reset, and entry 9 must read back unchanged.
 
-Both ``scan_en`` checks raise ``scan_en`` with the clocks running and
-``test_mode`` low. That is only meaningful while ``scan_en`` reaches the SRAM
-enables alone, as in the RTL and the synthesized netlist. Once the scan
-chains are stitched, every flop shifts while ``scan_en`` is high, so
-``table`` and ``registers`` cannot pass on a stitched netlist. Gate-level runs
-were not made here.
-
 Running
 -------
 
-The bench is built once with Verilator (``--binary --timing``) from the RTL
+Each bench is built once with Verilator (``--binary --timing``) from the RTL
 file lists, the PDK's standard-cell and SRAM models (``+define+FUNCTIONAL``)
-and ``tb/mbf_top_tb.sv``, and runs from the repository root with
-``+test=NAME``. Each run prints the lines it starts and the number of coded
-pairs it compared.
+and its own file, and runs from the repository root with ``+test=NAME``.
+Each run prints the lines it starts and the number of coded pairs it
+compared.
 
 Results
 -------
 
-All twelve runs were made on the RTL of this checkout with the RTL's own
-assertions on (``--assert``), once from zero starts and once from random
-starts (``+verilator+rand+reset+2``), and passed with the same figures. The
-runs of sign-off's ``bench`` check also passed.
+The twelve runs of the main bench and the two of the scan-enable bench were
+made on the RTL of this checkout with the RTL's own assertions on
+(``--assert``) from zero starts, and passed. ``table``, ``registers`` and
+both scan-enable runs were also made from a random start
+(``+verilator+rand+reset+2``) and passed. Sign-off's ``bench`` check passed
+all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +299,7 @@ runs of sign-off's ``bench`` check also passed.
      - 424
      - pass
    * - ``table``
-     - 2,038
+     - 1,950
      - 2
      - 64
      - pass
@@ -296,21 +319,30 @@ runs of sign-off's ``bench`` check also passed.
      - 128
      - pass
    * - ``registers``
-     - 3,437
-     - 7
-     - 36
+     - 2,906
+     - 6
+     - 20
      - pass
    * - ``basic``
      - 3,049
      - 5
      - 146
      - pass
+   * - ``table_scan`` (scan-enable bench)
+     - 301
+     - 0
+     - 0
+     - pass
+   * - ``history_scan`` (scan-enable bench)
+     - 1,001
+     - 2
+     - 17
+     - pass
 
-The twelve runs take about 1.5 s together. The checks were seen to fail
-on bad input: against a stand-in top whose outputs are tied low every run
-fails, and a copy of the bench with one expected token flipped, or with the
-stimulus shifted by one sample, fails the data-driven runs. The new checks
-were seen to fail on copies of the RTL with one change each:
+The checks were seen to fail on bad input: against a stand-in top whose
+outputs are tied low every run fails, and a copy of the bench with one
+expected token flipped, or with the stimulus shifted by one sample, fails the
+data-driven runs. Copies of the RTL with one change each fail these runs:
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +351,11 @@ were seen to fail on copies of the RTL with one change each:
    * - Change
      - Run
      - First failure
-   * - ``scan_en`` ignored by the write enable of SRAM 0 of partition 2
-     - ``registers``
-     - pairs 3 and 4 of the ``scan_en`` line
+   * - ``scan_en`` ignored by the write select of every history SRAM
+     - ``history_scan``
+     - pair 3 of the ``scan_en`` line
    * - ``scan_en`` ignored by the beam table's memory enable
-     - ``table``
+     - ``table_scan``
      - entry 5 reads the word written under ``scan_en``
    * - control reset synchronizer output tied high in test mode
      - ``registers``
@@ -338,33 +370,36 @@ were seen to fail on copies of the RTL with one change each:
      - ``core_reset``, ``triggers``
      - ``status_error`` high during the core reset
 
+The two ``scan_en`` changes pass every run of the main bench and fail only
+their own run of the scan-enable bench.
+
 Mutants
 -------
 
 Sign-off's mutant check (``signoff run signoff/mbf_top.toml --only
-design,bench,mutants``) was run before and after the ``scan_en``, test-mode
-and ``status_error`` checks, on the same RTL and the same draw.
+design,bench,mutants``) runs both benches. The last run passed both bars.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18
+   :widths: 28 18 18 24
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - Caught
+     - By the main bench alone
    * - all modules, 30
-     - 26 caught
-     - 24
+     - 26
+     - 28 (1 replaced as equivalent)
      - 27
    * - control logic, 20
-     - 14 caught
-     - 14 (2 equivalent)
-     - 15 (2 equivalent)
+     - 14
+     - 16
+     - 16
 
-Mutants 17, 18 and 21 are now caught by ``registers`` and 98 by
-``core_reset``. These survivors remain, and no short test from the ports
-reaches them:
+Mutant 18 (``scan_en`` stuck at 0 at SRAM 0 of partition 0)
+is caught by ``history_scan`` only. Mutant 10 (``countdown`` of the
+sequencer without reset) was proved equivalent. These survivors remain, and
+no short test from the ports reaches them:
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +408,7 @@ reaches them:
    * - Mutant
      - Change
      - Reason
-   * - 5
+   * - 8
      - request bit stuck at 1 in the read enable of SRAM 2, partition 0
      - The extra reads address word 0 and go out only in cycles without a
        request. A fill from one lands on a slot of element 16 that is
@@ -381,24 +416,20 @@ reaches them:
        differs from it only if port A wrote that word in between, which the
        fetch timing rules out in receive
    * - 20
-     - ``test_mode`` input of partition 1's ``adc_clk`` gate stuck at 0
+     - enable of partition 1's ``adc_clk`` gate stuck at 1, so the
+       partition ignores ``test_mode`` there
      - The clock root already gates ``adc_clk`` with ``test_mode``, so the
        partition's own gate never sees it high in test mode. Only a bench
        of ``mbf_partition`` reaches it
-   * - 24
-     - slot 0 state bit stuck at 1 in lane 2 of partition 0
-     - An empty slot 0 looks full to the ``UNDERRUN`` check only. The
-       fetch bandwidth covers the rate bound, and the step clamps hold every
-       rate to it, so no input sets ``UNDERRUN``
-   * - 91
+   * - 93
      - ``init`` of element 22, partition 2, without reset
      - Every line loads every element, which sets ``init``, and the window
        set-up at the first prime sample empties the slots, so requests made
        between a reset and the load reach no output
-   * - 95
+   * - 96
      - bit 15 of ``LINES_DONE`` stuck at 0
      - Needs 32,768 lines
-   * - 103, 106
+   * - 105, 107
      - slot compare of the fill stuck at 1 for elements 22 and 25 of
        partition 3
      - A returned word fills every pending slot of the element. Two slots
@@ -406,10 +437,105 @@ reaches them:
        fetch returns, which needs falling pointers and a queue at that SRAM
        during receive. None of the cases does this for those elements, and
        a case that does must come from the reference model
-   * - 108
-     - ``table_read`` stuck at 1 as the load condition of ``receive_end``
-     - ``receive_end`` is then recomputed every cycle from
-       ``receive_start`` and ``receive_length``, which change only when a
-       line is accepted, so it holds the same value whenever it is read
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.sh NETLIST LEVEL [NETLIST ...]`` shifts a known
+pattern through every chain of a gate-level netlist with ``test_mode`` and
+``scan_en`` high and ``core_clk`` at 25 MHz, and checks it at the far end of
+each chain. ``LEVEL`` is ``mbf_partition`` or ``mbf_top``. The top's chains
+0 to 7 run through the partitions, so the partition netlist is read as well
+(``build/mbf_partition/final.v`` unless another is given).
+
+* ``tests/scan/trace_chains.py`` traces each chain in the netlist from
+  ``scan_in[k]`` through buffers, delay cells and inverters to the ``SCD``
+  pin of the next scan flop, and on from its ``Q``, until it reaches a
+  ``scan_out`` port. At the top it descends into the partition netlist at
+  each partition's ``scan_in``. A chain that forks, ends without a scan
+  load or loops fails here. The trace gives each chain's length and whether
+  it inverts.
+* ``tests/scan/scan_shift_tb.sv`` drives its own LFSR sequence into every
+  chain and compares 256 bits at each ``scan_out``, starting after exactly
+  as many edges as the traced chain has flops. All other inputs are held at
+  0 and the resets are high.
+* Icarus Verilog runs the netlist with the PDK's standard-cell and SRAM
+  models, read by path. The cell models are copied to the output folder
+  with 10 ps on every flop output, because with zero delay Icarus lets a
+  flop whose clock arrives a few events later (behind clock buffers) take
+  the new value of the flop before it at the same edge.
+
+The results go to ``build/scan_shift/LEVEL/`` (``SCAN_OUT`` overrides it).
+The script ends with ``scan_shift_sim: LEVEL PASS`` and exit status 0 only
+when every chain compared all its bits.
+
+No netlist with stitched chains existed when the script was written, so it
+was run on scratch copies of the synthesized netlists. A throwaway script,
+not kept in the repository, replaced every flop by ``sg13g2_sdfrbpq_1`` and
+connected the flops in netlist order into two chains per level, with two
+inverters on each chain. The partition takes about 2 minutes in Icarus and
+the top with four partitions about 13 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Netlist
+     - Result
+   * - ``mbf_partition``, chains of 3,917 and 3,916 flops
+     - pass, 256 bits per chain
+   * - ``mbf_top`` with four such partitions, chains of 3,917, 3,916 and
+       835 flops
+     - pass, 256 bits per chain
+   * - ``mbf_partition``, one ``SCD`` of chain 1 tied to 0
+     - fail in the trace, no scan load after 700 flops
+   * - ``mbf_partition``, one ``SCE`` of chain 0 tied to 0
+     - fail, every bit of chain 0 unknown
+   * - ``mbf_partition``, every other flop clocked through four buffers
+     - pass
+   * - the same, cell models without the output delay
+     - fail, 248 of 512 bits wrong
+   * - ``mbf_top`` as above, cell models without the output delay
+     - pass, since no buffers stand in front of its flops' clocks
+
+The placed netlists with the flow's own chains have not been run.
+
+Four-state reset check
+----------------------
+
+``scripts/reset_x_check.sh [SOURCE_ROOT]`` simulates ``mbf_top`` from the
+RTL in Icarus Verilog (``-g2012``) with every register and memory unknown at
+the start, both resets low for eight core cycles, and all other inputs at 0.
+For 200 core cycles after the release, ``tests/reset_x/reset_x_tb.sv``
+checks at every ``core_clk`` edge that none of these outputs is unknown:
+``coded_valid``, ``status_busy``, ``status_error``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``,
+``s_axi_rvalid``, ``s_axi_rresp`` and ``adc_clk_out``.
+
+Icarus cannot index the RTL's arrays with loop variables inside
+``always_comb``, so yosys first reads the RTL files of
+``designs/mbf_top.json`` (``read_slang``), converts the processes and
+writes the design out as Verilog, without any optimisation beyond removing
+unused wires and assertions. yosys writes ``if`` and ``case`` as
+multiplexers, so an unknown select gives an unknown result unless the inputs
+agree, which is more pessimistic than the RTL's own statements. The PDK
+cells that the RTL instantiates and the SRAMs use the PDK's models by path
+with ``FUNCTIONAL`` defined. ``SOURCE_ROOT`` points at
+another copy of the RTL, and the results go to ``build/reset_x/``
+(``RESET_X_OUT`` overrides it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - RTL
+     - Result
+     - Time
+   * - this checkout
+     - pass
+     - 20 s
+   * - copy with the reset of the sequencer's ``error`` register removed
+     - fail, ``status_error`` unknown from the second cycle after reset
+     - 20 s
 
 Gate-level runs and coverage were not run here.

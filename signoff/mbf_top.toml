@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+[[extra_bench]]
+top = "mbf_scan_enable_tb"
+files = ["tb/mbf_scan_enable_tb.sv"]
+plusargs = ["+test=table_scan", "+test=history_scan"]
+
 # Port budgets that the locked limits leave to the implementation
 [[timing.port]]
 name = "scan_in*"

@@ -139,9 +139,6 @@ module mbf_top_tb;
   // STIMULUS
 
   logic [31:0] stimulus_seed = 32'd1;
-  logic [31:0] window_seed = 32'd1;   // used for line samples window_first to window_last
-  int          window_first = -1;
-  int          window_last = -1;
 
   function automatic logic [11:0] stimulus(input logic [31:0] sample, input int element, input logic [31:0] seed);
     logic [31:0] hash;
@@ -502,15 +499,13 @@ module mbf_top_tb;
   // Samples follow each rising edge of the forwarded clock by 2 ns, inside
   // the 1.0 to 3.4 ns window, and are captured at the next core edge.
   always @(posedge adc_clk_out[0]) begin
-    longint      capture_edge;
-    longint      sample;
-    logic [31:0] seed;
+    longint capture_edge;
+    longint sample;
     capture_edge = cycle + 1;
     #2;
     sample = (capture_edge - line_c0) / 5;
-    seed = (sample >= window_first && sample <= window_last) ? window_seed : stimulus_seed;
     for (int n = 0; n < 128; n++)
-      adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, seed);
+      adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, stimulus_seed);
   end
 
   // AXI PROTOCOL MONITOR
@@ -975,14 +970,6 @@ module mbf_top_tb;
     reg_write(table_address(5, 1'b1), 32'hDEADBEEF, SLVERR, 4'hC);
     table_check(5, 32'h55555555, 32'h66666666);
 
-    // Scan enable holds the table's memory enable off
-    scan_en = 1'b1;
-    axi_write(table_address(5, 1'b0), 32'hCAFEF00D, 4'hF, response, taken_edge);
-    axi_write(table_address(5, 1'b1), 32'hCAFEF00D, 4'hF, response, taken_edge);
-    wait_edges(4);
-    scan_en = 1'b0;
-    table_check(5, 32'h55555555, 32'h66666666);
-
     // Trigger between the two halves of an entry write
     load_case(PROTOCOL_CASE, ok);
     if (!ok)
@@ -1352,31 +1339,6 @@ module mbf_top_tb;
     reg_check(REG_STATUS, status_value(1'b0, 1));
     reg_write(REG_CTRL, 32'd0);
     reg_check(REG_STATUS, status_value(1'b0, 0));
-
-    // Scan enable holds the history writes off
-    // Every pointer clamps to 58.875, so receive samples 3 to 7 read line
-    // samples 10 to 13. Those are presented as 0x7FF between lines of 0x800,
-    // and with their writes held off the history still holds 0x800 there.
-    table_write(0, 32'h06011234, 32'h00000008);
-    reg_write(REG_LINE_LAST, 32'd0);
-    reg_write(REG_RX_LENGTH, 32'd16);
-    reg_write(REG_DIE_POS, 32'd0);
-    reg_write(REG_CTRL, 32'd1);
-    window_seed = 32'd1;
-    window_first = 10;
-    window_last = 13;
-    expect_line(EXPECT_CONSTANT, 32'h1234);
-    trigger_now();
-    wait_until_edge(line_c0 + 5 * 10);
-    scan_en = 1'b1;
-    wait_until_edge(line_c0 + 5 * 16);
-    scan_en = 1'b0;
-    wait_line_done();
-    window_first = -1;
-    window_last = -1;
-    wait_edges(4);
-    reg_check(REG_ERROR, 32'h1);
-    reg_write(REG_ERROR, 32'hF);
 
     // Test mode with ctl_clk stopped: the control domain runs on core_clk
     // and the forwarded clock stays low while the sample clock runs
