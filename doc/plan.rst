@@ -452,7 +452,9 @@ register and gives ``sample_strobe``. It stands still after a core reset and
 is started by the first accepted trigger, so that ``C(0) = T+4``; after that
 it runs until the next core reset. A single output flop at the trunk root,
 fed from the counter, makes ``adc_clk``: it rises one edge before each capture
-edge and falls two edges later. The flop is ANDed with ``not test_mode`` in a
+edge and falls two edges later. The flop is placed on the core trunk at the
+block midpoint, where its clock arrives about 2.5 ns after the root, so that
+the path from the phase counter at the leaves still meets setup. The flop is ANDed with ``not test_mode`` in a
 wrapped gate that drives the ``adc_clk`` trunk. Because the counter starts
 from rest, ``adc_clk`` never gives a short pulse at start; a core reset can
 cut one pulse short.
@@ -530,8 +532,9 @@ the two are timed both ways with ordinary single-cycle checks. In ``shift``,
 25 MHz with ``scan_en`` high.
 
 No flop is clocked by ``adc_clk``. The only flop clocked ahead of the leaves
-is the divider's output flop at the trunk root (setup slack about 3 ns, hold
-met by the late launch), which the skew scripts list as clock generation.
+is the divider's output flop on the trunk at the block midpoint (setup met
+from the phase counter, hold met by the late launch), which the skew scripts
+list as clock generation.
 
 Flops behind regional gates: every flop of the partitions and of the top
 datapath (beam engine, code generators, combiner, sum and load registers).
@@ -614,3 +617,9 @@ Departures from the architecture plan
      - Five elements share one pointer and rate adder instead of one each
    * - ``sum_error`` carries two bits
      - Saturation and underrun are reported apart
+   * - The ``adc_clk`` output flop sits at the block midpoint on the trunk,
+       not at its root
+     - At the root it was clocked 4.4 ns ahead of the leaves and missed
+       setup from the phase counter by 1.15 ns; at the midpoint it is
+       clocked about 2.5 ns after the root, and the ``adc_clk`` trunk is
+       shortened to keep ``adc_clk_out`` about 1.3 ns after the leaf edge
