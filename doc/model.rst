@@ -15,6 +15,8 @@ and rate with both clamps, and forms ``y = 8*y0 + f*(y1 - y0)`` from
 the channels follow. A number outside its width (15 bits for ``y``, 19 for a
 subaperture sum, 22 for a channel, 23 and 19 for the loaded rate and rate
 change) raises a model error, and so does a zero or repeated LFSR state.
+For each line the model also lists the elements whose steps saturate, with
+the first step that does.
 
 Window and fetch
 ----------------
@@ -142,6 +144,15 @@ Lines marked as designed come from the line designer
      - Every pointer at 0, every pointer clamped to 58.875, a rate driving
        all pointers into 0 and one driving 49 of 128 into 58.875, ``k2``
        driving the rate into +1/8 and into -1/8
+   * - ``clamp_inner``
+     - 1
+     - 64
+     - 0
+     - 0xC1A
+     - CLAMP
+     - ``k0`` of -116 with a slowly falling rate. Only element 11 of
+       partition 3 reaches 0, from step 18 on, so at ``LANES`` 7 the third
+       lane alone sees a step saturate
    * - ``rate_bound``
      - 3
      - 128
@@ -227,6 +238,15 @@ values that no focused line would use (``k1 > 0`` or ``k2 < 0``). The
 generator fails if a designed case sets ``ERROR.CLAMP``, if the first
 ``lanes`` line clamps, or if ``seeds`` misses the replacement for any
 subaperture.
+
+``clamp_inner`` tests the error path of one lane on its own. With ``k0 < 0``
+the loaded pointer is convex in ``X`` and ``Y``, and its minimum lies where
+the steering slope and the focus term balance. We chose ``sx`` and ``sy`` by
+a search so that the minimum falls on element 11 of partition 3, which the
+third lane serves at ``LANES`` 7. With ``k1`` at -3 that element reaches 0
+at step 18, and the next one would only at step 283. The generator fails if
+the line clamps at load, or if an element outside 10 to 14 saturates, or one
+inside does so before step 8.
 
 The full-scale cases use seed 1, the first seed whose four channel 0 codes
 and four channel 1 codes are all 1 and all 0 at some sample within 32

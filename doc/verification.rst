@@ -97,9 +97,11 @@ Runs
      - throughput; activity for power
    * - ``pointer_limits``
      - case ``pointer_limits``: pointers at 0 and 58.875, rates into both
-       clamps
+       clamps; case ``clamp_inner``: one element of partition 3 steps into
+       0
      - every pair; ``ERROR.CLAMP``
-     - R1, R2
+     - R1, R2; the clamp error of the third lane, whose elements alone
+       saturate in ``clamp_inner``
    * - ``rate_bound``
      - case ``rate_bound``: rates at the 1/8 bound in both directions
      - every pair; no ``UNDERRUN``
@@ -203,9 +205,10 @@ mode and case-file parts left out.
        later write
    * - ``history_scan``
      - a line on constant 0x800 that writes every history word, then a
-       line with ``scan_en`` high during its fill
-     - every pair of both lines against the constant-stimulus prediction;
-       ``ERROR`` reads ``CLAMP`` only
+       line with ``scan_en`` high during its fill, then the same line with
+       ``scan_en`` high during its fetches
+     - every pair of the three lines against the constant-stimulus
+       prediction; ``ERROR`` reads ``CLAMP`` only
 
 The ``scan_en`` line needs a prediction that does not depend on the delays.
 Its entry has ``sx`` and ``sy`` at -511 and no focusing, so at ``DIE_POS`` 0
@@ -219,6 +222,16 @@ element still reads the 0x800 left by the line before, and each pair equals
 the constant-stimulus prediction. An SRAM that takes a write while
 ``scan_en`` is high stores 0x7FF and moves the sum of its eight elements for
 receive samples 3 to 7.
+
+The third line checks the read enables in the same way. Its samples 10 to
+13 are written as 0x7FF, and ``scan_en`` is high from ``C(60)`` to
+``C(90)``. The words that receive uses are fetched between line samples 66
+and 90, so every one of them falls in that span, while the last words read
+before it hold line samples up to 1 or the 0x800 of earlier lines. Port B's
+output holds its last word while the memory enable is off, and the read
+register takes it again, so every element reads 0x800 and the pairs equal
+the constant-stimulus prediction. An SRAM that reads while ``scan_en`` is
+high brings 0x7FF into receive samples 3 to 7, as in the second line.
 
 Test mode
 ---------
@@ -254,10 +267,9 @@ Results
 
 The twelve runs of the main bench and the two of the scan-enable bench were
 made on the RTL of this checkout with the RTL's own assertions on
-(``--assert``) from zero starts, and passed. ``table``, ``registers`` and
-both scan-enable runs were also made from a random start
-(``+verilator+rand+reset+2``) and passed. Sign-off's ``bench`` check passed
-all twelve runs.
+(``--assert``) from zero starts, and passed. Every run was also made from
+a random start (``+verilator+rand+reset+2``) and passed. Sign-off's
+``bench`` check passed all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +286,9 @@ all twelve runs.
      - 1,024
      - pass, 5.0 cycles per pair
    * - ``pointer_limits``
-     - 5,499
-     - 6
-     - 576
+     - 6,309
+     - 7
+     - 640
      - pass
    * - ``rate_bound``
      - 3,277
@@ -334,9 +346,9 @@ all twelve runs.
      - 0
      - pass
    * - ``history_scan`` (scan-enable bench)
-     - 1,001
-     - 2
-     - 17
+     - 1,485
+     - 3
+     - 33
      - pass
 
 The checks were seen to fail on bad input: against a stand-in top whose
@@ -354,6 +366,12 @@ data-driven runs. Copies of the RTL with one change each fail these runs:
    * - ``scan_en`` ignored by the write select of every history SRAM
      - ``history_scan``
      - pair 3 of the ``scan_en`` line
+   * - ``scan_en`` ignored by the read select of every history SRAM
+     - ``history_scan``
+     - pair 3 of the third line
+   * - clamp error of the third lane held at 0 in every partition
+     - ``pointer_limits``
+     - ``ERROR`` reads 0 after ``clamp_inner``
    * - ``scan_en`` ignored by the beam table's memory enable
      - ``table_scan``
      - entry 5 reads the word written under ``scan_en``
@@ -370,8 +388,9 @@ data-driven runs. Copies of the RTL with one change each fail these runs:
      - ``core_reset``, ``triggers``
      - ``status_error`` high during the core reset
 
-The two ``scan_en`` changes pass every run of the main bench and fail only
-their own run of the scan-enable bench.
+The two ``scan_en`` write changes pass every run of the main bench and fail
+only their own run of the scan-enable bench. The main bench holds
+``scan_en`` at 0, so the read change cannot show there either.
 
 Mutants
 -------
@@ -437,6 +456,82 @@ no short test from the ports reaches them:
        fetch returns, which needs falling pointers and a queue at that SRAM
        during receive. None of the cases does this for those elements, and
        a case that does must come from the reference model
+
+The partition is tested where it stands, inside both benches of the top
+(``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
+Its last run passed both bars. Mutant numbers below are those of the
+partition's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 24
+
+   * - Draw
+     - Bar
+     - Caught
+     - By the main bench alone
+   * - all modules, 30
+     - 26
+     - 26 (1 replaced as equivalent)
+     - 25
+   * - control logic, 20
+     - 14
+     - 19
+     - 18
+
+Mutant 26 (clamp error of the third lane stuck at 0) is caught by
+``clamp_inner`` in ``pointer_limits``, and mutant 106 (``scan_en`` ignored
+by the read select of SRAM 1) by the third line of ``history_scan``. Mutant
+20 (``scan_en`` stuck at 0 at the write select) is caught by
+``history_scan`` only, so the main bench alone stays one short of the bar
+for the whole draw. These survivors remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 1
+     - bit 0 of the first slot inverted in the fill target of a word at
+       distance 0, SRAM 0
+     - A word lands at distance 0 only when logical slot 0 is granted, or
+       slot 1 is granted in the cycle of a shift. A slot becomes empty as
+       slot 2, so either needs a wait that lasts until the second shift
+       after. In receive the rate bound puts at least ten cycles between
+       those shifts, and the fetch rules keep every wait within eight.
+       This can happen only in prime, at the set-up or in the backlog
+       after it, and every slot it touches leaves the window within three
+       shifts. The backlog ends by about prime sample 24, so receive never
+       sees it
+   * - 7
+     - first stage of the partition's reset synchronizer without reset
+     - The partition leaves reset one edge early. Both release edges fall
+       while the top holds the gates open after its reset, and an idle
+       partition does not change state. The first strobe or load after a
+       trigger comes at least two edges after the later release edge
+   * - 22
+     - ``init`` of element 15 taken for every element of the fourth lane
+     - ``init`` of element 15 is 1 only from its load or a core reset to
+       its window set-up at the first prime sample. Every line loads every
+       element while the partition is idle, so the other elements of the
+       lane are marked until that same sample. There element 15 is
+       processed first and unmarked two cycles later, and the one element
+       processed in between, element 16, is still marked itself
+   * - 25
+     - element 16 requests fetches before its window set-up
+     - Only after a core reset are its slots empty while it is marked,
+       because a line leaves every slot full before the next load. The
+       extra reads fill slots that the set-up empties again, and they only
+       move the round-robin pointer, which the fetch deadline does not
+       depend on
+   * - 94
+     - a returned word is taken even when its pair has left the window,
+       SRAM 2
+     - This needs a shift in the cycle in which logical slot 0 is granted.
+       As for mutant 1, that can happen only in prime, and the wrong word,
+       taken into the new slot 0, leaves the window at the next shift
 
 Scan shift simulation
 ---------------------

@@ -239,6 +239,7 @@ class LineResult:
     step_saturated: bool
     lfsr_states: list
     window: WindowReport
+    saturating: list                            # (partition, element, first saturating step)
 
 
 def run_line(entry, die_pos, rx_start, rx_length, z):
@@ -258,6 +259,7 @@ def run_line(entry, die_pos, rx_start, rx_length, z):
     # partitions
     load_clamped = False
     step_saturated = False
+    saturating = []
     window = WindowReport()
     sums = []
     for partition in range(4):
@@ -267,6 +269,8 @@ def run_line(entry, die_pos, rx_start, rx_length, z):
             state = load_state(entry, die_pos, partition, element)
             load_clamped |= state.load_clamped
             pointers, saturated = pointer_trace(state, rx_length)
+            if any(saturated):
+                saturating.append((partition, element, saturated.index(True)))
             integers = [pointer >> FRACTION_BITS for pointer in pointers]
 
             # the partition's sample counter can have either parity against the line
@@ -298,7 +302,7 @@ def run_line(entry, die_pos, rx_start, rx_length, z):
                 channels[band] += -value if codes[i][2 * partition + band] else value
         coded.append(tuple(check_signed(value, 22, "coded channel") for value in channels))
 
-    return LineResult(coded, sums, load_clamped, step_saturated, lfsr_states, window)
+    return LineResult(coded, sums, load_clamped, step_saturated, lfsr_states, window, saturating)
 
 
 # SEQUENCE

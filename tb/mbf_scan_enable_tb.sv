@@ -693,11 +693,27 @@ module mbf_scan_enable_tb;
     wait_until_edge(line_c0 + 5 * 16);
     scan_en = 1'b0;
     wait_line_done();
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h1);
+    reg_check(REG_LINES_DONE, 32'd2);
+
+    // The same line with samples 10 to 13 written, and scan_en high from
+    // C(60) to C(90), across every fetch that receive uses. With the reads
+    // held off, each read register repeats the last word read before C(60),
+    // which holds 0x800, so the pairs again match the constant prediction.
+    reg_write(REG_ERROR, 32'hF);
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_until_edge(line_c0 + 5 * 60);
+    scan_en = 1'b1;
+    wait_until_edge(line_c0 + 5 * 90);
+    scan_en = 1'b0;
+    wait_line_done();
     window_first = -1;
     window_last = -1;
     wait_edges(4);
     reg_check(REG_ERROR, 32'h1);
-    reg_check(REG_LINES_DONE, 32'd2);
+    reg_check(REG_LINES_DONE, 32'd3);
   endtask
 
   // RUN CONTROL

@@ -1400,7 +1400,10 @@ module mbf_top_tb;
 
     case (test_name)
       "workload":       test_workload();
-      "pointer_limits": run_case("pointer_limits");
+      "pointer_limits": begin
+        run_case("pointer_limits");
+        run_case("clamp_inner");
+      end
       "rate_bound":     run_case("rate_bound");
       "rx_start": begin
         run_case("rx_start_69");
