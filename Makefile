@@ -1,4 +1,5 @@
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 STRICT ?= 1
 LEVEL ?= mbf_partition
 export THREADS STRICT
@@ -11,7 +12,11 @@ TOP_SDC ?= constraints/mbf_top.sdc
 FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
 PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow typ fast,build/mbf_partition/mbf_partition_$(corner).lib)
 
-.PHONY: all synth floorplan place abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
+# The top is built on the routed partition. PARTITION_SOURCE=3_place lets
+# it start from the placed one, with estimated timing.
+PARTITION_SOURCE ?= final
+
+.PHONY: all synth floorplan place cts grt drt final abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top
@@ -31,7 +36,8 @@ define timed
 	  echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt
 endef
 
-# $(1) level, $(2) file list, $(3) SDC, $(4) views of hardened blocks
+# $(1) level, $(2) file list, $(3) SDC, $(4) views of hardened blocks,
+# $(5) their layouts
 define level_rules
 $(1)_RTL := $(2) $$(filter %.sv %.v %.svh,$$(shell cat $(2) 2>/dev/null))
 
@@ -50,33 +56,68 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > /dev/null,floorplan)
 
 build/$(1)/stamps/place: STAMP_VALUES = $(3)
-build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/layout_image.py flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/place.log flow/lib/place.tcl > /dev/null,place)
 
+build/$(1)/stamps/cts: STAMP_VALUES = $(3)
+build/$(1)/stamps/cts: build/$(1)/3_place.odb $(3) $(4) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/cts.log flow/lib/cts.tcl > /dev/null,cts)
+
+build/$(1)/stamps/grt: STAMP_VALUES = $(3)
+build/$(1)/stamps/grt: build/$(1)/4_cts.odb $(3) $(4) $(FLOW_LIB) flow/lib/grt.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/5_grt.odb: build/$(1)/stamps/grt
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/grt.log flow/lib/grt.tcl > /dev/null,grt)
+
+build/$(1)/stamps/drt: STAMP_VALUES = $(ROUTE_THREADS)
+build/$(1)/stamps/drt: build/$(1)/5_grt.odb $(4) $(FLOW_LIB) flow/lib/drt.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/5_route.odb: build/$(1)/stamps/drt
+	$$(call timed,$(1),LEVEL=$(1) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -log build/$(1)/drt.log flow/lib/drt.tcl > /dev/null,drt)
+
+build/$(1)/stamps/final: build/$(1)/5_route.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v &: build/$(1)/stamps/final
+	$$(call timed,$(1),LEVEL=$(1) openroad -no_init -exit -log build/$(1)/final.log flow/lib/final.tcl > /dev/null,final)
+
 build/$(1)/kept_cells.txt: build/$(1)/synth.v
 endef
 
 $(eval $(call level_rules,mbf_partition,$(PARTITION_FILES),$(PARTITION_SDC),))
-$(eval $(call level_rules,mbf_top,$(PARTITION_FILES) $(TOP_FILES),$(TOP_SDC),$(PARTITION_VIEWS)))
+$(eval $(call level_rules,mbf_top,$(PARTITION_FILES) $(TOP_FILES),$(TOP_SDC),$(PARTITION_VIEWS),build/mbf_partition/mbf_partition.gds))
 
 # PARTITION VIEWS
-build/mbf_partition/stamps/abstract: STAMP_VALUES = $(PARTITION_SDC)
-build/mbf_partition/stamps/abstract: build/mbf_partition/3_place.odb $(PARTITION_SDC) $(FLOW_LIB) flow/lib/abstract.tcl flow/mbf_partition/setup.tcl FORCE
+# One corner a session, so that no view gets another corner's delays.
+build/mbf_partition/stamps/abstract: STAMP_VALUES = $(PARTITION_SDC) $(PARTITION_SOURCE)
+build/mbf_partition/stamps/abstract: build/mbf_partition/$(PARTITION_SOURCE).odb $(PARTITION_SDC) $(FLOW_LIB) flow/lib/abstract.tcl flow/mbf_partition/setup.tcl FORCE
 	$(stamp)
 
 $(PARTITION_VIEWS) &: build/mbf_partition/stamps/abstract
-	$(call timed,mbf_partition,for corner in slow typ fast; do LEVEL=mbf_partition CORNER=$$corner SDC=$(PARTITION_SDC) openroad -no_init -exit -log build/mbf_partition/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; done,abstract)
+	$(call timed,mbf_partition,for corner in slow typ fast; do LEVEL=mbf_partition CORNER=$$corner SOURCE=$(PARTITION_SOURCE) SDC=$(PARTITION_SDC) openroad -no_init -exit -log build/mbf_partition/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; done,abstract)
+
+build/mbf_partition/mbf_partition.gds: build/mbf_partition/final.gds
+	cp $< $@
 
 # TARGETS
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
 place: build/$(LEVEL)/3_place.odb
+cts: build/$(LEVEL)/4_cts.odb
+grt: build/$(LEVEL)/5_grt.odb
+drt: build/$(LEVEL)/5_route.odb
+final: build/$(LEVEL)/final.gds
 abstract: $(PARTITION_VIEWS)
-mbf_partition: build/mbf_partition/3_place.odb $(PARTITION_VIEWS)
-mbf_top: build/mbf_top/3_place.odb
+mbf_partition: build/mbf_partition/mbf_partition.gds $(PARTITION_VIEWS)
+mbf_top: build/mbf_top/final.gds
 
 # CI
 ci:

@@ -127,9 +127,12 @@ set_output_delay {*}$axi_io -max 6.0 $axi_outputs
 set_output_delay {*}$axi_io -min 0.0 $axi_outputs
 
 # scan chains
+# In func the scan outputs carry the last register of each chain and are read by nothing at 7.5 ns, so they
+# keep only 1.0 ns of output delay there. That leaves the wire from the east partitions to the south edge.
+set scan_out_delay [dict get {func 1.0 shift 3.8} $mode]
 set_input_delay {*}$core_io -max 3.8 [get_ports scan_in*]
 set_input_delay {*}$core_io -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_io -max 3.8 [get_ports scan_out*]
+set_output_delay {*}$core_io -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$core_io -min 0.0 [get_ports scan_out*]
 
 # RESETS

@@ -1,13 +1,13 @@
 Implementation flow
 ===================
 
-The block is built in two levels. ``mbf_partition`` is synthesized, placed
-and abstracted on its own, and ``mbf_top`` then uses its abstract LEF and
-its Liberty models as a hard macro, four times. Both levels run the same
-small Tcl flow under ``flow/lib``, with the level's own settings and
-floorplan in ``flow/mbf_partition`` and ``flow/mbf_top``. Yosys does the
-synthesis and OpenROAD the rest. Each stage saves its result under
-``build/LEVEL/``.
+The block is built in two levels. ``mbf_partition`` is synthesized, placed,
+routed and abstracted on its own, and ``mbf_top`` then uses its abstract
+LEF, its Liberty models and its GDS as a hard macro, four times. Both levels
+run the same small Tcl flow under ``flow/lib``, with the level's own
+settings, floorplan and clock structure in ``flow/mbf_partition`` and
+``flow/mbf_top``. Yosys does the synthesis, OpenROAD the rest, and KLayout
+streams the GDS. Each stage saves its result under ``build/LEVEL/``.
 
 Stages
 ------
@@ -36,14 +36,37 @@ Stages
      - ``3_place.odb``, ``3_place.def``, ``reports/place*.txt``,
        ``reports/place*.png``
      - fixed clock cells (``clock.tcl``), port buffers, global placement,
+       scan chains stitched, nets across the SRAM column split,
        ``repair_design``, a tie cell for every constant load, detailed
        placement, ``repair_timing``, removal of long rebuffer chains,
        detailed placement, grid connectivity check, timing at the slow
        corner with placement parasitics and 5% derates
+   * - cts
+     - ``4_cts.odb``, ``reports/cts*.txt``
+     - the level's clock structure (``clock.tcl``) and the clock tree,
+       legalization, the SDC read again with propagated clocks, setup and
+       then hold repair with the slow and fast Liberty loaded, detailed
+       placement
+   * - grt
+     - ``5_grt.odb``, ``reports/grt*``
+     - layer adjustments, global route, antenna repair, timing at both
+       corners
+   * - drt
+     - ``5_route.odb``, ``reports/drt_*``
+     - detailed route on ``ROUTE_THREADS`` threads, then up to two rounds
+       of antenna repair and rerouting
+   * - final
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
+       ``reports/route.png``
+     - fill cells, global connection, the views that sign-off reads, and
+       the GDS with every cell's layout merged in
    * - abstract
-     - ``mbf_partition.lef``, ``mbf_partition_{slow,typ,fast}.lib``
+     - ``mbf_partition.lef``, ``mbf_partition_{slow,typ,fast}.lib``,
+       ``mbf_partition.gds``
      - abstract LEF and one timing model per corner, each corner in its
-       own OpenROAD session, from the SDC without ``set_driving_cell``
+       own OpenROAD session, from the SDC without ``set_driving_cell``,
+       with propagated clocks and extracted parasitics of the routed
+       partition
 
 A stage runs again only when the content of one of its inputs changes.
 Each stage has a stamp under ``build/LEVEL/stamps`` that holds the checksums
@@ -61,8 +84,8 @@ Make targets
    * - Target
      - Work
    * - ``make mbf_partition``, ``make mbf_top``, ``make all``
-     - a level through placement (and the partition's views)
-   * - ``make synth|floorplan|place LEVEL=...``
+     - a level to GDS (and the partition's views)
+   * - ``make synth|floorplan|place|cts|grt|drt|final LEVEL=...``
      - one level up to that stage
    * - ``make ci-flow``
      - the partition through placement, one summary line
@@ -72,7 +95,11 @@ Make targets
      - the same check on a copy with SRAM0 rotated and a load moved to the
        port side of one port buffer, which must report both
 
-``THREADS`` (4) sets OpenROAD's threads, and Yosys and ABC run on one.
+``THREADS`` (4) sets OpenROAD's threads and ``ROUTE_THREADS`` (8) those of
+detailed route. Yosys and ABC run on one. The top normally starts from the
+views of the routed partition. ``PARTITION_SOURCE=3_place`` writes the views
+from the placed partition instead, with estimated parasitics and ideal
+clocks, so that the top can be placed before the partition is routed.
 ``STRICT=0`` turns the ``check_setup`` failure into a warning for
 exploratory runs. ``ci-flow`` keeps it on. The file lists and SDC files can
 be overridden with ``PARTITION_FILES``, ``TOP_FILES``, ``PARTITION_SDC`` and
@@ -113,17 +140,58 @@ the north band. SRAM ``m`` is the ``m``-th SRAM instance in name order. No
 SRAM is rotated, every SRAM origin is on the site grid, and rows are cut
 10 um around each SRAM.
 
-We size the die as follows:
+The block's outline is about 3.5:1, and four partitions stand in one row
+of it, so each partition is made about square. We size the die as follows:
 
-* The width is the SRAM (702.83 um), its 10 um halo and the 360 um logic
-  column, plus the core margins, rounded up so that the die width plus the
-  top's 20.16 um channel is a whole number of 76.8 um strap pitches.
+* The SRAM column is blocked over 712.83 um (the SRAM's 702.83 um and its
+  10 um halo) by 613.88 um (four SRAMs of 136.97 um, the 6 um gap and six
+  halos), 437,594 um2 in all.
 * The free area must hold the synthesized cell area (after ABC's buffers
-  are removed, before scan and repair) at 52%. The SRAM column with its
-  halos is added, and the height follows from the width.
-* The height left beside the SRAMs is divided among the south band, band A,
-  band B and the north band in the plan's proportion of 50, 170, 170
-  and 115.
+  are removed, before scan and repair) at 52%. With 644,745 um2 of cells
+  that is 1,239,894 um2, so the core needs 1,677,488 um2.
+* The die width plus the top's 20.16 um channel is a whole number of
+  76.8 um strap pitches, so that the top's TopMetal1 straps fall on the
+  partition's own in every instance. The narrowest width holds the SRAM
+  column and a 360 um logic column. The width then grows a pitch at a time
+  while the die comes nearer to square, and the height follows from the
+  area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pitches
+     - Die width (um)
+     - Core height (um)
+     - Die height (um)
+     - Width over height
+   * - 15
+     - 1131.84
+     - 1496.88
+     - 1512.00
+     - 0.75
+   * - 16
+     - 1208.64
+     - 1402.38
+     - 1417.50
+     - 0.85
+   * - 17
+     - 1285.44
+     - 1315.44
+     - 1330.56
+     - 0.97
+   * - 18
+     - 1362.24
+     - 1243.62
+     - 1258.74
+     - 1.08
+
+Seventeen pitches give the chosen 1285.44 by 1330.56 um die. The logic
+column east of the SRAMs is then 563 um wide, and the 761.56 um of core
+height left beside the SRAMs is divided among the south band, band A,
+band B and the north band in the plan's proportion of 50, 170, 170 and
+115. SRAM origins are snapped up to whole rows, so the bands came out at
+75.6, 259.9, 252.4 and 173.0 um.
 
 No region or fence constrains the cells. The sample pins on the north edge
 and the SRAM pins facing the bands pull the capture logic north and the
@@ -156,6 +224,12 @@ rows above its pins, or what the top's synthesized area needs at 52% after
 the channels and the port band are counted. The die width follows from the
 partitions.
 
+With the 1285.44 um partition the die is 4 x 1285.44 + 5 x 20.16 =
+5242.56 um wide. The beam table sets the strip, and the die is
+1534.68 um tall (partition, port band, strip and core margins), which is
+3.42:1. The partition of 17 strap pitches is the one nearest square, and
+the next one (18 pitches) would make the block 3.8:1.
+
 Each ``adc_sample`` and ``adc_clk_out`` pin of the top stands straight
 above the partition pin that it feeds, so the element order is the
 partition's. The ``coded_*`` pins spread over the east edge within the
@@ -186,6 +260,19 @@ the top lands in the port band for the 1,540 north ports. It passes over
 inputs under case analysis (``test_mode`` and ``scan_en`` in ``func``), so
 the place stage gives each input that has loads, is no clock source and
 still has no buffer of its own one ``sg13g2_buf_1`` with ``insert_buffer``.
+
+The SRAM column blocks Metal2 to Metal4, so no wire can cross an SRAM
+from north to south. A net that joins cells inside the column on both sides
+of an SRAM must leave through the logic column beside it, and the global
+router does not find that detour on its own. Every gcell on the straight
+path then has a capacity of 0 and an overflow of 1. In the partition the
+place stage therefore splits such nets right after global placement
+(``flow/lib/detour.tcl``, on when ``column_detours`` is set). The loads of
+each band other than the driver's move behind an ``sg13g2_buf_1`` of
+their own, placed in that band just east of the column, so that each piece
+routes as an L through the logic column. A point's band is the number of
+SRAMs whose middle lies below it, so an SRAM pin counts in the band that
+its pin row faces. Clock nets, tie nets and fixed cells are left alone.
 
 Synthesis leaves one tie cell of each kind for the whole level, so after
 ``repair_design`` every constant load (mostly the reset pins of flops
@@ -236,6 +323,110 @@ cells in grey and the TopMetal1 straps. At the top,
 ``reports/place_port_band.png`` enlarges 300 um of the port band over the
 first channel, since the band is too thin to see in the whole die.
 
+Scan chains
+-----------
+
+The floorplan stage swaps every flop for its scan twin, and
+``scripts/scan_stitch.tcl`` stitches the chains in the place stage, right
+after global placement, so that ``repair_design`` buffers the new nets with
+the rest. A level stitches its chains when its ``setup.tcl`` sets
+``scan_chain_ports``. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The partition has chains 0 and 1. At the top, the top's own
+chains would be 8 and 9, and they are not stitched yet.
+
+The scan flops are cut by x into two groups of equal count, one per chain,
+so the partition's chains differ by one flop at most. Each group is split
+again into a west and an east column. The chain runs north through the west
+column and back south through the east one, in strips of three rows taken
+in alternate directions, so that both of its ends lie near the scan pins
+on the south edge. The RTL drives ``scan_out`` low, and the stitch cuts
+that tie and drives each ``scan_out[k]`` from the chain's last flop through
+a buffer of its own. ``scan_in[k]`` reaches the first flop through another.
+Every scan enable (``SCE``) is connected to the net behind ``scan_en``'s
+port buffer, and ``repair_design`` builds its tree.
+
+A synchronizer's first stage may go metastable, so no chain may end on it.
+If one falls last, it trades places with the flop before it. Every flop of
+the partition is clocked from its one ``core_clk`` pin, with no gate
+inside the partition, so no lockup latch is needed in its chains. The
+top's chains cross clock domains and will need them. The partition's
+chains hold 3,916 and 3,917 flops and end on ``entry_pointer[15]`` and
+``change[216]``.
+
+The SDC holds ``scan_en`` by case analysis in each mode, as sign-off does.
+From the place stage on, the flow lifts that case analysis again, so that
+the shift paths into the scan inputs are timed in ``func`` and get hold
+repair, and the scan enable net is repaired like any other.
+``reports/scan_chains.txt`` gives each chain's length and last flop.
+
+Clock tree
+----------
+
+The cts stage sources the level's ``clock.tcl`` a second time, with
+``flow_stage`` set to ``cts`` (it is ``place`` in the place stage). Code at
+the file's top level must therefore be safe to run twice, or test
+``flow_stage``. If ``clock.tcl`` defines a procedure ``build_clock_tree``,
+the stage calls it in place of the plain tree. The top's trunk and its
+regional gates are to be built there. Without it, the stage runs
+``clock_tree_synthesis`` with ``clock_tree_flags``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Flag
+     - Value
+     - Reason
+   * - ``-sink_clustering_size``
+     - 8
+     - Liberty's fanout limit binds the leaves too
+   * - ``-sink_clustering_max_diameter``
+     - 60 um
+     - keeps leaf nets short
+   * - ``-distance_between_buffers``
+     - 100 um
+     - buffers the long branches from the mid-edge pin
+   * - ``-clk_nets``
+     - ``core_clk``
+     - partition only. ``adc_clk`` clocks no flop, and its feed-through
+       stays where the place stage fixed it.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so
+every clock is propagated and the port budgets follow the tree. With the
+slow and fast Liberty both loaded, ``repair_timing`` repairs setup to a
+0.1 ns margin and then hold to 0.05 ns, without giving up setup. Long
+rebuffer chains are removed as in the place stage, and the cells are
+legalized again. ``reports/cts_repair.txt`` gives setup and hold slack,
+cells and area after each step, and ``reports/cts.txt`` the tree's size
+and skew.
+
+Routing and GDS
+---------------
+
+Global route reduces the capacity of each layer as follows: Metal2 by 65%,
+Metal3 by 50% and the layers above by 15%. Metal2 carries most of the pin
+access, and keeping it light shortens detailed routing. The partition routes
+signals on Metal2 to Metal5, with Metal1 used only inside pin access, and
+the top up to TopMetal1. TopMetal2 is never used. Global route stops on any
+overflow. The stage repairs no timing, because a repair round between
+``global_route -start_incremental`` and ``-end_incremental`` overflowed in
+the partition (``GRT-0232``), and the slack must be reached with margin
+before this stage. ``repair_antennas`` then adds ``sg13g2_antennanp``
+diodes with a 30% ratio margin. The stage writes timing at both corners and
+the ten worst paths of each kind to ``reports/grt.txt``, and the level is
+judged there before detailed route starts.
+
+Detailed route runs on ``ROUTE_THREADS`` threads (8). ``check_antennas``
+follows, and each remaining violation gets a diode and another detailed
+route, two rounds at most. The final stage adds ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` cells (decap cells break Metal1 spacing beside routed
+wires) and writes ``final.odb``, ``final.def`` and ``final.v``, which
+sign-off reads. ``flow/lib/stream.py`` streams ``final.def`` with the kit's
+layer map, empties every cell's LEF abstract and fills it from the kit's
+standard cell GDS, the SRAM GDS and, at the top, ``mbf_partition.gds``. A
+cell left without a layout stops the stage. ``reports/route.png`` shows the
+routed level.
+
 Floorplan check
 ---------------
 
@@ -250,18 +441,23 @@ settings and prints one ``MISS`` line for each of these:
   away from its planned place
 * a switching port without a buffer of its own (clock ports aside), or at
   the top a north port whose buffer lies below the port band
-* a flop that is not a scan flop, or a stitched chain count other than
-  planned
+* a flop that is not a scan flop
+* in a level with ``scan_chain_ports``, a chain that does not run from
+  ``scan_in[k]`` through the scan inputs to ``scan_out[k]``, forks or meets
+  a flop twice, chains that differ by more than one flop, a scan flop on no
+  chain, a chain that ends on a synchronizer's first stage, or a scan
+  enable that ``scan_en`` does not reach
 * a top routing layer other than Metal5 (partition) or TopMetal1 (top), or
   any shape on TopMetal2
 
 Results
 -------
 
-The figures below come from one ``make all`` of the current RTL (``LANES``
-7) and SDC on 4 threads, with placement parasitics at the slow corner. The
-top's timing rests on the partition's timing model from its placed (not
-routed) database, so it is an estimate.
+The figures below come from the current RTL (``LANES`` 7) and SDC on 4
+threads, with placement parasitics at the slow corner. The partition is the
+first full pass (``runs/partition_full_pass.rst``). The top was placed on
+the views of that partition's placed database, so its timing is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -280,76 +476,62 @@ routed) database, so it is an estimate.
      - 7,833
      - 1,670
    * - Die
-     - 1131.84 x 1512.00 um
-     - 4628.16 x 1716.12 um
+     - 1285.44 x 1330.56 um
+     - 5242.56 x 1534.68 um
    * - Utilization at the floorplan
-     - 52.1%
-     - 17.7%
+     - 52.2%
+     - 15.8%
    * - Worst setup slack before ``repair_timing``
-     - -1.411 ns
-     - -0.981 ns
+     - -6.176 ns
+     - -1.719 ns
    * - Placed cells
-     - 48,790
-     - 10,851
+     - 50,591
+     - 10,958
    * - Placed cell area
-     - 854,013 um2
-     - 192,805 um2
+     - 868,199 um2
+     - 195,182 um2
    * - Placed utilization
-     - 69.0%
-     - 23.9%
-   * - Worst setup slack
-     - 0.198 ns
-     - 0.221 ns
-   * - Total negative slack
-     - 0 ns
-     - 0 ns
+     - 70.2%
+     - 21.5%
+   * - Worst setup slack, placed
+     - -2.449 ns
+     - -1.073 ns
+   * - Total negative slack, placed
+     - -7.6 ns
+     - -3.5 ns
 
-Of the partition's 12,700 placed cells beyond synthesis, 7,918 are tie
-cells (one for every constant pin, mostly the reset pins of flops without a
-reset) and 4,828 are buffers (port, repair and fanout). The bands came
-out at 94.5 um (south), 316.6 um (A and B) and 214.6 um (north), with a
-placed utilization between 63% and 74% in the bands and beside the SRAMs.
-The 6.7 um gap between SRAM1 and SRAM2 holds less than two rows of the
-east column, and cells are counted by their origin, so its figure is above
-100%. At the top the south strip above the beam table is 40% full and the
-port band 16%.
+The partition met setup at placement (+0.159 ns with its chains) until the
+place stage split the nets across the SRAM column. The split makes the
+detours that routing needs visible to timing, and the fetch and grant loops
+whose cells the placer spread over both sides of the SRAM1 and SRAM2 stack
+now miss. The top misses only on the four paths from the partitions'
+``scan_out`` to its own, which both SDC files time in ``func`` against
+output budgets that leave nothing for the wire. Its own logic has
++0.215 ns.
 
-The worst partition paths now end at SRAM3's read enable (``B_MEN``) from
-the element slot state, 21 gates deep, and at the lane products. The top's
-worst paths are the beam table's read data into ``u_table_port``, 2 to 5
-gates deep.
+The bands came out at 75.6 um (south), 259.9 um (A), 252.4 um (B) and
+173.0 um (north), with a placed utilization between 68% and 79% in the
+bands and beside the SRAMs. The 6.7 um gap between SRAM1 and SRAM2 holds
+less than two rows of the east column, and cells are counted by their
+origin, so its figure is above 100%. At the top the strip above the beam
+table is 37% full and the port band 14%.
 
-Stage times of that run, in seconds:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Stage
-     - ``mbf_partition``
-     - ``mbf_top``
-   * - synth
-     - 34
-     - 8
-   * - floorplan
-     - 12
-     - 4
-   * - place
-     - 95
-     - 43
-   * - abstract (three corners)
-     - 21
-     - \-
-
-``make ci-flow`` from an empty build folder took 140 s and gave the same
-partition (48,794 instances, WNS 0.198 ns).
+Stage times of the partition, in seconds: synth 38, floorplan 10, place
+103, cts 61, grt 247, drt 993 (8 threads), final 18 and abstract 91. The
+top took 7, 3 and 38 s to placement.
 
 Open items
 ----------
 
-* Hold is neither repaired nor reported at placement, since only the slow
-  corner is loaded in the place stage.
-* No clock tree or global route is run yet, so there is no overflow figure,
-  and the slack rests on placement parasitics.
-* ``check_power_grid`` proves connectivity only. The static IR drop is not
-  computed.
+* The routed partition misses setup by 4.5 ns and hold by 0.31 ns at
+  sign-off (2.1 ns and 0.52 ns at global route), and 257 pins break the
+  slew limit. Each subaperture's logic must stay on its own side of the
+  SRAM1 and SRAM2 stack, and the clock tree must not cross the SRAM column.
+* The top's ``build_clock_tree`` and its trunk are not written yet, so the
+  top has not been taken past placement.
+* The top's own scan chains (8 and 9) are not stitched. They cross clock
+  domains and need lockup latches.
+* Both SDC files time the scan ports in ``func``. Sign-off times them in
+  ``shift`` only.
+* ``check_power_grid`` proves connectivity only. The static IR drop is left
+  to sign-off.

@@ -173,10 +173,10 @@ if {![info exists clock_x]} {
 }
 
 # PORT BUFFERS
-# Every switching port drives, or is driven by, a buffer of its own. At the
-# top every north port's buffer stands in the port band above the
-# partitions. Clock ports, ports without loads and ports tied to a
-# constant are left out.
+# Every switching port drives, or is driven by, a buffer of its own, which
+# hold repair may have made a delay cell. At the top every north port's
+# buffer stands in the port band above the partitions. Clock ports, ports
+# without loads and ports tied to a constant are left out.
 set band_bottom [[[block] getCoreArea] yMax]
 foreach inst $macros {
   if {[string match mbf_* [[$inst getMaster] getName]]} {
@@ -200,12 +200,18 @@ foreach bterm [[block] getBTerms] {
   if {$clock} {
     continue
   }
-  set iterms [$net getITerms]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend iterms $iterm
+    }
+  }
   set inst [[lindex $iterms 0] getInst]
   if {[llength $iterms] == 1 && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[llength $iterms] != 1 || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
     incr unbuffered
     if {$unbuffered <= 5} {
       miss "port $name has no buffer of its own"
@@ -250,6 +256,103 @@ if {$dft ne "NULL"} {
 }
 if {$chains > 0 && $chains != $scan_chain_count} {
   miss "$chains scan chains, planned $scan_chain_count"
+}
+
+# Loads of a net, seen through buffers and hold delay cells. Antenna
+# diodes are no loads.
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $master]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[buffered_loads $output]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads $bterm
+  }
+  return $loads
+}
+
+# A stitched level traces every chain from scan_in[k] through the flops'
+# scan inputs to scan_out[k]. Each scan flop lies on exactly one chain, the
+# chains differ by one flop at most, none ends on a synchronizer's first
+# stage, and every scan enable is driven from scan_en.
+if {[info exists scan_chain_ports]} {
+  if {[llength $scan_chain_ports] != $scan_chain_count} {
+    miss "[llength $scan_chain_ports] scan chain ports, planned $scan_chain_count chains"
+  }
+  set on_chain [dict create]
+  set lengths {}
+  foreach port $scan_chain_ports {
+    set net [[[block] findBTerm "scan_in\[$port\]"] getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set next {}
+      set reached_port 0
+      foreach load [buffered_loads $net] {
+        if {[string match *dbBTerm* $load]} {
+          set reached_port [expr {[$load getName] eq "scan_out\[$port\]"}]
+        } elseif {[[$load getMTerm] getName] eq "SCD"} {
+          lappend next [$load getInst]
+        }
+      }
+      if {[llength $next] == 0} {
+        break
+      }
+      if {[llength $next] > 1} {
+        miss "chain $port forks after $length flops"
+        break
+      }
+      set inst [lindex $next 0]
+      if {[dict exists $on_chain [$inst getName]]} {
+        miss "chain $port meets [$inst getName] twice"
+        break
+      }
+      dict set on_chain [$inst getName] $port
+      set last [$inst getName]
+      set net [[$inst findITerm Q] getNet]
+      incr length
+    }
+    if {!$reached_port} {
+      miss "chain $port ends after $length flops without reaching scan_out\[$port\]"
+    }
+    if {[string match *first_stage* $last]} {
+      miss "chain $port ends on synchronizer stage $last"
+    }
+    lappend lengths $length
+  }
+  set lengths [lsort -integer $lengths]
+  if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+    miss "chain lengths [join $lengths { and }] are not balanced"
+  }
+  if {[dict size $on_chain] != $flops} {
+    miss "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
+  }
+  set enable_net [[[block] findBTerm scan_en] getNet]
+  set enabled 0
+  foreach load [buffered_loads $enable_net] {
+    if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCE"} {
+      incr enabled
+    }
+  }
+  if {$enabled != $flops} {
+    miss "scan_en reaches $enabled of $flops scan enables"
+  }
+  puts "scan chains: [join $lengths { and }] flops"
 }
 
 # ROUTING LAYERS

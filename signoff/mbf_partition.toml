@@ -1,5 +1,7 @@
 include = "signoff/mbf_partition.limits.toml"
 design = "designs/mbf_partition.json"
+# adc_clk is core_clk divided by five in the top, one edge ahead of each capture edge.
+related_clocks = [["core_clk", "adc_clk"]]
 
 [files]
 synth = "build/mbf_partition/synth.v"
@@ -46,9 +48,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "adc_sample*"
-modes = ["func", "shift"]
+modes = ["func"]
 input_ns = [1.0, 3.8]
 against = "pin"
+
+[[timing.port]]
+name = "adc_sample*"
+modes = ["shift"]
+input_ns = [1.0, 3.8]
 
 [[timing.port]]
 name = "load_*"
@@ -67,9 +74,8 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
-optional = true
 
 [[timing.port]]
 name = "sum_*"
@@ -78,6 +84,13 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["func", "shift"]
 output_ns = [0.0, 4.0]
-optional = true
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the top's core reset, released again by the partition's own synchronizer"

@@ -48,9 +48,13 @@ input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 3.8]
-optional = true
 
 [[timing.port]]
 name = "adc_sample*"

@@ -4,7 +4,12 @@ set corner $::env(CORNER)
 open_level $level
 set out build/$level
 read_views $corner
-read_db $out/3_place.odb
+set source $::env(SOURCE)
+read_db $out/$source.odb
+set routed [expr {$source eq "final"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 
 # A driving cell on the clock port would be counted into every arc of the
 # model, so the views are written from a copy of the SDC without any.
@@ -38,7 +43,12 @@ foreach clock [all_clocks] {
   }
 }
 source $kit_platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # One corner a session, so that no view gets another corner's delays.
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

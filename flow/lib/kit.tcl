@@ -35,3 +35,19 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+set clock_tree_flags {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets}
+
+# Margins of the repair after the tree. Slack still moves with routing,
+# and a smaller hold margin left nothing at sign-off.
+set tree_setup_margin 0.1
+set hold_margin 0.05
+
+# ROUTING AND FILL
+# Decap cells break Metal1 spacing beside routed wires, so only plain fill
+# cells are used.
+set antenna_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

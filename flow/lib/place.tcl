@@ -5,10 +5,12 @@ set out build/$level
 read_views slow
 read_db $out/2_floorplan.odb
 read_constraints $::env(SDC) $out/reports/place_sdc.txt
+free_scan_enable
 set_flow_derates
 source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+set flow_stage place
 source flow/$level/clock.tcl
 
 # The wrapper cells are not marked dont_touch here, since repair must be
@@ -46,6 +48,17 @@ foreach bterm [[block] getBTerms] {
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Stitched by location once the flops have their places.
+if {[info exists scan_chain_ports]} {
+  source scripts/scan_stitch.tcl
+}
+
+# NETS ACROSS THE SRAM COLUMN
+if {[info exists column_detours] && $column_detours} {
+  source flow/lib/detour.tcl
+}
 estimate_parasitics -placement
 report_worst_slack -max > $out/reports/place_global_slack.txt
 

@@ -15,13 +15,21 @@ proc read_views {corners} {
   foreach {lef libs} [array get macro_views] {
     read_lef $lef
   }
+  # With more than one corner each Liberty file is read into its own.
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   foreach corner $corners {
-    read_liberty $cell_lib($corner)
+    if {[llength $corners] > 1} {
+      set corner_flag [list -corner $corner]
+    }
+    read_liberty {*}$corner_flag $cell_lib($corner)
     foreach master $macro_masters {
-      read_liberty [sram_lib $master $corner]
+      read_liberty {*}$corner_flag [sram_lib $master $corner]
     }
     foreach {lef libs} [array get macro_views] {
-      read_liberty [dict get $libs $corner]
+      read_liberty {*}$corner_flag [dict get $libs $corner]
     }
   }
 }
@@ -39,6 +47,15 @@ proc read_constraints {sdc report} {
       puts "SDC: $line"
     }
     error "constraints in $sdc match nothing"
+  }
+}
+
+# scan_en is held by case analysis in each sign-off mode. The flow leaves
+# it free, so that the shift paths into the scan inputs get hold repair and
+# the scan enable tree is buffered like any other net.
+proc free_scan_enable {} {
+  if {[get_ports -quiet scan_en] ne ""} {
+    unset_case_analysis [get_ports scan_en]
   }
 }
 
@@ -455,4 +472,34 @@ proc rebuffer_driver {inst} {
     }
   }
   return NULL
+}
+
+# Appends one line of slack, cells and area to a stage's repair report.
+proc report_tree_slack {file label} {
+  set new [expr {![file exists $file]}]
+  set handle [open $file a]
+  if {$new} {
+    puts $handle [format "%-8s %10s %12s %10s %12s %8s %12s" step "WNS ns" "TNS ns" "hold ns" "hold TNS ns" cells "area um2"]
+  }
+  puts $handle [format "%-8s %10.3f %12.1f %10.3f %12.1f %8d %12.0f" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] \
+    [llength [[block] getInsts]] [standard_cell_area]]
+  close $handle
+}
+
+proc report_clock_tree_figures {file} {
+  set buffers 0
+  foreach inst [[block] getInsts] {
+    if {[string match clk* [$inst getName]] && [[$inst getMaster] isCore]} {
+      incr buffers
+    }
+  }
+  set handle [open $file w]
+  puts $handle "clock tree cells    $buffers"
+  close $handle
+  tee -quiet -append -file $file {report_clock_skew -setup}
+  tee -quiet -append -file $file {report_clock_skew -hold}
+  tee -quiet -append -file $file {report_checks -path_delay min -group_path_count 5 -format end}
+  tee -quiet -append -file $file {report_checks -path_delay max -group_path_count 5 -format end}
 }

@@ -1,7 +1,11 @@
 # FEED-THROUGH
 # The adc_clk gate and buffers stand in a column between adc_clk on the
 # south edge and adc_clk_out on the north edge, fixed before placement,
-# so that the forwarded clock is delayed alike in every instance.
+# so that the forwarded clock is delayed alike in every instance. The cts
+# stage sources this file again and leaves them where they stand.
+if {$flow_stage ne "place"} {
+  return
+}
 lassign [pin_center $feedthrough_clock] x y_low
 lassign [pin_center $sample_clock] x y_high
 set chain {}

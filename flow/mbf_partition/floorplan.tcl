@@ -8,19 +8,34 @@ if {$sram_count != 4} {
 }
 
 # CORE
-# The SRAM column and the east logic column set the width, rounded up so
-# that the die width plus the top's channel is a whole number of strap
-# pitches. The top's TopMetal1 straps then fall on this block's in every
-# instance. The height gives the free area that holds the synthesized
-# cells at the target utilization, with every SRAM and its halo taken out.
+# Four partitions in a row, with the top's port band and south strip, make
+# the block's 3.5:1 outline when each partition is about square. The width
+# is a whole number of strap pitches less the top's channel, so that the
+# top's TopMetal1 straps fall on this block's in every instance. It starts
+# at the SRAM, its halo and the narrowest logic column, and grows a pitch
+# at a time while the die comes nearer to square. The height gives the free
+# area that holds the synthesized cells at the target utilization, with
+# every SRAM and its halo taken out.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set raw_width [expr {$sram_width + $macro_halo + $logic_column_width + 2 * $margin_x}]
-set die_width [expr {ceil(($raw_width + $partition_channel) / $strap_pitch) * $strap_pitch - $partition_channel}]
-set core_width [expr {$die_width - 2 * $margin_x}]
 set blocked [expr {($sram_width + $macro_halo) * (4 * $sram_height + $sram_stack_gap + 6 * $macro_halo)}]
 set needed [expr {$synth_area / $core_utilization + $blocked}]
-set core_height [expr {ceil($needed / $core_width / $row_height) * $row_height}]
+set minimum_width [expr {$sram_width + $macro_halo + $logic_column_width + 2 * $margin_x}]
+set pitches [expr {int(ceil(($minimum_width + $partition_channel) / $strap_pitch))}]
+set best_aspect Inf
+while 1 {
+  set width [expr {$pitches * $strap_pitch - $partition_channel}]
+  set height [expr {ceil($needed / ($width - 2 * $margin_x) / $row_height) * $row_height}]
+  set aspect [expr {abs(log($width / ($height + 2 * $margin_y)))}]
+  if {$aspect >= $best_aspect} {
+    break
+  }
+  set best_aspect $aspect
+  set die_width $width
+  set core_height $height
+  incr pitches
+}
+set core_width [expr {$die_width - 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_core $die_width $die_height $margin_x $margin_y
 

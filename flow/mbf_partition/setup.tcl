@@ -11,7 +11,7 @@ set blackbox_modules {}
 set core_utilization 0.52
 set utilization_tolerance 0.03
 set core_margin 4.8
-set logic_column_width 360.0
+set logic_column_width 360.0  ;# narrowest
 set partition_channel 20.16
 set macro_halo 10.0
 set sram_stack_gap 6.0
@@ -20,6 +20,7 @@ set sram_orientations {MX R0 MX R0}
 
 # PLACEMENT
 set place_density 0.62
+set column_detours 1
 set band_names {south "band A" gap "band B" north}
 
 # TIMING REPAIR
@@ -27,6 +28,16 @@ set setup_margin 0.2
 set repair_passes 5
 set repair_tns_percent 100
 set rebuffer_chain_limit 8
+
+# CLOCK TREE
+# The tree starts at the clock pin. adc_clk clocks no flop here, and its
+# feed-through stays as fixed at placement.
+set clock_tree_flags [concat $clock_tree_flags {-clk_nets core_clk}]
+
+# SCAN
+# Chain k runs from scan_in[k] to scan_out[k].
+set scan_chain_count 2
+set scan_chain_ports {0 1}
 
 # PINS
 set sample_bus adc_sample
@@ -46,6 +57,3 @@ set strap_pitch 76.8
 set strap_offset 13.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
-
-# SCAN
-set scan_chain_count 2
