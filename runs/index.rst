@@ -56,6 +56,33 @@ area with buffers, from the placed database.
      - not run
      - not run
      - 192,805
+   * - 51985d1
+     - mbf_partition
+     - placement, square outline, chains stitched, nets split around the SRAM column
+     - -2.449 est.
+     - -7.6 est.
+     - not run
+     - 0 (at global route)
+     - not run
+     - see record
+   * - 51985d1
+     - mbf_partition
+     - GDS, sign-off
+     - -4.508
+     - -304.6
+     - -0.305
+     - 0
+     - 0 router; KLayout deck unfinished
+     - 955,790
+   * - 9f500ab
+     - mbf_top
+     - clock tree (scratch run)
+     - -1.02 est.
+     - not recorded
+     - -3.02 est.
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------
@@ -68,6 +95,12 @@ Records
   at the top.
 * flow_place.rst: timing repair, kept registers, straps over the partitions
   and port buffers in the flow.
+* partition_full_pass.rst: the square outline, scan stitching, the SRAM
+  column's routing overflow and its split nets, the routed partition and
+  its first sign-off run.
+* top_clock_trunk.rst: the hand-placed trunks and gates at the top, and
+  the clock targets measured on a scratch tree.
 
-The first two rows of the top rest on the partition's timing model from its
-placed database, so their figures are estimates.
+Every row of the top rests on a timing model of the partition, so its
+figures are estimates. The routed partition's figures come from sign-off's
+own extraction (``build/signoff/mbf_partition-full``).
