@@ -56,7 +56,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > /dev/null,floorplan)
 
 build/$(1)/stamps/place: STAMP_VALUES = $(3)
-build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/regions.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place

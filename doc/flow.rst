@@ -35,7 +35,8 @@ Stages
    * - place
      - ``3_place.odb``, ``3_place.def``, ``reports/place*.txt``,
        ``reports/place*.png``
-     - fixed clock cells (``clock.tcl``), port buffers, global placement,
+     - fixed clock cells (``clock.tcl``), port buffers, placement regions
+       on either side of the SRAM1 and SRAM2 stack, global placement,
        scan chains stitched, nets across the SRAM column split,
        ``repair_design``, a tie cell for every constant load, detailed
        placement, ``repair_timing``, removal of long rebuffer chains,
@@ -193,10 +194,34 @@ band B and the north band in the plan's proportion of 50, 170, 170 and
 115. SRAM origins are snapped up to whole rows, so the bands came out at
 75.6, 259.9, 252.4 and 173.0 um.
 
-No region or fence constrains the cells. The sample pins on the north edge
-and the SRAM pins facing the bands pull the capture logic north and the
-element state into the bands, and the band utilization in
-``reports/place.txt`` shows how evenly they fill.
+For global placement only, the core is split into two regions at the
+middle of the gap between SRAM1 and SRAM2 (``flow/lib/regions.tcl``, on
+when ``placement_regions`` is set). Subaperture 0 (elements 0 to 15,
+SRAM0 and SRAM1 with their fetch logic, lanes 0 to 2), the sum unit and
+the reset synchronizer go south. Subaperture 1 (elements 16 to 31, SRAM2
+and SRAM3, lanes 3 to 6) and the capture unit go north. At ``LANES`` 7
+lane 3 serves elements 15 to 19, so it goes north with most of its
+elements. The ranges are in ``setup.tcl``, and a lane or element in no
+range stops the stage.
+
+The netlist is flat, so only flops and kept cells carry their unit's
+name. Those cells seed the two sides, and each port buffer takes the side
+of its port's edge. Every other cell then takes the side that most of its
+already labelled neighbours hold, one wave at a time outward from the
+seeds. Nets with more than 24 pins (reset, strobes, load bus, tie cells)
+are not walked. A cell whose neighbours are evenly split is settled by
+all its neighbours after the walk, and a cell still tied or never reached
+goes south.
+
+gpl keeps each group inside its region and sees only the fixed cells of
+that group and the placement blockages. Each SRAM therefore joins the
+group of its half, and its halo is blocked while global placement runs.
+Without the halo blockage a cell was left in the 6 um gap between SRAM1
+and SRAM2, and legalization failed (``DPL-0036``). The groups, regions
+and blockages are removed right after global placement, since buffers
+added later join no group and the legalizer would push them out of the
+regions. ``reports/place_regions.txt`` gives the cells and flops of each
+side.
 
 Pins: ``adc_sample[383:0]`` spread over the north edge in bit order from
 west to east, ``adc_clk_out`` at the east end of the north edge straight

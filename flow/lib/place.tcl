@@ -47,7 +47,23 @@ foreach bterm [[block] getBTerms] {
 }
 
 # GLOBAL PLACEMENT
+if {[info exists placement_regions] && $placement_regions} {
+  source flow/lib/regions.tcl
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# The regions guide global placement only. Buffers added later join no
+# group, and the legalizer would push them out of the regions.
+if {[info exists region_groups]} {
+  foreach group $region_groups {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  foreach blockage $region_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # SCAN CHAINS
 # Stitched by location once the flops have their places.

@@ -23,6 +23,19 @@ set place_density 0.62
 set column_detours 1
 set band_names {south "band A" gap "band B" north}
 
+# PLACEMENT REGIONS
+# For global placement the core is split at the middle of the SRAM1 and
+# SRAM2 stack. Subaperture 0 and the south band's units go south,
+# subaperture 1 and the capture units north. At LANES 7 lane 3 serves
+# elements 15 to 19, so it goes north with most of its elements and returns
+# element 15's product south. An indexed unit in no range stops the stage.
+set placement_regions 1
+set region_sides {
+  south {g_element {0 15} g_memory {0 1} g_lane {0 2} u_sum {} u_reset_sync {}}
+  north {g_element {16 31} g_memory {2 3} g_lane {3 6} u_capture {}}
+}
+set region_walk_fanout 24
+
 # TIMING REPAIR
 set setup_margin 0.2
 set repair_passes 5

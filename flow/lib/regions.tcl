@@ -1,0 +1,195 @@
+# SPLIT OF THE CORE
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [macro_instances]]
+if {[llength $macros] != 4} {
+  error "regions: expected 4 SRAMs, found [llength $macros]"
+}
+set core [[block] getCoreArea]
+set row_pitch [dbu $row_height]
+set stack_low [[[lindex $macros 1] getBBox] yMax]
+set stack_high [[[lindex $macros 2] getBBox] yMin]
+set split_y [expr {[$core yMin] + round(double(($stack_low + $stack_high) / 2 - [$core yMin]) / $row_pitch) * $row_pitch}]
+set region_boxes [dict create \
+  south [list [$core xMin] [$core yMin] [$core xMax] $split_y] \
+  north [list [$core xMin] $split_y [$core xMax] [$core yMax]]]
+
+# SEEDS
+# The netlist is flat, so only flops and kept cells carry their unit's
+# name. They seed the labels, and so do the port buffers, by the edge of
+# their port.
+array unset label
+array unset cell_of
+array unset net_cells
+set frontier {}
+foreach inst [[block] getInsts] {
+  set id [$inst getId]
+  set cell_of($id) $inst
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    set label($id) fixed
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(\w+)(?:\[(\d+)\])?\.} $name -> unit index]} {
+    foreach {side ranges} $region_sides {
+      if {![dict exists $ranges $unit]} {
+        continue
+      }
+      lassign [dict get $ranges $unit] first last
+      if {$index eq "" || ($index >= $first && $index <= $last)} {
+        set label($id) $side
+      }
+    }
+    if {$index ne "" && ![info exists label($id)]} {
+      error "regions: $name belongs to no side"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $region_walk_fanout} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set label($id) [expr {[[$bterm getBBox] yMin] < $split_y ? "south" : "north"}]
+    }
+  }
+  if {[info exists label($id)]} {
+    lappend frontier $id
+  }
+}
+
+# WALK
+# Every other cell takes the side that most of its labelled neighbours hold,
+# one wave at a time outward from the seeds. Broadcast nets (reset, strobes,
+# load bus, tie cells) would carry a side across the whole partition, so
+# nets above the fanout limit are not walked.
+proc neighbour_cells {inst} {
+  global net_cells region_walk_fanout
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net_id [$net getId]
+    if {![info exists net_cells($net_id)]} {
+      set net_cells($net_id) {}
+      set pins [$net getITerms]
+      if {[llength $pins] <= $region_walk_fanout} {
+        foreach pin $pins {
+          lappend net_cells($net_id) [[$pin getInst] getId]
+        }
+      }
+    }
+    lappend cells {*}$net_cells($net_id)
+  }
+  return $cells
+}
+
+proc majority {sides} {
+  set south [llength [lsearch -all -exact $sides south]]
+  set north [llength [lsearch -all -exact $sides north]]
+  if {$south == $north} {
+    return tie
+  }
+  return [expr {$south > $north ? "south" : "north"}]
+}
+
+set waves 0
+while {[llength $frontier] > 0} {
+  incr waves
+  array unset votes
+  foreach id $frontier {
+    if {$label($id) ni {south north}} {
+      continue
+    }
+    foreach other [neighbour_cells $cell_of($id)] {
+      if {![info exists label($other)]} {
+        lappend votes($other) $label($id)
+      }
+    }
+  }
+  set frontier {}
+  foreach id [array names votes] {
+    set label($id) [majority $votes($id)]
+    lappend frontier $id
+  }
+}
+
+# A tie is settled by all neighbours once the walk is done. Cells still
+# tied or never reached (tie cells, cells only on broadcast nets) go south,
+# where the reset and load bus enter.
+set ties 0
+set unreached 0
+foreach id [array names cell_of] {
+  if {![info exists label($id)]} {
+    incr unreached
+    set label($id) south
+  } elseif {$label($id) eq "tie"} {
+    incr ties
+    set sides {}
+    foreach other [neighbour_cells $cell_of($id)] {
+      if {[info exists label($other)]} {
+        lappend sides $label($other)
+      }
+    }
+    set label($id) [majority $sides]
+    if {$label($id) eq "tie"} {
+      set label($id) south
+    }
+  }
+}
+
+# REGIONS
+# gpl keeps a group's cells inside its region and sees only the fixed cells
+# of that group and the blockages, so each SRAM joins the group of its half
+# and its halo is blocked while global placement runs. Without the halo a
+# cell could be left in the 6 um gap between SRAM1 and SRAM2, where the
+# legalizer finds no row within reach (DPL-0036).
+set region_groups {}
+set region_blockages {}
+set halo [dbu $macro_halo]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $halo}]
+  set x_high [expr {[$box xMax] + $halo}]
+  foreach {x1 y1 x2 y2} [list \
+    $x_low [expr {[$box yMin] - $halo}] $x_high [$box yMin] \
+    $x_low [$box yMax] $x_high [expr {[$box yMax] + $halo}] \
+    $x_low [$box yMin] [$box xMin] [$box yMax] \
+    [$box xMax] [$box yMin] $x_high [$box yMax]] {
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    lappend region_blockages [odb::dbBlockage_create [block] $x1 $y1 $x2 $y2]
+  }
+}
+set handle [open $out/reports/place_regions.txt w]
+puts $handle [format "%-8s %-20s %8s %8s %12s" region "y um" flops cells "cells um2"]
+foreach {side box} $region_boxes {
+  set region [odb::dbRegion_create [block] $side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $side]
+  lappend region_groups $group
+  set flops 0
+  set cells 0
+  set area 0.0
+  foreach id [array names label] {
+    set inst $cell_of($id)
+    if {$label($id) ne $side} {
+      continue
+    }
+    $group addInst $inst
+    if {[$inst isFixed]} {
+      continue
+    }
+    incr cells
+    if {[[$inst getMaster] isSequential]} {
+      incr flops
+    }
+    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+  lassign $box x_low y_low x_high y_high
+  puts $handle [format "%-8s %-20s %8d %8d %12.0f" $side \
+    "[format %.1f [microns $y_low]] to [format %.1f [microns $y_high]]" $flops $cells $area]
+}
+puts $handle "$ties ties settled afterwards, $unreached cells not reached, $waves waves"
+close $handle
