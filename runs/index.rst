@@ -74,6 +74,15 @@ area with buffers, from the placed database.
      - 0
      - 0 router; KLayout deck unfinished
      - 955,790
+   * - 370439e
+     - mbf_partition
+     - placement with regions per subaperture
+     - -0.811 est.
+     - -1.1 est.
+     - not run
+     - not run
+     - not run
+     - 871,719
    * - 9f500ab
      - mbf_top
      - clock tree (scratch run)
@@ -98,6 +107,8 @@ Records
 * partition_full_pass.rst: the square outline, scan stitching, the SRAM
   column's routing overflow and its split nets, the routed partition and
   its first sign-off run.
+* partition_regions.rst: placement regions that keep each subaperture on
+  its side of the SRAM stack, from -2.449 ns to -0.811 ns at placement.
 * top_clock_trunk.rst: the hand-placed trunks and gates at the top, and
   the clock targets measured on a scratch tree.
 

@@ -30,9 +30,11 @@ figure and cause. The RTL is not frozen yet.
   213a7bd: +0.198 ns in the partition, +0.221 ns at the top). On the square
   partition that gives the block its 3.42:1 outline it met +0.159 ns with
   the chains stitched. Splitting the nets that crossed the SRAM column, so
-  that global route converges, costs setup: -2.449 ns at placement and
-  -4.508 ns after routing, because the SRAM1 fetch loop now crosses the
-  SRAM stack. Placement regions per subaperture are the next fix.
+  that global route converges, cost setup: -2.449 ns at placement and
+  -4.508 ns after routing, because the SRAM1 fetch loop crossed the SRAM
+  stack. Placement regions per subaperture (commit 370439e) bring placement
+  back to -0.811 ns, with two paths into lane 3 left; the clock tree and
+  routing have not been run on that placement yet.
 * The top is placed only. Its clock trunks are built by script and meet
   every clock target on a scratch tree, as estimates.
 
@@ -46,6 +48,7 @@ from placement or resting on a timing model of the partition.
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload` |
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -4.508 ns, 340 endpoints | sign-off, commit 51985d1 |
 | Hold, `mbf_partition`, routed | 0 ns at every corner, 50 ps | -0.305 ns at fast | sign-off, commit 51985d1 |
+| Setup at placement, `mbf_partition` | -0.375 ns for the trial step | -0.811 ns, TNS -1.1 ns (est.) | runs/partition_regions.rst |
 | Setup at placement, `mbf_top` | -0.375 ns for the trial step | +0.215 ns on the top's own paths (est.) | runs/partition_full_pass.rst |
 | Insertion delay | 5.1 ns | 4.82 ns slow, 2.53 ns fast (est.) | runs/top_clock_trunk.rst |
 | Skew in a partition / across the block | 0.6 / 0.8 ns | 0.33 / 0.55 ns slow (est.) | runs/top_clock_trunk.rst |
