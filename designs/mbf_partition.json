@@ -48,7 +48,9 @@
       "rtl/top/mbf_top.sv",
       "tb/mbf_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

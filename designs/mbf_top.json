@@ -55,7 +55,9 @@
     "files": [
       "tb/mbf_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -187,9 +187,10 @@ runs as an extra bench of ``mbf_top`` for mutants and coverage. Both raise
 meaningful while ``scan_en`` reaches the SRAM enables alone, as in the RTL
 and the synthesized netlist. Once the chains are stitched every flop shifts
 while ``scan_en`` is high, so these checks are kept out of the main bench,
-which sign-off also runs on both netlists. The scan-enable bench is a copy of
-the main bench's clocks, line model, ADC model and AXI master with the test
-mode and case-file parts left out.
+which sign-off also runs on both netlists. Both benches include
+``tb/mbf_bench_common.svh``, which holds the clocks, the design instance, the
+line model, the ADC model, the AXI master, the resets and the watchdog. The
+scan-enable bench leaves the test mode and case-file tasks unused.
 
 .. list-table::
    :header-rows: 1

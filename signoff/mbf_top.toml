@@ -38,6 +38,7 @@ reason = "scan chains are stitched after placement"
 [[extra_bench]]
 top = "mbf_scan_enable_tb"
 files = ["tb/mbf_scan_enable_tb.sv"]
+inc = ["tb"]
 plusargs = ["+test=table_scan", "+test=history_scan"]
 
 # Port budgets that the locked limits leave to the implementation

@@ -1,0 +1,889 @@
+  // REGISTER MAP
+
+  localparam logic [11:0] REG_CTRL       = 12'h000;
+  localparam logic [11:0] REG_LINE_LAST  = 12'h004;
+  localparam logic [11:0] REG_RX_START   = 12'h008;
+  localparam logic [11:0] REG_RX_LENGTH  = 12'h00C;
+  localparam logic [11:0] REG_DIE_POS    = 12'h010;
+  localparam logic [11:0] REG_STATUS     = 12'h014;
+  localparam logic [11:0] REG_ERROR      = 12'h018;
+  localparam logic [11:0] REG_LINES_DONE = 12'h01C;
+  localparam logic [11:0] REG_ID         = 12'h020;
+  localparam logic [11:0] REG_TABLE      = 12'h800;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D424601;
+  localparam logic [1:0]  OKAY     = 2'b00;
+  localparam logic [1:0]  SLVERR   = 2'b10;
+
+  localparam int AXI_TIMEOUT      = 200;       // host_clk cycles
+  localparam int WATCHDOG_CYCLES  = 400000;    // core_clk cycles
+  localparam int MAX_PRINTED      = 40;
+
+  // CLOCKS
+
+  real period_ns = 7.5;
+  logic core_clk = 1'b0;
+  logic ctl_clk = 1'b0;
+  logic host_clk = 1'b0;             // clock of the control domain, for the AXI master
+  bit   ctl_clk_held = 1'b0;
+  logic test_mode = 1'b0;
+
+  // Both clocks change in the same step, so that a ctl_clk rising edge and
+  // its core_clk edge are one event for every flop. In test mode the control
+  // domain runs on core_clk, and host_clk follows it.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      if (!ctl_clk_held)
+        ctl_clk = ~ctl_clk;
+      host_clk = test_mode ? 1'b1 : ctl_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      if (test_mode)
+        host_clk = 1'b0;
+    end
+  end
+
+  // DESIGN
+
+  logic          core_rst_n = 1'b1;
+  logic          ctl_rst_n = 1'b1;
+  logic [1535:0] adc_sample = '0;
+  wire  [3:0]    adc_clk_out;
+  wire  [21:0]   coded_ch0;
+  wire  [21:0]   coded_ch1;
+  wire           coded_valid;
+  logic          line_trigger = 1'b0;
+  wire           status_busy;
+  wire           status_error;
+
+  logic [11:0]   s_axi_awaddr = '0;
+  logic          s_axi_awvalid = 1'b0;
+  wire           s_axi_awready;
+  logic [31:0]   s_axi_wdata = '0;
+  logic [3:0]    s_axi_wstrb = '0;
+  logic          s_axi_wvalid = 1'b0;
+  wire           s_axi_wready;
+  wire  [1:0]    s_axi_bresp;
+  wire           s_axi_bvalid;
+  logic          s_axi_bready = 1'b1;
+  logic [11:0]   s_axi_araddr = '0;
+  logic          s_axi_arvalid = 1'b0;
+  wire           s_axi_arready;
+  wire  [31:0]   s_axi_rdata;
+  wire  [1:0]    s_axi_rresp;
+  wire           s_axi_rvalid;
+  logic          s_axi_rready = 1'b1;
+
+  logic          scan_en = 1'b0;
+  logic [9:0]    scan_in = '0;
+  wire  [9:0]    scan_out;
+
+  mbf_top dut (
+    .core_clk      (core_clk),
+    .ctl_clk       (ctl_clk),
+    .core_rst_n    (core_rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .adc_sample    (adc_sample),
+    .adc_clk_out   (adc_clk_out),
+    .coded_ch0     (coded_ch0),
+    .coded_ch1     (coded_ch1),
+    .coded_valid   (coded_valid),
+    .line_trigger  (line_trigger),
+    .status_busy   (status_busy),
+    .status_error  (status_error),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ERROR REPORTING
+
+  int    error_count = 0;
+  string test_name;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= MAX_PRINTED)
+      $display("BENCH FAIL %s at %0t: %s", test_name, $time, message);
+  endfunction
+
+  // STIMULUS
+
+  logic [31:0] stimulus_seed = 32'd1;
+  logic [31:0] window_seed = 32'd1;   // used for line samples window_first to window_last
+  int          window_first = -1;     // -1 for no window
+  int          window_last = -1;
+
+  function automatic logic [11:0] stimulus(input logic [31:0] sample, input int element, input logic [31:0] seed);
+    logic [31:0] hash;
+    if (seed == 32'd1)
+      return 12'h7FF;
+    if (seed == 32'd2)
+      return 12'h800;
+    hash = sample * 32'h9E3779B1 + 32'(element) * 32'h85EBCA77 + seed * 32'hC2B2AE3D;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B3C6D;
+    hash = hash ^ (hash >> 12);
+    return hash[11:0];
+  endfunction
+
+  // CASE FILES
+
+  logic [31:0] case_words[$];
+  logic [31:0] table_words[$];
+  logic [31:0] expected_words[$];
+
+  int          case_lines;
+  int          case_line_last;
+  int          case_rx_start;
+  int          case_rx_length;
+  int          case_die_pos;
+  logic [31:0] case_seed;
+  logic [31:0] case_error;
+  int          case_gap;
+  int          case_length;      // effective L of the case
+
+  task automatic read_hex(input string path, output bit found, ref logic [31:0] words[$]);
+    int          file;
+    string       text;
+    logic [31:0] value;
+    words.delete();
+    file = $fopen(path, "r");
+    found = (file != 0);
+    if (!found)
+      return;
+    while (!$feof(file)) begin
+      text = "";
+      if ($fgets(text, file) == 0)
+        break;
+      if (text.len() >= 2 && text.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(text, "%h", value) == 1)
+        words.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_case(input string name, output bit ok);
+    bit    found;
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    ok = 1'b0;
+
+    read_hex({folder, "case.hex"}, found, case_words);
+    if (!found || case_words.size() != 8) begin
+      fail($sformatf("case %s: case.hex missing or not 8 tokens", name));
+      return;
+    end
+    case_lines     = int'(case_words[0]);
+    case_line_last = int'(case_words[1] & 32'hFF);
+    case_rx_start  = int'(case_words[2] & 32'hFFF);
+    case_rx_length = int'(case_words[3] & 32'hFFF);
+    case_die_pos   = int'(case_words[4] & 32'h7);
+    case_seed      = case_words[5];
+    case_error     = case_words[6];
+    case_gap       = int'(case_words[7]);
+    case_length    = (case_rx_length == 0) ? 1 : case_rx_length;
+
+    read_hex({folder, "table.hex"}, found, table_words);
+    if (!found || table_words.size() != 512) begin
+      fail($sformatf("case %s: table.hex missing or not 512 tokens", name));
+      return;
+    end
+
+    read_hex({folder, "expected.hex"}, found, expected_words);
+    if (!found || expected_words.size() != 2 * case_lines * case_length) begin
+      fail($sformatf("case %s: expected.hex missing or not %0d tokens", name, 2 * case_lines * case_length));
+      return;
+    end
+
+    if (case_lines < 1) begin
+      fail($sformatf("case %s: no lines", name));
+      return;
+    end
+    $display("case %s: %0d lines, LINE_LAST %0d, RX_START %0d, RX_LENGTH %0d, DIE_POS %0d, seed %h",
+             name, case_lines, case_line_last, case_rx_start, case_rx_length, case_die_pos, case_seed);
+    ok = 1'b1;
+  endtask
+
+  function automatic int case_line_for_entry(input int entry);
+    for (int line = 0; line < case_lines; line++)
+      if (line % (case_line_last + 1) == entry)
+        return line;
+    return -1;
+  endfunction
+
+  // CONTROL REGISTER SHADOW
+
+  // Updated by the AXI tasks when a write is answered, and by the
+  // control reset task, so the core model sees the values a trigger takes.
+  bit shadow_enable = 1'b0;
+  int shadow_line_last = 0;
+  int shadow_rx_start = 70;
+  int shadow_rx_length = 256;
+
+  function automatic void shadow_reset();
+    shadow_enable = 1'b0;
+    shadow_line_last = 0;
+    shadow_rx_start = 70;
+    shadow_rx_length = 256;
+  endfunction
+
+  // CORE DOMAIN MODEL
+
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_CASE = 1;    // argument is the case line
+  localparam int EXPECT_CONSTANT = 2; // argument is the code seed, stimulus seed 1 or 2
+
+  longint   cycle = 0;               // core_clk rising edges so far
+  bit       checks_on = 1'b0;
+  bit       core_up = 1'b0;
+  int       release_edges = 0;
+  bit       trigger_previous = 1'b1;
+
+  bit       clock_running = 1'b0;
+  longint   capture_reference = 0;
+
+  bit       line_active = 1'b0;
+  longint   line_trigger_edge = 0;
+  longint   line_c0 = 0;
+  longint   line_end_edge = 0;
+  int       line_start = 70;
+  int       line_length = 1;
+  int       line_entry = 0;
+  int       line_pair = 0;
+  int       line_kind = EXPECT_NONE;
+  int       line_argument = 0;
+  logic [15:0] line_codes[8];
+  longint   line_first_valid = -1;
+  longint   line_last_valid = -1;
+
+  int       line_index = 0;
+  int       lines_done = 0;
+  int       lines_started = 0;
+  int       pairs_checked = 0;
+  logic [3:0] error_predicted = '0;  // START_RAISED and TRIGGER_IGNORED only
+
+  int       expect_kind[$];
+  int       expect_argument[$];
+
+  real      worst_spacing = 0.0;
+  int       spacing_lines = 0;
+
+  bit       hold_known = 1'b0;
+  logic [21:0] coded0_previous;
+  logic [21:0] coded1_previous;
+
+  function automatic void start_line();
+    line_active = 1'b1;
+    line_trigger_edge = cycle;
+    if (!clock_running) begin
+      clock_running = 1'b1;
+      capture_reference = cycle + 4;
+    end
+    line_c0 = capture_reference + 5 * ((cycle + 4 - capture_reference + 4) / 5);
+    if (shadow_rx_start < 70)
+      error_predicted[2] = 1'b1;
+    line_start = (shadow_rx_start < 70) ? 70 : shadow_rx_start;
+    line_length = (shadow_rx_length == 0) ? 1 : shadow_rx_length;
+    line_end_edge = line_c0 + 5 * (line_start + line_length + 5);
+    line_entry = line_index;
+    line_pair = 0;
+    line_first_valid = -1;
+    line_last_valid = -1;
+    lines_started++;
+
+    if (expect_kind.size() == 0) begin
+      fail($sformatf("line started at edge %0d with no expectation queued", cycle));
+      line_kind = EXPECT_NONE;
+      line_argument = 0;
+    end else begin
+      line_kind = expect_kind.pop_front();
+      line_argument = expect_argument.pop_front();
+    end
+
+    $display("line %0d: entry %0d, trigger at edge %0d (%0t), C(0) at edge %0d, S %0d, L %0d",
+             lines_started - 1, line_entry, cycle, $time, line_c0, line_start, line_length);
+
+    if (line_kind == EXPECT_CONSTANT) begin
+      for (int j = 0; j < 8; j++) begin
+        line_codes[j] = 16'(line_argument) ^ 16'(j * 16'h9E37);
+        if (line_codes[j] == 16'h0000)
+          line_codes[j] = 16'h8000;
+      end
+    end
+  endfunction
+
+  function automatic void finish_line();
+    real spacing;
+    line_active = 1'b0;
+    lines_done++;
+    if (line_pair != line_length)
+      fail($sformatf("line %0d ended with %0d of %0d pairs", lines_started - 1, line_pair, line_length));
+    if (line_length > 1 && line_first_valid >= 0) begin
+      spacing = real'(line_last_valid - line_first_valid) / real'(line_length - 1);
+      if (spacing_lines == 0 || spacing > worst_spacing)
+        worst_spacing = spacing;
+      spacing_lines++;
+    end
+    line_index = (line_index >= shadow_line_last) ? 0 : line_index + 1;
+  endfunction
+
+  function automatic void expected_pair(input int pair, output logic [21:0] channel0, output logic [21:0] channel1);
+    int   index;
+    int   level;
+    int   sum0;
+    int   sum1;
+    logic feedback;
+    channel0 = '0;
+    channel1 = '0;
+    if (line_kind == EXPECT_CASE) begin
+      index = 2 * (line_argument * case_length + pair);
+      if (pair >= case_length || index + 1 >= expected_words.size()) begin
+        fail($sformatf("pair %0d is beyond the expected data of the case", pair));
+        return;
+      end
+      channel0 = expected_words[index][21:0];
+      channel1 = expected_words[index + 1][21:0];
+    end else if (line_kind == EXPECT_CONSTANT) begin
+      // Every element sees the same sample, so each subaperture sum is
+      // 16 x 8 x x whatever the delays are.
+      level = (stimulus_seed == 32'd1) ? 128 * 2047 : -128 * 2048;
+      sum0 = 0;
+      sum1 = 0;
+      for (int p = 0; p < 4; p++) begin
+        sum0 += line_codes[2 * p][0] ? -level : level;
+        sum1 += line_codes[2 * p + 1][0] ? -level : level;
+      end
+      channel0 = 22'(sum0);
+      channel1 = 22'(sum1);
+      for (int j = 0; j < 8; j++) begin
+        feedback = line_codes[j][0] ^ line_codes[j][2] ^ line_codes[j][3] ^ line_codes[j][5];
+        line_codes[j] = {feedback, line_codes[j][15:1]};
+      end
+    end
+  endfunction
+
+  function automatic void check_pair();
+    logic [21:0] channel0;
+    logic [21:0] channel1;
+    expected_pair(line_pair, channel0, channel1);
+    if (coded_valid === 1'b1 && line_kind != EXPECT_NONE)
+      pairs_checked++;
+    if (coded_valid === 1'b1 && line_kind != EXPECT_NONE && (coded_ch0 !== channel0 || coded_ch1 !== channel1))
+      fail($sformatf("line %0d (entry %0d) pair %0d at edge %0d: expected %h %h, got %h %h",
+                     lines_started - 1, line_entry, line_pair, cycle, channel0, channel1, coded_ch0, coded_ch1));
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit     core_reset_now;
+    bit     valid_due;
+    bit     adc_expected;
+    bit     rise;
+    longint due_edge;
+
+    cycle = cycle + 1;
+    core_reset_now = !core_rst_n;
+
+    // OUTPUT CHECKS, STATE AS OF THE PREVIOUS EDGE
+    if (checks_on) begin
+      if ($isunknown({adc_clk_out, coded_ch0, coded_ch1, coded_valid, status_busy, status_error,
+                      s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                      s_axi_rdata, s_axi_rresp, s_axi_rvalid, scan_out}))
+        fail($sformatf("an output is unknown at edge %0d", cycle));
+
+      if (adc_clk_out != {4{adc_clk_out[0]}})
+        fail($sformatf("adc_clk_out bits differ at edge %0d: %b", cycle, adc_clk_out));
+      adc_expected = !core_reset_now && !test_mode && clock_running && cycle >= capture_reference
+                     && ((cycle - capture_reference) % 5) < 2;
+      if (adc_clk_out[0] !== adc_expected)
+        fail($sformatf("adc_clk_out is %b at edge %0d, expected %b", adc_clk_out[0], cycle, adc_expected));
+
+      if (status_busy !== (line_active && !core_reset_now))
+        fail($sformatf("status_busy is %b at edge %0d, expected %b", status_busy, cycle, line_active && !core_reset_now));
+
+      due_edge = line_c0 + 5 * (line_start + line_pair + 4) + 1;
+      valid_due = !core_reset_now && line_active && line_pair < line_length && cycle == due_edge;
+      if (coded_valid && line_active) begin
+        if (line_first_valid < 0)
+          line_first_valid = cycle;
+        line_last_valid = cycle;
+      end
+      if (valid_due) begin
+        if (coded_valid !== 1'b1)
+          fail($sformatf("coded_valid missing for pair %0d of line %0d at edge %0d", line_pair, lines_started - 1, cycle));
+        check_pair();
+        line_pair++;
+      end else if (coded_valid !== 1'b0) begin
+        fail($sformatf("coded_valid high at edge %0d outside its slot (line active %b, next pair %0d due at %0d)",
+                       cycle, line_active, line_pair, due_edge));
+      end
+
+      if (core_reset_now) begin
+        if (coded_ch0 !== '0 || coded_ch1 !== '0)
+          fail($sformatf("coded channels not 0 during core reset at edge %0d", cycle));
+        if (status_error !== 1'b0)
+          fail($sformatf("status_error high during core reset at edge %0d", cycle));
+      end else if (hold_known && !coded_valid && (coded_ch0 !== coded0_previous || coded_ch1 !== coded1_previous)) begin
+        fail($sformatf("coded channels changed without coded_valid at edge %0d", cycle));
+      end
+      coded0_previous = coded_ch0;
+      coded1_previous = coded_ch1;
+      hold_known = 1'b1;
+    end
+
+    // MODEL UPDATE AT THIS EDGE
+    if (core_reset_now) begin
+      core_up = 1'b0;
+      release_edges = 0;
+      line_active = 1'b0;
+      clock_running = 1'b0;
+      line_index = 0;
+      lines_done = 0;
+      error_predicted = '0;
+      trigger_previous = 1'b1;
+    end else if (!core_up) begin
+      release_edges++;
+      if (release_edges >= 2 || test_mode) begin
+        core_up = 1'b1;
+        trigger_previous = 1'b1;
+      end
+    end
+
+    if (core_up) begin
+      rise = line_trigger && !trigger_previous;
+      trigger_previous = line_trigger;
+      if (line_active && cycle == line_end_edge)
+        finish_line();
+      if (rise) begin
+        if (line_active) begin
+          if (shadow_enable)
+            error_predicted[3] = 1'b1;
+        end else if (shadow_enable) begin
+          start_line();
+        end
+      end
+      if (!shadow_enable && !line_active)
+        line_index = 0;
+    end
+  end
+
+  // ADC ARRAY
+
+  // Samples follow each rising edge of the forwarded clock by 2 ns, inside
+  // the 1.0 to 3.4 ns window, and are captured at the next core edge.
+  always @(posedge adc_clk_out[0]) begin
+    longint      capture_edge;
+    longint      sample;
+    logic [31:0] seed;
+    capture_edge = cycle + 1;
+    #2;
+    sample = (capture_edge - line_c0) / 5;
+    seed = (window_first >= 0 && sample >= window_first && sample <= window_last) ? window_seed : stimulus_seed;
+    for (int n = 0; n < 128; n++)
+      adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, seed);
+  end
+
+  // AXI PROTOCOL MONITOR
+
+  bit ctl_up = 1'b0;
+  int ctl_release_edges = 0;
+  int writes_open = 0;
+  int reads_open = 0;
+
+  // The synchronizer is bypassed in test mode, so the domain is up as soon as
+  // ctl_rst_n is high.
+  always @(posedge host_clk) begin
+    if (test_mode && ctl_rst_n)
+      ctl_up = 1'b1;
+    if (checks_on) begin
+      if (!ctl_up && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("AXI ready or valid high while the control domain is in reset (edge %0d)", cycle));
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (writes_open == 0)
+          fail("BVALID without an open write");
+        else
+          writes_open--;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (reads_open == 0)
+          fail("RVALID without an open read");
+        else
+          reads_open--;
+      end
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready)
+        writes_open++;
+      if (s_axi_arvalid && s_axi_arready)
+        reads_open++;
+    end
+
+    if (!ctl_rst_n) begin
+      ctl_up = 1'b0;
+      ctl_release_edges = 0;
+      writes_open = 0;
+      reads_open = 0;
+    end else if (!ctl_up) begin
+      ctl_release_edges++;
+      if (ctl_release_edges >= 2)
+        ctl_up = 1'b1;
+    end
+  end
+
+  // AXI MASTER
+
+  function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data);
+    case ({address[11:2], 2'b00})
+      REG_CTRL:      shadow_enable = data[0];
+      REG_LINE_LAST: shadow_line_last = int'(data[7:0]);
+      REG_RX_START:  shadow_rx_start = int'(data[11:0]);
+      REG_RX_LENGTH: shadow_rx_length = int'(data[11:0]);
+      REG_ERROR:     error_predicted = error_predicted & ~data[3:0];
+      default: ;
+    endcase
+  endfunction
+
+  // Inputs change 1 ns after a host_clk edge, and ready and valid are
+  // sampled at the edge.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output longint taken_edge);
+    int waited;
+    response = 2'b11;
+    taken_edge = -1;
+    @(posedge host_clk);
+    #1;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+
+    waited = 0;
+    forever begin
+      @(posedge host_clk);
+      if (s_axi_awready && s_axi_wready)
+        break;
+      if (s_axi_awready != s_axi_wready)
+        fail($sformatf("write to %h: awready %b and wready %b differ", address, s_axi_awready, s_axi_wready));
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h not taken within %0d cycles", address, AXI_TIMEOUT));
+        #1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    #1;
+    taken_edge = cycle;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    waited = 0;
+    forever begin
+      @(posedge host_clk);
+      if (s_axi_bvalid) begin
+        response = s_axi_bresp;
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no BVALID for the write to %h", address));
+        break;
+      end
+    end
+    #1;
+    if (response == OKAY && strobe == 4'hF)
+      shadow_write(address, data);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output longint taken_edge);
+    int waited;
+    response = 2'b11;
+    data = '0;
+    taken_edge = -1;
+    @(posedge host_clk);
+    #1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+
+    waited = 0;
+    forever begin
+      @(posedge host_clk);
+      if (s_axi_arready)
+        break;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not taken within %0d cycles", address, AXI_TIMEOUT));
+        #1;
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    #1;
+    taken_edge = cycle;
+    s_axi_arvalid = 1'b0;
+
+    waited = 0;
+    forever begin
+      @(posedge host_clk);
+      if (s_axi_rvalid) begin
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no RVALID for the read of %h", address));
+        break;
+      end
+    end
+    #1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [1:0] expected_response = OKAY, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    longint     taken_edge;
+    axi_write(address, data, strobe, response, taken_edge);
+    if (response !== expected_response)
+      fail($sformatf("write %h to %h with strobe %h: response %0d, expected %0d",
+                     data, address, strobe, response, expected_response));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [1:0] expected_response = OKAY, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      taken_edge;
+    axi_read(address, data, response, taken_edge);
+    if (response !== expected_response)
+      fail($sformatf("read of %h: response %0d, expected %0d", address, response, expected_response));
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %h: %h, expected %h", address, data & mask, expected & mask));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    longint     taken_edge;
+    axi_read(address, data, response, taken_edge);
+    if (response !== OKAY)
+      fail($sformatf("read of %h: response %0d", address, response));
+  endtask
+
+  // Presents a write at once and expects it taken at the next host_clk edge.
+  task automatic write_first_cycle(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    @(posedge host_clk);
+    if (!(s_axi_awready && s_axi_wready))
+      fail($sformatf("write to %h in the first cycle after the control reset was not taken", address));
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    response = 2'b11;
+    for (int waited = 0; waited < AXI_TIMEOUT; waited++) begin
+      @(posedge host_clk);
+      if (s_axi_bvalid) begin
+        response = s_axi_bresp;
+        break;
+      end
+    end
+    #1;
+    if (response !== OKAY)
+      fail($sformatf("write to %h after the control reset: response %0d", address, response));
+    else
+      shadow_write(address, data);
+  endtask
+
+  function automatic logic [11:0] table_address(input int entry, input bit high);
+    return REG_TABLE + 12'(8 * entry) + (high ? 12'h004 : 12'h000);
+  endfunction
+
+  task automatic table_write(input int entry, input logic [31:0] low, input logic [31:0] high);
+    reg_write(table_address(entry, 1'b0), low);
+    reg_write(table_address(entry, 1'b1), high);
+  endtask
+
+  task automatic table_check(input int entry, input logic [31:0] low, input logic [31:0] high);
+    reg_check(table_address(entry, 1'b0), low);
+    reg_check(table_address(entry, 1'b1), high);
+  endtask
+
+  function automatic logic [31:0] status_value(input bit busy, input int line);
+    return {16'h0000, 8'(line), 6'b000000, 1'b1, busy};
+  endfunction
+
+  // LINE CONTROL
+
+  task automatic wait_edges(input int count);
+    repeat (count) @(posedge core_clk);
+    #1;
+  endtask
+
+  // Returns 1 ns after the given edge.
+  task automatic wait_until_edge(input longint target_edge);
+    if (cycle > target_edge)
+      fail($sformatf("edge %0d already passed (now %0d)", target_edge, cycle));
+    while (cycle < target_edge) begin
+      @(posedge core_clk);
+      #1;
+    end
+  endtask
+
+  task automatic trigger_seen_at(input longint target_edge);
+    wait_until_edge(target_edge - 1);
+    line_trigger = 1'b1;
+    @(posedge core_clk);
+    #1;
+    line_trigger = 1'b0;
+  endtask
+
+  task automatic trigger_now();
+    @(posedge core_clk);
+    #1;
+    trigger_seen_at(cycle + 1);
+  endtask
+
+  task automatic expect_line(input int kind, input int argument);
+    expect_kind.push_back(kind);
+    expect_argument.push_back(argument);
+  endtask
+
+  task automatic wait_line_done();
+    int guard;
+    guard = 0;
+    while (line_active) begin
+      @(posedge core_clk);
+      #1;
+      guard++;
+      if (guard > 40000) begin
+        fail("line did not end");
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_idle(input int cycles);
+    int started;
+    started = lines_started;
+    wait_edges(cycles);
+    if (lines_started != started || line_active)
+      fail("a line started where none should");
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      reg_read(REG_STATUS, status);
+      if (status[1])
+        return;
+    end
+    fail("STATUS.CORE_READY never set");
+  endtask
+
+  // RESETS
+
+  task automatic reset_both();
+    #1;
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    shadow_reset();
+    repeat (6) @(posedge host_clk);
+    checks_on = 1'b1;
+    #1;
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    repeat (4) @(posedge host_clk);
+    #1;
+    wait_core_ready();
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+  endtask
+
+  // Returns 1 ns after the edge at which the core domain leaves reset.
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    wait_edges(2);
+  endtask
+
+  // TEST MODE
+
+  // ctl_clk stops low and test_mode rises while core_clk is low, so the
+  // control clock mux switches between two low inputs and makes no edge.
+  task automatic enter_test_mode();
+    @(negedge ctl_clk);
+    #1;
+    ctl_clk_held = 1'b1;
+    @(negedge core_clk);
+    #1;
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge core_clk);
+    #1;
+    test_mode = 1'b0;
+    @(posedge core_clk);
+    #1;
+    ctl_clk_held = 1'b0;
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    #1;
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    fail($sformatf("watchdog after %0d core cycles", WATCHDOG_CYCLES));
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+  // RUN END
+
+  task automatic finish_run();
+    wait_edges(20);
+    if (expect_kind.size() != 0)
+      fail($sformatf("%0d expected lines never started", expect_kind.size()));
+    if (line_active)
+      fail("a line is still active at the end of the run");
+    $display("%0d lines started, %0d coded pairs checked", lines_started, pairs_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  endtask
