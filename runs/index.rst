@@ -83,6 +83,15 @@ area with buffers, from the placed database.
      - not run
      - not run
      - 871,719
+   * - 370439e
+     - mbf_partition
+     - global route on the region placement, stopped with congestion
+     - +0.114 est. (after the clock tree)
+     - 0 est.
+     - +0.037 est.
+     - 1,285
+     - not run
+     - 956,851
    * - 9f500ab
      - mbf_top
      - clock tree (scratch run)

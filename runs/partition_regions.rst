@@ -99,12 +99,43 @@ place of the detour. We have not traced it.
 and ``make check-floorplan-selftest`` pass. The place stage took 193 s
 against about 110 s before, most of it in the two region placers.
 
+Clock tree and global route on the region placement
+----------------------------------------------------
+
+We then ran the next two stages on this placement
+(``make grt LEVEL=mbf_partition THREADS=6``). The clock tree and its repair
+met setup and hold at the slow corner with estimated parasitics:
+
+.. code-block:: text
+
+   step         WNS ns       TNS ns    hold ns  hold TNS ns    cells     area um2
+   built        -0.849         -2.0     -0.155         -4.8    52984       955002
+   placed        0.114          0.0      0.037          0.0    53092       956851
+
+Global route did not converge. After 50 extra iterations it stopped with
+1,285 overflows, most of them on Metal4, where the split placement had
+none:
+
+.. code-block:: text
+
+   Metal2          116048         83644           72.08%             0 /  1 / 107
+   Metal3          204080        156417           76.64%             2 /  1 / 75
+   Metal4          288673        115830           40.12%             1 /  2 / 878
+   Metal5          356335        144433           40.53%             4 /  1 / 225
+   Total           965136        500324           51.84%             7 /  5 / 1285
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The regions trade the crossings of the SRAM1 and SRAM2 stack for more
+nets across SRAM0 and SRAM3, where the outer bands now share a region with
+the SRAM beside them. The next attempt keeps the south and north bands
+free of the regions, splits only at the SRAM1 and SRAM2 stack, and counts
+the split nets by SRAM before it routes. The routed partition of record
+is still the one of the first full pass.
+
 Not checked
 -----------
 
-* Placement misses the -0.375 ns that was set for going on, so the clock
-  tree and global route were not run with the regions, and overflow and
-  routed timing are unknown.
+* Detailed route and sign-off were not run on the region placement.
 * The split still needs 466 buffers, more than before. A likely cause is
   that the outer bands now share a region with the SRAM beside them (the
   sum unit and SRAM0, the capture unit and SRAM3), so that more nets cross
