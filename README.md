@@ -33,8 +33,11 @@ figure and cause. The RTL is not frozen yet.
   that global route converges, cost setup: -2.449 ns at placement and
   -4.508 ns after routing, because the SRAM1 fetch loop crossed the SRAM
   stack. Placement regions per subaperture (commit 370439e) bring placement
-  back to -0.811 ns, with two paths into lane 3 left; the clock tree and
-  routing have not been run on that placement yet.
+  back to -0.811 ns, with two paths into lane 3 left, and the clock tree
+  then meets setup and hold (estimated); but global route on that placement
+  stops with 1,285 overflows, as more nets cross SRAM0 and SRAM3
+  (runs/partition_regions.rst). The routed partition of record is the first
+  full pass.
 * The top is placed only. Its clock trunks are built by script and meet
   every clock target on a scratch tree, as estimates.
 
