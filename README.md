@@ -13,10 +13,11 @@ trunk.
 
 ![mbf_top after placement](runs/images/mbf_top_place_small.png)
 
-*`mbf_top` after placement: the four partitions (blue) in a row under the
-north port band, the beam table (red) and the top's logic in the south strip
-(run of commit 213a7bd, on the first outline; see runs/flow_place.rst). The
-routed partition of commit 51985d1 is in runs/images/mbf_partition_route.png.*
+*`mbf_top` after placement, 5242.56 x 1534.68 um: the four square
+partitions (blue) in a row under the north port band, the beam table (red)
+and the top's logic in the south strip (placed on the views of the placed
+partition, flow of commit 51985d1; see runs/partition_full_pass.rst). The
+routed partition of that commit is in runs/images/mbf_partition_route.png.*
 
 ## Status
 
