@@ -307,3 +307,11 @@ Not checked
   (``GRT-0121``), and a comment in ``detour.tcl`` moved. Placement has
   been run again since, with the same result (50,591 cells, -2.449 ns),
   and a new ``make`` runs the stages from the clock tree on.
+
+DRC
+---
+
+A later run of the kit's deck alone on the same GDS
+(``signoff run signoff/mbf_partition.toml --only drc``, 1,812 s on 12
+cores) found no marker in the main or the extra rules. Density was not
+checked.

@@ -62,7 +62,7 @@ from placement or resting on a timing model of the partition.
 | Static IR drop, partition | 1.5% | 0.30% | sign-off, commit 51985d1 |
 | Static IR drop, top | 1.5% | not measured | |
 | Routing, antennas, LVS, partition | no violation | 0, 0, pass | sign-off, commit 51985d1 |
-| DRC, partition | no marker | no marker in every deck part that finished; two extra-rule parts unfinished | sign-off decks run, commit 51985d1 |
+| DRC, partition | no marker | no marker, main and extra rules (density not checked) | sign-off drc run on the routed partition of commit 51985d1 |
 | Outline | about 3.5:1, 52% utilization | 5242.56 x 1534.68 um (3.42:1), partition 52.2% | runs/partition_full_pass.rst |
 | Partition size | 16,000 cells planned | about 31,000 logic cells, 7,833 flops (LANES 7) | runs/sizing.rst |
 | Top size | 12,000 cells planned | about 7,900 cells, 1,670 flops | runs/top_timing.rst |
