@@ -59,6 +59,51 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend chains [lmap flop $order {lindex $flop 0}]
 }
 
+# CLOCK TREES
+# A flop's tree is the cell or port that drives its clock net at placement:
+# a regional gate, the control clock mux or the clock port. Where a level
+# asks for lockup latches, each chain takes its flops tree by tree, in the
+# order in which the trees first appear along it, so that it changes tree
+# as seldom as it can, and a latch stands at each change.
+proc clock_tree_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "scan: no clock driver for [$inst getName]"
+}
+
+set lockup_latches {}
+if {[info exists scan_lockup_latch] && $scan_lockup_latch ne ""} {
+  set grouped {}
+  foreach chain $chains {
+    set trees {}
+    set members [dict create]
+    foreach inst $chain {
+      set tree [clock_tree_of $inst]
+      if {$tree ni $trees} {
+        lappend trees $tree
+      }
+      dict lappend members $tree $inst
+    }
+    set order {}
+    foreach tree $trees {
+      lappend order {*}[dict get $members $tree]
+    }
+    set end [lindex $order end]
+    if {[string match *first_stage* [$end getName]]} {
+      set order [lreplace $order end-1 end $end [lindex $order end-1]]
+    }
+    lappend grouped $order
+  }
+  set chains $grouped
+}
+
 # SCAN ENABLE
 # Every scan enable hangs on the net behind scan_en's own port buffer.
 set enable_net [[[block] findBTerm scan_en] getNet]
@@ -92,7 +137,32 @@ foreach chain $chains port $scan_chain_ports {
 
   set net [odb::dbNet_create [block] "scan_chain${port}_in"]
   scan_port_buffer "scan_in${port}_port_buffer" [$in_bterm getNet] $net $x_in $y_low
+  set previous NULL
   foreach inst $chain {
+    # LOCKUP LATCH
+    # Open while the launching tree's clock is low, so the bit moves on at
+    # that tree's falling edge and the next tree captures it a whole cycle
+    # after launch, whatever the skew between the two trees.
+    if {$previous ne "NULL" && [info exists scan_lockup_latch] && $scan_lockup_latch ne "" &&
+        [clock_tree_of $previous] ne [clock_tree_of $inst]} {
+      lassign $scan_lockup_latch master d_pin gate_pin reset_pin q_pin
+      set name "scan_lockup${port}_[llength $lockup_latches]"
+      set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+      [$latch findITerm $d_pin] connect $net
+      [$latch findITerm $gate_pin] connect [[$previous findITerm CLK] getNet]
+      set tie [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tie_high 0]] "${name}_tie"]
+      set tie_net [odb::dbNet_create [block] "${name}_reset"]
+      [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+      [$latch findITerm $reset_pin] connect $tie_net
+      set net [odb::dbNet_create [block] "${name}_q"]
+      [$latch findITerm $q_pin] connect $net
+      set box [$previous getBBox]
+      foreach cell [list $latch $tie] {
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+      }
+      lappend lockup_latches [list $name [clock_tree_of $previous] [clock_tree_of $inst]]
+    }
     [$inst findITerm SCD] connect $net
     [$inst findITerm SCE] connect $enable_net
     set net [[$inst findITerm Q] getNet]
@@ -100,6 +170,7 @@ foreach chain $chains port $scan_chain_ports {
       set net [odb::dbNet_create [block] "scan_chain${port}_[$inst getId]"]
       [$inst findITerm Q] connect $net
     }
+    set previous $inst
   }
 
   $out_bterm disconnect
@@ -114,6 +185,11 @@ set handle [open $out/reports/scan_chains.txt w]
 puts $handle [format "%-8s %-12s %-12s %8s %s" chain "scan in" "scan out" flops "last flop"]
 foreach chain $chains port $scan_chain_ports length $lengths {
   puts $handle [format "%-8s %-12s %-12s %8d %s" chain$port "scan_in\[$port\]" "scan_out\[$port\]" $length [[lindex $chain end] getName]]
+}
+puts $handle ""
+puts $handle [format "%-20s %-32s %s" "lockup latch" "from tree" "to tree"]
+foreach latch $lockup_latches {
+  puts $handle [format "%-20s %-32s %s" {*}$latch]
 }
 close $handle
 puts "scan: chains of [join $lengths { and }] flops"

@@ -30,6 +30,26 @@ estimate_parasitics -global_routing
 file delete $out/reports/grt_repair.txt
 report_tree_slack $out/reports/grt_repair.txt routed
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Slew and capacitance follow the routed length, which on the nets split
+# around the SRAM column is well over the placement estimate. Hold is
+# repaired again at the fast corner with routed wires. Each repair is
+# legalized and only the nets that it touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+report_tree_slack $out/reports/grt_repair.txt design
+repair_timing -setup -setup_margin 0.0 -max_passes $repair_passes -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+remove_rebuffer_chains $rebuffer_chain_limit $out/reports/grt_rebuffer_chains.txt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_tree_slack $out/reports/grt_repair.txt timing
+
 # ANTENNAS
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -29,7 +29,10 @@ set band_names {south "band A" gap "band B" north}
 # subaperture 1 and the capture units north. At LANES 7 lane 3 serves
 # elements 15 to 19, so it goes north with most of its elements and returns
 # element 15's product south. An indexed unit in no range stops the stage.
-set placement_regions 1
+# The regions met setup after the tree but global route did not converge
+# on them (runs/partition_regions.rst), so the first full pass places
+# without them.
+set placement_regions 0
 set region_sides {
   south {g_element {0 15} g_memory {0 1} g_lane {0 2} u_sum {} u_reset_sync {}}
   north {g_element {16 31} g_memory {2 3} g_lane {3 6} u_capture {}}

@@ -53,4 +53,9 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
 # SCAN
+# Chains 8 and 9 hold the top's own flops. They pass between the control
+# tree, the datapath gate's tree and the free core_clk flops, with a lockup
+# latch at each change: master, D, GATE_N, RESET_B, Q.
 set scan_chain_count 2
+set scan_chain_ports {8 9}
+set scan_lockup_latch {sg13g2_dllrq_1 D GATE_N RESET_B Q}

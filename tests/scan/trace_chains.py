@@ -3,6 +3,7 @@ import sys
 
 BUFFER_CELLS = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER_CELLS = re.compile(r"sg13g2_inv_\d+$")
+LOCKUP_CELLS = re.compile(r"sg13g2_dllrq_\d+$")
 SCAN_PORT = re.compile(r"(scan_in|scan_out)\[(\d+)\]$")
 
 
@@ -176,6 +177,9 @@ class Tracer:
                     stops.append(("block", (name, index), parity))
                 elif pin == "A" and BUFFER_CELLS.match(cell) and "X" in pins:
                     queue.append((find(pins["X"][0]), parity))
+                elif pin == "D" and LOCKUP_CELLS.match(cell) and "Q" in pins:
+                    # A lockup latch passes the bit on within the same cycle
+                    queue.append((find(pins["Q"][0]), parity))
                 elif pin == "A" and INVERTER_CELLS.match(cell) and "Y" in pins:
                     queue.append((find(pins["Y"][0]), parity ^ 1))
         return stops
