@@ -32,9 +32,9 @@ signoff_step() {
 
 # FUNCTION AT BOTH LEVELS, IN THE BACKGROUND
 step signoff_function_partition signoff_step "$LOGS/function_partition.verdict" run signoff/mbf_partition.toml \
-    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_partition &
+    --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci-function-mbf_partition &
 step signoff_function_top signoff_step "$LOGS/function_top.verdict" run signoff/mbf_top.toml \
-    --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function-mbf_top &
+    --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci-function-mbf_top &
 
 # MODEL AND PARTITION TESTS
 step model_tests python3 -m pytest -q model/tests
