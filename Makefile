@@ -12,8 +12,8 @@ TOP_SDC ?= constraints/mbf_top.sdc
 FLOW_LIB := flow/lib/kit.tcl flow/lib/util.tcl
 PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow typ fast,build/mbf_partition/mbf_partition_$(corner).lib)
 
-# The top is built on the routed partition. PARTITION_SOURCE=3_place lets
-# it start from the placed one, with estimated timing.
+# The top is built on the routed partition. PARTITION_SOURCE=4_cts lets
+# it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
 .PHONY: all synth floorplan place cts grt drt final abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
@@ -86,7 +86,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/drt
 build/$(1)/stamps/final: build/$(1)/5_route.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
-build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v &: build/$(1)/stamps/final
+build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/stamps/final
 	$$(call timed,$(1),LEVEL=$(1) openroad -no_init -exit -log build/$(1)/final.log flow/lib/final.tcl > /dev/null,final)
 
 build/$(1)/kept_cells.txt: build/$(1)/synth.v
@@ -129,6 +129,7 @@ signoff: all
 	scripts/reset_x_check.sh
 	DATABASE=build/mbf_top/final.odb openroad -no_init -exit scripts/clock_targets.tcl
 	DATABASE=build/mbf_top/final.odb TABLE=build/mbf_top/reports/clock_table.csv openroad -no_init -exit scripts/clock_table.tcl
+	sta -no_init -exit scripts/flat_timing.tcl
 
 # CI
 ci:

@@ -7,7 +7,9 @@ read_views $corner
 set source $::env(SOURCE)
 read_db $out/$source.odb
 set routed [expr {$source eq "final"}]
-if {$routed} {
+# From the clock tree on, the clocks are propagated, so that the view's
+# clock tree path carries the tree's latency.
+if {$source ni {2_floorplan 3_place}} {
   set ::clock_tree_built 1
 }
 
@@ -39,6 +41,22 @@ foreach clock [all_clocks] {
       puts "model: [get_full_name $clock] left out"
       delete_generated_clock $clock
       break
+    }
+  }
+}
+# The feed-through clock clocks no register here. Left as a clock, its path
+# to the forwarded clock's port becomes a clock-to-output arc of the model,
+# which the top's generated clock cannot trace (STA-1062), so that the
+# top's adc_clk_out clocks lose their latency. As a plain input it gives a
+# combinational arc.
+if {[info exists feedthrough_clock]} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $feedthrough_clock} {
+        puts "model: [get_full_name $clock] on $feedthrough_clock left out"
+        delete_clock $clock
+        break
+      }
     }
   }
 }

@@ -15,6 +15,13 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
+# PARASITICS
+# For flat timing of the hierarchy (scripts/flat_timing.tcl). The kit's
+# extraction rules hold one process corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $out/final.spef
+
 # GDS
 # Each cell's layout replaces its LEF abstract: the kit's standard cells,
 # the SRAMs and, at the top, the partition's own GDS.

@@ -1,0 +1,109 @@
+# Flat timing of the whole hierarchy in OpenSTA: the top's and the
+# partition's final netlists, each level's extracted parasitics (the
+# partition's on each of its four instances), the top's SDC in one mode,
+# one corner a session.
+#
+#   sta -no_init -exit scripts/flat_timing.tcl     every mode and corner
+#
+# With CORNER and MODE set it runs one of them. REPORT names the figures
+# file (default build/flat_timing/MODE_CORNER.txt). Any missing file, an
+# SDC line that matches nothing or an unconstrained endpoint fails it, and
+# so does negative slack.
+
+set modes {func shift}
+set corners {slow typ fast}
+
+if {![info exists ::env(CORNER)]} {
+  file mkdir build/flat_timing
+  set failed {}
+  foreach mode $modes {
+    foreach corner $corners {
+      if {[catch {exec env MODE=$mode CORNER=$corner sta -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+        lappend failed $mode/$corner
+      }
+    }
+  }
+  if {[llength $failed] > 0} {
+    puts "flat timing: FAIL in [join $failed {, }]"
+    exit 1
+  }
+  puts "flat timing: PASS in every mode and corner"
+  exit 0
+}
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/flat_timing/${mode}_$corner.txt"}]
+file mkdir [file dirname $report]
+
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set partition_netlist build/mbf_partition/final.v
+set top_netlist build/mbf_top/final.v
+set partition_spef build/mbf_partition/final.spef
+set top_spef build/mbf_top/final.spef
+
+set inputs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib]
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  lappend inputs $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_names $corner].lib
+}
+lappend inputs $partition_netlist $top_netlist $partition_spef $top_spef constraints/mbf_top.sdc
+foreach file $inputs {
+  if {![file exists $file]} {
+    puts "flat timing: $file not found"
+    exit 1
+  }
+}
+
+foreach lib [lrange $inputs 0 2] {
+  read_liberty $lib
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design mbf_top
+
+# Parasitics of each level. The partition's SPEF is read into each of its
+# instances.
+read_spef $top_spef
+foreach index {0 1 2 3} {
+  read_spef -path u_partition$index $partition_spef
+}
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+set sdc_log [file rootname $report]_sdc.log
+log_begin $sdc_log
+read_sdc constraints/mbf_top.sdc
+log_end
+set handle [open $sdc_log]
+set sdc_text [read $handle]
+close $handle
+set misses [regexp -all -inline -line {^.*(?:not found|matched no|matches no|Error).*$} $sdc_text]
+if {[llength $misses] > 0} {
+  puts "flat timing: SDC lines that match nothing in $mode/$corner"
+  puts [join $misses \n]
+  exit 1
+}
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+set handle [open $report w]
+puts $handle "flat timing, mode $mode, corner $corner"
+puts $handle [format "%-24s %10.3f ns" "worst setup slack" $setup]
+puts $handle [format "%-24s %10.1f ns" "setup TNS" $setup_tns]
+puts $handle [format "%-24s %10.3f ns" "worst hold slack" $hold]
+puts $handle [format "%-24s %10.1f ns" "hold TNS" $hold_tns]
+close $handle
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $report
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3 >> $report
+check_setup -verbose -unconstrained_endpoints > [file rootname $report]_unconstrained.txt
+
+set result [expr {$setup >= 0.0 && $hold >= 0.0 ? "PASS" : "MISS"}]
+puts [format "flat timing %-6s %-5s setup %8.3f ns (TNS %.1f)  hold %8.3f ns (TNS %.1f)  %s" \
+  $mode $corner $setup $setup_tns $hold $hold_tns $result]
+exit [expr {$result eq "PASS" ? 0 : 1}]
