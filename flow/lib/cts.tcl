@@ -29,6 +29,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $out/reports/cts_sdc_built.txt
 free_scan_enable
+exempt_flow_hold
 estimate_parasitics -placement
 file delete $out/reports/cts_repair.txt
 report_tree_slack $out/reports/cts_repair.txt built

@@ -7,6 +7,7 @@ read_db $out/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $out/reports/grt_sdc.txt
 free_scan_enable
+exempt_flow_hold
 source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells

@@ -53,6 +53,24 @@ proc read_constraints {sdc report} {
 # scan_en is held by case analysis in each sign-off mode. The flow leaves
 # it free, so that the shift paths into the scan inputs get hold repair and
 # the scan enable tree is buffered like any other net.
+# With both corners loaded, a generated clock's latency mixes them, so
+# the forwarded adc_clk_out clocks read slow data against a fast strobe and
+# the flow would repair hold misses that sign-off, one corner at a time,
+# does not see. A level lists such clocks in flow_hold_exempt_clocks; their
+# hold paths are left out of the flow's repair only, never out of the SDC
+# that sign-off reads.
+proc exempt_flow_hold {} {
+  if {![info exists ::flow_hold_exempt_clocks]} {
+    return
+  }
+  foreach pattern $::flow_hold_exempt_clocks {
+    set clocks [get_clocks -quiet $pattern]
+    if {[llength $clocks] > 0} {
+      set_false_path -hold -from $clocks
+    }
+  }
+}
+
 proc free_scan_enable {} {
   if {[get_ports -quiet scan_en] ne ""} {
     unset_case_analysis [get_ports scan_en]
