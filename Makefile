@@ -1,5 +1,6 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
 STRICT ?= 1
 LEVEL ?= mbf_partition
 export THREADS STRICT
@@ -123,13 +124,7 @@ mbf_top: build/mbf_top/final.gds
 # Every level from a clean build to GDS, sign-off at each level, then the
 # project's own checks on the final netlists and databases.
 signoff: all
-	signoff run signoff/mbf_partition.toml -j $(THREADS) --out build/signoff/mbf_partition
-	signoff run signoff/mbf_top.toml -j $(THREADS) --out build/signoff/mbf_top
-	scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
-	scripts/reset_x_check.sh
-	DATABASE=build/mbf_top/final.odb openroad -no_init -exit scripts/clock_targets.tcl
-	DATABASE=build/mbf_top/final.odb TABLE=build/mbf_top/reports/clock_table.csv openroad -no_init -exit scripts/clock_table.tcl
-	sta -no_init -exit scripts/flat_timing.tcl
+	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 
 # CI
 ci:

@@ -19,7 +19,11 @@ set core_margin 4.8
 set side_margin 20.16
 set partition_channel 20.16
 set port_band_height 20.0
-set minimum_strip_logic 40.0
+# The south strip carries every east-west net of the top, and over the
+# beam table only Metal5 runs east-west. With 40 um of rows above the
+# table global route overflowed 1,617 times around it (Metal3 797, Metal5
+# 459); with 110 um it converged (runs/first_full_pass.rst).
+set minimum_strip_logic 110.0
 set macro_halo 4.0
 set macro_orientations {RM_IHPSG13_1P_256x64_c2_bm_bist MX mbf_partition R0}
 

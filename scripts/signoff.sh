@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks on the built
+# databases. make signoff builds both levels first and then runs this.
+# Every step runs even after another has failed; the summary lists each,
+# and the script fails if any step failed or gave no verdict.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+LOGS=build/signoff/logs
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$LOGS/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$LOGS/$name.result"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s), see $LOGS/$name.log" | tee "$LOGS/$name.result"
+        tail -n 40 "$LOGS/$name.log"
+    fi
+}
+
+# SIGNOFF PASS passes. SIGNOFF OPEN (every miss on the pending list) is
+# reported as such and counts as not signed off.
+signoff_level() {
+    local level=$1
+    signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" | tee "$LOGS/$level.verdict"
+    local status=${PIPESTATUS[0]}
+    grep -q '^SIGNOFF PASS' "$LOGS/$level.verdict" && [ "$status" -eq 0 ]
+}
+
+# The two levels are judged side by side: the top reads only the
+# partition's views and GDS, which the build has already written.
+step signoff_mbf_partition signoff_level mbf_partition &
+step signoff_mbf_top signoff_level mbf_top &
+
+# The project's own checks
+step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
+step scan_shift_partition scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition
+step reset_x scripts/reset_x_check.sh
+step clock_targets env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final.spef SPEF_FAST=build/mbf_top/final.spef openroad -no_init -exit scripts/clock_targets.tcl
+step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final.spef SPEF_FAST=build/mbf_top/final.spef TABLE=build/mbf_top/reports/clock_table.csv \
+    openroad -no_init -exit scripts/clock_table.tcl
+step flat_timing sta -no_init -exit scripts/flat_timing.tcl
+
+wait
+
+passed=$(cat "$LOGS"/*.result | grep -c '^PASS')
+failed=$(cat "$LOGS"/*.result | grep -c '^FAIL')
+grep -h '^FAIL' "$LOGS"/*.result || true
+for level in mbf_partition mbf_top; do
+    tail -n 1 "$LOGS/$level.verdict" 2>/dev/null || echo "no verdict for $level"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
