@@ -36,7 +36,9 @@ Stages
      - ``3_place.odb``, ``3_place.def``, ``reports/place*.txt``,
        ``reports/place*.png``
      - fixed clock cells (``clock.tcl``), port buffers, placement regions
-       on either side of the SRAM1 and SRAM2 stack, global placement,
+       on either side of the SRAM1 and SRAM2 stack where the level sets
+       ``placement_regions`` (off in the partition since their global
+       route did not converge), global placement,
        scan chains stitched, nets across the SRAM column split,
        ``repair_design``, a tie cell for every constant load, detailed
        placement, ``repair_timing``, removal of long rebuffer chains,
@@ -50,8 +52,9 @@ Stages
        placement
    * - grt
      - ``5_grt.odb``, ``reports/grt*``
-     - layer adjustments, global route, antenna repair, timing at both
-       corners
+     - layer adjustments, global route, slew, capacitance, setup and hold
+       repair on global-route parasitics with incremental rerouting,
+       antenna repair, timing at both corners
    * - drt
      - ``5_route.odb``, ``reports/drt_*``
      - detailed route on ``ROUTE_THREADS`` threads, then up to two rounds
@@ -59,15 +62,18 @@ Stages
    * - final
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``reports/route.png``
-     - fill cells, global connection, the views that sign-off reads, and
-       the GDS with every cell's layout merged in
+     - fill cells, global connection, the views that sign-off reads, the
+       extracted ``final.spef``, and the GDS with every cell's layout
+       merged in
    * - abstract
      - ``mbf_partition.lef``, ``mbf_partition_{slow,typ,fast}.lib``,
        ``mbf_partition.gds``
      - abstract LEF and one timing model per corner, each corner in its
-       own OpenROAD session, from the SDC without ``set_driving_cell``,
-       with propagated clocks and extracted parasitics of the routed
-       partition
+       own OpenROAD session, from the SDC without ``set_driving_cell``
+       and without the feed-through clock ``adc_clk`` (as a clock, its
+       path to ``adc_clk_out`` became a clock-to-output arc that the top's
+       generated clocks could not trace, STA-1062), with propagated clocks
+       and extracted parasitics of the routed partition
 
 A stage runs again only when the content of one of its inputs changes.
 Each stage has a stamp under ``build/LEVEL/stamps`` that holds the checksums
@@ -98,9 +104,13 @@ Make targets
 
 ``THREADS`` (4) sets OpenROAD's threads and ``ROUTE_THREADS`` (8) those of
 detailed route. Yosys and ABC run on one. The top normally starts from the
-views of the routed partition. ``PARTITION_SOURCE=3_place`` writes the views
-from the placed partition instead, with estimated parasitics and ideal
-clocks, so that the top can be placed before the partition is routed.
+views of the routed partition. ``PARTITION_SOURCE=4_cts`` writes the views
+from the partition's clock-tree database instead, with estimated parasitics
+and propagated clocks, so that the top can be built before the partition is
+routed. From ``3_place`` the clock is ideal and the partition's clock pin
+drives every flop as one net, whose estimated delay makes the view's clock
+tree path several nanoseconds long; the top's trunk script then cannot
+reach the leaf and stops.
 ``STRICT=0`` turns the ``check_setup`` failure into a warning for
 exploratory runs. ``ci-flow`` keeps it on. The file lists and SDC files can
 be overridden with ``PARTITION_FILES``, ``TOP_FILES``, ``PARTITION_SDC`` and
@@ -356,8 +366,8 @@ The floorplan stage swaps every flop for its scan twin, and
 after global placement, so that ``repair_design`` buffers the new nets with
 the rest. A level stitches its chains when its ``setup.tcl`` sets
 ``scan_chain_ports``. Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]``. The partition has chains 0 and 1. At the top, the top's own
-chains would be 8 and 9, and they are not stitched yet.
+``scan_out[k]``. The partition has chains 0 and 1, and the top its own
+chains 8 and 9, which hold only the top's flops (835 each).
 
 The scan flops are cut by x into two groups of equal count, one per chain,
 so the partition's chains differ by one flop at most. Each group is split
@@ -374,9 +384,24 @@ A synchronizer's first stage may go metastable, so no chain may end on it.
 If one falls last, it trades places with the flop before it. Every flop of
 the partition is clocked from its one ``core_clk`` pin, with no gate
 inside the partition, so no lockup latch is needed in its chains. The
-top's chains cross clock domains and will need them. The partition's
-chains hold 3,916 and 3,917 flops and end on ``entry_pointer[15]`` and
-``change[216]``.
+partition's chains hold 3,916 and 3,917 flops and end on
+``entry_pointer[15]`` and ``change[216]``.
+
+The top's flops hang on several clock trees: the control clock mux (which
+passes ``core_clk`` in ``shift``), the datapath gate and the free
+``core_clk`` branch. A level that sets ``scan_lockup_latch`` (the top) has
+each chain take its flops tree by tree, in the order in which the trees
+first appear along the location order, so that the chain changes tree as
+seldom as it can. Each change gets a ``sg13g2_dllrq_1`` latch: its
+``GATE_N`` hangs on the launching flop's clock net and its ``RESET_B`` on a
+tie-high cell of its own, so it is open while the launching tree's clock is
+low and the next tree captures the bit a whole cycle after launch, whatever
+the skew between the two trees. A flop's tree is the cell or port that
+drives its clock net at placement. ``reports/scan_chains.txt`` lists the
+latches with the trees on either side; at this commit chain 8 has two
+(control to datapath, datapath to the free branch) and chain 9 none.
+``tests/scan/trace_chains.py`` passes through such a latch without
+counting it.
 
 The SDC holds ``scan_en`` by case analysis in each mode, as sign-off does.
 From the place stage on, the flow lifts that case analysis again, so that
@@ -417,7 +442,16 @@ regional gates are to be built there. Without it, the stage runs
        stays where the place stage fixed it.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
-every clock is propagated and the port budgets follow the tree. With the
+every clock is propagated and the port budgets follow the tree. With slow
+and fast loaded in one session, a generated clock's latency mixes the two
+corners, so the top's ``adc_clk_out`` clocks read slow data against a fast
+strobe: the top's tree stage found 1,672 hold misses and stopped with
+-0.850 ns after legalization, where a one-corner session at fast read
++0.998 ns on the worst sample port. A level lists such clocks in
+``flow_hold_exempt_clocks`` (the top: ``adc_clk_out*``), and the tree and
+global-route stages set a hold false path from them in their own session
+only. The SDC that sign-off reads keeps those paths, and sign-off and
+``scripts/flat_timing.tcl`` judge them one corner at a time. With the
 slow and fast Liberty both loaded, ``repair_timing`` repairs setup to a
 0.1 ns margin and then hold to 0.05 ns, without giving up setup. Long
 rebuffer chains are removed as in the place stage, and the cells are
@@ -433,11 +467,18 @@ Metal3 by 50% and the layers above by 15%. Metal2 carries most of the pin
 access, and keeping it light shortens detailed routing. The partition routes
 signals on Metal2 to Metal5, with Metal1 used only inside pin access, and
 the top up to TopMetal1. TopMetal2 is never used. Global route stops on any
-overflow. The stage repairs no timing, because a repair round between
-``global_route -start_incremental`` and ``-end_incremental`` overflowed in
-the partition (``GRT-0232``), and the slack must be reached with margin
-before this stage. ``repair_antennas`` then adds ``sg13g2_antennanp``
-diodes with a 30% ratio margin. The stage writes timing at both corners and
+overflow. With global-route parasitics the stage then runs
+``repair_design`` (slew and capacitance follow the routed length, which on
+the nets split around the SRAM column is well over the placement
+estimate), legalizes, and routes the touched nets again
+(``global_route -start_incremental`` and ``-end_incremental``); then
+``repair_timing`` for setup with no margin and for hold at the fast corner,
+the rebuffer-chain removal, and another legalization and incremental
+route. An earlier attempt at such a round overflowed in the partition
+(``GRT-0232``); this one converged at both levels (``runs/first_full_pass.rst``).
+``reports/grt_repair.txt`` gives the slack after each step.
+``repair_antennas`` then adds ``sg13g2_antennanp`` diodes with a 30% ratio
+margin. The stage writes timing at both corners and
 the ten worst paths of each kind to ``reports/grt.txt``, and the level is
 judged there before detailed route starts.
 
@@ -446,7 +487,8 @@ follows, and each remaining violation gets a diode and another detailed
 route, two rounds at most. The final stage adds ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` cells (decap cells break Metal1 spacing beside routed
 wires) and writes ``final.odb``, ``final.def`` and ``final.v``, which
-sign-off reads. ``flow/lib/stream.py`` streams ``final.def`` with the kit's
+sign-off reads, and ``final.spef``, extracted with the kit's rules, which
+``scripts/flat_timing.tcl`` reads. ``flow/lib/stream.py`` streams ``final.def`` with the kit's
 layer map, empties every cell's LEF abstract and fills it from the kit's
 standard cell GDS, the SRAM GDS and, at the top, ``mbf_partition.gds``. A
 cell left without a layout stops the stage. ``reports/route.png`` shows the
