@@ -54,41 +54,41 @@ build/$(1)/stamps/floorplan: build/$(1)/synth.v build/$(1)/kept_cells.txt $(3) $
 	$$(stamp)
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
-	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > /dev/null,floorplan)
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > build/$(1)/floorplan.stdout 2>&1,floorplan)
 
 build/$(1)/stamps/place: STAMP_VALUES = $(3)
 build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/regions.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
-	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/place.log flow/lib/place.tcl > /dev/null,place)
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/place.log flow/lib/place.tcl > build/$(1)/place.stdout 2>&1,place)
 
 build/$(1)/stamps/cts: STAMP_VALUES = $(3)
 build/$(1)/stamps/cts: build/$(1)/3_place.odb $(3) $(4) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
-	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/cts.log flow/lib/cts.tcl > /dev/null,cts)
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/cts.log flow/lib/cts.tcl > build/$(1)/cts.stdout 2>&1,cts)
 
 build/$(1)/stamps/grt: STAMP_VALUES = $(3)
 build/$(1)/stamps/grt: build/$(1)/4_cts.odb $(3) $(4) $(FLOW_LIB) flow/lib/grt.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 build/$(1)/5_grt.odb: build/$(1)/stamps/grt
-	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/grt.log flow/lib/grt.tcl > /dev/null,grt)
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/grt.log flow/lib/grt.tcl > build/$(1)/grt.stdout 2>&1,grt)
 
 build/$(1)/stamps/drt: STAMP_VALUES = $(ROUTE_THREADS)
 build/$(1)/stamps/drt: build/$(1)/5_grt.odb $(4) $(FLOW_LIB) flow/lib/drt.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 build/$(1)/5_route.odb: build/$(1)/stamps/drt
-	$$(call timed,$(1),LEVEL=$(1) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -log build/$(1)/drt.log flow/lib/drt.tcl > /dev/null,drt)
+	$$(call timed,$(1),LEVEL=$(1) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -log build/$(1)/drt.log flow/lib/drt.tcl > build/$(1)/drt.stdout 2>&1,drt)
 
 build/$(1)/stamps/final: build/$(1)/5_route.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/stamps/final
-	$$(call timed,$(1),LEVEL=$(1) openroad -no_init -exit -log build/$(1)/final.log flow/lib/final.tcl > /dev/null,final)
+	$$(call timed,$(1),LEVEL=$(1) openroad -no_init -exit -log build/$(1)/final.log flow/lib/final.tcl > build/$(1)/final.stdout 2>&1,final)
 
 build/$(1)/kept_cells.txt: build/$(1)/synth.v
 endef
@@ -103,7 +103,7 @@ build/mbf_partition/stamps/abstract: build/mbf_partition/$(PARTITION_SOURCE).odb
 	$(stamp)
 
 $(PARTITION_VIEWS) &: build/mbf_partition/stamps/abstract
-	$(call timed,mbf_partition,for corner in slow typ fast; do LEVEL=mbf_partition CORNER=$$corner SOURCE=$(PARTITION_SOURCE) SDC=$(PARTITION_SDC) openroad -no_init -exit -log build/mbf_partition/abstract_$$corner.log flow/lib/abstract.tcl > /dev/null || exit 1; done,abstract)
+	$(call timed,mbf_partition,for corner in slow typ fast; do LEVEL=mbf_partition CORNER=$$corner SOURCE=$(PARTITION_SOURCE) SDC=$(PARTITION_SDC) openroad -no_init -exit -log build/mbf_partition/abstract_$$corner.log flow/lib/abstract.tcl > build/mbf_partition/abstract_$$corner.stdout 2>&1 || exit 1; done,abstract)
 
 build/mbf_partition/mbf_partition.gds: build/mbf_partition/final.gds
 	cp $< $@
