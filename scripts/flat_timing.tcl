@@ -6,7 +6,9 @@
 #   sta -no_init -exit scripts/flat_timing.tcl     every mode and corner
 #
 # With CORNER and MODE set it runs one of them. REPORT names the figures
-# file (default build/flat_timing/MODE_CORNER.txt). Any missing file, an
+# file (default build/flat_timing/MODE_CORNER.txt); PARTITION_NETLIST,
+# TOP_NETLIST, PARTITION_SPEF, TOP_SPEF and TOP_SDC replace the inputs
+# (tests/cases/flat_timing_broken.sh). Any missing file, an
 # SDC line that matches nothing or an unconstrained endpoint fails it, and
 # so does negative slack.
 
@@ -39,16 +41,20 @@ file mkdir [file dirname $report]
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set partition_netlist build/mbf_partition/final.v
-set top_netlist build/mbf_top/final.v
-set partition_spef build/mbf_partition/final.spef
-set top_spef build/mbf_top/final.spef
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set partition_netlist [setting PARTITION_NETLIST build/mbf_partition/final.v]
+set top_netlist [setting TOP_NETLIST build/mbf_top/final.v]
+set partition_spef [setting PARTITION_SPEF build/mbf_partition/final.spef]
+set top_spef [setting TOP_SPEF build/mbf_top/final.spef]
+set top_sdc [setting TOP_SDC constraints/mbf_top.sdc]
 
 set inputs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib]
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   lappend inputs $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_names $corner].lib
 }
-lappend inputs $partition_netlist $top_netlist $partition_spef $top_spef constraints/mbf_top.sdc
+lappend inputs $partition_netlist $top_netlist $partition_spef $top_spef $top_sdc
 foreach file $inputs {
   if {![file exists $file]} {
     puts "flat timing: $file not found"
@@ -74,7 +80,7 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set sdc_log [file rootname $report]_sdc.log
 log_begin $sdc_log
-read_sdc constraints/mbf_top.sdc
+read_sdc $top_sdc
 log_end
 set handle [open $sdc_log]
 set sdc_text [read $handle]

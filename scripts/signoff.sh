@@ -45,6 +45,7 @@ step clock_targets env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/
 step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final.spef SPEF_FAST=build/mbf_top/final.spef TABLE=build/mbf_top/reports/clock_table.csv \
     openroad -no_init -exit scripts/clock_table.tcl
 step flat_timing sta -no_init -exit scripts/flat_timing.tcl
+step flat_timing_selftest tests/cases/flat_timing_broken.sh
 
 wait
 

@@ -1,0 +1,153 @@
+First full pass at both levels
+==============================
+
+This record follows both levels from a clean build to GDS and sign-off. The
+build folder of the earlier sessions was gone, so every stage was run
+again from the committed files. The runs below used 4 threads (8 for
+detailed route) unless stated, and the commit named with each.
+
+The top before the partition was routed
+---------------------------------------
+
+The top was taken through its clock tree and routing on views of the
+partition written before the partition's routing, so that the top's flow
+could be tried while the partition routed. Four faults were found and
+fixed on the way.
+
+Views from the placed partition
+   With ``PARTITION_SOURCE=3_place`` the partition's clock pin drives all
+   7,833 flops as one net with estimated parasitics, so the view's clock
+   tree path is several nanoseconds long. The top's trunk script then
+   stopped: ``core_trunk_datapath_tap_clk is still 5.281 ns short after 12
+   delay cells``. The views can now be written from the clock-tree
+   database (``PARTITION_SOURCE=4_cts``), with the clock propagated
+   (commit db07c6f).
+
+The forwarded clock in the views
+   The views were written with ``adc_clk`` as a clock, so its path to
+   ``adc_clk_out`` became a ``rising_edge`` arc of the model. The top's
+   generated ``adc_clk_out`` clocks could not trace it (``STA-1062 ...
+   missing paths from master clock adc_clk``), their latency read zero,
+   and the top's hold repair on ``adc_sample`` stopped with ``RSZ-0060 Max
+   buffer count reached`` after 2,356 buffers, at -2.416 ns. The views now
+   leave that clock out and carry a ``combinational`` arc (commit db07c6f).
+
+Two corners in one session
+   With slow and fast loaded together, the ``adc_clk_out`` clocks took the
+   other corner's latency: the top's tree stage found 1,672 hold misses
+   and ended at -0.850 ns (TNS -942.0 ns) after legalization. One
+   session at the fast corner alone read +0.998 ns on the worst sample
+   port. The flow now leaves the hold paths from these clocks out of its
+   own repair (``flow_hold_exempt_clocks``); sign-off and flat timing judge
+   them one corner at a time (commit 5d97bb6).
+
+The south strip
+   With 40 um of rows above the beam table, global route on the top
+   overflowed 1,617 times, most of it horizontal, in x 2,200 to 2,700 um
+   and y 0 to 400 um around the beam table (Metal2 289, Metal3 797, Metal4
+   52, Metal5 459, TopMetal1 20). The nets in the overflowed cells were
+   mostly the load buses (``load_pointer``, ``load_rate``), the
+   combiner's held sums and the beam table's read data: the strip carries
+   every east-west net of the top, and over the beam table only Metal5 runs
+   east-west. Two runs were tried from the same tree:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 30 30
+
+      * - Figure
+        - Lighter adjustments (Metal2 0.3, Metal3 0.25, Metal5 0.1)
+        - 110 um of rows above the table
+      * - Die
+        - 5242.56 x 1534.68 um
+        - 5242.56 x 1602.72 um (3.27:1)
+      * - Global route
+        - converged after 39 extra iterations
+        - converged
+      * - WNS / hold at global route
+        - -14.543 / -9.686 ns
+        - -0.045 / -0.367 ns
+      * - after repair at global route
+        - -7.124 / -4.990 ns (repair_design), stopped
+        - +0.089 / +0.058 ns
+
+   The lighter adjustments let global route converge only by long
+   detours, which the timing shows. The taller strip was kept (commit
+   5269f7b).
+
+With the taller strip the top, on the partition's clock-tree views
+(partition commit 1e1bec9 flow, estimated parasitics inside the views):
+
+.. code-block:: text
+
+   stage   WNS ns   TNS ns   hold ns   cells   area um2
+   place    0.053      0.0        -    11265     196946
+   cts      0.069      0.0     0.045   11850     224601
+   grt      0.089      0.0     0.058   11960     225419
+
+   clock trunk: datapath   1280 sinks  leaf 4.713 ns  error -0.041 ns
+   clock trunk: ungated     189 sinks  leaf 4.713 ns  error -0.046 ns
+   clock trunk: control     205 sinks  leaf 4.713 ns  error +0.016 ns
+   clock trunk: adc_clk    offset target 1.30 ns  error -0.007 ns
+
+Global route used Metal3 at 28% and Metal5 at 21%, with no overflow.
+Detailed route on 6 threads ended with 0 violations and no antenna
+violation. The top's own chains hold 835 flops each, with four lockup
+latches:
+
+.. code-block:: text
+
+   lockup latch         from tree                        to tree
+   scan_lockup8_0       u_clock_root.u_ctl_clk_mux.u_cell core_clk
+   scan_lockup8_1       core_clk                         u_clock_root.u_gate_datapath.u_cell
+   scan_lockup9_2       u_clock_root.u_gate_datapath.u_cell u_clock_root.u_ctl_clk_mux.u_cell
+   scan_lockup9_3       u_clock_root.u_ctl_clk_mux.u_cell core_clk
+
+Where the partition's units are placed
+--------------------------------------
+
+The partition is placed without regions for this pass (commit 1e1bec9).
+The placement met -2.449 ns, as in the earlier session, and the same
+paths miss: the fetch and grant loop of SRAM1. To see why, the mean and
+the extent of each unit's cells were read from ``3_place.odb`` (cells that
+carry their unit's name: flops and kept cells). SRAM0 to SRAM3 stand at
+x 4.9 to 707.7 um and y 83 to 220, 480 to 617, 624 to 761 and 1013 to
+1150 um; SRAM0 and SRAM2 face north, SRAM1 and SRAM3 south, so band A
+(y 230 to 470) serves SRAM0 and SRAM1 (elements 0 to 15) and band B
+(y 771 to 1003) serves SRAM2 and SRAM3 (elements 16 to 31).
+
+.. code-block:: text
+
+   unit            mean x, y (um)    y extent (um)   lane
+   g_element[0-4]  517-538, 122-144   8 to 340        0
+   g_element[5-9]  489-496, 344-360   181 to 465      1
+   g_element[10-14] 545-552, 632-637  8 to 1232       2
+   g_element[15-19] 718-736, 708-717  174 to 998      3
+   g_element[20-23] 788-792, 866-870  507 to 1244     4
+   g_element[24-27] 1177-1181, 984-988 593 to 1240    5
+   g_element[28-31] 914-919, 1022-1023 677 to 1300    6
+   g_memory[0]      362, 253          83 to 367
+   g_memory[1]      353, 468          431 to 816
+   g_memory[2]      384, 777          624 to 854
+   g_memory[3]      389, 992          941 to 1092
+   u_capture        570, 1261         1160 to 1319
+   u_sum            805, 528          363 to 907
+
+Each element sits with the lane that reads its window, not with the SRAM
+that holds its history: elements 0 to 4 lie in the south band below SRAM0,
+and elements 10 to 14 of SRAM1 spread over the whole height, between the
+capture unit to the north and their lane and SRAM. The fetch unit of
+SRAM1 reaches their window state across the SRAM stack, and that is the
+loop that misses. The placement regions of commit 370439e put each
+subaperture on the side of its SRAMs and met setup after the tree, but
+their global route did not converge.
+
+The region placement's global route was run again at this session's flow
+(50 extra iterations, then rounds with the clock nets' non-default rule
+dropped). It stopped with the same 1,285 overflows. Counted by place, most
+of the overflow is vertical, at x 0 to 600 um and y 1,000 to 1,100 um: the
+pin row of SRAM3 and the top rows of band B under it (Metal4 878 of the
+1,285). A second attempt kept a 15 um strip free of cells along each
+SRAM's pin row, beyond the halo, from global placement on; legalization
+then failed (``DPL-0036``, element 0's pointer flops), and it was not
+pursued.
