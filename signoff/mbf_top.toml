@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The top's chains pass between clock trees through lockup latches
+# (scripts/scan_stitch.tcl), one at each change of tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "scan lockup latches between clock trees in chains 8 and 9"
+
 [[extra_bench]]
 top = "mbf_scan_enable_tb"
 files = ["tb/mbf_scan_enable_tb.sv"]
