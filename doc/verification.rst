@@ -635,3 +635,30 @@ another copy of the RTL, and the results go to ``build/reset_x/``
      - 20 s
 
 Gate-level runs and coverage were not run here.
+
+Coverage
+--------
+
+Sign-off's coverage check measures the benches' line and branch coverage
+of the RTL. It was run on its own at commit 7118a39
+(``signoff run signoff/LEVEL.toml --only coverage``), with these figures
+for the main bench alone, which is what binds at a release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``mbf_partition``
+     - 100.0%
+     - 100.0%
+   * - ``mbf_top``
+     - 99.5%
+     - 99.0%
+
+Sign-off leaves 18 points out of the count at each level, in constant
+functions or in code that constants switch off. ``make ci`` runs the
+coverage check at both levels with the lock, design, bench and mutant
+checks.
