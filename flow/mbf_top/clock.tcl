@@ -410,11 +410,35 @@ proc add_delay {net target measure name} {
   return [expr {[eval $measure] - $target}]
 }
 
+proc partition_leaf {name} {
+  return [expr {[arrival [get_pins $name/$::clock_port]] + [partition_tree_latency]}]
+}
+
 proc balance_trees {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set leaf [mean [partition_leaf_arrivals]]
   set report {}
+
+  # PARTITIONS BEHIND THE DATAPATH
+  # Delay can only be added. Where the datapath tree, the deepest of the
+  # top's, reaches its registers after the partitions' leaves, each
+  # partition's pin is delayed to it first. With the routed partition's
+  # views the datapath came 0.436 ns after the leaves, and the skew across
+  # the block read 0.984 ns at the slow corner after routing.
+  lassign $::trunk_tree_nets datapath_net ungated_net control_net
+  set datapath_sinks [lmap pin_name [tree_sinks $datapath_net] {sta::find_pin $pin_name}]
+  set datapath_arrival [mean_arrival $datapath_sinks]
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne $::partition_master} {
+      continue
+    }
+    set name [$inst getName]
+    set net [[$inst findITerm $::clock_port] getNet]
+    set error [add_delay $net $datapath_arrival [list partition_leaf $name] [string map {. _} $name]_leaf]
+    lappend report [format "%-10s leaf %.3f ns against datapath %.3f ns  error %+.3f ns" $name [partition_leaf $name] $datapath_arrival $error]
+  }
+
+  set leaf [mean [partition_leaf_arrivals]]
 
   # TOP REGION
   # The datapath tree is delayed ahead of its gate, the ungated and the
