@@ -42,6 +42,35 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "scan lockup latches between clock trees in chains 8 and 9"
 
+# AXI4-Lite: the registers are 32-bit words, so the byte offset of each
+# address is not read, and BRESP is OKAY or SLVERR, whose low bit is 0
+# (doc/interface.rst).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "word-aligned AXI4-Lite registers ignore the byte offset"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+# Each raw reset is released through a two-stage synchronizer of its own
+# domain; in shift both resets are held high.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_root.u_core_reset_sync.first_stage", "u_clock_root.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core reset released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_clock_root.u_ctl_reset_sync.first_stage", "u_clock_root.u_ctl_reset_sync.second_stage"]
+modes = ["func"]
+reason = "control reset released through its synchronizer"
+
 [[extra_bench]]
 top = "mbf_scan_enable_tb"
 files = ["tb/mbf_scan_enable_tb.sv"]

@@ -489,7 +489,23 @@ proc adc_offset {} {
   return [mean $offsets]
 }
 
+# STATIC TEST CONTROL
+# The SDC holds test_mode by case analysis, so repair_design passed over
+# its net, and sign-off found 7.2 ns of slew at the slow corner on the
+# partitions' test_mode pins and the gates' SCE. It is repaired here with
+# the case analysis lifted, ahead of the trunks. The margins cover the
+# routed nets that came out longer than estimated: sign-off read 701 fF
+# on a load-bus register (limit 600) and 99.8 fF on a beam table output
+# (limit 64).
+proc repair_static_controls {} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 40
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc build_clock_tree {} {
+  repair_static_controls
   build_trunks
   balance_trees
 }
