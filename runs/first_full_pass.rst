@@ -151,3 +151,61 @@ pin row of SRAM3 and the top rows of band B under it (Metal4 878 of the
 SRAM's pin row, beyond the halo, from global placement on; legalization
 then failed (``DPL-0036``, element 0's pointer flops), and it was not
 pursued.
+
+The routed partition
+--------------------
+
+Flow of commit a7d9d43 (the partition's inputs are the same from 95ba2a9
+on), 4 threads, 8 for detailed route. Global route converged without
+overflow. The new repair at global route (``reports/grt_repair.txt``):
+
+.. code-block:: text
+
+   step         WNS ns       TNS ns    hold ns  hold TNS ns    cells     area um2
+   routed       -1.122        -22.7     -0.662        -17.9    52877       954198
+   design       -1.304        -22.1     -0.569        -16.4    52900       954717
+   timing       -1.021         -2.4     -0.121         -0.9    53205       959758
+   antennas     -1.021         -3.1     -0.121         -1.2    53398       960808
+
+Stage times: place 130 s, cts 88 s, grt 2,727 s (most of it the setup and
+hold repair with incremental rerouting), drt 1,093 s (0 violations, no
+antenna violation after it), final 42 s, abstract 97 s. A first run of the
+same stage exited with status 1 right after writing its reports, with its
+standard output lost (it then went to ``/dev/null``); the same stage,
+started again on the same database, wrote ``5_grt.odb`` and went on. The
+cause was not found. Stage output now goes to ``build/LEVEL/STAGE.stdout``.
+
+Sign-off, ``signoff run signoff/mbf_partition.toml -j 4`` on this build:
+
+.. code-block:: text
+
+   PASS  lock design size structure equiv crossings antenna placement grid
+         routing lvs parasitics corners macros bench power exceptions
+         constrained sdc ir coverage rtl gatesim mutants
+   OPEN  electrical   7 of 19 items passed
+   FAIL  slack        30 of 36 items passed
+   FAIL  clocks       9 of 11 items passed
+
+   fail setup/func/slow_1p08V_125C: -4.24 ns, g_memory[1].u_fetch.tag_element[0]$_DFF_PN0_/Q
+        to g_memory[1].u_fetch.fill_valid$_DFF_PN0_/D; 214 of 15843 endpoints miss
+   fail recovery/func/slow_1p08V_125C: -0.081192 ns, u_reset_sync.second_stage$_DFF_PN0_/Q
+        to sum_sub1[16]$_DFFE_PN0P_/RESET_B; 24 of 966 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.18085 ns, u_capture.sample[0][168]$_DFFE_PP_/Q
+        to u_capture.sample[0][100]$_DFFE_PP_/SCD; 9 of 15841 endpoints miss
+   fail slew/func/slow_1p08V_125C: 163 pins over; worst wire2628/A 4.518 ns (at most 2.5)
+   fail capacitance/func/slow_1p08V_125C: 51 pins over; worst _63633_/Y 437.4 fF (at most 300)
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.58438 ns (at most 0.5),
+        u_capture.sample[0][144]$_DFFE_PP_/CLK at 2.549, mean 1.965; 8 of 520 port registers over
+   fail pending/slew/*: nothing fails under the pending row mbf_partition:clocks:slew/*
+
+The clock slew at the typical corner now passes, so its pending row is
+gone. Setup reads 3.2 ns worse at sign-off than the flow's global-route
+estimate (-1.021 ns), and slew and capacitance that the repair at global
+route had met fail after extraction: the flow's estimate of the nets that
+run around the SRAM column is far too short. The same happened in the
+first pass (-2.1 ns at global route, -4.5 ns at sign-off). The flat timing
+below, on the flow's own extraction, reads -3.488 ns on the same loop.
+
+The partition's scan shift simulation on the routed netlist
+(``scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition``)
+passed: chains of 3,916 and 3,917 flops, not inverting.

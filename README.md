@@ -11,80 +11,80 @@ two-port SRAMs each), a single-port beam table, the beam engine, the receive
 sequencer, the code generators and an AXI4-Lite port, around a gated clock
 trunk.
 
-![mbf_top after placement](runs/images/mbf_top_place_small.png)
+![mbf_top after routing](runs/images/mbf_top_route.png)
 
-*`mbf_top` after placement, 5242.56 x 1534.68 um: the four square
-partitions (blue) in a row under the north port band, the beam table (red)
-and the top's logic in the south strip (placed on the views of the placed
-partition, flow of commit 51985d1; see runs/partition_full_pass.rst). The
-routed partition of that commit is in runs/images/mbf_partition_route.png.*
+*`mbf_top` routed, 5242.56 x 1602.72 um (3.27:1): the four partitions in a
+row under the north port band, the beam table and the top's logic in the
+south strip (runs/first_full_pass.rst). The routed partition is in
+runs/images/mbf_partition_route.png.*
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-(RTL of commit 363a5c0), floorplanned and placed; the partition has also
-been through its clock tree, routing and GDS, and through one full sign-off
-run, which it fails. What is open stands in `signoff/pending`, with its
-figure and cause. The RTL is not frozen yet.
+The design is **not signed off**, and the RTL is **not frozen**. Both
+levels have been taken from a clean build through routing, GDS and
+sign-off (issue 3, first full pass). What fails stands in
+`signoff/pending`, with its figure and cause; runs/first_full_pass.rst
+records the runs.
 
-* Placement met setup at both levels on the first outline (commit
-  213a7bd: +0.198 ns in the partition, +0.221 ns at the top). On the square
-  partition that gives the block its 3.42:1 outline it met +0.159 ns with
-  the chains stitched. Splitting the nets that crossed the SRAM column, so
-  that global route converges, cost setup: -2.449 ns at placement and
-  -4.508 ns after routing, because the SRAM1 fetch loop crossed the SRAM
-  stack. Placement regions per subaperture (commit 370439e) bring placement
-  back to -0.811 ns, with two paths into lane 3 left, and the clock tree
-  then meets setup and hold (estimated); but global route on that placement
-  stops with 1,285 overflows, as more nets cross SRAM0 and SRAM3
-  (runs/partition_regions.rst). The routed partition of record is the first
-  full pass.
-* The top is placed only. Its clock trunks are built by script and meet
-  every clock target on a scratch tree, as estimates.
+* The partition routes with no router violation and passes LVS, routing,
+  antenna, grid, IR, power, equivalence, crossings and the benches, but
+  misses setup by 4.24 ns at the slow corner: the fetch and grant loop of
+  SRAM1 reaches the window state of elements that the placer put beside
+  their lanes, across the SRAM stack. Placement regions per subaperture met
+  timing at placement but did not route. It also misses hold (-0.18 ns,
+  9 endpoints), recovery (-0.08 ns), slew and capacitance on long routed
+  nets, and port skew (0.58 ns against 0.5 ns).
+* The top routes with no violation on the routed partition's views, and
+  its clock trunks meet every clock target of the specification at both
+  corners after routing. Its own chains (8 and 9) are stitched with lockup
+  latches. Flat timing of the whole block in OpenSTA carries the
+  partition's setup miss.
+* `make signoff` has been run from a clean checkout; see the run record
+  for its verdicts.
 
 ## Targets and results
 
 Figures name their source. "est." marks figures with parasitics estimated
-from placement or resting on a timing model of the partition.
+by the flow or resting on the partition's timing model.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload` |
-| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -4.508 ns, 340 endpoints | sign-off, commit 51985d1 |
-| Hold, `mbf_partition`, routed | 0 ns at every corner, 50 ps | -0.305 ns at fast | sign-off, commit 51985d1 |
-| Setup at placement, `mbf_partition` | -0.375 ns for the trial step | -0.811 ns, TNS -1.1 ns (est.) | runs/partition_regions.rst |
-| Setup at placement, `mbf_top` | -0.375 ns for the trial step | +0.215 ns on the top's own paths (est.) | runs/partition_full_pass.rst |
-| Insertion delay | 5.1 ns | 4.82 ns slow, 2.53 ns fast (est.) | runs/top_clock_trunk.rst |
-| Skew in a partition / across the block | 0.6 / 0.8 ns | 0.33 / 0.55 ns slow (est.) | runs/top_clock_trunk.rst |
-| Partition clock pins / `adc_clk_out` spread | 0.25 / 0.4 ns | 0.006 / 0.006 ns (est.) | runs/top_clock_trunk.rst |
-| `adc_clk_out` after the leaf edge | 0 to 2.5 ns | 1.44 ns slow, 0.43 ns fast (est.) | runs/top_clock_trunk.rst |
-| Flops behind regional gates | at least 90% | 98.8% | runs/top_clock_trunk.rst |
-| Static IR drop, partition | 1.5% | 0.30% | sign-off, commit 51985d1 |
-| Static IR drop, top | 1.5% | not measured | |
-| Routing, antennas, LVS, partition | no violation | 0, 0, pass | sign-off, commit 51985d1 |
-| DRC, partition | no marker | no marker, main and extra rules (density not checked) | sign-off drc run on the routed partition of commit 51985d1 |
-| Outline | about 3.5:1, 52% utilization | 5242.56 x 1534.68 um (3.42:1), partition 52.2% | runs/partition_full_pass.rst |
+| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -4.240 ns, 214 endpoints | sign-off, runs/first_full_pass.rst |
+| Hold, `mbf_partition`, routed | 0 ns at every corner | -0.181 ns at fast, 9 endpoints | sign-off, runs/first_full_pass.rst |
+| Setup / hold, `mbf_top`'s own paths, routed | 0 ns | see runs/first_full_pass.rst | sign-off |
+| Flat timing, whole block, func | 0 ns | -3.488 ns setup, -0.331 ns hold at slow | scripts/flat_timing.tcl, runs/first_full_pass.rst |
+| Insertion delay | 5.1 ns | 4.564 ns slow, 2.064 ns fast | scripts/clock_targets.tcl on the routed top |
+| Skew in a partition / across the block | 0.6 / 0.8 ns | 0.230 / 0.509 ns slow | scripts/clock_targets.tcl |
+| Partition clock pins / `adc_clk_out` spread | 0.25 / 0.4 ns | 0.042 / 0.142 ns slow | scripts/clock_targets.tcl |
+| `adc_clk_out` after the leaf edge | 0 to 2.5 ns | 0.54 to 0.67 ns slow, 0.18 to 0.26 ns fast | scripts/clock_targets.tcl |
+| Flops behind regional gates | at least 90% | 98.8% | scripts/clock_targets.tcl |
+| Static IR drop, partition | 1.5% | pass | sign-off |
+| Routing, antennas, LVS, partition | no violation | 0, 0, pass | sign-off |
+| Outline | about 3.5:1, 52% utilization | 5242.56 x 1602.72 um (3.27:1), partition 1285.44 x 1330.56 um at 52.2% | doc/plan.rst |
 | Partition size | 16,000 cells planned | about 31,000 logic cells, 7,833 flops (LANES 7) | runs/sizing.rst |
 | Top size | 12,000 cells planned | about 7,900 cells, 1,670 flops | runs/top_timing.rst |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
 | Mutants caught, top / partition | 26 of 30, 14 of 20 control | 28 and 16 / 26 and 19 | doc/verification.rst |
-| Coverage | 90% lines and branches | pass | sign-off, commit 51985d1 |
+| Coverage, main bench | 90% lines and branches | partition 100.0% / 100.0%, top 99.5% / 99.0% | sign-off, doc/verification.rst |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off: only `SIGNOFF PASS` from it signs a level off. The flow uses Yosys
-(with `read_slang`), OpenROAD, Verilator, KLayout, Python 3 with pytest, GNU
-make and the IHP SG13G2 PDK under `$PDK_ROOT`.
+(with `read_slang`), OpenROAD and its OpenSTA (`sta`), Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest, GNU make and the IHP SG13G2 PDK under
+`$PDK_ROOT`. `scripts/record_images.sh` uses ImageMagick's `convert` to
+shrink the layout pictures for `runs/images/`.
 
 ## Commands
 
 | Command | Work |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench and mutant checks at both levels, the partition through placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS and the partition's views (the top has not been run past placement yet) |
-| `make signoff` | `make all`, sign-off at both levels and the project's own checks (scan shift, four-state reset, clock targets and arrival table); not yet run end to end |
-| `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`) |
+| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
+| `make all` | both levels to GDS and the partition's views (about 1 h 40 min on this machine, most of it the partition's global and detailed route) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off at both levels side by side and the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test) |
+| `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `final`) |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
 | `python3 model/accuracy.py` | the delay accuracy check |
 | `tests/lanes/run.sh` | the partition at LANES 7 to 10 |
@@ -102,4 +102,4 @@ make and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, design review, constraints, flow, model and verification notes |
 | `runs/` | run table and run records |
-| `scripts/` | CI script, floorplan check, scan stitching, scan shift simulation, four-state reset check, clock target and arrival-table scripts |
+| `scripts/` | CI and sign-off scripts, floorplan check, scan stitching, scan shift simulation, four-state reset check, clock target and arrival-table scripts, flat timing |
