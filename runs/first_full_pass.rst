@@ -209,3 +209,108 @@ below, on the flow's own extraction, reads -3.488 ns on the same loop.
 The partition's scan shift simulation on the routed netlist
 (``scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition``)
 passed: chains of 3,916 and 3,917 flops, not inverting.
+
+The routed top
+--------------
+
+On the routed partition's views the top's tree first came out with its
+datapath 0.436 ns after the partitions' leaves (the trunk script could
+only add delay), and sign-off's clock targets then read 0.984 ns of skew
+across the block at the slow corner. The trunk now delays the partitions'
+pins to the datapath tree first (commit 6255b77). Sign-off of that top
+then found 7.2 ns of slew on the partitions' ``test_mode`` pins, which the
+SDC's case analysis had kept from ``repair_design``, two capacitance
+misses on routed nets, two AXI exceptions that the interface note
+specifies (address bits [1:0] not read, ``BRESP[0]`` always 0) and the two
+reset synchronizers without ``[[crossing]]`` entries. The top's tree stage
+now repairs ``test_mode`` with its case analysis lifted and with 30% slew
+and 40% capacitance margins, and the sign-off configuration lists the
+rest (commit 08412da).
+
+The top at that commit, 4 threads, 8 for detailed route:
+
+.. code-block:: text
+
+   stage   WNS ns   TNS ns   hold ns   cells   area um2     time
+   place    0.053      0.0        -    11254     196946    107 s
+   cts     -0.126     -1.1     0.039   11972     220644    134 s
+   grt      0.044      0.0     0.007   12092     221580    105 s
+   drt      0 violations, no antenna violation             811 s
+
+   clock trunk: u_partition0 leaf 4.553 ns against datapath 4.560 ns  error -0.007 ns
+   clock trunk: datapath   1280 sinks  leaf 4.551 ns  error +0.009 ns
+   clock trunk: ungated     189 sinks  leaf 4.551 ns  error +0.009 ns
+   clock trunk: control     205 sinks  leaf 4.551 ns  error -0.002 ns
+   clock trunk: adc_clk    offset target 1.30 ns  error +0.017 ns
+
+``scripts/clock_targets.tcl`` on the routed top, with the flow's
+extraction (``final.spef``) and the partition's leaves taken from its
+views, met every target at both corners:
+
+.. code-block:: text
+
+   figure                               slow        fast      target
+   core_clk insertion delay             4.737 ns    2.110 ns  <= 5.1
+   skew within a partition              0.230 ns    0.104 ns  <= 0.6
+   skew across the block                0.711 ns    0.311 ns  <= 0.8
+   partition clock pin spread           0.036 ns    0.027 ns  <= 0.25
+   adc_clk_out spread                   0.074 ns    0.052 ns  <= 0.4
+   adc_clk_out after leaf edge          0.363 to 0.467 ns  0.104 to 0.166 ns  0 to 2.5
+   flops behind regional gates          98.815 %              >= 90
+
+Sign-off of the top (``--only`` every check but bench, mutants, coverage,
+gatesim, rtl and drc, which the full run below covers):
+
+.. code-block:: text
+
+   PASS  lock size design equiv structure crossings placement antenna
+         parasitics corners grid routing power macros exceptions
+         constrained sdc ir
+   FAIL  electrical   15 of 19 items passed
+   FAIL  slack        28 of 36 items passed
+   FAIL  clocks       10 of 13 items passed
+
+   fail setup/func/slow_1p08V_125C: -0.31004 ns, sample_strobe$_DFFE_PN0P_/Q
+        to coded_ch0[20]$_DFFE_PN0P_/D; 14 of 5263 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.67925 ns, memory_data[46]$_DFFE_PP_/Q
+        to u_beam_table.u_memory/A_DIN[46]; 79 of 5256 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.13504 ns, rx_start[1]$_DFFE_PN1P_/Q
+        to u_sequencer.fill_last[1]$_DFF_PN0_/D; 18 of 5149 endpoints miss
+   fail recovery/func/slow_1p08V_125C: -0.18081 ns, u_core_reset_sync.second_stage
+        to u_clock_root.adc_clk_q$_DFF_PN0_/RESET_B
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _09653_/A 2.523 ns (at most 2.5)
+   fail capacitance/func/slow_1p08V_125C: 1 pin over; core_trunk_ungated_delay3534/X 304.8 fF
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.55745 ns (at most 0.5),
+        u_clock_root.u_gate_partition3.enable$_DFFE_PN1P_/CLK at 4.719, mean 4.161
+   fail slew/func/typ_1p20V_25C: 367.12 ps (at most 150),
+        u_clock_root.u_gate_partition3.enable$_DFFE_PN1P_/CLK; 3 of 1674 pins over
+
+Estimated against extracted wires
+---------------------------------
+
+Every level missed at sign-off what the flow's own estimate met. To see
+where, the routed top was timed twice at the slow corner in one session
+each way: with the platform's wire RC over placement estimates, and with
+the flow's extraction (``final.spef``):
+
+.. code-block:: text
+
+   clock pin                                       estimate   extracted
+   u_beam_table.u_memory/A_CLK                        3.490       3.480
+   memory_data[46] (control tree)/CLK                 4.589       3.745
+   u_partition0/core_clk                              3.043       2.763
+   u_partition3/core_clk                              3.046       2.782
+   u_gate_partition3.enable/CLK (ungated tree)        4.897       4.737
+   sample_strobe/CLK (datapath tree)                  4.595       4.544
+   coded_ch0[20]/CLK (datapath tree)                  4.498       4.130
+   worst setup / hold                        -0.147 / +0.072   -0.062 / -0.620
+
+The estimate makes the long clock wires slower than extraction does, by
+0.84 ns on the control tree, and the trunk script balances the trees on
+that estimate, so the control tree comes out early and the beam table's
+inputs miss hold. In the partition it goes the other way on the data
+nets around the SRAM column (-1.021 ns estimated at global route, -4.24 ns
+at sign-off). The next step is to balance the trunk and judge the levels
+on extracted parasitics: fit the flow's wire RC to the extraction, and add
+a scripted repair stage on the routed database (slew, capacitance, hold,
+trunk delays) before sign-off.
