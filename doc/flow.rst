@@ -520,11 +520,10 @@ settings and prints one ``MISS`` line for each of these:
 Results
 -------
 
-The figures below come from the current RTL (``LANES`` 7) and SDC on 4
-threads, with placement parasitics at the slow corner. The partition is the
-first full pass (``runs/partition_full_pass.rst``). The top was placed on
-the views of that partition's placed database, so its timing is an
-estimate.
+The figures below come from the current RTL (``LANES`` 7) and SDC, on 4
+threads (8 for detailed route), from a clean build of both levels
+(``runs/first_full_pass.rst``). Timing is at the slow corner; "est." marks
+the flow's own estimate, the others sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -534,71 +533,64 @@ estimate.
      - ``mbf_partition``
      - ``mbf_top``
    * - Synthesized cells, without buffers
-     - 36,050
+     - 36,044
      - 7,869
    * - Synthesized cell area, without buffers
      - 644,745 um2
      - 143,153 um2
    * - Flops (all scan flops)
      - 7,833
-     - 1,670
+     - 1,670, and 4 lockup latches
    * - Die
      - 1285.44 x 1330.56 um
-     - 5242.56 x 1534.68 um
-   * - Utilization at the floorplan
-     - 52.2%
-     - 15.8%
-   * - Worst setup slack before ``repair_timing``
-     - -6.176 ns
-     - -1.719 ns
-   * - Placed cells
-     - 50,591
-     - 10,958
-   * - Placed cell area
-     - 868,199 um2
-     - 195,182 um2
-   * - Placed utilization
-     - 70.2%
-     - 21.5%
-   * - Worst setup slack, placed
+     - 5242.56 x 1602.72 um
+   * - Worst setup slack, placed (est.)
      - -2.449 ns
-     - -1.073 ns
-   * - Total negative slack, placed
-     - -7.6 ns
-     - -3.5 ns
+     - +0.053 ns
+   * - Worst setup / hold slack at global route (est.)
+     - -1.021 / -0.121 ns
+     - +0.044 / +0.007 ns
+   * - Detailed route violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Routed cell area
+     - 960,879 um2
+     - 221,613 um2
+   * - Worst setup slack, sign-off
+     - -4.240 ns
+     - -0.310 ns
+   * - Worst hold slack, sign-off
+     - -0.181 ns (fast)
+     - -0.679 ns (slow)
+   * - Power, sign-off's workload
+     - 126.4 mW
+     - 527.2 mW with the four partitions
+   * - Static IR drop
+     - 0.28%
+     - 0.12%
 
-The partition met setup at placement (+0.159 ns with its chains) until the
-place stage split the nets across the SRAM column. The split makes the
-detours that routing needs visible to timing, and the fetch and grant loops
-whose cells the placer spread over both sides of the SRAM1 and SRAM2 stack
-now miss. The top misses only on the four paths from the partitions'
-``scan_out`` to its own, which both SDC files time in ``func`` against
-output budgets that leave nothing for the wire. Its own logic has
-+0.215 ns.
-
-The bands came out at 75.6 um (south), 259.9 um (A), 252.4 um (B) and
-173.0 um (north), with a placed utilization between 68% and 79% in the
-bands and beside the SRAMs. The 6.7 um gap between SRAM1 and SRAM2 holds
-less than two rows of the east column, and cells are counted by their
-origin, so its figure is above 100%. At the top the strip above the beam
-table is 37% full and the port band 14%.
-
-Stage times of the partition, in seconds: synth 38, floorplan 10, place
-103, cts 61, grt 247, drt 993 (8 threads), final 18 and abstract 91. The
-top took 7, 3 and 38 s to placement.
+Stage times of the partition, in seconds: synth 40, floorplan 11, place
+130, cts 88, grt 2,727, drt 1,093 (8 threads), final 42 and abstract 97.
+The top took 9, 4, 107, 134, 105, 811 and 26 s to its GDS.
 
 Open items
 ----------
 
-* The routed partition misses setup by 4.5 ns and hold by 0.31 ns at
-  sign-off (2.1 ns and 0.52 ns at global route), and 257 pins break the
-  slew limit. Each subaperture's logic must stay on its own side of the
-  SRAM1 and SRAM2 stack, and the clock tree must not cross the SRAM column.
-* The top's ``build_clock_tree`` and its trunk are not written yet, so the
-  top has not been taken past placement.
-* The top's own scan chains (8 and 9) are not stitched. They cross clock
-  domains and need lockup latches.
-* Both SDC files time the scan ports in ``func``. Sign-off times them in
-  ``shift`` only.
-* ``check_power_grid`` proves connectivity only. The static IR drop is left
-  to sign-off.
+* The partition misses setup by 4.24 ns at sign-off: the fetch and grant
+  loop of SRAM1 reaches elements that the placer put beside their lanes,
+  across the SRAM stack. Placement regions per subaperture met timing at
+  placement but their global route overflowed at SRAM3's pin row.
+* The flow's wire estimate disagrees with extraction: long data nets
+  around the SRAM column come out slower, long clock wires at the top
+  faster (0.84 ns on the control tree). The top's trunk is balanced on the
+  estimate, so the control tree is early at sign-off and the beam table's
+  inputs miss hold. The wire RC must be fitted to extraction, and a repair
+  stage on the routed database added before sign-off.
+* Slew and capacitance on routed nets, hold on a few scan paths, and
+  recovery on a few reset paths fail at sign-off in one or both levels
+  (``signoff/pending``).
+* The top's ``shift`` mode is not timed by the flow, only by sign-off.
+* OpenROAD's abstract of the partition carries no antenna values, so
+  top-level nets into the partitions' pins may break the antenna rule in
+  the merged GDS while ``check_antennas`` passes. No diodes are placed at
+  the partitions' pins yet, and no stricter antenna deck has been run.

@@ -102,6 +102,61 @@ area with buffers, from the placed database.
      - not run
      - not recorded
 
+   * - a7d9d43
+     - mbf_partition
+     - global route with repair (regions off)
+     - -1.021 est.
+     - -3.1 est.
+     - -0.121 est.
+     - 0
+     - not run
+     - 960,808
+   * - a7d9d43
+     - mbf_partition
+     - GDS, sign-off (``-j 4``)
+     - -4.240
+     - not recorded
+     - -0.181
+     - 0
+     - 0 router; no marker (density not checked)
+     - 960,879
+   * - 571e9ad regions, this session's global route
+     - mbf_partition
+     - global route on the region placement, stopped with congestion
+     - not reached
+     - not reached
+     - not reached
+     - 1,285 (Metal4 878, at SRAM3's pin row)
+     - not run
+     - not recorded
+   * - 5d97bb6, trial with lighter layer adjustments
+     - mbf_top
+     - global route on the partition's clock-tree views
+     - -14.543 est.
+     - -3,912.8 est.
+     - -9.686 est.
+     - converged after 39 extra iterations
+     - not run
+     - 226,606
+   * - 5269f7b
+     - mbf_top
+     - global route and detailed route on the partition's clock-tree views
+     - +0.089 est.
+     - 0 est.
+     - +0.058 est.
+     - 0
+     - 0 router
+     - 225,419
+   * - 08412da
+     - mbf_top
+     - GDS, sign-off without drc and the function checks (``-j 6``)
+     - -0.310
+     - not recorded
+     - -0.679 (slow)
+     - 0
+     - 0 router; drc in the full run
+     - 221,613
+
 Records
 -------
 
@@ -120,7 +175,11 @@ Records
   its side of the SRAM stack, from -2.449 ns to -0.811 ns at placement.
 * top_clock_trunk.rst: the hand-placed trunks and gates at the top, and
   the clock targets measured on a scratch tree.
+* first_full_pass.rst: both levels from a clean build to GDS and
+  sign-off: the top's strip, views and two-corner faults, where the
+  partition's units are placed, the routed partition and top with their
+  sign-off runs and clock targets, estimated against extracted wires, flat
+  timing and ``make signoff`` from a clean checkout.
 
-Every row of the top rests on a timing model of the partition, so its
-figures are estimates. The routed partition's figures come from sign-off's
-own extraction (``build/signoff/mbf_partition-full``).
+Every row of the top rests on a timing model of the partition. The routed
+levels' figures come from sign-off's own extraction.
