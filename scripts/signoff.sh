@@ -32,10 +32,13 @@ signoff_level() {
     grep -q '^SIGNOFF PASS' "$LOGS/$level.verdict" && [ "$status" -eq 0 ]
 }
 
-# The two levels are judged side by side: the top reads only the
-# partition's views and GDS, which the build has already written.
-step signoff_mbf_partition signoff_level mbf_partition &
-step signoff_mbf_top signoff_level mbf_top &
+# The partition is judged first: the top's levels check reads the
+# partition's verdict (build/signoff/mbf_partition/report.json), so the two
+# must not run side by side. The project's checks run meanwhile.
+{
+    step signoff_mbf_partition signoff_level mbf_partition
+    step signoff_mbf_top signoff_level mbf_top
+} &
 
 # The project's own checks
 step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v

@@ -83,7 +83,7 @@ shrink the layout pictures for `runs/images/`.
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
 | `make all` | both levels to GDS and the partition's views (about 1 h 40 min on this machine, most of it the partition's global and detailed route) |
-| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off at both levels side by side and the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `final`) |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
 | `python3 model/accuracy.py` | the delay accuracy check |
