@@ -594,7 +594,16 @@ the top with four partitions about 13 minutes.
    * - ``mbf_top`` as above, cell models without the output delay
      - pass, since no buffers stand in front of its flops' clocks
 
-The placed netlists with the flow's own chains have not been run.
+The routed netlists with the flow's own chains passed at commit
+08412da: the partition's two chains (3,916 and 3,917 flops) and the top's
+ten (the partitions' eight and the top's 835 and 835), 256 bits each, in
+about 2 and 13 minutes. The top's chains 8 and 9 pass four lockup latches
+(``sg13g2_dllrq_1``), which the tracer follows from ``D`` to ``Q`` without
+counting them. ``tests/cases/scan_lockup_broken.sh`` leaves the first
+latch's output open in a copy of the routed top, and the trace of chain 8
+then fails (``0 scan loads after u_axi_slave.stage_data[13] (199 flops so
+far)``); ``make signoff`` runs it. Before that case an open output made the
+tracer stop with a Python error; it now reports the dead end.
 
 Four-state reset check
 ----------------------

@@ -49,6 +49,7 @@ step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/fi
     openroad -no_init -exit scripts/clock_table.tcl
 step flat_timing sta -no_init -exit scripts/flat_timing.tcl
 step flat_timing_selftest tests/cases/flat_timing_broken.sh
+step scan_lockup_selftest tests/cases/scan_lockup_broken.sh
 
 wait
 

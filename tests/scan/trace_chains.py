@@ -175,12 +175,12 @@ class Tracer:
                     stops.append(("flop", name, parity))
                 elif pin == "scan_in" and cell in self.modules:
                     stops.append(("block", (name, index), parity))
-                elif pin == "A" and BUFFER_CELLS.match(cell) and "X" in pins:
+                elif pin == "A" and BUFFER_CELLS.match(cell) and pins.get("X"):
                     queue.append((find(pins["X"][0]), parity))
-                elif pin == "D" and LOCKUP_CELLS.match(cell) and "Q" in pins:
+                elif pin == "D" and LOCKUP_CELLS.match(cell) and pins.get("Q"):
                     # A lockup latch passes the bit on within the same cycle
                     queue.append((find(pins["Q"][0]), parity))
-                elif pin == "A" and INVERTER_CELLS.match(cell) and "Y" in pins:
+                elif pin == "A" and INVERTER_CELLS.match(cell) and pins.get("Y"):
                     queue.append((find(pins["Y"][0]), parity ^ 1))
         return stops
 
