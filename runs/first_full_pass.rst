@@ -150,7 +150,10 @@ pin row of SRAM3 and the top rows of band B under it (Metal4 878 of the
 1,285). A second attempt kept a 15 um strip free of cells along each
 SRAM's pin row, beyond the halo, from global placement on; legalization
 then failed (``DPL-0036``, element 0's pointer flops), and it was not
-pursued.
+pursued. A third gave global placement ``-routability_use_grt``, so that
+its congestion estimate would see the SRAMs' blocked layers; the placement
+came out the same (50,842 cells, -0.811 ns), since the routability mode
+never engaged, and the run was stopped before global route.
 
 The routed partition
 --------------------

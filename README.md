@@ -26,8 +26,9 @@ sign-off (issue 3, first full pass). What fails stands in
 `signoff/pending`, with its figure and cause; runs/first_full_pass.rst
 records the runs.
 
-* The partition routes with no router violation and passes LVS, routing,
-  antenna, grid, IR, power, equivalence, crossings and the benches, but
+* The partition routes with no router violation and passes DRC, LVS,
+  routing, antenna, grid, IR, power, equivalence, crossings and the
+  benches, but
   misses setup by 4.24 ns at the slow corner: the fetch and grant loop of
   SRAM1 reaches the window state of elements that the placer put beside
   their lanes, across the SRAM stack. Placement regions per subaperture met
@@ -37,8 +38,11 @@ records the runs.
 * The top routes with no violation on the routed partition's views, and
   its clock trunks meet every clock target of the specification at both
   corners after routing. Its own chains (8 and 9) are stitched with lockup
-  latches. Flat timing of the whole block in OpenSTA carries the
-  partition's setup miss.
+  latches, and all ten chains shift in simulation of the routed netlists.
+  It misses setup (-0.31 ns) and hold (-0.68 ns at slow) at sign-off: the
+  flow balances and repairs on estimated wires, and extraction makes its
+  long clock wires up to 0.84 ns faster. Flat timing of the whole block in
+  OpenSTA carries the partition's setup miss and the top's hold misses.
 * `make signoff` has been run from a clean checkout; see the run record
   for its verdicts.
 
@@ -53,7 +57,7 @@ by the flow or resting on the partition's timing model.
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -4.240 ns, 214 endpoints | sign-off, runs/first_full_pass.rst |
 | Hold, `mbf_partition`, routed | 0 ns at every corner | -0.181 ns at fast, 9 endpoints | sign-off, runs/first_full_pass.rst |
 | Setup / hold, `mbf_top`'s own paths, routed | 0 ns | see runs/first_full_pass.rst | sign-off |
-| Flat timing, whole block, func | 0 ns | -3.488 ns setup, -0.331 ns hold at slow | scripts/flat_timing.tcl, runs/first_full_pass.rst |
+| Flat timing, whole block | 0 ns | func: -3.488 ns setup, -0.620 ns hold at slow; shift: -0.733 ns hold at slow | scripts/flat_timing.tcl in `make signoff`, runs/first_full_pass.rst |
 | Insertion delay | 5.1 ns | 4.564 ns slow, 2.064 ns fast | scripts/clock_targets.tcl on the routed top |
 | Skew in a partition / across the block | 0.6 / 0.8 ns | 0.230 / 0.509 ns slow | scripts/clock_targets.tcl |
 | Partition clock pins / `adc_clk_out` spread | 0.25 / 0.4 ns | 0.042 / 0.142 ns slow | scripts/clock_targets.tcl |
@@ -67,6 +71,20 @@ by the flow or resting on the partition's timing model.
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
 | Mutants caught, top / partition | 26 of 30, 14 of 20 control | 28 and 16 / 26 and 19 | doc/verification.rst |
 | Coverage, main bench | 90% lines and branches | partition 100.0% / 100.0%, top 99.5% / 99.0% | sign-off, doc/verification.rst |
+
+## Project checks
+
+`make signoff` runs these beside sign-off. They are the project's own, and
+a miss among them is listed here and in the run record.
+
+| Check | Result at the last `make signoff` |
+| --- | --- |
+| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass |
+| Four-state reset check (`scripts/reset_x_check.sh`) | pass |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass |
+| Clock arrival table (`scripts/clock_table.tcl`) | written, 58 points |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss**: setup in func at slow (the partition's fetch loop), hold in every mode and corner (the beam table's inputs, and the AXI outputs in shift) |
+| Bad-input cases of flat timing and of the chain tracer | pass (each bad input failed) |
 
 ## Tools
 
