@@ -317,3 +317,58 @@ at sign-off). The next step is to balance the trunk and judge the levels
 on extracted parasitics: fit the flow's wire RC to the extraction, and add
 a scripted repair stage on the routed database (slew, capacitance, hold,
 trunk delays) before sign-off.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads both levels' final netlists, the top's
+``final.spef`` and the partition's on each of its four instances, and the
+top's SDC, in OpenSTA, one mode and corner a session. In ``make signoff``
+(below) it missed in every mode and corner:
+
+.. code-block:: text
+
+   flat timing func   slow  setup   -3.488 ns (TNS -143.8)  hold   -0.620 ns (TNS -25.9)  MISS
+   flat timing func   typ   setup    0.477 ns (TNS 0.0)     hold   -0.375 ns (TNS -22.0)  MISS
+   flat timing func   fast  setup    1.735 ns (TNS 0.0)     hold   -0.240 ns (TNS -19.8)  MISS
+   flat timing shift  slow  setup   17.503 ns (TNS 0.0)     hold   -0.733 ns (TNS -25.5)  MISS
+   flat timing shift  typ   setup   18.409 ns (TNS 0.0)     hold   -0.555 ns (TNS -25.5)  MISS
+   flat timing shift  fast  setup   18.870 ns (TNS 0.0)     hold   -0.423 ns (TNS -26.4)  MISS
+
+The setup miss is the partition's fetch loop inside ``u_partition0`` to
+``u_partition3``; the hold misses in ``func`` are the beam table's inputs
+(``u_beam_table.u_memory/A_DIN``, -0.62 ns at slow), and in ``shift`` the
+AXI outputs (``s_axi_rresp[0]``, -0.73 ns at slow). The script's bad-input
+case (``tests/cases/flat_timing_broken.sh``: a missing SPEF, and an SDC
+line that matches nothing) failed both times, as it must.
+
+``make signoff`` from a clean checkout
+-------------------------------------
+
+A clone of commit a7d9d43 with an empty build folder ran ``make signoff``.
+It built both levels (partition: synth 34 s, floorplan 10, place 118, cts
+76, grt 2,569, drt 1,109, final 32, abstract 92; top: 8, 4, 78, 170, 60,
+434, 21). Its results were the same as those of the working build, step
+for step, at a fixed thread count. The top's clock script changed twice
+after that (commits 6255b77 and 08412da), so the clone was brought to each
+commit and ``make signoff`` run again; each time the content stamps
+rebuilt only the top, from its placement, and the last build is at commit
+f11eb04. Sign-off then ran at that commit, the two levels side by side:
+
+.. code-block:: text
+
+   mbf_partition  SIGNOFF OPEN (not signed off): 25 passed; open: slack, clocks,
+                  electrical, record; drc passed in 2,386 s (-j 7, density not checked)
+   mbf_top        open: slack, clocks, electrical; drc still running when this
+                  record was written (see below)
+
+   PASS clock_table (21 s)          PASS clock_targets (23 s)
+   PASS reset_x (44 s)              PASS scan_shift_partition (253 s)
+   PASS scan_shift_top (1,310 s)    PASS flat_timing_selftest (94 s)
+   FAIL flat_timing (773 s)
+
+Every partition miss stands on the pending list, so its verdict is OPEN
+rather than FAIL. The top's ``levels`` check reads the partition's verdict,
+which a side-by-side run writes only at its end, so ``scripts/signoff.sh``
+now judges the partition first (commit after f11eb04); the run above
+predates that.

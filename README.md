@@ -43,8 +43,10 @@ records the runs.
   flow balances and repairs on estimated wires, and extraction makes its
   long clock wires up to 0.84 ns faster. Flat timing of the whole block in
   OpenSTA carries the partition's setup miss and the top's hold misses.
-* `make signoff` has been run from a clean checkout; see the run record
-  for its verdicts.
+* `make signoff` has been run from a clean checkout (commit a7d9d43, the
+  top rebuilt by it at f11eb04): the partition's verdict is SIGNOFF OPEN
+  (every miss on the pending list), the top's is open on the same three
+  groups, and flat timing misses (runs/first_full_pass.rst).
 
 ## Targets and results
 
@@ -56,15 +58,15 @@ by the flow or resting on the partition's timing model.
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload` |
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -4.240 ns, 214 endpoints | sign-off, runs/first_full_pass.rst |
 | Hold, `mbf_partition`, routed | 0 ns at every corner | -0.181 ns at fast, 9 endpoints | sign-off, runs/first_full_pass.rst |
-| Setup / hold, `mbf_top`'s own paths, routed | 0 ns | see runs/first_full_pass.rst | sign-off |
+| Setup / hold, `mbf_top`, routed | 0 ns at every corner | -0.310 ns (14 endpoints) / -0.679 ns at slow (79 endpoints) | sign-off, runs/first_full_pass.rst |
 | Flat timing, whole block | 0 ns | func: -3.488 ns setup, -0.620 ns hold at slow; shift: -0.733 ns hold at slow | scripts/flat_timing.tcl in `make signoff`, runs/first_full_pass.rst |
 | Insertion delay | 5.1 ns | 4.564 ns slow, 2.064 ns fast | scripts/clock_targets.tcl on the routed top |
 | Skew in a partition / across the block | 0.6 / 0.8 ns | 0.230 / 0.509 ns slow | scripts/clock_targets.tcl |
 | Partition clock pins / `adc_clk_out` spread | 0.25 / 0.4 ns | 0.042 / 0.142 ns slow | scripts/clock_targets.tcl |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns | 0.54 to 0.67 ns slow, 0.18 to 0.26 ns fast | scripts/clock_targets.tcl |
 | Flops behind regional gates | at least 90% | 98.8% | scripts/clock_targets.tcl |
-| Static IR drop, partition | 1.5% | pass | sign-off |
-| Routing, antennas, LVS, partition | no violation | 0, 0, pass | sign-off |
+| Static IR drop, partition / top | 1.5% each | 0.28% / 0.12% | sign-off |
+| Routing, antennas, LVS, DRC | no violation | partition 0, 0, pass, no marker; top 0, 0, pass, DRC see run record | sign-off |
 | Outline | about 3.5:1, 52% utilization | 5242.56 x 1602.72 um (3.27:1), partition 1285.44 x 1330.56 um at 52.2% | doc/plan.rst |
 | Partition size | 16,000 cells planned | about 31,000 logic cells, 7,833 flops (LANES 7) | runs/sizing.rst |
 | Top size | 12,000 cells planned | about 7,900 cells, 1,670 flops | runs/top_timing.rst |
