@@ -313,7 +313,11 @@ The estimate makes the long clock wires slower than extraction does, by
 that estimate, so the control tree comes out early and the beam table's
 inputs miss hold. In the partition it goes the other way on the data
 nets around the SRAM column (-1.021 ns estimated at global route, -4.24 ns
-at sign-off). The next step is to balance the trunk and judge the levels
+at sign-off). The partition's routed database, timed the same two ways,
+gives -1.549 ns on ``g_memory[1].u_fetch.fill_valid`` with placement
+estimates and -3.488 ns with the extraction: the routed nets of that loop
+detour around the SRAMs far beyond their estimated length. The next step
+is to balance the trunk and judge the levels
 on extracted parasitics: fit the flow's wire RC to the extraction, and add
 a scripted repair stage on the routed database (slew, capacitance, hold,
 trunk delays) before sign-off.
@@ -368,7 +372,10 @@ f11eb04. Sign-off then ran at that commit, the two levels side by side:
    FAIL flat_timing (773 s)
 
 Every partition miss stands on the pending list, so its verdict is OPEN
-rather than FAIL. The top's ``levels`` check reads the partition's verdict,
+rather than FAIL. The top's ``lvs`` check ended in an error on that run:
+``inside/mbf_partition: nothing shows that this macro is clean``, because
+the partition's run, side by side with it, had not yet written its
+verdict. The top's ``levels`` check reads the partition's verdict,
 which a side-by-side run writes only at its end, so ``scripts/signoff.sh``
 now judges the partition first (commit after f11eb04); the run above
 predates that.
