@@ -363,8 +363,8 @@ f11eb04. Sign-off then ran at that commit, the two levels side by side:
 
    mbf_partition  SIGNOFF OPEN (not signed off): 25 passed; open: slack, clocks,
                   electrical, record; drc passed in 2,386 s (-j 7, density not checked)
-   mbf_top        open: slack, clocks, electrical; drc still running when this
-                  record was written (see below)
+   mbf_top        open: slack, clocks, electrical; lvs error (see below);
+                  drc not finished (see below)
 
    PASS clock_table (21 s)          PASS clock_targets (23 s)
    PASS reset_x (44 s)              PASS scan_shift_partition (253 s)
@@ -375,7 +375,17 @@ Every partition miss stands on the pending list, so its verdict is OPEN
 rather than FAIL. The top's ``lvs`` check ended in an error on that run:
 ``inside/mbf_partition: nothing shows that this macro is clean``, because
 the partition's run, side by side with it, had not yet written its
-verdict. The top's ``levels`` check reads the partition's verdict,
+verdict. Run again afterwards in the same clone
+(``signoff run signoff/mbf_top.toml --only lvs,levels``), ``lvs`` passed
+(11 of 11 items, 471 s) and ``levels`` was open, as the partition's
+verdict is (``report.json says OPEN [open: listed at the block's
+level]``).
+
+The top's ``drc`` check had not finished when this record was written: the
+kit's main deck had reached its GatPoly rules after 32 minutes, and its
+extra decks had run for over an hour, on 7 threads, against 40 minutes for
+the whole check on the partition. The top's GDS has therefore not been
+checked for DRC in this session. The top's ``levels`` check reads the partition's verdict,
 which a side-by-side run writes only at its end, so ``scripts/signoff.sh``
 now judges the partition first (commit after f11eb04); the run above
 predates that.

@@ -66,7 +66,7 @@ by the flow or resting on the partition's timing model.
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns | 0.54 to 0.67 ns slow, 0.18 to 0.26 ns fast | scripts/clock_targets.tcl |
 | Flops behind regional gates | at least 90% | 98.8% | scripts/clock_targets.tcl |
 | Static IR drop, partition / top | 1.5% each | 0.28% / 0.12% | sign-off |
-| Routing, antennas, LVS, DRC | no violation | partition 0, 0, pass, no marker; top 0, 0, pass, DRC see run record | sign-off |
+| Routing, antennas, LVS, DRC | no violation | partition 0, 0, pass, no marker (density not checked); top 0, 0, pass, DRC not finished in this session | sign-off |
 | Outline | about 3.5:1, 52% utilization | 5242.56 x 1602.72 um (3.27:1), partition 1285.44 x 1330.56 um at 52.2% | doc/plan.rst |
 | Partition size | 16,000 cells planned | about 31,000 logic cells, 7,833 flops (LANES 7) | runs/sizing.rst |
 | Top size | 12,000 cells planned | about 7,900 cells, 1,670 flops | runs/top_timing.rst |
