@@ -347,7 +347,7 @@ case (``tests/cases/flat_timing_broken.sh``: a missing SPEF, and an SDC
 line that matches nothing) failed both times, as it must.
 
 ``make signoff`` from a clean checkout
--------------------------------------
+--------------------------------------
 
 A clone of commit a7d9d43 with an empty build folder ran ``make signoff``.
 It built both levels (partition: synth 34 s, floorplan 10, place 118, cts
