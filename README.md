@@ -28,8 +28,8 @@ records the runs.
 
 * The partition routes with no router violation and passes DRC, LVS,
   routing, antenna, grid, IR, power, equivalence, crossings and the
-  benches, but
-  misses setup by 4.24 ns at the slow corner: the fetch and grant loop of
+  benches, but misses setup by 4.24 ns at the slow corner: the fetch and
+  grant loop of
   SRAM1 reaches the window state of elements that the placer put beside
   their lanes, across the SRAM stack. Placement regions per subaperture met
   timing at placement but did not route. It also misses hold (-0.18 ns,
@@ -45,8 +45,10 @@ records the runs.
   OpenSTA carries the partition's setup miss and the top's hold misses.
 * `make signoff` has been run from a clean checkout (commit a7d9d43, the
   top rebuilt by it at f11eb04): the partition's verdict is SIGNOFF OPEN
-  (every miss on the pending list), the top's is open on the same three
-  groups, and flat timing misses (runs/first_full_pass.rst).
+  (every miss on the pending list); the top is open on slack, clocks and
+  electrical, its LVS passed once the partition's verdict existed, and
+  its DRC check did not finish in this session; flat timing misses
+  (runs/first_full_pass.rst).
 
 ## Targets and results
 
