@@ -87,7 +87,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/drt
 build/$(1)/stamps/final: build/$(1)/5_route.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
-build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/stamps/final
+build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_slow.spef build/$(1)/final_fast.spef &: build/$(1)/stamps/final
 	$$(call timed,$(1),LEVEL=$(1) openroad -no_init -exit -log build/$(1)/final.log flow/lib/final.tcl > build/$(1)/final.stdout 2>&1,final)
 
 build/$(1)/kept_cells.txt: build/$(1)/synth.v

@@ -45,7 +45,7 @@ read_views $corner
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc constraints/mbf_top.sdc
-source $kit_platform/setRC.tcl
+apply_wire_rc $corner
 set spef_name SPEF_[string toupper $corner]
 if {[info exists ::env($spef_name)]} {
   read_spef $::env($spef_name)

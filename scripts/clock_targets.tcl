@@ -28,7 +28,7 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mbf_top.sdc"}]
 read_sdc $sdc
-source $kit_platform/setRC.tcl
+apply_wire_rc $corner
 set spef_name SPEF_[string toupper $corner]
 if {[info exists ::env($spef_name)]} {
   read_spef $::env($spef_name)

@@ -46,8 +46,10 @@ proc setting {name default} {
 }
 set partition_netlist [setting PARTITION_NETLIST build/mbf_partition/final.v]
 set top_netlist [setting TOP_NETLIST build/mbf_top/final.v]
-set partition_spef [setting PARTITION_SPEF build/mbf_partition/final.spef]
-set top_spef [setting TOP_SPEF build/mbf_top/final.spef]
+# Each corner's SPEF carries its capacitance scale, as sign-off's does.
+set spef_file [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+set partition_spef [setting PARTITION_SPEF build/mbf_partition/$spef_file]
+set top_spef [setting TOP_SPEF build/mbf_top/$spef_file]
 set top_sdc [setting TOP_SDC constraints/mbf_top.sdc]
 
 set inputs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib]

@@ -44,8 +44,8 @@ signoff_level() {
 step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
 step scan_shift_partition scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition
 step reset_x scripts/reset_x_check.sh
-step clock_targets env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final.spef SPEF_FAST=build/mbf_top/final.spef openroad -no_init -exit scripts/clock_targets.tcl
-step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final.spef SPEF_FAST=build/mbf_top/final.spef TABLE=build/mbf_top/reports/clock_table.csv \
+step clock_targets env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef SPEF_FAST=build/mbf_top/final_fast.spef openroad -no_init -exit scripts/clock_targets.tcl
+step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef SPEF_FAST=build/mbf_top/final_fast.spef TABLE=build/mbf_top/reports/clock_table.csv \
     openroad -no_init -exit scripts/clock_table.tcl
 step flat_timing sta -no_init -exit scripts/flat_timing.tcl
 step flat_timing_selftest tests/cases/flat_timing_broken.sh

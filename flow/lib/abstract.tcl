@@ -60,11 +60,10 @@ if {[info exists feedthrough_clock]} {
     }
   }
 }
-source $kit_platform/setRC.tcl
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  extract_routed $corner $out/abstract_$corner.spef
 } else {
+  apply_wire_rc $corner
   estimate_parasitics -placement
 }
 

@@ -4,9 +4,9 @@ open_level $level
 set out build/$level
 read_views {slow fast}
 read_db $out/3_place.odb
+apply_wire_rc {slow fast}
 read_constraints $::env(SDC) $out/reports/cts_sdc.txt
 free_scan_enable
-source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 

@@ -16,11 +16,17 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # PARASITICS
-# For flat timing of the hierarchy (scripts/flat_timing.tcl). The kit's
-# extraction rules hold one process corner.
+# For flat timing of the hierarchy (scripts/flat_timing.tcl) and the clock
+# scripts. The kit's extraction rules hold one process corner; the slow and
+# fast files carry the corner's capacitance scale, as sign-off's do.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/final.spef
+adjust_rc -cc_factor [dict get $cap_scale slow] -gndc_factor [dict get $cap_scale slow]
+write_spef $out/final_slow.spef
+set fast_factor [expr {[dict get $cap_scale fast] / [dict get $cap_scale slow]}]
+adjust_rc -cc_factor $fast_factor -gndc_factor $fast_factor
+write_spef $out/final_fast.spef
 
 # GDS
 # Each cell's layout replaces its LEF abstract: the kit's standard cells,

@@ -4,11 +4,11 @@ open_level $level
 set out build/$level
 read_views {slow fast}
 read_db $out/4_cts.odb
+apply_wire_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $out/reports/grt_sdc.txt
 free_scan_enable
 exempt_flow_hold
-source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 

@@ -45,6 +45,14 @@ set clock_tree_flags {-sink_clustering_enable -sink_clustering_size 8 -sink_clus
 set tree_setup_margin 0.1
 set hold_margin 0.05
 
+# WIRE PARASITICS
+# Sign-off extracts each corner with the kit's rules and scales their
+# capacitance by the corner's factor (the *C_UNIT of its SPEF). The flow's
+# wire estimates (each level's layer_rc, fitted to extraction) and its own
+# extraction take the same factors.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
 # ROUTING AND FILL
 # Decap cells break Metal1 spacing beside routed wires, so only plain fill
 # cells are used.

@@ -4,10 +4,10 @@ open_level $level
 set out build/$level
 read_views slow
 read_db $out/2_floorplan.odb
+apply_wire_rc slow
 read_constraints $::env(SDC) $out/reports/place_sdc.txt
 free_scan_enable
 set_flow_derates
-source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 set flow_stage place

@@ -34,6 +34,43 @@ proc read_views {corners} {
   }
 }
 
+# WIRE PARASITICS
+# The technology LEF gives about half the capacitance that extraction
+# finds, so every stage sets the level's fitted values (layer_rc, via_rc
+# and wire_rc in its setup.tcl, from scripts/fit_wire_rc.py) after reading
+# its database, each corner's capacitance scaled as sign-off scales it.
+proc apply_wire_rc {corners} {
+  global layer_rc via_rc wire_rc cap_scale
+  foreach corner $corners {
+    set flag {}
+    if {[llength $corners] > 1} {
+      set flag [list -corner $corner]
+    }
+    set scale [dict get $cap_scale $corner]
+    foreach {layer r c} $layer_rc {
+      set_layer_rc {*}$flag -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+    }
+    foreach {via r} $via_rc {
+      set_layer_rc {*}$flag -via $via -resistance $r
+    }
+    lassign $wire_rc r c
+    set_wire_rc {*}$flag -signal -resistance $r -capacitance [expr {$c * $scale}]
+    set_wire_rc {*}$flag -clock -resistance $r -capacitance [expr {$c * $scale}]
+  }
+}
+
+# Extraction of a routed database at one corner, as sign-off extracts it.
+# The SPEF is written and read back, since extraction alone annotates no
+# timing.
+proc extract_routed {corner spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  set scale [dict get $::cap_scale $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $spef
+  read_spef $spef
+}
+
 # An SDC object that matches nothing only warns in OpenSTA. The flow stops
 # on it, so that a renamed port or register cannot drop a constraint.
 proc read_constraints {sdc report} {

@@ -73,3 +73,22 @@ set strap_pitch 76.8
 set strap_offset 13.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+
+# WIRE RC
+# Fitted by scripts/fit_wire_rc.py to the extraction of this level's routed
+# database (runs/wire_rc.rst): per micron of wire, kilo-ohm and picofarad
+# at the typical corner; per cut, kilo-ohm; wire_rc is the length-weighted
+# mean with vias, for estimates from placement.
+set layer_rc {
+  Metal2    4.4179e-04 1.6016e-04
+  Metal3    4.4193e-04 1.6942e-04
+  Metal4    4.3550e-04 1.6326e-04
+  Metal5    4.3944e-04 1.8657e-04
+}
+set via_rc {
+  Via1    2.0084e-02
+  Via2    2.0054e-02
+  Via3    2.0044e-02
+  Via4    2.0145e-02
+}
+set wire_rc {2.3696e-03 1.7091e-04}

@@ -66,3 +66,24 @@ set macro_strap_pitch 20.0
 set scan_chain_count 2
 set scan_chain_ports {8 9}
 set scan_lockup_latch {sg13g2_dllrq_1 D GATE_N RESET_B Q}
+
+# WIRE RC
+# Fitted by scripts/fit_wire_rc.py to the extraction of this level's routed
+# database (runs/wire_rc.rst): per micron of wire, kilo-ohm and picofarad
+# at the typical corner; per cut, kilo-ohm; wire_rc is the length-weighted
+# mean with vias, for estimates from placement. TopMetal1 keeps the
+# technology LEF's values: the routed top had too little of it to fit.
+set layer_rc {
+  Metal2    4.3715e-04 1.6131e-04
+  Metal3    4.4023e-04 1.4221e-04
+  Metal4    4.3699e-04 1.7851e-04
+  Metal5    4.4002e-04 1.9713e-04
+}
+set via_rc {
+  Via1    2.0080e-02
+  Via2    2.0074e-02
+  Via3    2.0023e-02
+  Via4    2.0138e-02
+  TopVia1 4.2911e-03
+}
+set wire_rc {1.3543e-03 1.7310e-04}

@@ -16,7 +16,8 @@ module mbf_element (
   input  logic [1:0]       window_first,
 
   input  logic             grant,
-  input  logic [2:0]       fill,
+  input  logic             fill,
+  input  logic [4:0]       fill_pair,
   input  logic [23:0]      fill_word,
 
   output logic [29:0]      pointer,
@@ -42,6 +43,8 @@ module mbf_element (
   logic [1:0] offset;
   logic [2:0] clear;
   logic [2:0] accept;
+  logic [4:0] distance;
+  logic [1:0] fill_slot;
 
   // DELAY STATE
   always_ff @(posedge clk) begin
@@ -80,12 +83,27 @@ module mbf_element (
   assign request = ~init & (|empty);
   assign request_pair = pair_base + {3'd0, offset};
 
+  // FILL TARGET
+  // A returned word fills the physical slot that holds its pair now. Slots
+  // keep their place when the window shifts, so a pair that is still in the
+  // window keeps its slot; one that has left it is dropped, and a slot that
+  // was emptied since the grant refuses the word.
+  assign distance = fill_pair - pair_base;
+
+  always_comb begin
+    case (distance[1:0])
+      2'd1: fill_slot = (first_slot == 2'd2) ? 2'd0 : first_slot + 2'd1;
+      2'd2: fill_slot = (first_slot == 2'd0) ? 2'd2 : first_slot - 2'd1;
+      default: fill_slot = first_slot;
+    endcase
+  end
+
   // SLOT STATES
   // A shift or setup empties its slots even when a grant or fill lands in the same cycle.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       clear[s] = window_write & (window_setup | (window_shift & (first_slot == 2'(s))));
-      accept[s] = fill[s] & (slot_state[s] == PENDING);
+      accept[s] = fill & (distance < 5'd3) & (fill_slot == 2'(s)) & (slot_state[s] == PENDING);
     end
   end
 

@@ -5,15 +5,14 @@ module mbf_fetch (
 
   input  logic [7:0]  request,
   input  logic [7:0][4:0] request_pair,
-  input  logic [7:0][4:0] pair_base,
-  input  logic [7:0][1:0] first_slot,
   output logic [7:0]  grant,
 
   output logic        read_enable,
   output logic [7:0]  read_address,
   input  logic [31:0] read_data,
 
-  output logic [7:0][2:0] fill,
+  output logic [7:0]  fill,
+  output logic [4:0]  fill_pair,
   output logic [23:0] fill_word
 );
 
@@ -26,13 +25,6 @@ module mbf_fetch (
   logic        tag_valid;
   logic [2:0]  tag_element;
   logic [4:0]  tag_pair;
-  logic [4:0]  distance;
-  logic [1:0]  slot;
-  logic [1:0]  tag_first;
-
-  logic        fill_valid;
-  logic [2:0]  fill_element;
-  logic [1:0]  fill_slot;
 
   // GRANT
   assign masked = request & priority_mask;
@@ -73,29 +65,19 @@ module mbf_fetch (
     end
   end
 
-  // FILL TARGET
-  // The target slot is found from the window while the macro reads. A shift or
-  // setup before the fill lands only empties slots, and an empty slot refuses it.
-  assign distance = tag_pair - pair_base[tag_element];
-  assign tag_first = first_slot[tag_element];
-
-  always_comb begin
-    case (distance[1:0])
-      2'd1: slot = (tag_first == 2'd2) ? 2'd0 : tag_first + 2'd1;
-      2'd2: slot = (tag_first == 2'd0) ? 2'd2 : tag_first - 2'd1;
-      default: slot = tag_first;
-    endcase
-  end
-
+  // FILL STROBE
+  // The strobe and the pair reach the granted element with the registered
+  // word. The element finds the slot that holds the pair in its own window
+  // (mbf_element), so no element state comes back to this unit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
-      fill_element <= '0;
-      fill_slot <= '0;
+      fill <= '0;
+      fill_pair <= '0;
     end else begin
-      fill_valid <= tag_valid & (distance < 5'd3);
-      fill_element <= tag_element;
-      fill_slot <= slot;
+      for (int i = 0; i < 8; i++) begin
+        fill[i] <= tag_valid & (tag_element == 3'(i));
+      end
+      fill_pair <= tag_pair;
     end
   end
 
@@ -105,16 +87,11 @@ module mbf_fetch (
     fill_word <= {read_data[27:16], read_data[11:0]};
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_fill
-    for (genvar s = 0; s < 3; s++) begin : g_slot
-      assign fill[i][s] = fill_valid & (fill_element == 3'(i)) & (fill_slot == 2'(s));
-    end
-  end
-
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
       one_grant : assert ((grant & (grant - 8'd1)) == 8'd0);
+      one_fill : assert ((fill & (fill - 8'd1)) == 8'd0);
     end
   end
 

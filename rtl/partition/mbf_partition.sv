@@ -94,7 +94,8 @@ module mbf_partition #(
   logic [31:0]            request;
   logic [31:0][4:0]       request_pair;
   logic [31:0]            grant;
-  logic [31:0][2:0]       fill;
+  logic [31:0]            fill;
+  logic [3:0][4:0]        fill_pair;
   logic [3:0][23:0]       fill_word;
 
   logic [LANES-1:0][4:0]  state_write;
@@ -210,13 +211,12 @@ module mbf_partition #(
       .rst_n        (reset_n),
       .request      (request[8 * m +: 8]),
       .request_pair (request_pair[8 * m +: 8]),
-      .pair_base    (pair_base[8 * m +: 8]),
-      .first_slot   (first_slot[8 * m +: 8]),
       .grant        (grant[8 * m +: 8]),
       .read_enable  (read_enable[m]),
       .read_address (read_address[m]),
       .read_data    (read_data[m]),
       .fill         (fill[8 * m +: 8]),
+      .fill_pair    (fill_pair[m]),
       .fill_word    (fill_word[m])
     );
   end
@@ -265,6 +265,7 @@ module mbf_partition #(
       .window_first  (window_first[LANE]),
       .grant         (grant[e]),
       .fill          (fill[e]),
+      .fill_pair     (fill_pair[e / 8]),
       .fill_word     (fill_word[e / 8]),
       .pointer       (pointer[e]),
       .rate          (rate[e]),
