@@ -314,7 +314,16 @@ drives port B's address ``{k, Q + j}``. Request, grant, the slot state
 a single cycle. Port B's ``DOUT`` goes straight into a 32-bit read register in
 the band (the SRAM's clock-to-output of 5.3 ns at the slow corner leaves
 about 1.6 ns), and the registered word fills the slot one cycle later, so a
-slot is full three cycles after its grant. A word must be in its slot no
+slot is full three cycles after its grant. With the registered word the
+fetch unit sends the granted element a fill strobe and the word's pair, and
+the element finds the slot from its own window position in that cycle:
+slots keep their place when the window shifts, so a pair still in the
+window keeps its slot, a pair that has left it is dropped, and a slot
+emptied since the grant refuses the word. The fetch unit reads no element
+state, so the fill takes one trip from the SRAM's pin row to the element
+(in the first full pass the target was found in the fetch unit from all
+eight elements' windows, and that loop missed setup by 4.24 ns at the slow
+corner). A word must be in its slot no
 later than 14 cycles after its request; with requests from at most two
 elements of one SRAM in any cycle, the wait at the rate bound stays within 8
 cycles, so the fill comes within 11 cycles.

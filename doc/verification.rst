@@ -460,8 +460,12 @@ no short test from the ports reaches them:
 
 The partition is tested where it stands, inside both benches of the top
 (``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
-Its last run passed both bars. Mutant numbers below are those of the
-partition's draw.
+Mutant numbers below are those of the partition's draw. The draw follows
+the RTL's text: the fill target's move from the fetch unit into the element
+(commit 8d1981e) took the old draw's mutants of the fetch unit's target
+logic out and drew new ones in the element. On that commit the draw over
+all modules fell one short of its bar, and it stands on the sign-off's
+pending list:
 
 .. list-table::
    :header-rows: 1
@@ -473,45 +477,37 @@ partition's draw.
      - By the main bench alone
    * - all modules, 30
      - 26
-     - 26 (1 replaced as equivalent)
      - 25
+     - 24
    * - control logic, 20
      - 14
      - 19
      - 18
 
-Mutant 26 (clamp error of the third lane stuck at 0) is caught by
-``clamp_inner`` in ``pointer_limits``, and mutant 106 (``scan_en`` ignored
-by the read select of SRAM 1) by the third line of ``history_scan``. Mutant
-20 (``scan_en`` stuck at 0 at the write select) is caught by
-``history_scan`` only, so the main bench alone stays one short of the bar
-for the whole draw. These survivors remain:
+Mutant 28 (clamp error of the third lane stuck at 0) is caught by
+``pointer_limits``. Mutants 20 and 107 (``scan_en`` ignored at the write and
+read selects of SRAM 1) are caught by ``history_scan`` of the scan-enable
+bench only. These survivors remain; for each, the reason is an argument
+from the specification and the RTL, not a proof, and no test of the
+project's reaches a difference at an output:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 40 50
 
-   * - Mutant
-     - Change
-     - Reason
-   * - 1
-     - bit 0 of the first slot inverted in the fill target of a word at
-       distance 0, SRAM 0
-     - A word lands at distance 0 only when logical slot 0 is granted, or
-       slot 1 is granted in the cycle of a shift. A slot becomes empty as
-       slot 2, so either needs a wait that lasts until the second shift
-       after. In receive the rate bound puts at least ten cycles between
-       those shifts, and the fetch rules keep every wait within eight.
-       This can happen only in prime, at the set-up or in the backlog
-       after it, and every slot it touches leaves the window within three
-       shifts. The backlog ends by about prime sample 24, so receive never
-       sees it
    * - 7
      - first stage of the partition's reset synchronizer without reset
      - The partition leaves reset one edge early. Both release edges fall
        while the top holds the gates open after its reset, and an idle
        partition does not change state. The first strobe or load after a
        trigger comes at least two edges after the later release edge
+   * - 12
+     - ``pair_base`` of element 31 without reset
+     - A reset and every line's load mark the element, and a marked element
+       requests no fetch, so none of its slots is pending and no fill is
+       taken. The lane writes ``pair_base`` at the window set-up of the
+       first prime sample, before anything reads it (bench runs start the
+       register at all ones)
    * - 22
      - ``init`` of element 15 taken for every element of the fourth lane
      - ``init`` of element 15 is 1 only from its load or a core reset to
@@ -520,19 +516,37 @@ for the whole draw. These survivors remain:
        lane are marked until that same sample. There element 15 is
        processed first and unmarked two cycles later, and the one element
        processed in between, element 16, is still marked itself
-   * - 25
+   * - 23
+     - bit 3 of the fill distance stuck at 0, element 4
+     - A fill's pair is the element's window base plus 0 to 2 at the grant.
+       Before the fill lands, two cycles later, the base moves by at most
+       one shift: a set-up needs a load first, and a marked element
+       requests nothing. The distance is therefore 31, 0, 1 or 2, and bit
+       3 is set only at 31, which the stuck bit turns into 23, still
+       refused
+   * - 27
      - element 16 requests fetches before its window set-up
      - Only after a core reset are its slots empty while it is marked,
        because a line leaves every slot full before the next load. The
        extra reads fill slots that the set-up empties again, and they only
        move the round-robin pointer, which the fetch deadline does not
        depend on
-   * - 94
+   * - 108
      - a returned word is taken even when its pair has left the window,
-       SRAM 2
-     - This needs a shift in the cycle in which logical slot 0 is granted.
-       As for mutant 1, that can happen only in prime, and the wrong word,
-       taken into the new slot 0, leaves the window at the next shift
+       element 6 (control draw)
+     - The pair leaves the window between grant and fill only when it was
+       logical slot 0 at the grant and a shift follows within two cycles.
+       Logical slot 0 is empty so late only in prime, at the set-up or in
+       the backlog after it (the reason given for the same condition in
+       the first full pass's draw). The wrong word goes to the new logical
+       slot 0, if pending, and leaves the window at the next shift, before
+       receive reads it
+
+No better test was found for these. The two in the element's new fill
+logic (23 and 108) guard conditions that the window rules above keep out
+of reach, so a test would need a white-box check of the element's slots,
+which the mutant runs cannot reach in the flattened netlist. The earlier
+draw, on the fetch unit's target logic, passed its bar at 26.
 
 Scan shift simulation
 ---------------------
