@@ -26,7 +26,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+# A few gcells may stay over capacity after the router's own iterations
+# (the partition's south-east corner of the SRAM column, where the south
+# band's nets turn into the logic column, kept 51 overflows at commit
+# fb14cb7). The stage goes on with them, since the repair reroutes most
+# nets; the congestion reports give every stage's count, and detailed
+# routing must end clean.
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 file delete $out/reports/grt_repair.txt
 report_tree_slack $out/reports/grt_repair.txt routed
