@@ -309,24 +309,40 @@ Fetch and grant
 ~~~~~~~~~~~~~~~
 
 Per SRAM, a round-robin arbiter grants one requesting element each cycle and
-drives port B's address ``{k, Q + j}``. Request, grant, the slot state
-(empty to pending) and the round-robin pointer form one loop that closes in
-a single cycle. Port B's ``DOUT`` goes straight into a 32-bit read register in
-the band (the SRAM's clock-to-output of 5.3 ns at the slow corner leaves
-about 1.6 ns), and the registered word fills the slot one cycle later, so a
-slot is full three cycles after its grant. With the registered word the
-fetch unit sends the granted element a fill strobe and the word's pair, and
-the element finds the slot from its own window position in that cycle:
-slots keep their place when the window shifts, so a pair still in the
-window keeps its slot, a pair that has left it is dropped, and a slot
-emptied since the grant refuses the word. The fetch unit reads no element
-state, so the fill takes one trip from the SRAM's pin row to the element
-(in the first full pass the target was found in the fetch unit from all
-eight elements' windows, and that loop missed setup by 4.24 ns at the slow
-corner). A word must be in its slot no
-later than 14 cycles after its request; with requests from at most two
-elements of one SRAM in any cycle, the wait at the rate bound stays within 8
-cycles, so the fill comes within 11 cycles.
+drives port B's address ``{k, Q + j}``. The fetch unit registers each
+element's request and its pair, and grants from those registers, leaving
+out the element that it granted in the cycle before (whose registered
+request was made before that grant marked its slot pending). The granted
+element is sent the grant and the granted pair, and marks pending the slot
+that holds that pair in its window as it stands then, if that slot is
+still empty; a pair that has left the window marks nothing, and its word is
+dropped on return. So the loop of request, grant, slot state and
+round-robin pointer takes two cycles, each with one trip between the
+element and the fetch unit. Port B's ``DOUT`` goes straight into a 32-bit
+read register in the band (the SRAM's clock-to-output of 5.3 ns at the
+slow corner leaves about 1.6 ns), and the registered word fills the slot
+one cycle later, so a slot is full three cycles after its grant. With the
+registered word the fetch unit sends the granted element a fill strobe and
+the word's pair, and the element finds the slot from its own window
+position in that cycle: slots keep their place when the window shifts, so
+a pair still in the window keeps its slot, a pair that has left it is
+dropped, and a slot emptied since the grant refuses the word. The fetch
+unit reads no element state.
+
+In the first full pass both loops closed in one cycle across the block:
+the fill target was found in the fetch unit from all eight elements'
+windows (4.24 ns short of setup at the slow corner), and the grant drove
+the slot states directly from the unregistered requests (2.80 ns short). A
+requested slot that becomes logical slot 0 by a shift before its grant
+stays a valid request, since its pair is still in the window; only a
+request for logical slot 0 itself is lost to a shift, and logical slot 0
+is empty at a shift only in prime.
+
+A word must be in its slot no later than 14 cycles after its request. With
+requests from at most two elements of one SRAM in any cycle, the wait at
+the rate bound stays within 8 cycles as before, or 9 when one element is
+granted every other cycle, and the request register adds one, so the fill
+comes within 13 cycles.
 
 The newest sample of a word requested in the period after ``C(t+1)`` is at
 most ``t``, whose pair was written in the period after ``C(t)``. The word

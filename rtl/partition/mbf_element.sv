@@ -16,6 +16,7 @@ module mbf_element (
   input  logic [1:0]       window_first,
 
   input  logic             grant,
+  input  logic [4:0]       grant_pair,
   input  logic             fill,
   input  logic [4:0]       fill_pair,
   input  logic [23:0]      fill_word,
@@ -39,7 +40,9 @@ module mbf_element (
   logic [2:0] empty;
   logic [2:0] logical_empty;
   logic [2:0] logical_take;
-  logic [2:0] take;
+  logic [2:0] claim;
+  logic [4:0] grant_distance;
+  logic [1:0] grant_slot;
   logic [1:0] offset;
   logic [2:0] clear;
   logic [2:0] accept;
@@ -72,16 +75,25 @@ module mbf_element (
 
     logical_take = logical_empty & ~(logical_empty - 3'd1);
     offset = {logical_take[2], logical_take[1]};
-
-    case (first_slot)
-      2'd1: take = {logical_take[1], logical_take[0], logical_take[2]};
-      2'd2: take = {logical_take[0], logical_take[2], logical_take[1]};
-      default: take = logical_take;
-    endcase
   end
 
   assign request = ~init & (|empty);
   assign request_pair = pair_base + {3'd0, offset};
+
+  // GRANT TARGET
+  // The fetch unit grants from requests registered a cycle earlier, so the
+  // granted pair is looked up in the window as it stands now: its slot is
+  // marked pending if it is still empty, and a pair that has left the
+  // window marks nothing.
+  assign grant_distance = grant_pair - pair_base;
+
+  always_comb begin
+    case (grant_distance[1:0])
+      2'd1: grant_slot = (first_slot == 2'd2) ? 2'd0 : first_slot + 2'd1;
+      2'd2: grant_slot = (first_slot == 2'd0) ? 2'd2 : first_slot - 2'd1;
+      default: grant_slot = first_slot;
+    endcase
+  end
 
   // FILL TARGET
   // A returned word fills the physical slot that holds its pair now. Slots
@@ -103,6 +115,7 @@ module mbf_element (
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       clear[s] = window_write & (window_setup | (window_shift & (first_slot == 2'(s))));
+      claim[s] = grant & (grant_distance < 5'd3) & (grant_slot == 2'(s)) & (slot_state[s] == EMPTY);
       accept[s] = fill & (distance < 5'd3) & (fill_slot == 2'(s)) & (slot_state[s] == PENDING);
     end
   end
@@ -114,7 +127,7 @@ module mbf_element (
       for (int s = 0; s < 3; s++) begin
         if (clear[s]) begin
           slot_state[s] <= EMPTY;
-        end else if (grant & take[s]) begin
+        end else if (claim[s]) begin
           slot_state[s] <= PENDING;
         end else if (accept[s]) begin
           slot_state[s] <= FULL;

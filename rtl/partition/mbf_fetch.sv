@@ -6,6 +6,7 @@ module mbf_fetch (
   input  logic [7:0]  request,
   input  logic [7:0][4:0] request_pair,
   output logic [7:0]  grant,
+  output logic [4:0]  grant_pair,
 
   output logic        read_enable,
   output logic [7:0]  read_address,
@@ -17,6 +18,10 @@ module mbf_fetch (
 );
 
   logic [7:0]  priority_mask;     // elements after the last grant
+  logic [7:0]  request_q;
+  logic [7:0][4:0] request_pair_q;
+  logic [7:0]  last_grant;
+  logic [7:0]  eligible;
   logic [7:0]  masked;
   logic [7:0]  candidates;
   logic [2:0]  element;
@@ -26,9 +31,30 @@ module mbf_fetch (
   logic [2:0]  tag_element;
   logic [4:0]  tag_pair;
 
+  // REQUEST REGISTER
+  // Requests are registered here, so that the loop from an element's slot
+  // states through the arbiter and back to them takes two cycles, each with
+  // one trip between the element and this unit. The element granted in the
+  // last cycle is left out, since its registered request was made before
+  // the grant marked its slot pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      last_grant <= '0;
+    end else begin
+      request_q <= request;
+      last_grant <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_pair_q <= request_pair;
+  end
+
   // GRANT
-  assign masked = request & priority_mask;
-  assign candidates = (|masked) ? masked : request;
+  assign eligible = request_q & ~last_grant;
+  assign masked = eligible & priority_mask;
+  assign candidates = (|masked) ? masked : eligible;
   assign grant = candidates & ~(candidates - 8'd1);
 
   always_comb begin
@@ -36,21 +62,24 @@ module mbf_fetch (
     pair = '0;
     for (int i = 0; i < 8; i++) begin
       element |= {3{grant[i]}} & 3'(i);
-      pair |= {5{grant[i]}} & request_pair[i];
+      pair |= {5{grant[i]}} & request_pair_q[i];
     end
   end
+
+  // The granted element marks pending the slot that holds the granted pair.
+  assign grant_pair = pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (|request) begin
+    end else if (|eligible) begin
       priority_mask <= ~(grant | (grant - 8'd1));
     end
   end
 
   // PORT B
   // The grant drives the macro's own address register, whose setup time is negative.
-  assign read_enable = |request;
+  assign read_enable = |eligible;
   assign read_address = {element, pair};
 
   always_ff @(posedge clk or negedge rst_n) begin
