@@ -461,11 +461,12 @@ no short test from the ports reaches them:
 The partition is tested where it stands, inside both benches of the top
 (``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
 Mutant numbers below are those of the partition's draw. The draw follows
-the RTL's text: the fill target's move from the fetch unit into the element
-(commit 8d1981e) took the old draw's mutants of the fetch unit's target
-logic out and drew new ones in the element. On that commit the draw over
-all modules fell one short of its bar, and it stands on the sign-off's
-pending list:
+the RTL's text: the fill target's move into the element and the grant
+loop's request register (Specification, Fetch and grant) took the first
+full pass's mutants of the fetch unit's target logic out and drew new ones
+in the element and the fetch unit. The draw over all modules now falls one
+short of its bar, and it stands on the sign-off's pending list (figures
+from commit 604dba0):
 
 .. list-table::
    :header-rows: 1
@@ -484,12 +485,11 @@ pending list:
      - 19
      - 18
 
-Mutant 28 (clamp error of the third lane stuck at 0) is caught by
-``pointer_limits``. Mutants 20 and 107 (``scan_en`` ignored at the write and
-read selects of SRAM 1) are caught by ``history_scan`` of the scan-enable
-bench only. These survivors remain; for each, the reason is an argument
-from the specification and the RTL, not a proof, and no test of the
-project's reaches a difference at an output:
+Mutants 22 and 109 (``scan_en`` ignored at the write and read selects of
+SRAM 1) are caught by ``history_scan`` of the scan-enable bench only. These
+survivors remain; for each, the reason is an argument from the
+specification and the RTL, not a proof, and no test of the project's
+reaches a difference at an output:
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,15 @@ project's reaches a difference at an output:
        taken. The lane writes ``pair_base`` at the window set-up of the
        first prime sample, before anything reads it (bench runs start the
        register at all ones)
-   * - 22
+   * - 13
+     - the element granted in the cycle before is not left out, element 4
+       of SRAM 3
+     - Its registered request was made before the first grant, so a second
+       grant names the same pair. The slot is pending by then and takes no
+       claim, and the second word finds it full and is refused. Only a read
+       slot is lost, and the element is granted twice in a row only when no
+       other element of the SRAM requests
+   * - 24
      - ``init`` of element 15 taken for every element of the fourth lane
      - ``init`` of element 15 is 1 only from its load or a core reset to
        its window set-up at the first prime sample. Every line loads every
@@ -516,37 +524,29 @@ project's reaches a difference at an output:
        lane are marked until that same sample. There element 15 is
        processed first and unmarked two cycles later, and the one element
        processed in between, element 16, is still marked itself
-   * - 23
+   * - 25
      - bit 3 of the fill distance stuck at 0, element 4
-     - A fill's pair is the element's window base plus 0 to 2 at the grant.
-       Before the fill lands, two cycles later, the base moves by at most
-       one shift: a set-up needs a load first, and a marked element
+     - A fill's pair is the element's window base plus 0 to 2 at the
+       request. Before the fill lands, three cycles later, the base moves
+       by at most one shift (one a sample period at most): a set-up needs a load first, and a marked element
        requests nothing. The distance is therefore 31, 0, 1 or 2, and bit
        3 is set only at 31, which the stuck bit turns into 23, still
        refused
-   * - 27
-     - element 16 requests fetches before its window set-up
-     - Only after a core reset are its slots empty while it is marked,
-       because a line leaves every slot full before the next load. The
-       extra reads fill slots that the set-up empties again, and they only
-       move the round-robin pointer, which the fetch deadline does not
-       depend on
-   * - 108
-     - a returned word is taken even when its pair has left the window,
-       element 6 (control draw)
-     - The pair leaves the window between grant and fill only when it was
-       logical slot 0 at the grant and a shift follows within two cycles.
-       Logical slot 0 is empty so late only in prime, at the set-up or in
-       the backlog after it (the reason given for the same condition in
-       the first full pass's draw). The wrong word goes to the new logical
-       slot 0, if pending, and leaves the window at the next shift, before
-       receive reads it
+   * - 99
+     - the grant marks slot 2 pending whenever it is empty, element 5
+       (control draw)
+     - A grant finds another empty slot only when the element has two or
+       three empty at once, which happens at the window set-up and in the
+       backlog of prime. Slot 2, marked without a fetch, becomes logical
+       slot 0 within two shifts and is emptied at the third, before
+       receive; in receive a shift empties one slot at a time, which is
+       the one granted
 
-No better test was found for these. The two in the element's new fill
-logic (23 and 108) guard conditions that the window rules above keep out
-of reach, so a test would need a white-box check of the element's slots,
-which the mutant runs cannot reach in the flattened netlist. The earlier
-draw, on the fetch unit's target logic, passed its bar at 26.
+No better test was found for these. Mutants 13, 25 and 99 change state that
+the window rules keep away from every output, so a test would need a
+white-box check of the element's slots, which the mutant runs cannot reach
+in the flattened netlist. The first full pass's draw, on the fetch unit's
+target logic, passed its bar at 26.
 
 Scan shift simulation
 ---------------------
