@@ -17,7 +17,7 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt final abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco final abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top
@@ -84,7 +84,14 @@ build/$(1)/stamps/drt: build/$(1)/5_grt.odb $(4) $(FLOW_LIB) flow/lib/drt.tcl fl
 build/$(1)/5_route.odb: build/$(1)/stamps/drt
 	$$(call timed,$(1),LEVEL=$(1) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -log build/$(1)/drt.log flow/lib/drt.tcl > build/$(1)/drt.stdout 2>&1,drt)
 
-build/$(1)/stamps/final: build/$(1)/5_route.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
+build/$(1)/stamps/eco: STAMP_VALUES = $(3) $(ROUTE_THREADS)
+build/$(1)/stamps/eco: build/$(1)/5_route.odb $(3) $(4) $(FLOW_LIB) flow/lib/eco.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/$(1)/5_eco.odb: build/$(1)/stamps/eco
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) THREADS=$(ROUTE_THREADS) openroad -no_init -exit -log build/$(1)/eco.log flow/lib/eco.tcl > build/$(1)/eco.stdout 2>&1,eco)
+
+build/$(1)/stamps/final: build/$(1)/5_eco.odb $(4) $(5) $(FLOW_LIB) flow/lib/final.tcl flow/lib/stream.py flow/lib/route_image.py flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_slow.spef build/$(1)/final_fast.spef &: build/$(1)/stamps/final
@@ -115,6 +122,7 @@ place: build/$(LEVEL)/3_place.odb
 cts: build/$(LEVEL)/4_cts.odb
 grt: build/$(LEVEL)/5_grt.odb
 drt: build/$(LEVEL)/5_route.odb
+eco: build/$(LEVEL)/5_eco.odb
 final: build/$(LEVEL)/final.gds
 abstract: $(PARTITION_VIEWS)
 mbf_partition: build/mbf_partition/mbf_partition.gds $(PARTITION_VIEWS)

@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 open_level $level
 set out build/$level
 read_views slow
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 
 # FILL
 filler_placement $filler_cells

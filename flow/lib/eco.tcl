@@ -1,0 +1,179 @@
+source flow/lib/util.tcl
+set level $::env(LEVEL)
+open_level $level
+set out build/$level
+read_views {slow fast}
+read_db $out/5_route.odb
+apply_wire_rc {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(SDC) $out/reports/eco_sdc.txt
+free_scan_enable
+exempt_flow_hold
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# ECO ON THE ROUTED DATABASE
+# Repair against extracted parasitics, as sign-off extracts them: slew and
+# capacitance on nets routed longer than global route estimated, then setup
+# and hold. Unchanged cells keep their place, and only the nets whose pins
+# changed or moved are routed again. A net that a repair splits has no
+# extracted parasitics until the next extraction, so the report at the end
+# extracts the routed result again.
+# Margins: the nets are extracted, but a net that a repair splits is not
+# extracted again until the result is, so setup keeps a small margin.
+set eco_setup_margin 0.05
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+set report $out/reports/eco.txt
+file delete $report
+
+proc extract_corners {database out tag} {
+  exec env DATABASE=$database SPEF_PREFIX=$out/eco_$tag openroad -no_init -exit flow/lib/extract.tcl \
+    > $out/eco_extract_$tag.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco_${tag}_$corner.spef
+  }
+}
+
+proc eco_figures {report label} {
+  set handle [open $report a]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts $handle [format "%-10s setup %8.3f ns (TNS %9.1f)  hold %8.3f ns (TNS %7.1f)  slew pins %5d  cap pins %5d  cells %6d" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] $slew $cap [llength [[block] getInsts]]]
+  close $handle
+}
+
+extract_corners $out/5_route.odb $out before
+eco_figures $report before
+
+# SNAPSHOT
+# Each instance's master and place, each net's pins.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before_cells [dict create]
+foreach inst [[block] getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set before_nets [dict create]
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# Global route takes the same layer adjustments as in its own stage.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach {layer adjustment} $layer_adjustments {
+  set level_number [[$tech findLayer $layer] getRoutingLevel]
+  if {$level_number >= $lowest && $level_number <= $highest} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+eco_figures $report repaired
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] master location status
+    if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Nets whose pins changed, and every net of a cell that was added, resized
+# or moved, lose their wires and are routed again; the rest keep theirs.
+set touched_cells [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    dict set touched_cells $name 1
+    continue
+  }
+  lassign [dict get $before_cells $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    dict set touched_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+set handle [open $report a]
+puts $handle "cells added, resized or moved: [dict size $touched_cells]"
+puts $handle "nets routed again: $rerouted"
+close $handle
+
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+for {set round 1} {$round <= 2} {incr round} {
+  if {[check_antennas -report_file $out/reports/eco_antennas.txt] == 0} {
+    break
+  }
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $out/reports/eco_antennas.txt
+
+write_db $out/5_eco.odb
+
+# RESULT
+extract_corners $out/5_eco.odb $out after
+eco_figures $report routed
+tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 10 -format end}
+tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 10 -format end}
+foreach tag {before after} {
+  foreach corner {slow fast} {
+    file delete $out/eco_${tag}_$corner.spef
+  }
+}
