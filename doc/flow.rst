@@ -59,12 +59,20 @@ Stages
      - ``5_route.odb``, ``reports/drt_*``
      - detailed route on ``ROUTE_THREADS`` threads, then up to two rounds
        of antenna repair and rerouting
+   * - eco
+     - ``5_eco.odb``, ``reports/eco*``
+     - extraction of the routed database in a session of its own, then
+       slew, capacitance, setup and hold repair against the extracted
+       parasitics of both corners, legalization of new and resized cells
+       only, rerouting of the nets whose pins changed or moved, antenna
+       repair, and a second extraction for the report
    * - final
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``reports/route.png``
      - fill cells, global connection, the views that sign-off reads, the
-       extracted ``final.spef``, and the GDS with every cell's layout
-       merged in
+       extracted ``final.spef`` (typical) and ``final_slow.spef`` and
+       ``final_fast.spef`` (with the corner's capacitance scale), and the
+       GDS with every cell's layout merged in
    * - abstract
      - ``mbf_partition.lef``, ``mbf_partition_{slow,typ,fast}.lib``,
        ``mbf_partition.gds``
@@ -73,7 +81,9 @@ Stages
        and without the feed-through clock ``adc_clk`` (as a clock, its
        path to ``adc_clk_out`` became a clock-to-output arc that the top's
        generated clocks could not trace, STA-1062), with propagated clocks
-       and extracted parasitics of the routed partition
+       and the routed partition's extraction at the corner, written to a
+       SPEF and read back (extraction alone annotates no timing, and the
+       first pass's views had carried no wire delay)
 
 A stage runs again only when the content of one of its inputs changes.
 Each stage has a stamp under ``build/LEVEL/stamps`` that holds the checksums
@@ -286,6 +296,27 @@ grid and again after placement, or the stage stops.
 ``clock.tcl`` fixes each partition's regional gate under that partition's
 ``core_clk`` pin, and the top datapath's gate at the block midpoint. The
 trunk between them comes with the clock tree.
+
+Wire parasitics
+---------------
+
+Every stage that times the design sets the level's wire RC after reading
+its database (``apply_wire_rc`` in ``flow/lib/util.tcl``): per-layer
+resistance and capacitance and per-cut resistance, fitted by
+``scripts/fit_wire_rc.py`` to the extraction of the level's routed
+database, with each corner's capacitance scaled by the factor that
+sign-off applies to its extraction (1.12 at the slow corner, 1.0 typical,
+0.88 fast). The technology LEF gives about half the extracted
+capacitance, and the flow platform's correlation file, which the first
+full pass used, has one value for both corners and 2 ohm a cut where
+extraction has 20. The fit and its error are in the run record "Wire RC fitted to
+extraction". The flow's own extraction (``flow/lib/extract.tcl``,
+final and abstract stages) uses the kit's OpenRCX rules and the same
+scales.
+
+Extraction rewrites a database's wires in memory, and a detailed route in
+the same session then misreads them (DRT-1010 and tens of thousands of
+false shorts on the top), so the ECO stage extracts in a child session.
 
 Placement and timing repair
 ---------------------------
