@@ -24,6 +24,7 @@ set_dont_use $dont_use_cells
 set eco_setup_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_rounds 2
 
 set report $out/reports/eco.txt
 file delete $report
@@ -46,11 +47,22 @@ proc eco_figures {report label} {
   close $handle
 }
 
-extract_corners $out/5_route.odb $out before
-eco_figures $report before
+# GLOBAL ROUTE SETTINGS
+# Global route takes the same layer adjustments as in its own stage.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach {layer adjustment} $layer_adjustments {
+  set level_number [[$tech findLayer $layer] getRoutingLevel]
+  if {$level_number >= $lowest && $level_number <= $highest} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
-# SNAPSHOT
-# Each instance's master and place, each net's pins.
+# ROUNDS
+# A net that a repair splits is timed without its wire until the next
+# extraction, so a second round repairs what the first one's new nets
+# left, from a fresh extraction. A round starts only while a miss remains.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -62,108 +74,120 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set before_cells [dict create]
-foreach inst [[block] getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set before_nets [dict create]
-foreach net [[block] getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
+proc clean {} {
+  return [expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
-# REPAIR
-# Global route takes the same layer adjustments as in its own stage.
-set tech [[ord::get_db] getTech]
-set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
-set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-foreach {layer adjustment} $layer_adjustments {
-  set level_number [[$tech findLayer $layer] getRoutingLevel]
-  if {$level_number >= $lowest && $level_number <= $highest} {
-    set_global_routing_layer_adjustment $layer $adjustment
+set database $out/5_route.odb
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set database $out/eco_round.odb
+    write_db $database
   }
-}
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-eco_figures $report repaired
+  extract_corners $database $out round$round
+  eco_figures $report "round $round"
+  if {[clean]} {
+    break
+  }
 
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master location status
-    if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # SNAPSHOT
+  # Each instance's master and place, each net's pins.
+  set before_cells [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set before_nets [dict create]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      dict set before_nets [$net getName] [net_pins $net]
     }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Nets whose pins changed, and every net of a cell that was added, resized
-# or moved, lose their wires and are routed again; the rest keep theirs.
-set touched_cells [dict create]
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    dict set touched_cells $name 1
-    continue
-  }
-  lassign [dict get $before_cells $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    dict set touched_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
+  # REPAIR
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  eco_figures $report repaired
+
+  # LEGALIZATION
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+      lassign [dict get $before_cells $name] master location status
+      if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
   }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # NETS TO ROUTE AGAIN
+  # Nets whose pins changed, and every net of a cell that was added, resized
+  # or moved, lose their wires and are routed again; the rest keep theirs.
+  set touched_cells [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+      dict set touched_cells $name 1
+      continue
     }
-    incr rerouted
+    lassign [dict get $before_cells $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      dict set touched_cells $name 1
+    }
   }
-}
-set handle [open $report a]
-puts $handle "cells added, resized or moved: [dict size $touched_cells]"
-puts $handle "nets routed again: $rerouted"
-close $handle
-
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
-
-# ANTENNAS
-for {set round 1} {$round <= 2} {incr round} {
-  if {[check_antennas -report_file $out/reports/eco_antennas.txt] == 0} {
-    break
+  set rerouted 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
   }
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  set handle [open $report a]
+  puts $handle "cells added, resized or moved: [dict size $touched_cells]"
+  puts $handle "nets routed again: $rerouted"
+  close $handle
+
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
   detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+
+  # ANTENNAS
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    if {[check_antennas -report_file $out/reports/eco_antennas.txt] == 0} {
+      break
+    }
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $out/reports/eco_antennas.txt
+
 }
-check_antennas -report_file $out/reports/eco_antennas.txt
+file delete $out/eco_round.odb
 
 write_db $out/5_eco.odb
 
@@ -172,8 +196,6 @@ extract_corners $out/5_eco.odb $out after
 eco_figures $report routed
 tee -quiet -append -file $report {report_checks -path_delay max -group_path_count 10 -format end}
 tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 10 -format end}
-foreach tag {before after} {
-  foreach corner {slow fast} {
-    file delete $out/eco_${tag}_$corner.spef
-  }
+foreach spef [glob -nocomplain $out/eco_*.spef] {
+  file delete $spef
 }
