@@ -610,45 +610,48 @@ Outline at 52% utilization
 
 The outline follows from the synthesized area by the rules in the two
 floorplan scripts (``flow/mbf_partition/floorplan.tcl``,
-``flow/mbf_top/floorplan.tcl``). The figures below are for the RTL of this
-commit (``LANES`` 7) and are fixed when the RTL is frozen.
+``flow/mbf_top/floorplan.tcl``). The figures below are for the RTL frozen
+at commit 604dba0 (``LANES`` 7), from the floorplan stage's reports of the
+second pass.
 
 Partition. Synthesized standard-cell area, without the buffers that the
-floorplan stage removes: 644,745 um2. The four SRAMs (702.83 x 136.97 um
-each) with their 10 um halos and the 6 um gap between SRAM1 and SRAM2
-block (702.83 + 10) x (4 x 136.97 + 6 + 6 x 10) = 437,592 um2. The core
-needs 644,745 / 0.52 + 437,592 = 1,677,486 um2. Its width is a whole
-number of the top's 76.8 um strap pitches less the 20.16 um channel, at
-least the SRAM column, its halo and the narrowest logic column (360 um),
-and the pitch count that brings the die nearest to square wins: 17
-pitches, 1285.44 um wide (core 1275.84 um with 4.8 um margins). The core
-height is the needed area over the core width, rounded up to whole rows
-of 3.78 um: 348 rows, 1315.44 um; with margins of two rows the die is
-1330.56 um high. The bands share the height left beside the SRAMs in the
-weights 50 (south), 170 (A), 170 (B) and 115 (north).
+floorplan stage removes: 678,092 um2 (644,745 um2 in the first full pass;
+the request registers of the grant loop and the element's fill and grant
+logic add the rest). The four SRAMs (702.83 x 136.97 um each) with their
+10 um halos and the 6 um gap between SRAM1 and SRAM2 block (702.83 + 10) x
+(4 x 136.97 + 6 + 6 x 10) = 437,592 um2. The core needs 678,092 / 0.52 +
+437,592 = 1,741,615 um2. Its width is a whole number of the top's 76.8 um
+strap pitches less the 20.16 um channel, at least the SRAM column, its halo
+and the narrowest logic column (360 um), and the pitch count that brings
+the die nearest to square wins: 18 pitches, 1362.24 um wide (core
+1352.64 um with 4.8 um margins). The core height is the needed area over
+the core width, rounded up to whole rows of 3.78 um: 341 rows, 1288.98 um;
+with margins of two rows the die is 1304.10 um high. The bands share the
+height left beside the SRAMs in the weights 50 (south), 170 (A), 170 (B)
+and 115 (north).
 
 .. code-block:: text
 
-   mbf_partition   1285.44 x 1330.56 um   1,710,355 um2   52.2% at the floorplan
+   mbf_partition   1362.24 x 1304.10 um   1,776,497 um2   52.1% at the floorplan
 
 Top. The width is four partitions, three 20.16 um channels and two
-20.16 um side margins: 5242.56 um. The height is the partition, the
+20.16 um side margins: 5549.76 um. The height is the partition, the
 20 um port band along the north edge and the south strip. By area alone
 the top's own cells (143,153 um2 synthesized) would need a strip of about
 41 um at 52%, less than the beam table (784.48 x 118.78 um) with its halo.
 The strip is therefore set by the table, its 4 um halo and the rows above
 it, which carry every east-west net of the top: with 40 um of rows the
-top's global route overflowed 1,617 times around the table, and with
-110 um it converged (``runs/first_full_pass.rst``). The core height is
-rounded to whole rows, with margins of two rows.
+top's global route overflowed 1,617 times around the table in the first
+full pass, and with 110 um it converged. The core height is rounded to
+whole rows, with margins of two rows.
 
 .. code-block:: text
 
-   mbf_top         5242.56 x 1602.72 um   8,402,356 um2   3.27:1
+   mbf_top         5549.76 x 1576.26 um   8,747,865 um2   3.52:1
 
-The top's outline is 4% taller than the 3.42:1 outline of the placement
-runs, and a little further from the plan's 3.5:1; the departures table
-gives the reason.
+With the wider partition of the frozen RTL the top's outline comes to
+3.52:1, about the plan's 3.5:1; its strip stays taller than its area needs,
+for the reason in the departures table.
 
 Departures from the architecture plan
 -------------------------------------
@@ -687,10 +690,12 @@ Departures from the architecture plan
      - Five elements share one pointer and rate adder instead of one each
    * - ``sum_error`` carries two bits
      - Saturation and underrun are reported apart
-   * - Block outline 3.27:1 (5242.56 x 1602.72 um) against about 3.5:1
+   * - South strip 110 um of rows above the beam table, more than the
+       top's cell area needs
      - The south strip carries every east-west net of the top, and over the
        beam table only Metal5 runs east-west; with the strip sized by
-       area the top's global route did not converge
+       area the top's global route did not converge. The outline is
+       3.52:1 (5549.76 x 1576.26 um) with the frozen RTL, 3.27:1 before
    * - The ``adc_clk`` output flop sits at the block midpoint on the trunk,
        not at its root
      - At the root it was clocked 4.4 ns ahead of the leaves and missed
