@@ -152,7 +152,8 @@ check-floorplan-selftest: build/mbf_partition/3_place.odb
 	    openroad -no_init -exit scripts/check_floorplan.tcl > build/check_floorplan_selftest/check.log 2>&1; then \
 	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (the broken database passed)"; exit 1; \
 	elif ! grep -q "^MISS.*is rotated" build/check_floorplan_selftest/check.log || \
-	     ! grep -q "^MISS port adc_sample\[0\] has no buffer" build/check_floorplan_selftest/check.log; then \
+	     ! grep -q "^MISS port adc_sample\[0\] has no buffer" build/check_floorplan_selftest/check.log || \
+	     ! grep -q "^MISS chain 1 ends after .* without reaching scan_out\[1\]" build/check_floorplan_selftest/check.log; then \
 	  cat build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: FAIL (a planted fault was not reported)"; exit 1; \
 	else \
 	  grep "^MISS" build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: PASS (the check failed on the broken database)"; \

@@ -303,9 +303,13 @@ if {[info exists scan_chain_ports]} {
     while 1 {
       set next {}
       set reached_port 0
+      # The last flop may also drive a functional output port, so any one
+      # of its port loads may be the chain's scan_out.
       foreach load [buffered_loads $net] {
         if {[string match *dbBTerm* $load]} {
-          set reached_port [expr {[$load getName] eq "scan_out\[$port\]"}]
+          if {[$load getName] eq "scan_out\[$port\]"} {
+            set reached_port 1
+          }
         } elseif {[[$load getMTerm] getName] eq "SCD"} {
           lappend next [$load getInst]
         }

@@ -26,5 +26,14 @@ foreach iterm [$buffered_net getITerms] {
   }
 }
 
+# scan_out[1]'s port buffer taken off the last flop of chain 1 and tied to
+# scan_in[1]'s net, so that the chain ends without reaching its port while
+# the flop still drives a functional output.
+set out_net [[[block] findBTerm {scan_out[1]}] getNet]
+set out_buffer [[lindex [$out_net getITerms] 0] getInst]
+set out_input [$out_buffer findITerm A]
+$out_input disconnect
+$out_input connect [[[block] findBTerm {scan_in[1]}] getNet]
+
 file mkdir build/check_floorplan_selftest
 write_db build/check_floorplan_selftest/broken.odb
