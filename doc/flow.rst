@@ -551,10 +551,11 @@ settings and prints one ``MISS`` line for each of these:
 Results
 -------
 
-The figures below come from the current RTL (``LANES`` 7) and SDC, on 4
-threads (8 for detailed route), from a clean build of both levels
-(``runs/first_full_pass.rst``). Timing is at the slow corner; "est." marks
-the flow's own estimate, the others sign-off's extraction.
+The figures below come from the RTL frozen at commit 604dba0 (``LANES``
+7) and the flow of commit 1331da1, on 4 threads (8 for detailed route and
+the ECO stage), from the second pass (run record of the second pass).
+Timing is at the slow corner; "est." marks the flow's own estimate, the
+others sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -564,64 +565,69 @@ the flow's own estimate, the others sign-off's extraction.
      - ``mbf_partition``
      - ``mbf_top``
    * - Synthesized cells, without buffers
-     - 36,044
+     - 38,436
      - 7,869
    * - Synthesized cell area, without buffers
-     - 644,745 um2
+     - 678,092 um2
      - 143,153 um2
    * - Flops (all scan flops)
-     - 7,833
+     - 8,085
      - 1,670, and 4 lockup latches
    * - Die
-     - 1285.44 x 1330.56 um
-     - 5242.56 x 1602.72 um
+     - 1362.24 x 1304.10 um
+     - 5549.76 x 1576.26 um
    * - Worst setup slack, placed (est.)
-     - -2.449 ns
-     - +0.053 ns
+     - -0.525 ns
+     - not recorded
    * - Worst setup / hold slack at global route (est.)
-     - -1.021 / -0.121 ns
-     - +0.044 / +0.007 ns
+     - -0.644 / -0.095 ns
+     - -1.634 / +0.040 ns
+   * - Worst setup / hold slack after the ECO stage (flow's extraction)
+     - -0.562 / +0.051 ns
+     - -0.177 / -0.001 ns
    * - Detailed route violations, antenna violations
      - 0, 0
      - 0, 0
    * - Routed cell area
-     - 960,879 um2
-     - 221,613 um2
+     - 1,011,252 um2
+     - not recorded
    * - Worst setup slack, sign-off
-     - -4.240 ns
-     - -0.310 ns
+     - -0.357 ns
+     - -0.053 ns (one scan input)
    * - Worst hold slack, sign-off
-     - -0.181 ns (fast)
-     - -0.679 ns (slow)
+     - +0.074 ns (fast)
+     - -0.038 ns (shift, fast; func met)
    * - Power, sign-off's workload
-     - 126.4 mW
-     - 527.2 mW with the four partitions
+     - 131.0 mW
+     - not read (the run had not ended)
    * - Static IR drop
-     - 0.28%
-     - 0.12%
+     - 0.254%
+     - 0.11%
 
-Stage times of the partition, in seconds: synth 40, floorplan 11, place
-130, cts 88, grt 2,727, drt 1,093 (8 threads), final 42 and abstract 97.
-The top took 9, 4, 107, 134, 105, 811 and 26 s to its GDS.
+Stage times of the partition, in seconds: synth 46, floorplan 13, place
+191, cts 98, grt 2,500, drt 1,566 (8 threads), eco 2,065 (two rounds, 8
+threads), final 54 and abstract 155. The top took 7, 3, 87, 114, 100,
+437, 746 and 35 s to its GDS.
 
 Open items
 ----------
 
-* The partition misses setup by 4.24 ns at sign-off: the fetch and grant
-  loop of SRAM1 reaches elements that the placer put beside their lanes,
-  across the SRAM stack. Placement regions per subaperture met timing at
-  placement but their global route overflowed at SRAM3's pin row.
-* The flow's wire estimate disagrees with extraction: long data nets
-  around the SRAM column come out slower, long clock wires at the top
-  faster (0.84 ns on the control tree). The top's trunk is balanced on the
-  estimate, so the control tree is early at sign-off and the beam table's
-  inputs miss hold. The wire RC must be fitted to extraction, and a repair
-  stage on the routed database added before sign-off.
-* Slew and capacitance on routed nets, hold on a few scan paths, and
-  recovery on a few reset paths fail at sign-off in one or both levels
-  (``signoff/pending``).
-* The top's ``shift`` mode is not timed by the flow, only by sign-off.
+* The partition misses setup by 0.357 ns at sign-off, on the fill strobe
+  into the element's window registers (25 endpoints). The ECO stage's
+  repair reads better than its routed result, since it times the nets
+  that it splits without wire; a second round gained nothing on setup.
+* One partition flop hangs on a level-8 clock net 570 um from its driver:
+  it breaks the clock slew limit and makes the partition's skew 0.807 ns
+  at slow in the clock targets. At the fast corner ``adc_clk_out`` leaves
+  0.20 to 0.24 ns before the partitions' leaf edge; the top's ``adc_clk``
+  offset was not retuned to the partition's longer tree.
+* SRAM3's ``B_DOUT[25]`` drives 132 fF against the macro's 64 fF: no
+  buffer stands at the SRAMs' outputs. Five slew pins and one capacitance
+  pin on long nets remain after the ECO stage.
+* The top's ``shift`` mode is not timed by the flow, only by sign-off and
+  flat timing (hold misses on AXI inputs).
 * OpenROAD's abstract of the partition carries no antenna values, so
   top-level nets into the partitions' pins may break the antenna rule in
   the merged GDS while ``check_antennas`` passes. No diodes are placed at
   the partitions' pins yet, and no stricter antenna deck has been run.
+* Density is not checked at either level.

@@ -397,7 +397,8 @@ Mutants
 -------
 
 Sign-off's mutant check (``signoff run signoff/mbf_top.toml --only
-design,bench,mutants``) runs both benches. The last run passed both bars.
+design,bench,mutants``) runs both benches. The last run (the second pass's sign-off of the top,
+commit 1331da1) passed both bars.
 
 .. list-table::
    :header-rows: 1
@@ -409,15 +410,15 @@ design,bench,mutants``) runs both benches. The last run passed both bars.
      - By the main bench alone
    * - all modules, 30
      - 26
-     - 28 (1 replaced as equivalent)
-     - 27
+     - 29 (1 replaced as equivalent)
+     - 28
    * - control logic, 20
      - 14
-     - 16
-     - 16
+     - 18
+     - 18
 
 Mutant 18 (``scan_en`` stuck at 0 at SRAM 0 of partition 0)
-is caught by ``history_scan`` only. Mutant 10 (``countdown`` of the
+is caught by ``history_scan`` only. Mutant 9 (``countdown`` of the
 sequencer without reset) was proved equivalent. These survivors remain, and
 no short test from the ports reaches them:
 
@@ -428,13 +429,6 @@ no short test from the ports reaches them:
    * - Mutant
      - Change
      - Reason
-   * - 8
-     - request bit stuck at 1 in the read enable of SRAM 2, partition 0
-     - The extra reads address word 0 and go out only in cycles without a
-       request. A fill from one lands on a slot of element 16 that is
-       pending for the same word, one cycle ahead of the real fill, and
-       differs from it only if port A wrote that word in between, which the
-       fetch timing rules out in receive
    * - 20
      - enable of partition 1's ``adc_clk`` gate stuck at 1, so the
        partition ignores ``test_mode`` there
@@ -449,14 +443,6 @@ no short test from the ports reaches them:
    * - 96
      - bit 15 of ``LINES_DONE`` stuck at 0
      - Needs 32,768 lines
-   * - 105, 107
-     - slot compare of the fill stuck at 1 for elements 22 and 25 of
-       partition 3
-     - A returned word fills every pending slot of the element. Two slots
-       are pending at once only when a second shift comes before the first
-       fetch returns, which needs falling pointers and a queue at that SRAM
-       during receive. None of the cases does this for those elements, and
-       a case that does must come from the reference model
 
 The partition is tested where it stands, inside both benches of the top
 (``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).

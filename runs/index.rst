@@ -156,6 +156,33 @@ area with buffers, from the placed database.
      - 0
      - 0 router; drc in the full run
      - 221,613
+   * - 8d1981e, fill target in the element, wire RC fitted
+     - mbf_partition
+     - global route (stopped in the setup repair)
+     - -4.628
+     - -534.6
+     - -0.441
+     - 51 after 100 iterations
+     - not reached
+     - 965,428
+   * - 604dba0 (flow to 1331da1), grant loop in two cycles
+     - mbf_partition
+     - GDS, ECO stage and sign-off (``-j 7``)
+     - -0.357
+     - -4.1
+     - +0.074 (fast)
+     - 0
+     - 0 router; DRC pass
+     - 1,011,252
+   * - 1331da1
+     - mbf_top
+     - GDS, ECO stage and sign-off on the routed partition's views (``-j 7``)
+     - -0.053 (one scan input)
+     - -0.05
+     - -0.038 (shift, fast)
+     - 0
+     - 0 router; DRC and LVS not ended
+     - 228,518 at global route
 
 Records
 -------
@@ -180,6 +207,10 @@ Records
   partition's units are placed, the routed partition and top with their
   sign-off runs and clock targets, estimated against extracted wires, flat
   timing and ``make signoff`` from a clean checkout.
+* wire_rc.rst: the flow's wire RC fitted to extraction, and why the first
+  pass's estimates and views disagreed with sign-off.
+* second_pass.rst: the partition's fill and grant loops, the ECO stage, both
+  levels to GDS and their sign-off runs, the project's checks.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.
