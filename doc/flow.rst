@@ -617,8 +617,8 @@ Open items
   repair reads better than its routed result, since it times the nets
   that it splits without wire; a second round gained nothing on setup.
 * One partition flop hangs on a level-8 clock net 570 um from its driver:
-  it breaks the clock slew limit and makes the partition's skew 0.807 ns
-  at slow in the clock targets. At the fast corner ``adc_clk_out`` leaves
+  it breaks the clock slew limit, and is a likely cause (not traced) of
+  the partition's skew of 0.807 ns at slow in the clock targets. At the fast corner ``adc_clk_out`` leaves
   0.20 to 0.24 ns before the partitions' leaf edge; the top's ``adc_clk``
   offset was not retuned to the partition's longer tree.
 * SRAM3's ``B_DOUT[25]`` drives 132 fF against the macro's 64 fF: no

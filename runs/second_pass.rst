@@ -239,8 +239,8 @@ Clock targets, routed top with the partitions' leaves from their views
    flops behind regional gates        98.85%                 >= 90
 
 The partition's leaves span 1.519 to 2.326 ns from its clock pin at slow
-in its view; the earliest is the flop on the level-8 net that also breaks
-the clock slew limit. At the fast corner ``adc_clk_out`` now leaves before
+in its view. Which sink sets the early end was not traced; the flop on a
+level-8 net that also breaks the clock slew limit is a likely one. At the fast corner ``adc_clk_out`` now leaves before
 the partitions' leaf edge: the partition's tree is longer than in the first
 pass, and the top's ``adc_clk`` offset (1.3 ns at slow) was not retuned.
 

@@ -80,7 +80,7 @@ pass), with the same commands as `scripts/signoff.sh`.
 | --- | --- |
 | Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits |
 | Four-state reset check (`scripts/reset_x_check.sh`) | pass |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast | **miss**: skew within a partition 0.807 ns (0.6) and across the block 0.894 ns (0.8) at slow, from the partition's one flop on a level-8 clock net; `adc_clk_out` 0.20 to 0.24 ns before the leaf edge at fast (at least 0). Insertion 5.099 ns (5.1) at slow, pins 0.029 ns, `adc_clk_out` spread 0.074 ns, 98.85% gated |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | **miss**: skew within a partition 0.807 ns (0.6) and across the block 0.894 ns (0.8) at slow (the partition's leaves span 1.52 to 2.33 ns in its view; the sink at the early end was not traced, and its one flop on a level-8 clock net is a likely one); `adc_clk_out` 0.20 to 0.24 ns before the leaf edge at fast (at least 0). Insertion 5.099 ns (5.1) at slow, pins 0.029 ns, `adc_clk_out` spread 0.074 ns, 98.85% gated |
 | Clock arrival table (`scripts/clock_table.tcl`) | written, 61 points |
 | Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss**: setup -0.562 ns in func at slow (the partition's element 3 window registers); hold in shift at every corner (-0.177 ns at fast, AXI inputs); func hold met at every corner |
 | Bad-input cases of flat timing and of the chain tracer | pass (each bad input failed) |
