@@ -552,7 +552,7 @@ Results
 -------
 
 The figures below come from the RTL frozen at commit 604dba0 (``LANES``
-7) and the flow of commit 1331da1, on 4 threads (8 for detailed route and
+7) and the flow of commit ed7ec64, on 4 threads (8 for detailed route and
 the ECO stage), from the second pass (run record of the second pass).
 Timing is at the slow corner; "est." marks the flow's own estimate, the
 others sign-off's extraction.

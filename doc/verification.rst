@@ -398,7 +398,7 @@ Mutants
 
 Sign-off's mutant check (``signoff run signoff/mbf_top.toml --only
 design,bench,mutants``) runs both benches. The last run (the second pass's sign-off of the top,
-commit 1331da1) passed both bars.
+commit ed7ec64) passed both bars.
 
 .. list-table::
    :header-rows: 1

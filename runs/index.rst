@@ -165,7 +165,7 @@ area with buffers, from the placed database.
      - 51 after 100 iterations
      - not reached
      - 965,428
-   * - 604dba0 (flow to 1331da1), grant loop in two cycles
+   * - 604dba0 (flow to ed7ec64), grant loop in two cycles
      - mbf_partition
      - GDS, ECO stage and sign-off (``-j 7``)
      - -0.357
@@ -174,7 +174,7 @@ area with buffers, from the placed database.
      - 0
      - 0 router; DRC pass
      - 1,011,252
-   * - 1331da1
+   * - ed7ec64
      - mbf_top
      - GDS, ECO stage and sign-off on the routed partition's views (``-j 7``)
      - -0.053 (one scan input)

@@ -96,7 +96,7 @@ with 0 router violations and no antenna violation. All setup endpoints of
 from the core reset synchronizer, whose new nets the repair timed without
 wire.
 
-The partition to GDS (commit 604dba0 for the flow up to detailed route, 1331da1 for the ECO stage's two rounds)
+The partition to GDS (commit 604dba0 for the flow up to detailed route, ed7ec64 for the ECO stage's two rounds)
 ---------------------------------------------------------------------------------------------------------------
 
 .. code-block:: text
@@ -132,7 +132,7 @@ both corners loaded) is 0.21 ns worse than sign-off's (-0.357 ns, one
 corner a session); its worst paths end at element 3's window registers,
 sign-off's too.
 
-The top to GDS (commit 1331da1, on the routed partition's views)
+The top to GDS (commit ed7ec64, on the routed partition's views)
 -----------------------------------------------------------------
 
 .. code-block:: text
@@ -165,9 +165,9 @@ Sign-off
 
 Both levels were judged on the databases above, by hand and not by
 ``make signoff``: the partition (``signoff run signoff/mbf_partition.toml
--j 7``, commit 1331da1, from a checkout without the locked limits beside
+-j 7``, commit ed7ec64, from a checkout without the locked limits beside
 it, so its lock check read N/A), and the top while the partition's DRC
-ran (same command, ``-j 7``). The pending list of commit 1331da1 still held
+ran (same command, ``-j 7``). The pending list at that commit still held
 the first pass's rows, so the partition's verdict was SIGNOFF FAIL on
 stale rows (hold, recovery, port skew now pass) and on its new clock slew
 pin; with the rows brought up to date, ``--only slack,clocks,electrical``
