@@ -33,3 +33,8 @@ modes = ["shift"]
 period_ns = 200.0
 uncertainty_ns = [0.05, 0.22]
 optional = true
+
+# Outline fixed at RTL freeze: 1362.24 x 1304.10 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1776500

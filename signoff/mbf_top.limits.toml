@@ -83,3 +83,8 @@ output_ns = [0.0, 6.0]
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 5.0
+
+# Outline fixed at RTL freeze: 5549.76 x 1576.26 um (3.52:1) at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8747870
