@@ -16,7 +16,6 @@ module mbf_element (
   input  logic [1:0]       window_first,
 
   input  logic             grant,
-  input  logic [4:0]       grant_pair,
   input  logic             fill,
   input  logic [4:0]       fill_pair,
   input  logic [23:0]      fill_word,
@@ -38,11 +37,9 @@ module mbf_element (
   localparam logic [1:0] FULL = 2'd2;
 
   logic [2:0] empty;
-  logic [2:0] logical_empty;
+  logic [2:0] take;               // physical slot of the request
   logic [2:0] logical_take;
   logic [2:0] claim;
-  logic [4:0] grant_distance;
-  logic [1:0] grant_slot;
   logic [1:0] offset;
   logic [2:0] clear;
   logic [2:0] accept;
@@ -61,39 +58,29 @@ module mbf_element (
   end
 
   // FETCH REQUEST
-  // Slots are kept in place and renamed by first_slot, so a shift moves no data.
+  // Slots are kept in place and renamed by first_slot, so a shift moves no
+  // data. The requested slot is the lowest empty one in window order, found
+  // on the physical slots so that the grant can claim it with one gate.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       empty[s] = slot_state[s] == EMPTY;
     end
 
+    for (int s = 0; s < 3; s++) begin
+      take[s] = empty[s] & ((first_slot == 2'(s)) | (~empty[(s + 2) % 3] & ((first_slot == 2'((s + 2) % 3)) | ~empty[(s + 1) % 3])));
+    end
+
     case (first_slot)
-      2'd1: logical_empty = {empty[0], empty[2], empty[1]};
-      2'd2: logical_empty = {empty[1], empty[0], empty[2]};
-      default: logical_empty = empty;
+      2'd1: logical_take = {take[0], take[2], take[1]};
+      2'd2: logical_take = {take[1], take[0], take[2]};
+      default: logical_take = take;
     endcase
 
-    logical_take = logical_empty & ~(logical_empty - 3'd1);
     offset = {logical_take[2], logical_take[1]};
   end
 
   assign request = ~init & (|empty);
   assign request_pair = pair_base + {3'd0, offset};
-
-  // GRANT TARGET
-  // The fetch unit grants from requests registered a cycle earlier, so the
-  // granted pair is looked up in the window as it stands now: its slot is
-  // marked pending if it is still empty, and a pair that has left the
-  // window marks nothing.
-  assign grant_distance = grant_pair - pair_base;
-
-  always_comb begin
-    case (grant_distance[1:0])
-      2'd1: grant_slot = (first_slot == 2'd2) ? 2'd0 : first_slot + 2'd1;
-      2'd2: grant_slot = (first_slot == 2'd0) ? 2'd2 : first_slot - 2'd1;
-      default: grant_slot = first_slot;
-    endcase
-  end
 
   // FILL TARGET
   // A returned word fills the physical slot that holds its pair now. Slots
@@ -115,7 +102,7 @@ module mbf_element (
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       clear[s] = window_write & (window_setup | (window_shift & (first_slot == 2'(s))));
-      claim[s] = grant & (grant_distance < 5'd3) & (grant_slot == 2'(s)) & (slot_state[s] == EMPTY);
+      claim[s] = grant & take[s];
       accept[s] = fill & (distance < 5'd3) & (fill_slot == 2'(s)) & (slot_state[s] == PENDING);
     end
   end
@@ -161,6 +148,13 @@ module mbf_element (
       if (accept[s]) begin
         window[s] <= fill_word;
       end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      one_claim : assert ((claim & (claim - 3'd1)) == 3'd0);
     end
   end
 

@@ -6,7 +6,6 @@ module mbf_fetch (
   input  logic [7:0]  request,
   input  logic [7:0][4:0] request_pair,
   output logic [7:0]  grant,
-  output logic [4:0]  grant_pair,
 
   output logic        read_enable,
   output logic [7:0]  read_address,
@@ -18,12 +17,9 @@ module mbf_fetch (
 );
 
   logic [7:0]  priority_mask;     // elements after the last grant
-  logic [7:0]  request_q;
-  logic [7:0][4:0] request_pair_q;
-  logic [7:0]  last_grant;
-  logic [7:0]  eligible;
   logic [7:0]  masked;
-  logic [7:0]  candidates;
+  logic [7:0]  first_masked;
+  logic [7:0]  first_request;
   logic [2:0]  element;
   logic [4:0]  pair;
 
@@ -31,57 +27,46 @@ module mbf_fetch (
   logic [2:0]  tag_element;
   logic [4:0]  tag_pair;
 
-  // REQUEST REGISTER
-  // Requests are registered here, so that the loop from an element's slot
-  // states through the arbiter and back to them takes two cycles, each with
-  // one trip between the element and this unit. The element granted in the
-  // last cycle is left out, since its registered request was made before
-  // the grant marked its slot pending.
+  // GRANT
+  // Both searches run side by side, so that the wrap-around adds only a
+  // select to the loop through the elements' slot states.
+  assign masked = request & priority_mask;
+  assign first_masked = masked & ~(masked - 8'd1);
+  assign first_request = request & ~(request - 8'd1);
+  assign grant = (|masked) ? first_masked : first_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_q <= '0;
-      last_grant <= '0;
-    end else begin
-      request_q <= request;
-      last_grant <= grant;
+      priority_mask <= '1;
+    end else if (|request) begin
+      priority_mask <= ~(grant | (grant - 8'd1));
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_pair_q <= request_pair;
-  end
-
-  // GRANT
-  assign eligible = request_q & ~last_grant;
-  assign masked = eligible & priority_mask;
-  assign candidates = (|masked) ? masked : eligible;
-  assign grant = candidates & ~(candidates - 8'd1);
-
+  // ADDRESS REGISTER
   always_comb begin
     element = '0;
     pair = '0;
     for (int i = 0; i < 8; i++) begin
       element |= {3{grant[i]}} & 3'(i);
-      pair |= {5{grant[i]}} & request_pair_q[i];
+      pair |= {5{grant[i]}} & request_pair[i];
     end
   end
 
-  // The granted element marks pending the slot that holds the granted pair.
-  assign grant_pair = pair;
-
+  // Port B's address and enable leave from flops, which keeps the pair
+  // select and the wire to the macro out of the grant loop's cycle. The
+  // macro's own address register takes them one edge later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      priority_mask <= '1;
-    end else if (|eligible) begin
-      priority_mask <= ~(grant | (grant - 8'd1));
+      read_enable <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_enable <= |request;
+      read_address <= {element, pair};
     end
   end
 
-  // PORT B
-  // The grant drives the macro's own address register, whose setup time is negative.
-  assign read_enable = |eligible;
-  assign read_address = {element, pair};
-
+  // TAG
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
@@ -89,8 +74,8 @@ module mbf_fetch (
       tag_pair <= '0;
     end else begin
       tag_valid <= read_enable;
-      tag_element <= element;
-      tag_pair <= pair;
+      tag_element <= read_address[7:5];
+      tag_pair <= read_address[4:0];
     end
   end
 

@@ -94,7 +94,6 @@ module mbf_partition #(
   logic [31:0]            request;
   logic [31:0][4:0]       request_pair;
   logic [31:0]            grant;
-  logic [3:0][4:0]        grant_pair;
   logic [31:0]            fill;
   logic [3:0][4:0]        fill_pair;
   logic [3:0][23:0]       fill_word;
@@ -213,7 +212,6 @@ module mbf_partition #(
       .request      (request[8 * m +: 8]),
       .request_pair (request_pair[8 * m +: 8]),
       .grant        (grant[8 * m +: 8]),
-      .grant_pair   (grant_pair[m]),
       .read_enable  (read_enable[m]),
       .read_address (read_address[m]),
       .read_data    (read_data[m]),
@@ -266,7 +264,6 @@ module mbf_partition #(
       .window_pair   (window_pair[LANE]),
       .window_first  (window_first[LANE]),
       .grant         (grant[e]),
-      .grant_pair    (grant_pair[e / 8]),
       .fill          (fill[e]),
       .fill_pair     (fill_pair[e / 8]),
       .fill_word     (fill_word[e / 8]),
