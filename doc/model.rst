@@ -29,8 +29,9 @@ interpolation must use only slots requested at least three periods before,
 whose word was written before the request and is not overwritten within
 four periods of it. The partition's sample counter is not tied to the line,
 so every element is walked with both parities of its pair grouping. Any
-breach is a model error. The round-robin grant is not modelled. Its wait of
-at most eight cycles is taken from the specification.
+breach is a model error. The round-robin grant is not modelled. Its bound
+of 14 cycles from a request to a full slot is taken from the specification
+(Fetch deadline).
 
 ``python3 model/make_cases.py`` prints the shortest time from request to
 first use for each case. It is three periods in every case except

@@ -308,41 +308,61 @@ because ``u`` must pass 3 before ``y0`` reaches the new slot.
 Fetch and grant
 ~~~~~~~~~~~~~~~
 
-Per SRAM, a round-robin arbiter grants one requesting element each cycle and
-drives port B's address ``{k, Q + j}``. The fetch unit registers each
-element's request and its pair, and grants from those registers, leaving
-out the element that it granted in the cycle before (whose registered
-request was made before that grant marked its slot pending). The granted
-element is sent the grant and the granted pair, and marks pending the slot
-that holds that pair in its window as it stands then, if that slot is
-still empty; a pair that has left the window marks nothing, and its word is
-dropped on return. So the loop of request, grant, slot state and
-round-robin pointer takes two cycles, each with one trip between the
-element and the fetch unit. Port B's ``DOUT`` goes straight into a 32-bit
-read register in the band (the SRAM's clock-to-output of 5.3 ns at the
-slow corner leaves about 1.6 ns), and the registered word fills the slot
-one cycle later, so a slot is full three cycles after its grant. With the
-registered word the fetch unit sends the granted element a fill strobe and
-the word's pair, and the element finds the slot from its own window
-position in that cycle: slots keep their place when the window shifts, so
-a pair still in the window keeps its slot, a pair that has left it is
-dropped, and a slot emptied since the grant refuses the word. The fetch
-unit reads no element state.
+Per SRAM, a round-robin arbiter grants one requesting element each cycle.
+Slot state, request, grant, claim and the round-robin pointer close in one
+cycle:
 
-In the first full pass both loops closed in one cycle across the block:
-the fill target was found in the fetch unit from all eight elements'
-windows (4.24 ns short of setup at the slow corner), and the grant drove
-the slot states directly from the unregistered requests (2.80 ns short). A
-requested slot that becomes logical slot 0 by a shift before its grant
-stays a valid request, since its pair is still in the window; only a
-request for logical slot 0 itself is lost to a shift, and logical slot 0
-is empty at a shift only in prime.
+* An element requests while it has an empty slot. The requested slot is the
+  lowest empty one in window order, found from the slot states and
+  ``first_slot`` alone, and its pair ``Q + j`` goes to the fetch unit with
+  the request.
+* The arbiter takes the eight requests unregistered, grants the first one
+  after the last grant (wrapping round), and moves its pointer past the
+  granted element in the same cycle.
+* The granted element marks its own requested slot pending at the end of
+  that cycle. No granted pair is compared against the window.
 
-A word must be in its slot no later than 14 cycles after its request. With
-requests from at most two elements of one SRAM in any cycle, the wait at
-the rate bound stays within 8 cycles as before, or 9 when one element is
-granted every other cycle, and the request register adds one, so the fill
-comes within 13 cycles.
+Port B's address and the tag are kept out of this cycle, because with them
+the loop missed setup by 2.09 ns at the slow corner (run record "Second
+pass: wire RC, the partition's fetch loops and the ECO stage", section
+"The fill loop"). At the end of the grant cycle the fetch unit registers
+the granted element and pair as ``{k, Q + j}`` together with the read
+enable, and these flops drive port B in the next cycle, where the macro's
+own address register (with negative setup) takes them. Port B's
+``DOUT`` goes straight into a 32-bit read register in the band, because the
+SRAM's clock-to-output of 5.3 ns at the slow corner leaves about 1.6 ns. A
+tag register follows the address register, so that the fill strobe and the
+word's pair reach the granted element with the registered word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - ``g``
+     - Grant, pointer moves, requested slot pending at the end of the cycle,
+       address register loaded
+   * - ``g+1``
+     - Port B address and enable from the register, taken by the macro at
+       the end of the cycle, tag register loaded
+   * - ``g+2``
+     - ``DOUT`` into the read register, fill strobe and pair registered
+   * - ``g+3``
+     - The element writes the word and marks the slot full
+   * - ``g+4``
+     - The slot is full
+
+The element finds the slot for a fill from its own window position. Slots
+keep their place when the window shifts, so a pair still in the window
+keeps its slot, a pair that has left it is dropped, and a slot emptied since
+the grant refuses the word. The fetch unit reads no element state.
+
+A shift or window set-up in the grant cycle wins over the claim. A claimed
+slot other than logical slot 0 keeps its pair through a shift, so its word
+still lands. A claim of logical slot 0 in the cycle of a shift is lost and
+its word is dropped on return, which costs one read slot. Logical slot 0 is
+empty at a shift only in prime.
 
 The newest sample of a word requested in the period after ``C(t+1)`` is at
 most ``t``, whose pair was written in the period after ``C(t)``. The word
@@ -358,6 +378,34 @@ oldest of its window and leaves it within two periods, and the 32 prime
 samples leave every window filled from fresh reads before receive starts.
 The check that no read meets the same period's write therefore covers idle
 and receive only.
+
+Fetch deadline
+~~~~~~~~~~~~~~
+
+A word must be in its slot no later than 14 cycles after its request,
+because it is first used 15 cycles after (see `Windows`_). Cycles are
+counted from the first cycle in which the slot is empty (cycle 0). The slot
+is full four cycles after its grant, so the grant must come by cycle 10.
+
+* When the element has no lower empty slot, the request names this slot
+  from cycle 0. Every other element is granted at most once before the
+  pointer comes round to this one, so at most seven grants go first and
+  the grant comes by cycle 7. The word is in its slot in cycle 11.
+* A slot can wait behind a lower empty slot of the same element, emptied by
+  an earlier shift and not yet granted. A shift empties one slot per period
+  at most, and two shifts in consecutive periods need a decrease of
+  ``Pint``, which comes at most once in any seven samples (see
+  `Stepping`_). The worst case is a slot emptied one period after the slot
+  below it, with both waiting out seven other grants. The lower slot is
+  granted in cycle 2, this slot is requested from cycle 3 and granted by
+  cycle 10, and its word is in its slot in cycle 14.
+* The lower slot waits longer than seven cycles only behind a slot emptied
+  at most two periods before it. Together with the case above that needs a
+  second pair of shifts in consecutive periods within four samples, which
+  the rate bound excludes.
+
+The bound is therefore 14 cycles in receive, met with no margin in the
+worst case. In prime the set-up backlog described above comes first.
 
 Interpolation lanes
 ~~~~~~~~~~~~~~~~~~~

@@ -20,12 +20,15 @@ runs/images/mbf_partition_route.png.*
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen at commit 604dba0**
-(the grant loop in two cycles); from here on an RTL change needs a reason
-from a report, a review or a failing test. The outline that 52%
-utilization gives for that RTL is derived in doc/plan.rst (Outline at 52%
-utilization): `mbf_partition` 1362.24 x 1304.10 um, `mbf_top` 5549.76 x
-1576.26 um.
+The design is **not signed off**. The RTL was **frozen at commit 604dba0**;
+from there on an RTL change needs a reason from a report, a review or a
+failing test. Since then the grant loop closes in one cycle again, as the
+requirements ask, with port B's address registered after the grant
+(Specification, Fetch and grant). That RTL has not yet been taken through
+the flow, so the layout figures below are those of commit 604dba0. The
+outline that 52% utilization gives for commit 604dba0 is derived in
+doc/plan.rst (Outline at 52% utilization): `mbf_partition` 1362.24 x
+1304.10 um, `mbf_top` 5549.76 x 1576.26 um.
 
 Both levels were rebuilt in the second pass (runs/second_pass.rst) with
 wire RC fitted to extraction, the partition's two fetch loops cut into one
