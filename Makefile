@@ -17,10 +17,10 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt eco final abstract mbf_partition mbf_top ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
 .DELETE_ON_ERROR:
 
-all: mbf_partition mbf_top
+all: mbf_partition mbf_top views
 
 # A stage runs again when the content of its inputs changes. Each stamp
 # holds the checksums of those inputs and is rewritten only when they
@@ -115,6 +115,76 @@ $(PARTITION_VIEWS) &: build/mbf_partition/stamps/abstract
 build/mbf_partition/mbf_partition.gds: build/mbf_partition/final.gds
 	cp $< $@
 
+# HAND-OFF VIEWS
+# Written from each level's final database into build/views/LEVEL. The
+# GDS is already merged by the final stage, so it is checked and copied.
+VIEW_CORNERS := slow typ fast
+KIT_LAYOUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
+
+# $(1) level, $(2) SDC, $(3) views of hardened blocks
+define view_rules
+build/views/$(1)/stamps/views: STAMP_VALUES = $(2) $(VIEW_CORNERS)
+build/views/$(1)/stamps/views: build/$(1)/final.odb $(2) $(3) $(FLOW_LIB) flow/lib/views.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/views/$(1)/$(1).lef build/views/$(1)/$(1)_pg.v $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib) &: build/views/$(1)/stamps/views
+	@for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) CORNER=$$$$corner SDC=$(2) openroad -no_init -exit -log build/views/$(1)/views_$$$$corner.log flow/lib/views.tcl > build/views/$(1)/views_$$$$corner.stdout 2>&1 || { tail -n 20 build/views/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+
+build/views/$(1)/stamps/sdc: STAMP_VALUES = $(2)
+build/views/$(1)/stamps/sdc: build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_slow.spef build/$(1)/final_fast.spef $(2) $(3) $(FLOW_LIB) flow/lib/handoff_sdc.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+build/views/$(1)/$(1)_func.sdc build/views/$(1)/$(1)_shift.sdc &: build/views/$(1)/stamps/sdc
+	@for mode in func shift; do \
+	  LEVEL=$(1) MODE=$$$$mode SDC=$(2) openroad -no_init -exit -log build/views/$(1)/handoff_$$$$mode.log flow/lib/handoff_sdc.tcl > build/views/$(1)/handoff_$$$$mode.stdout 2>&1 || { tail -n 20 build/views/$(1)/handoff_$$$$mode.log; exit 1; }; \
+	done
+
+# Each hand-off SDC must time the block as the committed one does.
+build/views/$(1)/reports/sdc_comparison.txt: build/views/$(1)/$(1)_func.sdc build/views/$(1)/$(1)_shift.sdc build/views/$(1)/stamps/sdc scripts/compare_sdc.sh scripts/compare_sdc.tcl scripts/compare_sdc.py
+	@mkdir -p $$(@D)
+	scripts/compare_sdc.sh $(1) build/views/$(1) build/views/$(1)/compare > $$@.next || { cat $$@.next; exit 1; }
+	@mv $$@.next $$@
+	@tail -n 1 $$@
+
+build/views/$(1)/$(1).gds: build/$(1)/final.gds scripts/check_gds.py
+	@mkdir -p $$(@D)
+	$$$$PYTHON_EXE scripts/check_gds.py $$< $(1) $$(KIT_LAYOUTS)
+	cp $$< $$@
+
+build/views/$(1)/$(1).v: build/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_typ.spef: build/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1)_%.spef: build/$(1)/final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/pins_$(1).csv: build/$(1)/final.def scripts/pin_table.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_table.py $$< $$@
+
+views-$(1): build/views/$(1)/$(1).gds build/views/$(1)/$(1).lef build/views/$(1)/$(1)_pg.v build/views/$(1)/$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(corner).lib build/views/$(1)/$(1)_$(corner).spef) \
+  build/views/$(1)/reports/sdc_comparison.txt build/views/$(1)/pins_$(1).csv
+endef
+
+$(eval $(call view_rules,mbf_partition,$(PARTITION_SDC),))
+$(eval $(call view_rules,mbf_top,$(TOP_SDC),$(PARTITION_VIEWS)))
+
+views: views-mbf_partition views-mbf_top
+	@test "$(PARTITION_SOURCE)" = final || { echo "views: the top was built on the partition's $(PARTITION_SOURCE) database, not its routed one"; exit 1; }
+
+# A budget changed in a hand-off SDC must fail the comparison, and a layout
+# with an abstract or empty cell the GDS check.
+views-selftest: build/views/mbf_partition/mbf_partition_func.sdc
+	tests/cases/views_broken.sh
+
 # TARGETS
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -160,4 +230,4 @@ check-floorplan-selftest: build/mbf_partition/3_place.odb
 	fi
 
 clean:
-	rm -rf build/mbf_partition build/mbf_top build/check_floorplan_selftest build/ci-flow.log
+	rm -rf build/mbf_partition build/mbf_top build/views build/check_floorplan_selftest build/ci-flow.log
