@@ -132,17 +132,19 @@ build/views/$(1)/$(1).lef build/views/$(1)/$(1)_pg.v $(foreach corner,$(VIEW_COR
 	  LEVEL=$(1) CORNER=$$$$corner SDC=$(2) openroad -no_init -exit -log build/views/$(1)/views_$$$$corner.log flow/lib/views.tcl > build/views/$(1)/views_$$$$corner.stdout 2>&1 || { tail -n 20 build/views/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 
-build/views/$(1)/stamps/sdc: STAMP_VALUES = $(2)
+# Port budgets refer to the register nearest the mean clock arrival,
+# which differs by corner, so each mode has one SDC for each corner.
+build/views/$(1)/stamps/sdc: STAMP_VALUES = $(2) $(VIEW_CORNERS)
 build/views/$(1)/stamps/sdc: build/$(1)/final.v build/$(1)/final.spef build/$(1)/final_slow.spef build/$(1)/final_fast.spef $(2) $(3) $(FLOW_LIB) flow/lib/handoff_sdc.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
-build/views/$(1)/$(1)_func.sdc build/views/$(1)/$(1)_shift.sdc &: build/views/$(1)/stamps/sdc
-	@for mode in func shift; do \
-	  LEVEL=$(1) MODE=$$$$mode SDC=$(2) openroad -no_init -exit -log build/views/$(1)/handoff_$$$$mode.log flow/lib/handoff_sdc.tcl > build/views/$(1)/handoff_$$$$mode.stdout 2>&1 || { tail -n 20 build/views/$(1)/handoff_$$$$mode.log; exit 1; }; \
-	done
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(mode)_$(corner).sdc)) &: build/views/$(1)/stamps/sdc
+	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner SDC=$(2) openroad -no_init -exit -log build/views/$(1)/handoff_$$$${mode}_$$$$corner.log flow/lib/handoff_sdc.tcl > build/views/$(1)/handoff_$$$${mode}_$$$$corner.stdout 2>&1 || { tail -n 20 build/views/$(1)/handoff_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
 
 # Each hand-off SDC must time the block as the committed one does.
-build/views/$(1)/reports/sdc_comparison.txt: build/views/$(1)/$(1)_func.sdc build/views/$(1)/$(1)_shift.sdc build/views/$(1)/stamps/sdc scripts/compare_sdc.sh scripts/compare_sdc.tcl scripts/compare_sdc.py
+build/views/$(1)/reports/sdc_comparison.txt: build/views/$(1)/stamps/sdc $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),build/views/$(1)/$(1)_$(mode)_$(corner).sdc)) scripts/compare_sdc.sh scripts/compare_sdc.tcl scripts/compare_sdc.py
 	@mkdir -p $$(@D)
 	scripts/compare_sdc.sh $(1) build/views/$(1) build/views/$(1)/compare > $$@.next || { cat $$@.next; exit 1; }
 	@mv $$@.next $$@
@@ -182,7 +184,7 @@ views: views-mbf_partition views-mbf_top
 
 # A budget changed in a hand-off SDC must fail the comparison, and a layout
 # with an abstract or empty cell the GDS check.
-views-selftest: build/views/mbf_partition/mbf_partition_func.sdc
+views-selftest: build/views/mbf_partition/mbf_partition_func_slow.sdc
 	tests/cases/views_broken.sh
 
 # TARGETS

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: check_gds.py GDS TOP KIT_GDS...
-
-Fails unless every cell placed in TOP has active area in its own
-hierarchy, and every empty cell is empty in one of the kit's layouts too.
-"""
+"""Usage: check_gds.py GDS TOP KIT_GDS..."""
 import sys
 
 import klayout.db as db

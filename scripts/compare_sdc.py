@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Side-by-side timing of the committed and the hand-off SDC.
+"""Usage: compare_sdc.py TOLERANCE_NS RUN...
 
-Usage: compare_sdc.py TOLERANCE_NS RUN...  where each RUN names the
-prefix of a committed/handoff pair of session outputs (MODE_CORNER).
+Each RUN is the path prefix (OUT/MODE_CORNER) of a committed and a handoff
+session of scripts/compare_sdc.tcl.
 """
 import math
 import sys

@@ -10,8 +10,8 @@ mkdir -p "$out"
 
 runs=()
 for mode in $modes; do
-  handoff=${4:-$views/${level}_$mode.sdc}
   for corner in $corners; do
+    handoff=${4:-$views/${level}_${mode}_$corner.sdc}
     run=$out/${mode}_$corner
     rm -f "$run".*
     for kind in committed handoff; do

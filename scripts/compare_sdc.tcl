@@ -1,10 +1,10 @@
 source flow/lib/util.tcl
 set level $::env(LEVEL)
+open_level $level
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set sdc $::env(SDC)
 set out $::env(OUT)
-open_level $level
 read_views $corner
 read_verilog build/$level/final.v
 link_design $design

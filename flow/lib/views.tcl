@@ -1,7 +1,8 @@
 source flow/lib/util.tcl
 set level $::env(LEVEL)
-set corner $::env(CORNER)
 open_level $level
+# After the setup file, whose view list loops over a variable of this name.
+set corner $::env(CORNER)
 set out build/views/$level
 file mkdir $out/work $out/reports
 read_views $corner

@@ -10,7 +10,7 @@ mkdir -p "$out"
 failed=0
 
 # ONE BUDGET CHANGED
-handoff=build/views/mbf_partition/mbf_partition_func.sdc
+handoff=build/views/mbf_partition/mbf_partition_func_slow.sdc
 sed -E 's/^(set_output_delay) 4\.0000 (.* -max .*\[get_ports \{sum_valid\}\])$/\1 3.9000 \2/' "$handoff" > "$out/budget_changed.sdc"
 if cmp -s "$handoff" "$out/budget_changed.sdc"; then
   echo "views self-test: the sum_valid budget was not found in $handoff"; failed=1
