@@ -104,6 +104,9 @@ Make targets
      - a level to GDS (and the partition's views)
    * - ``make synth|floorplan|place|cts|grt|drt|final LEVEL=...``
      - one level up to that stage
+   * - ``make views``, ``make views-selftest``
+     - the hand-off views of both levels (integration notes, Hand-off
+       views), and the bad inputs of their checks
    * - ``make ci-flow``
      - the partition through placement, one summary line
    * - ``make check-floorplan LEVEL=...``

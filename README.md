@@ -99,7 +99,8 @@ shrink the layout pictures for `runs/images/`.
 | Command | Work |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS and the partition's views (about 2 h 20 min on this machine in the second pass, most of it the partition's global route, detailed route and ECO stage) |
+| `make all` | both levels to GDS, the partition's views and the hand-off views (about 2 h 20 min on this machine in the second pass, most of it the partition's global route, detailed route and ECO stage) |
+| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
 | `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
 | `scripts/fit_wire_rc.py DEF SPEF` | fits per-layer wire RC to an extraction (run record "Wire RC fitted to extraction") |
