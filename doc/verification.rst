@@ -528,11 +528,136 @@ reaches a difference at an output:
        receive; in receive a shift empties one slot at a time, which is
        the one granted
 
-No better test was found for these. Mutants 13, 25 and 99 change state that
-the window rules keep away from every output, so a test would need a
-white-box check of the element's slots, which the mutant runs cannot reach
-in the flattened netlist. The first full pass's draw, on the fetch unit's
-target logic, passed its bar at 26.
+Mutants 13, 25 and 99 change state that the window rules keep away from
+every output. The window checks (`Window checks`_) now reach two of the
+survivors' changes, but only outside sign-off. Sign-off's mutant runs
+flatten the partition and rename its registers, and its bench may not
+reach inside the design, so a bound check cannot take part there and the
+figures above do not move. Mutants 12, 24 and 25 remain out of reach of
+any check: the specification gives no reset value for the window
+position, the lane's ``init`` select differs only while every element of
+the lane is marked, and a fill distance with bit 3 set is never reached.
+The first full pass's draw, on the fetch unit's target logic, passed its
+bar at 26.
+
+A run of ``signoff run signoff/mbf_partition.toml --only mutants`` on the
+RTL of commit 604dba0, with the benches of this checkout, gave 25 of 30 in
+the main draw (24 by the main bench alone) and 19 of 20 in the control
+draw, with survivors 7, 12, 13, 24, 25 and 99 as before.
+
+Window checks
+-------------
+
+The benches that sign-off runs stay at the ports, because sign-off also
+runs them on both netlists and keeps them to twelve runs. The partition's
+window and fetch rules are checked apart, by ``tb/mbf_window_check.sv``,
+which binds checker modules into every ``mbf_lane``, ``mbf_element`` and
+``mbf_reset_sync`` of the RTL. It uses only the element's outputs (slot
+states, window position, pointer, ``init``) and its grant and fill
+inputs, the lane's run and sample timing, and the synchronizer's pins, so
+it does not depend on how the fetch unit closes its loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule (Specification, Windows and Fetch and grant)
+   * - Window offset
+     - At every read in prime and receive of an element that has been set
+       up, ``u = (t - 6 - Pint - g - 2Q) mod 64`` is 0 or 1, with ``t``
+       one less than the partition's sample count and the read of element
+       ``j`` of a run in cycle ``j`` after the capture edge
+   * - Full at read
+     - At every read in receive the element has been set up, its logical
+       slot 0 is full, and so is logical slot 1 when ``u`` is 1
+   * - Fill deadline
+     - In receive no slot stays short of full for more than 14 cycles
+   * - Fetches
+     - A marked element makes no request, and no pair is granted again
+       while the word of its first grant is on the way
+   * - Reset release
+     - Each synchronizer output falls with its pin and rises on the second
+       edge of its own clock after the pin rises, or follows the pin while
+       ``test_mode`` is high
+
+Idle and prime form no interpolated sample, and prime still drains the
+backlog of the window set-up, so the full-at-read and deadline checks
+cover receive only. The rule that no read meets the same period's write
+covers idle and receive, as the specification says, and stays with the
+RTL's own ``history_order`` assertion. A failure prints ``WINDOW FAIL``
+with the partition, element, slot and core cycle, and stops the run.
+
+``tests/cases`` holds no input for these checks. The bad input is made by
+a third bench, ``tb/mbf_window_tb.sv`` (module ``mbf_window_tb``, run
+``underrun``), which forces the fill strobe of element 5 of partition 2
+low for one line. A constant-stimulus line first fills every window with
+0x800. In the second line the element's slots stay pending, its reads in
+receive use the words of the line before, and the pairs still match the
+constant prediction. The run checks that the window checks saw the fault
+on that element only, that ``ERROR`` reads ``UNDERRUN`` alone with
+``status_error`` high, that a write of 0xD leaves it set and a write of 0x2
+clears it and ``status_error``, and that a third line gives no error.
+With ``+window_strict`` the same run must stop at the first short slot.
+
+``scripts/window_check.sh [SOURCE_ROOT]`` builds the main bench, the
+scan-enable bench and the window bench with the checks bound in
+(Verilator, ``--assert``), runs the main bench's twelve runs, the two
+scan-enable runs and ``underrun`` with and without ``+window_strict``,
+and ends with ``window_check: PASS`` only when the first fifteen pass and
+the strict run stops with ``WINDOW FAIL partition 2 element 5``. It takes
+about 9 minutes at two threads, most of it in the three builds. Results go
+to ``build/window_check/`` (``WINDOW_OUT`` overrides it), and ``make ci``
+runs it.
+
+Results at the RTL of commit 604dba0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Result
+   * - the twelve main runs and the two scan-enable runs, checks bound in
+     - pass
+   * - ``underrun``
+     - pass
+   * - ``underrun +window_strict``
+     - stops, ``WINDOW FAIL partition 2 element 5 slot 0 cycle 836: first
+       slot read in state 1, not full``
+   * - copy with ``first_stage`` of ``mbf_reset_sync`` unreset (the
+       change of partition mutant 7, here in every synchronizer), ``basic``
+     - stops, ``reset output 1 after 1 edges with the pin high`` at the
+       top's core synchronizer, cycle 12
+   * - copy in which no fetch unit leaves out the element granted in the
+       cycle before for element 4 of its SRAM (the change of partition
+       mutant 13, here in every SRAM), ``workload``, ``rate_bound`` and
+       ``basic``
+     - each stops, for example ``partition 0 element 4 ... pair 13
+       granted again before its word returned`` in ``rate_bound``
+
+The deadline check has not been seen to fail on its own, because a
+dropped fill meets the full-at-read check first. Neither the checks nor
+the window bench is part of sign-off's bench, gate-level or mutant runs.
+
+ERROR.UNDERRUN
+~~~~~~~~~~~~~~
+
+No input at the ports can set ``UNDERRUN``. Every line loads every
+element while the partitions are idle, and the load marks it, so the
+window is set up at the first prime sample (Specification, Windows). The
+rate bound is enforced by the clamp of every step, so each SRAM needs at
+most 4.5 of its five reads in a period, and a word requested in the
+period after ``C(t+1)`` is due three periods later while the fill comes
+within 13 cycles (Specification, Fetch and grant). The 32 prime samples
+leave every window full before receive. ``RX_START`` below 70 is raised
+to 70, a trigger during a line is ignored, and a core reset ends the line
+and marks every element. ``scan_en`` holds the SRAM enables off, but the
+read register still takes port B's held word and the fill still lands,
+so it corrupts data without an underrun. The bit is therefore reached
+only through the forced fault of ``underrun`` above, outside sign-off,
+and it stays an open item for the main bench. The rule that a set event
+wins over a write of 1 in the same cycle is not checked for ``UNDERRUN``.
 
 Scan shift simulation
 ---------------------

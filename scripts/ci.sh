@@ -39,6 +39,7 @@ step signoff_function_top signoff_step "$LOGS/function_top.verdict" run signoff/
 # MODEL AND PARTITION TESTS
 step model_tests python3 -m pytest -q model/tests
 step lanes tests/lanes/run.sh
+step window_check env THREADS="$THREADS" scripts/window_check.sh
 
 # FLOW THROUGH PLACEMENT OF THE PARTITION
 step flow_partition make ci-flow THREADS="$THREADS"

@@ -25,7 +25,7 @@ package mbf_check_pkg;
   function automatic void report(input string path, input int element, input int slot, input string message);
     int partition;
     partition = index_after(path, "u_partition");
-    if (!strict && partition == exempt_partition && element == exempt_element) begin
+    if (!strict && exempt_element >= 0 && partition == exempt_partition && element == exempt_element) begin
       exempt_count++;
       return;
     end
