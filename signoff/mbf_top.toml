@@ -1,5 +1,9 @@
 include = "signoff/mbf_top.limits.toml"
 design = "designs/mbf_top.json"
+# The top's DRC runs for over an hour and a half on seven threads (the
+# second pass's front-end tables alone took 3,330 s), longer than the
+# default time-out.
+patience = 4
 related_clocks = [["core_clk", "ctl_clk"]]
 
 [files]
