@@ -60,9 +60,11 @@ for test in table_scan history_scan; do
   run_pass mbf_scan_enable_tb "$test"
 done
 
-# UNDERRUN FROM DROPPED FILLS
+# WINDOW BENCH
 build mbf_window_tb
-run_pass mbf_window_tb underrun
+for test in underrun fetch_chain reset_grant; do
+  run_pass mbf_window_tb "$test"
+done
 
 # The same line without the exemption must stop at the first short slot.
 log=$out/mbf_window_tb.underrun_strict.log
