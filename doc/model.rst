@@ -29,9 +29,10 @@ interpolation must use only slots requested at least three periods before,
 whose word was written before the request and is not overwritten within
 four periods of it. The partition's sample counter is not tied to the line,
 so every element is walked with both parities of its pair grouping. Any
-breach is a model error. The round-robin grant is not modelled. Its bound
-of 14 cycles from a request to a full slot is taken from the specification
-(Fetch deadline).
+breach is a model error. The round-robin grant is not modelled. Its
+bounds (a slot full again by cycle 11 after it empties, or by cycle 14
+behind a waiting lower slot, against a first read in cycle 13 or 18) are
+taken from the specification (Fetch deadline).
 
 ``python3 model/make_cases.py`` prints the shortest time from request to
 first use for each case. It is three periods in every case except

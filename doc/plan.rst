@@ -357,6 +357,21 @@ The element finds the slot for a fill from its own window position. Slots
 keep their place when the window shifts, so a pair still in the window
 keeps its slot, a pair that has left it is dropped, and a slot emptied since
 the grant refuses the word. The fetch unit reads no element state.
+A shift or window set-up in the cycle of a fill also wins: the word for a
+slot that the shift empties is dropped, and a set-up drops every fill of its
+cycle. A fill, a claim and a shift can change different slots of one element
+in the same cycle, because a claim takes only an empty slot and a fill only
+a pending one.
+
+The shift comes from the lane's second stage, which works on registered
+state, and only decides which slot state is cleared. It joins the loop at
+the slot state registers and passes through neither the request nor the
+grant.
+
+A core reset empties every slot, marks every element for set-up and clears
+the address, tag and fill registers, so no word fetched before the reset
+lands after it and no element requests until the next line sets its window
+up.
 
 A shift or window set-up in the grant cycle wins over the claim. A claimed
 slot other than logical slot 0 keeps its pair through a shift, so its word
@@ -382,30 +397,37 @@ and receive only.
 Fetch deadline
 ~~~~~~~~~~~~~~
 
-A word must be in its slot no later than 14 cycles after its request,
-because it is first used 15 cycles after (see `Windows`_). Cycles are
-counted from the first cycle in which the slot is empty (cycle 0). The slot
-is full four cycles after its grant, so the grant must come by cycle 10.
+A lane reads the slots of the element in place ``j`` of its run in cycle
+``j`` after the capture edge and writes the element's window one cycle
+later. A slot emptied by a shift is therefore empty from the second cycle
+after the read that shifted it, and the element requests it from that cycle
+on. Cycles are counted from this first empty cycle (cycle 0). The element
+is read again in cycles 3, 8 and 13, and the new word is first read in
+cycle 13, for sample ``t+3`` (see `Windows`_). The slot must be full in the
+cycle of that read, and it is full four cycles after its grant.
 
 * When the element has no lower empty slot, the request names this slot
   from cycle 0. Every other element is granted at most once before the
-  pointer comes round to this one, so at most seven grants go first and
-  the grant comes by cycle 7. The word is in its slot in cycle 11.
-* A slot can wait behind a lower empty slot of the same element, emptied by
-  an earlier shift and not yet granted. A shift empties one slot per period
-  at most, and two shifts in consecutive periods need a decrease of
-  ``Pint``, which comes at most once in any seven samples (see
-  `Stepping`_). The worst case is a slot emptied one period after the slot
-  below it, with both waiting out seven other grants. The lower slot is
-  granted in cycle 2, this slot is requested from cycle 3 and granted by
-  cycle 10, and its word is in its slot in cycle 14.
+  pointer comes round to this one, so at most seven grants go first, the
+  grant comes by cycle 7 and the slot is full by cycle 11, two cycles
+  before its first read.
+* A slot can also empty while a lower slot of the same element, emptied by
+  the shift one period earlier, still waits for its grant. Two shifts in
+  consecutive periods need a decrease of ``Pint``, which comes at most once
+  in any seven samples (see `Stepping`_), and ``u`` is 0 after the second
+  of them. The lower slot is then first read in cycle 8 (cycle 13 of its
+  own count) and the new slot in cycle 18. With seven other grants ahead of
+  each, the lower slot is granted by cycle 2 and full by cycle 6, and this
+  slot is requested from cycle 3, granted by cycle 10 and full by cycle 14.
 * The lower slot waits longer than seven cycles only behind a slot emptied
   at most two periods before it. Together with the case above that needs a
   second pair of shifts in consecutive periods within four samples, which
   the rate bound excludes.
 
-The bound is therefore 14 cycles in receive, met with no margin in the
-worst case. In prime the set-up backlog described above comes first.
+In receive a slot is therefore full by cycle 11, or by cycle 14 when it
+emptied behind a waiting lower slot, with at least two cycles to spare
+before its first read. In prime the set-up backlog described above comes
+first.
 
 Interpolation lanes
 ~~~~~~~~~~~~~~~~~~~
