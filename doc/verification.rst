@@ -553,16 +553,19 @@ runs them on both netlists and keeps them to twelve runs. The partition's
 window and fetch rules are checked apart, by ``tb/mbf_window_check.sv``,
 which binds checker modules into every ``mbf_lane``, ``mbf_element`` and
 ``mbf_reset_sync`` of the RTL. It uses only the element's outputs (slot
-states, window position, pointer, ``init``) and its grant and fill
-inputs, the lane's run and sample timing, and the synchronizer's pins, so
-it does not depend on how the fetch unit closes its loop.
+states, window position, pointer, ``init``, request and requested pair),
+its grant, fill and window-write inputs, the lane's run and sample timing,
+and the synchronizer's pins. It does not look inside the fetch unit.
+
+Cycle 0 of a slot is the first cycle in which it is empty, as in the
+specification (Fetch deadline).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Rule (Specification, Windows and Fetch and grant)
+     - Rule (Specification, Windows, Fetch and grant, Fetch deadline)
    * - Window offset
      - At every read in prime and receive of an element that has been set
        up, ``u = (t - 6 - Pint - g - 2Q) mod 64`` is 0 or 1, with ``t``
@@ -572,10 +575,28 @@ it does not depend on how the fetch unit closes its loop.
      - At every read in receive the element has been set up, its logical
        slot 0 is full, and so is logical slot 1 when ``u`` is 1
    * - Fill deadline
-     - In receive no slot stays short of full for more than 14 cycles
-   * - Fetches
-     - A marked element makes no request, and no pair is granted again
-       while the word of its first grant is on the way
+     - In receive a slot is full again by cycle 11, or by cycle 14 when it
+       emptied while a lower slot of the element still waited. A slot left
+       short by prime is counted from the first receive cycle, against 14
+   * - Request
+     - An element requests exactly while it has an empty slot and is not
+       marked, and names the pair of its lowest empty slot in window order.
+       A grant comes only with a request
+   * - Claim
+     - One cycle after a grant the requested slot is pending, or empty if
+       a set-up or a shift emptied it in the grant cycle
+   * - Fill
+     - Exactly one fill reaches the element three cycles after each grant,
+       with the granted pair, and none without a grant. A pending slot
+       that holds the fill's pair is full in the next cycle, or empty if a
+       set-up or shift emptied it in the fill cycle. A slot becomes full
+       only from a fill
+   * - Window pairs
+     - Every full slot holds the word of the pair that the window places
+       there
+   * - No double fetch
+     - No pair is granted again while the word of its first grant is on the
+       way
    * - Reset release
      - Each synchronizer output falls with its pin and rises on the second
        edge of its own clock after the pin rises, or follows the pin while
@@ -586,59 +607,110 @@ backlog of the window set-up, so the full-at-read and deadline checks
 cover receive only. The rule that no read meets the same period's write
 covers idle and receive, as the specification says, and stays with the
 RTL's own ``history_order`` assertion. A failure prints ``WINDOW FAIL``
-with the partition, element, slot and core cycle, and stops the run.
+with the partition, element, slot and core cycle, and stops the run. At
+the end of every run the checks print ``WINDOW FIGURES`` lines: for slots
+emptied in receive, the latest cycle in which one was full again, the
+earliest first read of a new word, the least margin between full and
+that read, the slots that emptied behind a waiting lower slot (chains)
+with their latest grants, and how many fills met a shift or a set-up.
 
-``tests/cases`` holds no input for these checks. The bad input is made by
-a third bench, ``tb/mbf_window_tb.sv`` (module ``mbf_window_tb``, run
-``underrun``), which forces the fill strobe of element 5 of partition 2
-low for one line. A constant-stimulus line first fills every window with
-0x800. In the second line the element's slots stay pending, its reads in
-receive use the words of the line before, and the pairs still match the
-constant prediction. The run checks that the window checks saw the fault
-on that element only, that ``ERROR`` reads ``UNDERRUN`` alone with
-``status_error`` high, that a write of 0xD leaves it set and a write of 0x2
-clears it and ``status_error``, and that a third line gives no error.
-With ``+window_strict`` the same run must stop at the first short slot.
+The window bench, ``tb/mbf_window_tb.sv`` (module ``mbf_window_tb``), has
+three runs:
+
+* ``underrun`` forces the fill strobe of element 5 of partition 2 low for
+  one line. A constant-stimulus line first fills every window with 0x800.
+  In the second line the element's slots stay pending, its reads in
+  receive use the words of the line before, and the pairs still match the
+  constant prediction. The run checks that the window checks saw the fault
+  on that element only, that ``ERROR`` reads ``UNDERRUN`` alone with
+  ``status_error`` high, that a write of 0xD leaves it set and a write of
+  0x2 clears it and ``status_error``, and that a third line gives no error.
+  With ``+window_strict`` the same run must stop at the first fault.
+* ``fetch_chain`` runs the case of that name (``tests/cases/fetch_chain``)
+  twice. Its one beam-table entry (``sx`` 39, ``sy`` 118, ``k0`` 34,
+  ``k1`` -511, ``DIE_POS`` 3, ``L`` 160) makes every pointer fall, and
+  the reference model confirms that in every partition the eight elements
+  of an SRAM shift at the same sample while some of them shift again at
+  the next, for both parities of the pair grouping. The run compares
+  every coded pair with the model and fails if no chain was seen. Each of
+  the first eight chains is printed with ``WINDOW CHAIN``.
+* ``reset_grant`` loads the same case and, for each offset from 0 to 3,
+  asserts ``core_rst_n`` in cycle ``g`` plus that offset, where ``g`` is a
+  cycle of receive in which partition 1 grants, so the address, tag and
+  fill registers of that grant are in flight. A line is triggered in the
+  first cycle after the core domain leaves reset and must match the model
+  with ``ERROR`` clear and ``LINES_DONE`` at 1.
 
 ``scripts/window_check.sh [SOURCE_ROOT]`` builds the main bench, the
 scan-enable bench and the window bench with the checks bound in
 (Verilator, ``--assert``), runs the main bench's twelve runs, the two
-scan-enable runs and ``underrun`` with and without ``+window_strict``,
-and ends with ``window_check: PASS`` only when the first fifteen pass and
-the strict run stops with ``WINDOW FAIL partition 2 element 5``. It takes
-about 9 minutes at two threads, most of it in the three builds. Results go
-to ``build/window_check/`` (``WINDOW_OUT`` overrides it), and ``make ci``
-runs it.
+scan-enable runs, the three window runs and ``underrun`` with
+``+window_strict``, and ends with ``window_check: PASS`` only when the
+first seventeen pass and the strict run stops with ``WINDOW FAIL
+partition 2 element 5``. Results go to ``build/window_check/``
+(``WINDOW_OUT`` overrides it), and ``make ci`` runs it.
 
-Results at the RTL of commit 604dba0:
+Results at the RTL of commit 031b405 (the one-cycle grant loop), which the
+later commits of this checkout leave unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 45 55
 
    * - Run
      - Result
    * - the twelve main runs and the two scan-enable runs, checks bound in
-     - pass
-   * - ``underrun``
+     - pass. A new word was first read in cycle 13 at the earliest and a
+       slot was full again by cycle 12 at the latest (``pointer_limits``,
+       ``rate_bound``). ``rate_bound`` had 101 chains, the lower slot
+       granted by cycle 1 at the latest and read 3 cycles after it was
+       full
+   * - ``underrun``, ``fetch_chain``, ``reset_grant``
      - pass
    * - ``underrun +window_strict``
-     - stops, ``WINDOW FAIL partition 2 element 5 slot 0 cycle 836: first
-       slot read in state 1, not full``
-   * - copy with ``first_stage`` of ``mbf_reset_sync`` unreset (the
-       change of partition mutant 7, here in every synchronizer), ``basic``
-     - stops, ``reset output 1 after 1 edges with the pin high`` at the
-       top's core synchronizer, cycle 12
-   * - copy in which no fetch unit leaves out the element granted in the
-       cycle before for element 4 of its SRAM (the change of partition
-       mutant 13, here in every SRAM), ``workload``, ``rate_bound`` and
-       ``basic``
-     - each stops, for example ``partition 0 element 4 ... pair 13
-       granted again before its word returned`` in ``rate_bound``
+     - stops in prime at the fill check, ``WINDOW FAIL partition 2 element
+       5 slot -1 cycle 681: no fill three cycles after the grant of pair
+       23``
+   * - ``fetch_chain`` figures
+     - 22,194 slots refilled in receive, full again by cycle 11 at the
+       latest, first read of a new word in cycle 13 at the earliest, at
+       least 4 cycles between full and that read. 18 chains, the lower
+       slot granted by cycle 0 and the upper by cycle 6, for example
+       ``lower slot emptied -5, granted 0, full 4, first read 8; upper
+       slot emptied 0, granted 4, full 8, first read 18``. 897 fills met
+       a shift and 40 of them found their slot emptied by it, none met a
+       set-up
+   * - copy of ``mbf_fetch.sv`` whose round-robin pointer never moves
+       (fixed priority), ``fetch_chain``
+     - stops, ``partition 1 element 23 slot 0 cycle 472: still short in
+       cycle 11 after it emptied``
+   * - copy of ``mbf_element.sv`` in which a grant never claims physical
+       slot 2, ``fetch_chain``
+     - stops, ``partition 0 element 15 slot 2 cycle 317: claimed slot in
+       state 0 after the grant, expected 1``
+   * - copy of ``mbf_element.sv`` in which a shift leaves the outgoing slot
+       full, ``fetch_chain``
+     - stops, ``partition 2 element 24 slot 0 cycle 308: full slot holds
+       pair 0, the window places pair 3 there``
 
-The deadline check has not been seen to fail on its own, because a
-dropped fill meets the full-at-read check first. Neither the checks nor
-the window bench is part of sign-off's bench, gate-level or mutant runs.
+The changed copies were scratch copies outside the repository, and the
+same build without the change passes ``fetch_chain``. The request and
+double-fetch checks were not seen to fail on their own, because the claim
+check stops a run first, and the reset-release check was last seen to fail
+on the RTL of commit 604dba0 (a copy with ``first_stage`` of
+``mbf_reset_sync`` unreset stopped ``basic`` at cycle 12).
+
+Lines from 30 other beam-table entries of the same kind, run as one-off
+copies of ``fetch_chain``, gave up to 151 chains per line. The lower
+slot of a chain was never granted after cycle 0, the upper slot by cycle
+8 at the latest, and no slot was full later than cycle 12 or first read
+before cycle 13. The element that the round-robin pointer serves last
+cannot be chosen from the ports, so the specification's worst case (the
+lower slot granted in cycle 2, the upper in cycle 10) was not produced.
+A set-up never meets a fill, because a marked element requests nothing
+and loads come only while the partitions are idle. Neither the checks
+nor the window bench is part of sign-off's bench, gate-level or mutant
+runs.
 
 ERROR.UNDERRUN
 ~~~~~~~~~~~~~~
@@ -647,9 +719,10 @@ No input at the ports can set ``UNDERRUN``. Every line loads every
 element while the partitions are idle, and the load marks it, so the
 window is set up at the first prime sample (Specification, Windows). The
 rate bound is enforced by the clamp of every step, so each SRAM needs at
-most 4.5 of its five reads in a period, and a word requested in the
-period after ``C(t+1)`` is due three periods later while the fill comes
-within 13 cycles (Specification, Fetch and grant). The 32 prime samples
+most 4.5 of its five reads in a period, and a slot is full again by
+cycle 11 after it empties, or by cycle 14 behind a waiting lower slot,
+while its new word is first read in cycle 13, or 18 in that case
+(Specification, Fetch deadline). The 32 prime samples
 leave every window full before receive. ``RX_START`` below 70 is raised
 to 70, a trigger during a line is ignored, and a core reset ends the line
 and marks every element. ``scan_en`` holds the SRAM enables off, but the
