@@ -3,8 +3,12 @@ Design review
 
 The plan was reviewed before design work by engineers who had only the
 requirements and the plan, and each fault below was shown with a concrete
-case. A second set of cases (S1 to S5) was worked through the plan later. The
-table keeps the result. "Covered by" names the test or run that shows the
+case. A second set of cases (S1 to S5) was worked through the plan later.
+Items F1 to F9 come from a review given only the requirements and the
+Fetch and grant section with Fetch deadline, after the grant loop went
+back to one cycle (RTL commit 031b405). Where the rest of the
+specification answers a case, the row names the section. The table keeps
+the result. "Covered by" names the test or run that shows the
 case; a name in *italics* is planned and not yet run.
 
 .. list-table::
@@ -132,10 +136,111 @@ case; a name in *italics* is planned and not yet run.
        gives them equal bits
      - bench run ``codes`` (seeds 0 to 7); reference model check that all
        eight states are non-zero and distinct
+   * - F1
+     - All eight elements of an SRAM shift at one sample, and the one that
+       the round-robin serves last shifts again at the next (a decrease of
+       ``Pint``), so its lower slot and the new upper slot both wait. The
+       case assumed the lower slot is read five cycles after the upper
+       one empties, before it is full
+     - none (raised as high)
+     - Answered by Windows and Stepping: after two shifts in consecutive
+       periods ``u`` is 0, so the lower slot is first read in cycle 8
+       (cycle 13 of its own count) and the upper slot in cycle 18. Text
+       clarified in Fetch deadline, which now gives both reads and bounds
+     - window bench run ``fetch_chain``: 18 chains, each with the lower
+       slot granted by cycle 0, full by 4 and read in 8, the upper slot
+       full by 10 and read in 18; bench run ``rate_bound`` with the
+       checks bound in: 101 chains, the lower slot granted by cycle 1.
+       The element served last cannot be chosen from the ports, so the
+       lower slot granted as late as cycle 2 was not produced
+   * - F2
+     - Eight pairs completing at one sample need eight port A writes, so
+       the last ones fall after ``C(t+1)``, where a read at the lower
+       clamp meets them
+     - none (raised as medium)
+     - Answered by Sample capture and history: the two groups of an SRAM
+       complete their pairs on alternate samples, so every SRAM takes
+       exactly four writes in every period, within that period
+     - RTL assertion ``history_order`` in every bench run, with pointers
+       at 0 in ``pointer_limits``
+   * - F3
+     - The shift of the delay-state update may feed the claim, and no
+       budget shows the one-cycle loop closing at the slow corner
+     - medium
+     - Text clarified in Fetch and grant: the shift comes from the lane's
+       second stage on registered state and joins the loop at the slot
+       state registers, outside request and grant. Timing of the loop on
+       the RTL of commit 031b405 is open
+     - sign-off setup check of ``mbf_partition`` at the slow corner; none
+       has run on that RTL
+   * - F4
+     - A core reset alone in cycle ``g+1`` of a grant in receive leaves
+       the slot states, read enable, tag, fill strobe and the requests
+       before the next set-up unstated
+     - medium
+     - Text clarified in Fetch and grant: a core reset empties every slot,
+       marks every element for set-up and clears the address, tag and
+       fill registers, as the RTL already did
+     - window bench run ``reset_grant`` (reset in each of ``g`` to
+       ``g+3``, the next line triggered in the first cycle after the
+       reset matches the model); request and fill checks
+   * - F5
+     - Regional gates are closed between lines, so the first receive
+       samples read the previous line's or unwritten history
+     - none (raised as medium)
+     - Answered by Receive sequence: ``S`` is at least 70, so the history
+       is refilled after the gates open and every sample used in receive
+       (``t - 64`` or newer) belongs to the line; prime forms no sums
+     - bench run ``rx_start`` and the case runs, which compare every
+       pair from receive sample 0 of the first line after reset. No
+       four-state run of a line after power-up was made
+   * - F6
+     - A fill arriving in the cycle of a shift or a set-up can mark a slot
+       of the new window full with a word of the old one
+     - low
+     - Text clarified in Fetch and grant: the shift or set-up wins and the
+       word is dropped; a fill, a claim and a shift may change different
+       slots of one element in the same cycle
+     - window checks (fill, window pairs) in every window run;
+       ``fetch_chain`` had 897 fills meet a shift, 40 of them with their
+       slot emptied by it. No fill met a set-up, because a marked element
+       requests nothing, so that half rests on the text
+   * - F7
+     - A prime read that meets port A's write of the same cycle returns
+       undefined data, and the backlog figures are not derived
+     - low
+     - Answered by Receive sequence (prime forms no sums) and Fetch and
+       grant (such a word is the oldest of its window and leaves it
+       within two periods; 24 fetches drain at one spare read per
+       period). The macro's result of a collision is not stated, which
+       stays open as text
+     - none; the benches run Verilator in two states and do not model an
+       undefined word
+   * - F8
+     - The 1.6 ns for the read register after the SRAM's 5.3 ns
+       clock-to-output assumes no skew; with 0.6 ns of skew about 1.0 ns
+       is left
+     - low
+     - The figure is the plan's estimate. Sign-off times the path with the
+       built clock tree and OCV, and the result on the RTL of commit
+       031b405 is open
+     - sign-off setup check of ``mbf_partition`` at the slow corner; none
+       has run on that RTL
+   * - F9
+     - The cycle in which a slot is used is not named, so the stated
+       deadline (full in cycle 14, used in 15) cannot be checked
+     - low
+     - Text fixed in Fetch deadline. The lane reads in cycle ``j`` after
+       the capture edge and writes the window a cycle later, so a new word
+       is first read in cycle 13 after its slot empties, not 15. A slot is
+       full again by cycle 11, or by cycle 14 behind a waiting lower slot,
+       whose word is first read in cycle 18. The design is unchanged
+     - ``fetch_chain`` figures (first read in cycle 13 at the earliest,
+       full again by cycle 11 at the latest); deadline check at 11 and 14
 
 Checked without a fault: the number formats (15, 19 and 22 bits, exact),
 four writes per SRAM per period with one hold register per element, the read
 demand of 4.5 words per five slots at the rate bound, and the SRAM pin edges.
-The fetch deadline was worked again for the element processing of the
-specification: a word is first used three periods after its request, which
-leaves 15 cycles against a wait of at most 8 at the rate bound.
+The fetch deadline is derived in the specification (Fetch deadline): a new
+word is first read in cycle 13 after its slot empties, and the slot is full
+again by cycle 11.
