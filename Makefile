@@ -17,7 +17,7 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt eco final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top views
@@ -231,5 +231,20 @@ check-floorplan-selftest: build/mbf_partition/3_place.odb
 	  grep "^MISS" build/check_floorplan_selftest/check.log; echo "check-floorplan-selftest: PASS (the check failed on the broken database)"; \
 	fi
 
+# Both inverters of the broken layout must be flagged, two gates each, the
+# second one although a driver joins its plate on Metal4.
+antenna-selftest:
+	@mkdir -p build/antenna_selftest
+	$$PYTHON_EXE tests/cases/antenna_broken.py build/antenna_selftest/antenna_broken.gds
+	@if scripts/antenna_strict.sh build/antenna_selftest/antenna_broken.gds antenna_broken build/antenna_selftest/check \
+	    > build/antenna_selftest/check.log 2>&1; then \
+	  cat build/antenna_selftest/check.log; echo "antenna-selftest: FAIL (the broken layout passed)"; exit 1; \
+	elif ! grep -q "^antenna_strict: FAIL .* markers in .*Ant.b_Metal3" build/antenna_selftest/check.log || \
+	     ! grep -Eq "^Ant.b_Metal3 +4 markers" build/antenna_selftest/check.log; then \
+	  cat build/antenna_selftest/check.log; echo "antenna-selftest: FAIL (the planted antennas were not reported as expected)"; exit 1; \
+	else \
+	  grep "^Ant.b_Metal3\|^antenna_strict: FAIL" build/antenna_selftest/check.log; echo "antenna-selftest: PASS (the check failed on the broken layout)"; \
+	fi
+
 clean:
-	rm -rf build/mbf_partition build/mbf_top build/views build/check_floorplan_selftest build/ci-flow.log
+	rm -rf build/mbf_partition build/mbf_top build/views build/check_floorplan_selftest build/antenna_selftest build/ci-flow.log
