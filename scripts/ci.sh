@@ -41,6 +41,9 @@ step model_tests python3 -m pytest -q model/tests
 step lanes tests/lanes/run.sh
 step window_check env THREADS="$THREADS" scripts/window_check.sh
 
+# BAD INPUT OF THE ANTENNA CHECK
+step antenna_selftest make antenna-selftest
+
 # FLOW THROUGH PLACEMENT OF THE PARTITION
 step flow_partition make ci-flow THREADS="$THREADS"
 step floorplan_check make check-floorplan LEVEL=mbf_partition THREADS="$THREADS"

@@ -51,6 +51,9 @@ step flat_timing sta -no_init -exit scripts/flat_timing.tcl
 step flat_timing_selftest tests/cases/flat_timing_broken.sh
 step scan_lockup_selftest tests/cases/scan_lockup_broken.sh
 
+# Stricter antenna deck on the merged GDS
+step antenna_strict scripts/antenna_strict.sh build/mbf_top/final.gds mbf_top build/signoff/antenna_strict
+
 wait
 
 passed=$(cat "$LOGS"/*.result | grep -c '^PASS')

@@ -48,12 +48,14 @@ plate(0.37, 1.59, 50.0)
 
 # INVERTER 1: INPUT PLATE JOINED TO A DRIVER ON METAL4 ONLY
 # The drains of inverter 0 reach this net only through Metal4. The kit's
-# deck then counts it as protected, and the stricter deck must not.
+# deck then holds it to the limit for protected gates (20,000), which its
+# ratio of about 3,700 meets, and the stricter deck must flag it.
 top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(100.0, 0.0)))
 via_stack(100.37, 1.59, [via1])
 plate(100.37, 1.59, 30.0)
 via_stack(100.6, 2.1, [via3])
 
+# Metal4 from Y of inverter 0
 via_stack(0.875, 0.65, [via1, via2, via3])
 box(metal2, 0.855, 0.63, 1.085, 0.86)
 box(metal3, 0.855, 0.63, 1.085, 0.86)
