@@ -74,6 +74,41 @@ module mbf_scan_enable_tb;
     wait_edges(4);
     reg_check(REG_ERROR, 32'h1);
     reg_check(REG_LINES_DONE, 32'd3);
+
+    // After a core reset no element may fetch before its window is set up
+    // in prime. This line leaves 0x7FF in the history from line sample 60
+    // on, which includes every element's pairs 0 to 2 for the sample count
+    // that the reset restarts, but reads only samples below 30. Each read
+    // register therefore holds a word of 0x800 after the line.
+    core_reset_assert();
+    wait_edges(3);
+    core_reset_release();
+    window_seed = 32'd1;
+    window_first = 60;
+    window_last = 95;
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_line_done();
+    window_first = -1;
+    window_last = -1;
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h1);
+
+    // The next line after another core reset runs with scan_en high from
+    // C(2), so every fetch returns the word held from the line before. A
+    // read between the reset and C(2) would hold 0x7FF instead.
+    core_reset_assert();
+    wait_edges(3);
+    core_reset_release();
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_until_edge(line_c0 + 5 * 2);
+    scan_en = 1'b1;
+    wait_line_done();
+    scan_en = 1'b0;
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h1);
+    reg_check(REG_LINES_DONE, 32'd1);
   endtask
 
   // RUN CONTROL
