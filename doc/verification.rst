@@ -207,8 +207,10 @@ scan-enable bench leaves the test mode and case-file tasks unused.
    * - ``history_scan``
      - a line on constant 0x800 that writes every history word, then a
        line with ``scan_en`` high during its fill, then the same line with
-       ``scan_en`` high during its fetches
-     - every pair of the three lines against the constant-stimulus
+       ``scan_en`` high during its fetches; after a core reset a line that
+       ends on 0x7FF, and after another core reset a line with ``scan_en``
+       high from ``C(2)`` to its end
+     - every pair of the five lines against the constant-stimulus
        prediction; ``ERROR`` reads ``CLAMP`` only
 
 The ``scan_en`` line needs a prediction that does not depend on the delays.
@@ -233,6 +235,21 @@ output holds its last word while the memory enable is off, and the read
 register takes it again, so every element reads 0x800 and the pairs equal
 the constant-stimulus prediction. An SRAM that reads while ``scan_en`` is
 high brings 0x7FF into receive samples 3 to 7, as in the second line.
+
+The last two lines check that no SRAM is read between a core reset and the
+window set-up at the first prime sample, because a core reset marks every
+element and a marked element requests nothing (Specification, Fetch and
+grant). A core reset restarts the partition's sample count, so the fourth
+line writes every element's pairs 0 to 2 again at about line sample 64.
+Its samples from 60 on are presented as 0x7FF, while its reads reach no
+sample above 30, so the last word read on every SRAM holds 0x800. The fifth
+line follows a second core reset with ``scan_en`` high from ``C(2)``, so
+every fetch of its prime and receive returns the word held from the fourth
+line and the pairs equal the constant-stimulus prediction. A read made
+after the reset and before ``C(2)`` leaves a word of pairs 0 to 2, which
+holds 0x7FF, in the read register instead. This is the only check that
+sees such a read, and it rests on the macro's output holding its last word
+while the memory enable is off.
 
 Test mode
 ---------
@@ -347,9 +364,9 @@ a random start (``+verilator+rand+reset+2``) and passed. Sign-off's
      - 0
      - pass
    * - ``history_scan`` (scan-enable bench)
-     - 1,485
-     - 3
-     - 33
+     - 2,447
+     - 5
+     - 65
      - pass
 
 The checks were seen to fail on bad input: against a stand-in top whose
@@ -446,13 +463,11 @@ no short test from the ports reaches them:
 
 The partition is tested where it stands, inside both benches of the top
 (``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
-Mutant numbers below are those of the partition's draw. The draw follows
-the RTL's text: the fill target's move into the element and the grant
-loop's request register (Specification, Fetch and grant) took the first
-full pass's mutants of the fetch unit's target logic out and drew new ones
-in the element and the fetch unit. The draw over all modules now falls one
-short of its bar, and it stands on the sign-off's pending list (figures
-from commit 604dba0):
+Mutant numbers below are those of the partition's draw, which sign-off
+places in ``u_partition0``. The draw follows the RTL's text, so the
+one-cycle grant loop of commit 031b405 (Specification, Fetch and grant)
+drew a new set in the element and the fetch unit. Figures at the RTL of
+commit 031b405, with the benches of this checkout:
 
 .. list-table::
    :header-rows: 1
@@ -464,86 +479,92 @@ from commit 604dba0):
      - By the main bench alone
    * - all modules, 30
      - 26
-     - 25
+     - 26
      - 24
    * - control logic, 20
      - 14
      - 19
      - 18
 
-Mutants 22 and 109 (``scan_en`` ignored at the write and read selects of
-SRAM 1) are caught by ``history_scan`` of the scan-enable bench only. These
-survivors remain; for each, the reason is an argument from the
-specification and the RTL, not a proof, and no test of the project's
-reaches a difference at an output:
+Mutants 20 and 108 (``scan_en`` ignored at the write and read selects of
+SRAM 1) and mutant 27 (element 16 requests a fetch while it is marked for
+set-up) are caught by ``history_scan`` of the scan-enable bench only. Mutant
+27 reads pairs 0 to 2 of its element after a core reset, which only the
+last two lines of that run see (`Scan enable`_). The main bench alone
+therefore catches 24 of 30, below the bar that a release applies to it.
+
+These survivors remain. For each, the reason is an argument from the
+specification and the RTL, not a proof, and no input that the
+specification allows gives a difference at an output:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 30 60
 
+   * - Mutant
+     - Change
+     - Reason
    * - 7
      - first stage of the partition's reset synchronizer without reset
-     - The partition leaves reset one edge early. Both release edges fall
-       while the top holds the gates open after its reset, and an idle
-       partition does not change state. The first strobe or load after a
-       trigger comes at least two edges after the later release edge
+     - The partition leaves reset on the first edge after the top's core
+       reset ends instead of the second, while the gates are held open
+       (Specification, Clock root). At that edge every input of the
+       partition is at its reset value: the earliest trigger is seen one
+       edge after the core domain leaves reset (Interface, Reset), its
+       ``sample_strobe`` is registered at ``T+3`` for ``C(0) = T+4``, and
+       loads come later. From the reset state with idle inputs, every
+       register takes at the first edge a value that it then keeps (only
+       the lanes' ``odd`` flag moves), so from the normal release edge on
+       the partition's state is the same
    * - 12
      - ``pair_base`` of element 31 without reset
-     - A reset and every line's load mark the element, and a marked element
-       requests no fetch, so none of its slots is pending and no fill is
-       taken. The lane writes ``pair_base`` at the window set-up of the
-       first prime sample, before anything reads it (bench runs start the
-       register at all ones)
-   * - 13
-     - the element granted in the cycle before is not left out, element 4
-       of SRAM 3
-     - Its registered request was made before the first grant, so a second
-       grant names the same pair. The slot is pending by then and takes no
-       claim, and the second word finds it full and is refused. Only a read
-       slot is lost, and the element is granted twice in a row only when no
-       other element of the SRAM requests
-   * - 24
+     - Only a grant, a fill or a lane's window write of an element that
+       has been set up reads the window position. A core reset marks every
+       element, and a marked element requests nothing (Specification,
+       Fetch and grant), so no grant or fill reaches it. Every line loads
+       every element while the partition is idle, and the lane writes the
+       position at the set-up of the first prime sample from the loaded
+       pointer (Specification, Windows). The value kept through the reset
+       is never read
+   * - 22
      - ``init`` of element 15 taken for every element of the fourth lane
-     - ``init`` of element 15 is 1 only from its load or a core reset to
-       its window set-up at the first prime sample. Every line loads every
-       element while the partition is idle, so the other elements of the
-       lane are marked until that same sample. There element 15 is
-       processed first and unmarked two cycles later, and the one element
-       processed in between, element 16, is still marked itself
-   * - 25
+       (elements 15 to 19)
+     - Set-up and shift are written only in prime and receive. ``init`` of
+       element 15 is 1 from its load or a core reset up to its set-up at
+       the first prime sample, and every line loads all 128 elements
+       while the partitions are idle (Specification, Beam table and beam
+       engine), so elements 16 to 19 are marked until that sample too.
+       There element 15 is processed first and unmarked at the end of the
+       next cycle. Element 16, processed in that cycle, is marked itself,
+       and elements 17 to 19 already see element 15 unmarked
+   * - 23
      - bit 3 of the fill distance stuck at 0, element 4
-     - A fill's pair is the element's window base plus 0 to 2 at the
-       request. Before the fill lands, three cycles later, the base moves
-       by at most one shift (one a sample period at most): a set-up needs a load first, and a marked element
-       requests nothing. The distance is therefore 31, 0, 1 or 2, and bit
-       3 is set only at 31, which the stuck bit turns into 23, still
-       refused
-   * - 99
-     - the grant marks slot 2 pending whenever it is empty, element 5
-       (control draw)
-     - A grant finds another empty slot only when the element has two or
-       three empty at once, which happens at the window set-up and in the
-       backlog of prime. Slot 2, marked without a fetch, becomes logical
-       slot 0 within two shifts and is emptied at the third, before
-       receive; in receive a shift empties one slot at a time, which is
-       the one granted
+     - A fill's pair is the window position plus 0 to 2 at its grant.
+       Before the fill lands three cycles later the position moves by at
+       most one shift, because an element is processed once per sample
+       period. A set-up needs a load first, which marks the element so
+       that it requests nothing, and loading ends before prime. The
+       distance is therefore 31, 0, 1 or 2. It would change a fill only at
+       8 to 10, which become 0 to 2, and bit 3 is set only at 31, which
+       becomes 23 and is still refused
+   * - 109
+     - the distance test of element 6's accept stuck at 1 (control draw)
+     - Only a fill at distance 31 changes, whose pair was shifted out of
+       logical slot 0 after its grant. It lands in the new logical slot 0
+       if that slot is pending. Logical slot 0 is empty at a shift only in
+       prime (Specification, Fetch and grant), so the wrong word lands in
+       prime, leaves the window within two sample periods, and the 32
+       prime samples refill every window from fresh reads before receive
 
-Mutants 13, 25 and 99 change state that the window rules keep away from
-every output. The window checks (`Window checks`_) now reach two of the
-survivors' changes, but only outside sign-off. Sign-off's mutant runs
-flatten the partition and rename its registers, and its bench may not
-reach inside the design, so a bound check cannot take part there and the
-figures above do not move. Mutants 12, 24 and 25 remain out of reach of
-any check: the specification gives no reset value for the window
-position, the lane's ``init`` select differs only while every element of
-the lane is marked, and a fill distance with bit 3 set is never reached.
-The first full pass's draw, on the fetch unit's target logic, passed its
-bar at 26.
+Mutants 7, 12, 22 and 23 change state that the specification keeps away
+from every output, and 22 and 23 are the changes that survived as 24 and 25
+in the draw of commit 604dba0. The window checks (`Window checks`_) cannot
+take part in sign-off's mutant runs, which flatten the partition and keep
+the bench outside the design.
 
-A run of ``signoff run signoff/mbf_partition.toml --only mutants`` on the
-RTL of commit 604dba0, with the benches of this checkout, gave 25 of 30 in
-the main draw (24 by the main bench alone) and 19 of 20 in the control
-draw, with survivors 7, 12, 13, 24, 25 and 99 as before.
+The run was ``signoff run signoff/mbf_partition.toml --only mutants -j 3``
+on this checkout. It also reports that the pending row of the draw over
+all modules has nothing left under it, so that row was removed.
 
 Window checks
 -------------
