@@ -40,7 +40,8 @@ stands in `signoff/pending`, with its figure and cause.
   4.240 ns in the first full pass. Hold, recovery and port skew now pass.
   Five pins miss the slew limit, three the capacitance limit (one of them
   an SRAM output against the macro's own 64 fF), and one flop's clock pin
-  the clock slew limit. Its mutant draw catches 25 of 30 against 26.
+  the clock slew limit. Its mutant draw catches 26 of 30 against 26, 24 of
+  them by the main bench alone.
 * The top misses setup by 0.053 ns on one scan input in `func` and hold by
   0.038 ns on one AXI input in `shift`, and three gate-enable flops miss
   the clock slew limit. Setup and hold of its own paths, recovery, slew,
