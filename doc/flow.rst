@@ -114,6 +114,9 @@ Make targets
    * - ``make check-floorplan-selftest``
      - the same check on a copy with SRAM0 rotated and a load moved to the
        port side of one port buffer, which must report both
+   * - ``make antenna-selftest``
+     - the stricter antenna check on its broken layout, which must fail
+       (Stricter antenna check)
 
 ``THREADS`` (4) sets OpenROAD's threads and ``ROUTE_THREADS`` (8) those of
 detailed route. Yosys and ABC run on one. The top normally starts from the
@@ -551,6 +554,89 @@ settings and prints one ``MISS`` line for each of these:
 * a top routing layer other than Metal5 (partition) or TopMetal1 (top), or
   any shape on TopMetal2
 
+Stricter antenna check
+----------------------
+
+Sign-off's antenna check runs ``check_antennas`` on each level's routed
+database, and the partition's abstract carries no antenna values, so the
+top's nets into the partition pins are judged without the partition's
+gates. The kit's KLayout antenna deck sees the merged GDS, but it asks
+whether a gate's whole net reaches a diffusion. A top-level driver that
+joins a partition pin's net only on Metal5 or TopMetal1 then protects all
+the metal below it, and the gate is held to the limit for protected gates
+(20,000) instead of 200.
+
+``scripts/antenna_strict.sh GDS TOPCELL OUTDIR`` writes a stricter copy of
+the kit's deck into ``OUTDIR`` at every run and runs KLayout on it. Each
+layer's ratio is taken on the net as it stands after that layer is joined,
+and is 0 only where a diffusion is already joined by then. Every gate is
+held to the unprotected limits of the kit's rules (200 for the cumulative
+metal ratio, 20 for the cumulative via ratio). The script works as
+follows:
+
+* It stops unless each of its four edits appears exactly once in the
+  written deck, so that a new release of the kit's deck cannot silently
+  undo them.
+* KLayout gets ``THREADS`` (2 by default) as the deck's thread count and
+  runs with a time-out of ``ANTENNA_TIMEOUT`` seconds (14,400 by
+  default).
+* It prints one line for each of the deck's 31 rules with its marker count
+  and, for the ratio rules, the worst ratio and the limit, and ends with
+  ``antenna_strict: PASS`` or ``antenna_strict: FAIL``.
+* Any marker fails. We allow no tolerance over the kit's limits.
+* It also fails on a time-out, a non-zero exit, an error line in KLayout's
+  output, a missing or unreadable report, and a report without all 31
+  rules. KLayout exits with 0 when the deck raises an error or cannot
+  write the report, so its output is searched as well.
+
+``make signoff`` runs the check on ``build/mbf_top/final.gds`` into
+``build/signoff/antenna_strict``. ``make antenna-selftest``, which CI runs
+(about 4 s), runs it on the layout that ``tests/cases/antenna_broken.py``
+writes. That layout holds two kit inverters, each with its input on a
+Metal2 and Metal3 plate (50 and 30 um square) and no diode. The second
+plate also reaches the first inverter's output, but on Metal4 only. Its
+ratio of about 3,700 is under the protected limit, so by the deck's text
+the kit's deck passes it. We have not run the kit's deck on this layout.
+The self-test requires ``FAIL`` with four markers on ``Ant.b_Metal3``,
+which are the two gates of each inverter.
+
+We ran the check once on the partition's routed GDS of the second pass,
+with ``THREADS=3``. KLayout took 967 s and 2.8 GB on a single core (101%
+CPU), because the deck runs in deep mode and passes its thread count to
+tiling mode only. The check failed with four markers on each rule from
+``Ant.b_Metal3`` to ``Ant.b_TopMetal2``, which are the two gates of each
+of two nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - Gate in the partition (um)
+     - Metal2
+     - Metal3
+     - Metal4
+     - Worst ratio
+     - Limit
+   * - 381.8, 517.0
+     - 89.4
+     - 141.8
+     - 9.5
+     - 241.6
+     - 200
+   * - 466.1, 480.0
+     - 20.4
+     - 197.6
+     - 0
+     - 218.8
+     - 200
+
+The layer columns give each layer's own ratio. Both gates lie inside
+SRAM1, in the columns of its south pins ``A_ADDR[2]`` (or
+``A_BIST_ADDR[2]``) and ``A_DIN[18]`` (or ``A_BIST_DIN[18]``). No single
+layer reaches 200 on either net, only the cumulative sum does. We have not
+traced the two nets or their drivers, and ``check_antennas`` passed the
+same database.
+
 Results
 -------
 
@@ -632,5 +718,6 @@ Open items
 * OpenROAD's abstract of the partition carries no antenna values, so
   top-level nets into the partitions' pins may break the antenna rule in
   the merged GDS while ``check_antennas`` passes. No diodes are placed at
-  the partitions' pins yet, and no stricter antenna deck has been run.
+  the partitions' pins yet. The stricter antenna check fails the
+  partition's own GDS on two nets into SRAM1 (Stricter antenna check).
 * Density is not checked at either level.

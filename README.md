@@ -87,6 +87,7 @@ pass), with the same commands as `scripts/signoff.sh`.
 | Clock arrival table (`scripts/clock_table.tcl`) | written, 61 points |
 | Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss**: setup -0.562 ns in func at slow (the partition's element 3 window registers); hold in shift at every corner (-0.177 ns at fast, AXI inputs); func hold met at every corner |
 | Bad-input cases of flat timing and of the chain tracer | pass (each bad input failed) |
+| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | not yet run on this pass. On the partition's GDS alone it fails on two nets into SRAM1, with ratios of 241.6 and 218.8 against 200 (Implementation flow, Stricter antenna check) |
 
 ## Tools
 
@@ -101,10 +102,10 @@ shrink the layout pictures for `runs/images/`.
 
 | Command | Work |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, and `signoff run --early` on both levels |
+| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), and `signoff run --early` on both levels |
 | `make all` | both levels to GDS, the partition's views and the hand-off views (about 2 h 20 min on this machine in the second pass, most of it the partition's global route, detailed route and ECO stage) |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
-| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test, the stricter antenna deck on the top's GDS) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
 | `scripts/fit_wire_rc.py DEF SPEF` | fits per-layer wire RC to an extraction (run record "Wire RC fitted to extraction") |
 | `python3 model/make_cases.py` | regenerates the bench's cases in `tests/cases/` |
@@ -118,10 +119,10 @@ shrink the layout pictures for `runs/images/`.
 | `rtl/` | SystemVerilog: `partition/`, `top/`, and `common/` wrappers of SRAMs, clock cells and synchronizers |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, case generator and accuracy check |
-| `tests/` | generated cases, the LANES test, the floorplan check's bad input |
+| `tests/` | generated cases, the LANES test, the bad inputs of the project's checks |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | the Tcl flow library and each level's setup, floorplan, grid and clock files |
 | `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, design review, constraints, flow, model and verification notes |
 | `runs/` | run table and run records |
-| `scripts/` | CI and sign-off scripts, floorplan check, scan stitching, scan shift simulation, four-state reset check, clock target and arrival-table scripts, flat timing |
+| `scripts/` | CI and sign-off scripts, floorplan check, scan stitching, scan shift simulation, four-state reset check, clock target and arrival-table scripts, flat timing, stricter antenna check |
