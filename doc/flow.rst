@@ -586,8 +586,8 @@ follows:
 * Any marker fails. We allow no tolerance over the kit's limits.
 * It also fails on a time-out, a non-zero exit, an error line in KLayout's
   output, a missing or unreadable report, and a report without all 31
-  rules. KLayout exits with 0 when the deck raises an error or cannot
-  write the report, so its output is searched as well.
+  rules. KLayout exits with 0 when it cannot write the report, so its
+  output is searched as well.
 
 ``make signoff`` runs the check on ``build/mbf_top/final.gds`` into
 ``build/signoff/antenna_strict``. ``make antenna-selftest``, which CI runs

@@ -15,7 +15,7 @@ gds=$(realpath "$1")
 topcell=$2
 mkdir -p "$3" || fail "cannot make $3"
 out=$(realpath "$3")
-decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck in $decks"
 
 # STRICT DECK
@@ -43,8 +43,8 @@ for edit in "${edits[@]}"; do
 done
 
 # KLAYOUT
-# KLayout exits 0 even when the deck raises or the report cannot be
-# written, so its log is searched for errors as well.
+# KLayout exits with 0 when it cannot write the report, so its output is
+# searched for errors as well.
 threads=${THREADS:-2}
 start=$SECONDS
 timeout "${ANTENNA_TIMEOUT:-14400}" klayout -b -r "$deck" \
