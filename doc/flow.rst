@@ -637,6 +637,45 @@ layer reaches 200 on either net, only the cumulative sum does. We have not
 traced the two nets or their drivers, and ``check_antennas`` passed the
 same database.
 
+On the top's routed GDS of the second pass, the check took 1,545 s and
+3.8 GB, again on one core. It failed with 340 markers, 84 on each rule
+from ``Ant.b_Metal4`` to ``Ant.b_TopMetal2`` and the partition's four on
+``Ant.b_Metal3``. Beside the two nets above, which count once for the
+partition cell, they are the two gates of each of 40 nets that enter a
+partition through its south edge. Their gates lie 8 to 22 um inside the
+partition, and a large share of each ratio is Metal4. Up to Metal4 no
+diffusion of more than 0.16 um2 joins these nets, so the top's driver
+most likely reaches them on Metal5 or TopMetal1 only. This is the case
+that the kit's deck, by its text, lets pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - Nets over 200
+     - Of them over 220
+     - Worst ratio
+   * - ``u_partition0``
+     - 3
+     - 3
+     - 256.0
+   * - ``u_partition1``
+     - 3
+     - 3
+     - 452.0
+   * - ``u_partition2``
+     - 17
+     - 15
+     - 406.5
+   * - ``u_partition3``
+     - 17
+     - 14
+     - 274.8
+
+Both levels passed ``check_antennas`` in sign-off. We have not traced the
+nets by name, and no diode or routing change has been tried yet.
+
 Results
 -------
 
@@ -718,6 +757,7 @@ Open items
 * OpenROAD's abstract of the partition carries no antenna values, so
   top-level nets into the partitions' pins may break the antenna rule in
   the merged GDS while ``check_antennas`` passes. No diodes are placed at
-  the partitions' pins yet. The stricter antenna check fails the
-  partition's own GDS on two nets into SRAM1 (Stricter antenna check).
+  the partitions' pins yet. The stricter antenna check fails the top's
+  GDS on 40 such nets (worst ratio 452.0 against 200) and on two nets
+  into SRAM1 inside the partition (Stricter antenna check).
 * Density is not checked at either level.

@@ -87,7 +87,7 @@ pass), with the same commands as `scripts/signoff.sh`.
 | Clock arrival table (`scripts/clock_table.tcl`) | written, 61 points |
 | Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss**: setup -0.562 ns in func at slow (the partition's element 3 window registers); hold in shift at every corner (-0.177 ns at fast, AXI inputs); func hold met at every corner |
 | Bad-input cases of flat timing and of the chain tracer | pass (each bad input failed) |
-| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | not yet run on this pass. On the partition's GDS alone it fails on two nets into SRAM1, with ratios of 241.6 and 218.8 against 200 (Implementation flow, Stricter antenna check) |
+| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | **miss**: 40 nets into the partitions' south pins over 200, worst 452.0 in `u_partition1`, reached by the top's driver on Metal5 or TopMetal1 only, and two nets into the partition's SRAM1 (241.6 and 218.8). Run by hand on the second pass's GDS, 1,545 s (Implementation flow, Stricter antenna check) |
 
 ## Tools
 
