@@ -46,4 +46,5 @@ report_tree_slack $out/reports/cts_repair.txt placed
 
 # REPORTS
 report_clock_tree_figures $out/reports/cts.txt
+report_clock_sinks $out/reports/cts.txt $clock_port
 write_db $out/4_cts.odb

@@ -32,7 +32,10 @@ proc pin_point {iterm} {
 # router does not find (capacity 0, overflow 1 on the straight path). The
 # loads of every other band move behind a buffer of their own in that band,
 # just east of the column, so that each piece routes as an L.
-set buffer_master [[ord::get_db] findMaster [lindex $min_buffer 0]]
+# The buffers drive routes of up to the band's width along the column's
+# edge, which sign-off found over the slew limit behind the smallest
+# buffer (3.12 ns at the slow corner in the second pass).
+set buffer_master [[ord::get_db] findMaster $detour_buffer]
 set split_nets 0
 set detour_buffers 0
 foreach net [[block] getNets] {
@@ -94,8 +97,8 @@ foreach net [[block] getNets] {
     set name "detour_[$net getId]_$band"
     set buffer [odb::dbInst_create [block] $buffer_master $name]
     set output [odb::dbNet_create [block] "${name}_net"]
-    [$buffer findITerm [lindex $min_buffer 1]] connect $net
-    [$buffer findITerm [lindex $min_buffer 2]] connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
     foreach entry $moved {
       set iterm [lindex $entry 0]
       $iterm disconnect

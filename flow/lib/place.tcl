@@ -65,6 +65,10 @@ if {[info exists region_groups]} {
   }
 }
 
+if {[info exists read_flops_at_pins] && $read_flops_at_pins} {
+  source flow/lib/read_flops.tcl
+}
+
 # SCAN CHAINS
 # Stitched by location once the flops have their places.
 if {[info exists scan_chain_ports]} {

@@ -1,16 +1,37 @@
 # SPLIT OF THE CORE
+# The core is cut across at the middles between the SRAMs that
+# region_cuts names (0 is the gap above the lowest SRAM), and the sides of
+# region_sides take the slabs from the bottom up.
 set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [macro_instances]]
 if {[llength $macros] != 4} {
   error "regions: expected 4 SRAMs, found [llength $macros]"
 }
 set core [[block] getCoreArea]
 set row_pitch [dbu $row_height]
-set stack_low [[[lindex $macros 1] getBBox] yMax]
-set stack_high [[[lindex $macros 2] getBBox] yMin]
-set split_y [expr {[$core yMin] + round(double(($stack_low + $stack_high) / 2 - [$core yMin]) / $row_pitch) * $row_pitch}]
-set region_boxes [dict create \
-  south [list [$core xMin] [$core yMin] [$core xMax] $split_y] \
-  north [list [$core xMin] $split_y [$core xMax] [$core yMax]]]
+set edges [list [$core yMin]]
+foreach cut $region_cuts {
+  set low [[[lindex $macros $cut] getBBox] yMax]
+  set high [[[lindex $macros [expr {$cut + 1}]] getBBox] yMin]
+  lappend edges [expr {[$core yMin] + round(double(($low + $high) / 2 - [$core yMin]) / $row_pitch) * $row_pitch}]
+}
+lappend edges [$core yMax]
+set side_names [dict keys $region_sides]
+if {[llength $side_names] != [llength $edges] - 1} {
+  error "regions: [llength $side_names] sides for [expr {[llength $edges] - 1}] slabs"
+}
+set region_boxes [dict create]
+foreach side $side_names low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  dict set region_boxes $side [list [$core xMin] $low [$core xMax] $high]
+}
+
+proc side_of_y {y} {
+  foreach {side box} $::region_boxes {
+    if {$y < [lindex $box 3]} {
+      return $side
+    }
+  }
+  return [lindex $::side_names end]
+}
 
 # SEEDS
 # The netlist is flat, so only flops and kept cells carry their unit's
@@ -48,7 +69,7 @@ foreach inst [[block] getInsts] {
       continue
     }
     foreach bterm [$net getBTerms] {
-      set label($id) [expr {[[$bterm getBBox] yMin] < $split_y ? "south" : "north"}]
+      set label($id) [side_of_y [[$bterm getBBox] yMin]]
     }
   }
   if {[info exists label($id)]} {
@@ -85,12 +106,18 @@ proc neighbour_cells {inst} {
 }
 
 proc majority {sides} {
-  set south [llength [lsearch -all -exact $sides south]]
-  set north [llength [lsearch -all -exact $sides north]]
-  if {$south == $north} {
-    return tie
+  set best tie
+  set best_count 0
+  foreach side $::side_names {
+    set count [llength [lsearch -all -exact $sides $side]]
+    if {$count > $best_count} {
+      set best $side
+      set best_count $count
+    } elseif {$count == $best_count && $count > 0} {
+      set best tie
+    }
   }
-  return [expr {$south > $north ? "south" : "north"}]
+  return $best
 }
 
 set waves 0
@@ -98,7 +125,7 @@ while {[llength $frontier] > 0} {
   incr waves
   array unset votes
   foreach id $frontier {
-    if {$label($id) ni {south north}} {
+    if {$label($id) ni $side_names} {
       continue
     }
     foreach other [neighbour_cells $cell_of($id)] {
@@ -115,14 +142,14 @@ while {[llength $frontier] > 0} {
 }
 
 # A tie is settled by all neighbours once the walk is done. Cells still
-# tied or never reached (tie cells, cells only on broadcast nets) go south,
-# where the reset and load bus enter.
+# tied or never reached (tie cells, cells only on broadcast nets) go to the
+# lowest side, where the reset and load bus enter.
 set ties 0
 set unreached 0
 foreach id [array names cell_of] {
   if {![info exists label($id)]} {
     incr unreached
-    set label($id) south
+    set label($id) [lindex $side_names 0]
   } elseif {$label($id) eq "tie"} {
     incr ties
     set sides {}
@@ -133,14 +160,68 @@ foreach id [array names cell_of] {
     }
     set label($id) [majority $sides]
     if {$label($id) eq "tie"} {
-      set label($id) south
+      set label($id) [lindex $side_names 0]
     }
   }
 }
 
+# BALANCED CUTS
+# Each cut moves within its gap between SRAMs, clear of their halos, so
+# that the sides on either side of it fill their free area alike.
+proc free_area {y_low y_high} {
+  set core [[block] getCoreArea]
+  set area [expr {double($y_high - $y_low) * ([$core xMax] - [$core xMin])}]
+  set halo [dbu $::macro_halo]
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    set low [expr {max($y_low, [$box yMin] - $halo)}]
+    set high [expr {min($y_high, [$box yMax] + $halo)}]
+    if {$high > $low} {
+      set area [expr {$area - double($high - $low) * ([$box getDX] + 2 * $halo)}]
+    }
+  }
+  return $area
+}
+array unset side_area
+foreach side $side_names {
+  set side_area($side) 0.0
+}
+foreach id [array names label] {
+  set inst $cell_of($id)
+  if {$label($id) in $side_names && ![$inst isFixed]} {
+    set master [$inst getMaster]
+    set side_area($label($id)) [expr {$side_area($label($id)) + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach cut $region_cuts index [lsearch -all $region_cuts *] {
+    set edge [expr {$index + 1}]
+    set low_side [lindex $side_names $index]
+    set high_side [lindex $side_names $edge]
+    set y_min [expr {[[[lindex $macros $cut] getBBox] yMax] + [dbu $macro_halo]}]
+    set y_max [expr {[[[lindex $macros [expr {$cut + 1}]] getBBox] yMin] - [dbu $macro_halo]}]
+    set bottom [lindex $edges $index]
+    set top [lindex $edges [expr {$edge + 1}]]
+    set best [lindex $edges $edge]
+    set best_error Inf
+    for {set y $y_min} {$y <= $y_max} {incr y $row_pitch} {
+      set low_fill [expr {$side_area($low_side) / max(1.0, [free_area $bottom $y])}]
+      set high_fill [expr {$side_area($high_side) / max(1.0, [free_area $y $top])}]
+      if {abs($low_fill - $high_fill) < $best_error} {
+        set best_error [expr {abs($low_fill - $high_fill)}]
+        set best $y
+      }
+    }
+    lset edges $edge [expr {[$core yMin] + round(double($best - [$core yMin]) / $row_pitch) * $row_pitch}]
+  }
+}
+foreach side $side_names low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  dict set region_boxes $side [list [$core xMin] $low [$core xMax] $high]
+}
+
 # REGIONS
 # gpl keeps a group's cells inside its region and sees only the fixed cells
-# of that group and the blockages, so each SRAM joins the group of its half
+# of that group and the blockages, so each SRAM joins the group of its side
 # and its halo is blocked while global placement runs. Without the halo a
 # cell could be left in the 6 um gap between SRAM1 and SRAM2, where the
 # legalizer finds no row within reach (DPL-0036).
@@ -162,7 +243,7 @@ foreach inst $macros {
   }
 }
 set handle [open $out/reports/place_regions.txt w]
-puts $handle [format "%-8s %-20s %8s %8s %12s" region "y um" flops cells "cells um2"]
+puts $handle [format "%-8s %-20s %8s %8s %12s %8s" region "y um" flops cells "cells um2" fill]
 foreach {side box} $region_boxes {
   set region [odb::dbRegion_create [block] $side]
   $region setRegionType INCLUSIVE
@@ -188,8 +269,9 @@ foreach {side box} $region_boxes {
     set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
   lassign $box x_low y_low x_high y_high
-  puts $handle [format "%-8s %-20s %8d %8d %12.0f" $side \
-    "[format %.1f [microns $y_low]] to [format %.1f [microns $y_high]]" $flops $cells $area]
+  puts $handle [format "%-8s %-20s %8d %8d %12.0f %7.1f%%" $side \
+    "[format %.1f [microns $y_low]] to [format %.1f [microns $y_high]]" $flops $cells $area \
+    [expr {100.0 * $area / [microns [microns [free_area $y_low $y_high]]]}]]
 }
 puts $handle "$ties ties settled afterwards, $unreached cells not reached, $waves waves"
 close $handle

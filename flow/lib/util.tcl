@@ -558,3 +558,52 @@ proc report_clock_tree_figures {file} {
   tee -quiet -append -file $file {report_checks -path_delay min -group_path_count 5 -format end}
   tee -quiet -append -file $file {report_checks -path_delay max -group_path_count 5 -format end}
 }
+
+# Clock arrival at every sink of a clock (flop clock pins and macro clock
+# pins), late, at the loaded corner: count, minimum, percentiles, maximum.
+proc clock_sink_arrivals {clock_name} {
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK} || [$iterm getNet] eq "NULL"
+          || [string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF"} {
+        continue
+      }
+      lappend arrivals [list $arrival [$inst getName] [[$inst getMaster] isBlock]]
+    }
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc report_clock_sinks {file clock_name} {
+  set arrivals [clock_sink_arrivals $clock_name]
+  set count [llength $arrivals]
+  set handle [open $file a]
+  if {$count == 0} {
+    puts $handle "$clock_name sinks: none found"
+    close $handle
+    return
+  }
+  set figures {}
+  foreach fraction {0.0 0.01 0.5 0.99 1.0} {
+    set index [expr {min($count - 1, int($fraction * ($count - 1) + 0.5))}]
+    lappend figures [format %.3f [lindex $arrivals $index 0]]
+  }
+  puts $handle [format "%s sinks %d, arrival min / 1%% / median / 99%% / max ns: %s, spread %.3f ns" \
+    $clock_name $count [join $figures " / "] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+  foreach item [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
+    puts $handle [format "  %.3f %s" [lindex $item 0] [lindex $item 1]]
+  }
+  foreach item $arrivals {
+    if {[lindex $item 2]} {
+      puts $handle [format "  macro %.3f %s" [lindex $item 0] [lindex $item 1]]
+    }
+  }
+  close $handle
+}
+

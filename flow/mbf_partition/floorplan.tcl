@@ -8,35 +8,19 @@ if {$sram_count != 4} {
 }
 
 # CORE
-# Four partitions in a row, with the top's port band and south strip, make
-# the block's 3.5:1 outline when each partition is about square. The width
-# is a whole number of strap pitches less the top's channel, so that the
-# top's TopMetal1 straps fall on this block's in every instance. It starts
-# at the SRAM, its halo and the narrowest logic column, and grows a pitch
-# at a time while the die comes nearer to square. The height gives the free
-# area that holds the synthesized cells at the target utilization, with
-# every SRAM and its halo taken out.
+# The outline is fixed at the figures that 52% utilization gave for the
+# frozen RTL. Its width is a whole number of strap pitches less the top's
+# channel, so that the top's TopMetal1 straps fall on this block's in
+# every instance.
+lassign $die_size die_width die_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set blocked [expr {($sram_width + $macro_halo) * (4 * $sram_height + $sram_stack_gap + 6 * $macro_halo)}]
-set needed [expr {$synth_area / $core_utilization + $blocked}]
-set minimum_width [expr {$sram_width + $macro_halo + $logic_column_width + 2 * $margin_x}]
-set pitches [expr {int(ceil(($minimum_width + $partition_channel) / $strap_pitch))}]
-set best_aspect Inf
-while 1 {
-  set width [expr {$pitches * $strap_pitch - $partition_channel}]
-  set height [expr {ceil($needed / ($width - 2 * $margin_x) / $row_height) * $row_height}]
-  set aspect [expr {abs(log($width / ($height + 2 * $margin_y)))}]
-  if {$aspect >= $best_aspect} {
-    break
-  }
-  set best_aspect $aspect
-  set die_width $width
-  set core_height $height
-  incr pitches
+set pitches [expr {($die_width + $partition_channel) / $strap_pitch}]
+if {abs($pitches - round($pitches)) > 1e-6} {
+  error "die width $die_width um is not a whole number of $strap_pitch um pitches less $partition_channel um"
 }
 set core_width [expr {$die_width - 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
 initialize_core $die_width $die_height $margin_x $margin_y
 
 # BANDS

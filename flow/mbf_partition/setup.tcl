@@ -8,10 +8,12 @@ set clock_period_ns 7.5
 set blackbox_modules {}
 
 # FLOORPLAN
+# Outline at 52% utilization for the frozen RTL (Specification, Outline at
+# 52% utilization)
+set die_size {1362.24 1304.10}
 set core_utilization 0.52
 set utilization_tolerance 0.03
 set core_margin 4.8
-set logic_column_width 360.0  ;# narrowest
 set partition_channel 20.16
 set macro_halo 10.0
 set sram_stack_gap 6.0
@@ -21,21 +23,33 @@ set sram_orientations {MX R0 MX R0}
 # PLACEMENT
 set place_density 0.62
 set column_detours 1
+set detour_buffer sg13g2_buf_4
 set band_names {south "band A" gap "band B" north}
 
+# READ REGISTERS
+# Moved to their SRAM output pins after global placement
+# (flow/lib/read_flops.tcl)
+set read_flops_at_pins 1
+
 # PLACEMENT REGIONS
-# For global placement the core is split at the middle of the SRAM1 and
-# SRAM2 stack. Subaperture 0 and the south band's units go south,
-# subaperture 1 and the capture units north. At LANES 7 lane 3 serves
-# elements 15 to 19, so it goes north with most of its elements and returns
-# element 15's product south. An indexed unit in no range stops the stage.
-# The regions met setup after the tree but global route did not converge
-# on them (runs/partition_regions.rst), so the first full pass places
-# without them.
-set placement_regions 0
+# For global placement the core is cut into four slabs, at the middles of
+# band A, the SRAM1 and SRAM2 stack and band B. Each slab holds one SRAM,
+# the elements it serves and the lanes that serve most of them. Element
+# 15 goes with its lane above the stack (at LANES 7 lane 3 serves elements
+# 15 to 19), and the subaperture sums go there too. The other cells take
+# the slab of most of their neighbours. An indexed unit in no range stops
+# the stage. Two halves cut at the stack
+# met setup after the tree but did not converge in global route
+# (runs/partition_regions.rst); the slabs keep each element's window,
+# state and window position by its SRAM, which free placement spread over
+# up to 300 um.
+set placement_regions 1
+set region_cuts {0 1 2}
 set region_sides {
-  south {g_element {0 15} g_memory {0 1} g_lane {0 2} u_sum {} u_reset_sync {}}
-  north {g_element {16 31} g_memory {2 3} g_lane {3 6} u_capture {}}
+  slab0 {g_element {0 7} g_memory {0 0} g_lane {0 1} u_reset_sync {}}
+  slab1 {g_element {8 14} g_memory {1 1} g_lane {2 2}}
+  slab2 {g_element {15 23} g_memory {2 2} g_lane {3 4} u_sum {}}
+  slab3 {g_element {24 31} g_memory {3 3} g_lane {5 6} u_capture {}}
 }
 set region_walk_fanout 24
 
@@ -46,9 +60,21 @@ set repair_tns_percent 100
 set rebuffer_chain_limit 8
 
 # CLOCK TREE
-# The tree starts at the clock pin. adc_clk clocks no flop here, and its
-# feed-through stays as fixed at placement.
-set clock_tree_flags [concat $clock_tree_flags {-clk_nets core_clk}]
+# A planned trunk from the clock pin to taps in each area, the tree builder
+# below each tap, and delay cells ahead of the early taps (clock.tcl). The
+# tree builder's repeaters stand 200 um apart: at 100 um the tree was
+# 12 to 13 cells deep and 0.32 ns later at the same spread.
+set tree_settings {
+  root_cell sg13g2_buf_16
+  area_cell sg13g2_buf_16
+  tap_cell sg13g2_buf_16
+  tap_sinks 400
+  delay_estimates {sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_1 0.10 sg13g2_buf_16 0.06}
+  balance_tolerance_ns 0.03
+  balance_rounds 5
+  delay_cell_limit 8
+}
+set clock_tree_flags [string map {"-distance_between_buffers 100" "-distance_between_buffers 200"} $clock_tree_flags]
 
 # SCAN
 # Chain k runs from scan_in[k] to scan_out[k].
@@ -62,6 +88,7 @@ set feedthrough_clock adc_clk
 set pin_layer_vertical Metal4
 
 # ROUTING
+set pin_diodes ports
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set supply_pin_layer TopMetal1
@@ -71,6 +98,9 @@ set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 76.8
 set strap_offset 13.6
+set logic_strap_width 1.2
+set logic_strap_pitch 75.6
+set logic_strap_offset 39.69
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
