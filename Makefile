@@ -57,21 +57,22 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/floorplan.log flow/lib/floorplan.tcl > build/$(1)/floorplan.stdout 2>&1,floorplan)
 
 build/$(1)/stamps/place: STAMP_VALUES = $(3)
-build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/regions.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+build/$(1)/stamps/place: build/$(1)/2_floorplan.odb $(3) $(4) $(FLOW_LIB) flow/lib/place.tcl flow/lib/regions.tcl flow/lib/read_flops.tcl flow/lib/detour.tcl flow/lib/layout_image.py scripts/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/place.log flow/lib/place.tcl > build/$(1)/place.stdout 2>&1,place)
 
 build/$(1)/stamps/cts: STAMP_VALUES = $(3)
-build/$(1)/stamps/cts: build/$(1)/3_place.odb $(3) $(4) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+build/$(1)/stamps/cts: build/$(1)/3_place.odb $(3) $(4) $(FLOW_LIB) flow/lib/cts.tcl flow/lib/shift_hold.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
-	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/cts.log flow/lib/cts.tcl > build/$(1)/cts.stdout 2>&1,cts)
+	$$(call timed,$(1),LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/cts.log flow/lib/cts.tcl > build/$(1)/cts.stdout 2>&1 && \
+	  LEVEL=$(1) SDC=$(3) openroad -no_init -exit -log build/$(1)/shift_hold.log flow/lib/shift_hold.tcl > build/$(1)/shift_hold.stdout 2>&1,cts)
 
 build/$(1)/stamps/grt: STAMP_VALUES = $(3)
-build/$(1)/stamps/grt: build/$(1)/4_cts.odb $(3) $(4) $(FLOW_LIB) flow/lib/grt.tcl flow/$(1)/setup.tcl FORCE
+build/$(1)/stamps/grt: build/$(1)/4_cts.odb $(3) $(4) $(FLOW_LIB) flow/lib/grt.tcl flow/lib/diodes.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 build/$(1)/5_grt.odb: build/$(1)/stamps/grt

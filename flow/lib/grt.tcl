@@ -25,6 +25,10 @@ foreach {layer adjustment} $layer_adjustments {
   }
 }
 
+if {[info exists pin_diodes]} {
+  source flow/lib/diodes.tcl
+}
+
 # GLOBAL ROUTE
 # A few gcells may stay over capacity after the router's own iterations
 # (the partition's south-east corner of the SRAM column, where the south

@@ -44,6 +44,7 @@ set clock_tree_flags {-sink_clustering_enable -sink_clustering_size 8 -sink_clus
 # and a smaller hold margin left nothing at sign-off.
 set tree_setup_margin 0.1
 set hold_margin 0.05
+set shift_hold_margin 0.08
 
 # WIRE PARASITICS
 # Sign-off extracts each corner with the kit's rules and scales their

@@ -14,6 +14,9 @@ set blackbox_modules {mbf_partition}
 set blackbox_macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # FLOORPLAN
+# Outline at 52% utilization for the frozen RTL (Specification, Outline at
+# 52% utilization)
+set die_size {5549.76 1576.26}
 set core_utilization 0.52
 set core_margin 4.8
 set side_margin 20.16
@@ -48,6 +51,7 @@ set repair_tns_percent 100
 set rebuffer_chain_limit 8
 
 # ROUTING
+set pin_diodes partitions
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal1
