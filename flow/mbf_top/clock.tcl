@@ -44,7 +44,7 @@ set ::trunk_settings {
   tap_cell sg13g2_buf_8
   delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   control_clock_port ctl_clk
-  adc_offset_ns 1.3
+  adc_offset_ns 2.2
   balance_tolerance_ns 0.06
   delay_cell_limit 12
 }
@@ -223,6 +223,27 @@ proc build_trunks {} {
   set clock_pin [$datapath_gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $datapath_net
+
+  # ENABLE FLOPS
+  # Each gate's enable flop is clocked from the gate's own clock net and
+  # stands beside the gate. On the ungated tree these flops sat at its far
+  # ends, and their clock pins missed the slew limit (404 ps at the typical
+  # corner in the second pass).
+  foreach gate [concat $gates [list $datapath_gate]] {
+    set enable_flop [driver_instance [[$gate findITerm GATE] getNet]]
+    while {$enable_flop ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$enable_flop getMaster] getName]]} {
+      set enable_flop [driver_instance [[$enable_flop findITerm A] getNet]]
+    }
+    if {$enable_flop eq "NULL" || ![[$enable_flop getMaster] isSequential]} {
+      error "no enable flop drives [$gate getName]/GATE"
+    }
+    set clock_pin [$enable_flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] x y
+    $enable_flop setLocation [expr {$x - [dbu 12.0]}] $y
+    $enable_flop setPlacementStatus PLACED
+  }
 
   # The ungated registers lie around the sequencer and the table port in
   # the west half. Their tree hangs on the root run at the repeater
@@ -454,9 +475,13 @@ proc balance_trees {} {
   }
 
   # ADC_CLK OFFSET
-  # Delay ahead of the adc_clk flop moves all four outputs alike. With
-  # both corners loaded the generated clock's latency reads about 0.1 ns
-  # short, so the slow corner alone gives an offset near 1.4 ns.
+  # Delay ahead of the adc_clk flop moves all four outputs alike. The
+  # target is the estimate at placement, which sign-off's extracted
+  # figure at the slow corner came in about 1.0 ns under in the second
+  # pass (1.31 ns estimated, 0.22 to 0.32 ns signed off), while the fast
+  # corner read 0.20 to 0.24 ns before the leaf edge. The delay cells
+  # shrink to about half at the fast corner, so 0.9 ns more at the slow
+  # one puts both corners inside the window.
   set adc_net [output_net [[block] findInst core_trunk_adc_tap]]
   set error [add_delay $adc_net [trunk_setting adc_offset_ns] adc_offset core_trunk_adc]
   lappend report [format "%-10s offset target %.2f ns  error %+.3f ns" adc_clk [trunk_setting adc_offset_ns] $error]

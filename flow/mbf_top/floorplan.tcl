@@ -19,21 +19,22 @@ set table_width [microns [[$table getMaster] getWidth]]
 set table_height [microns [[$table getMaster] getHeight]]
 
 # OUTLINE
-# The partitions fix the width. The south strip holds the beam table with
-# a logic band above its pins, and grows when the top's own cells need
-# more room at the target utilization.
+# The outline is fixed at the figures that 52% utilization gave for the
+# frozen RTL. The partitions fill its width, and the south strip holding
+# the beam table takes what the partitions and the port band leave.
+lassign $die_size die_width die_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {2 * $side_margin + 4 * $partition_width + 3 * $partition_channel}]
+set row_width [expr {2 * $side_margin + 4 * $partition_width + 3 * $partition_channel}]
+if {abs($row_width - $die_width) > 0.005} {
+  error "four partitions and their channels need $row_width um, the outline is $die_width um wide"
+}
 set core_width [expr {$die_width - 2 * $margin_x}]
-set other_free [expr {$core_width * $port_band_height + 3 * ($partition_channel - 2 * $macro_halo) * $partition_height}]
-set table_blocked [expr {($table_width + 2 * $macro_halo) * ($table_height + $macro_halo)}]
-set strip_by_area [expr {($synth_area / $core_utilization - $other_free + $table_blocked) / $core_width}]
-set strip_height [expr {max($table_height + $macro_halo + $minimum_strip_logic, $strip_by_area)}]
-set strip_height [expr {ceil($strip_height / $row_height) * $row_height}]
-set core_height [expr {$strip_height + $partition_height + $port_band_height}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+set strip_height [expr {$core_height - $partition_height - $port_band_height}]
+if {$strip_height < $table_height + $macro_halo + $minimum_strip_logic} {
+  error "the south strip is $strip_height um, the beam table and its logic band need [expr {$table_height + $macro_halo + $minimum_strip_logic}] um"
+}
 set_block_figure strip_height $strip_height
 initialize_core $die_width $die_height $margin_x $margin_y
 
@@ -106,6 +107,36 @@ foreach name $east index [lsearch -all $east *] {
   place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -pin_size [lreverse $pin_size] -force_to_die_boundary
 }
 
+# SCAN PORTS OF THE PARTITIONS
+# Chains 2p and 2p+1 run through partition p. Their ports stand on the
+# south edge straight below the partition's own scan pins, or beside the
+# beam table where it lies between, so that the scan inputs' budget is
+# not spent crossing the block.
+set table_low [expr {$x_table - 2 * $macro_halo}]
+set table_high [expr {$x_table + $table_width + 2 * $macro_halo}]
+set scan_xs {}
+set index 0
+foreach inst $partitions {
+  set origin_x [microns [lindex [$inst getOrigin] 0]]
+  foreach kind {scan_in scan_out} kind_index {0 1} {
+    foreach chain {0 1} {
+      set slot [expr {2 * $kind_index + $chain}]
+      set name "$kind\[$chain\]"
+      set box [[$partition findMTerm $name] getBBox]
+      set x [expr {$origin_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      if {$x > $table_low && $x < $table_high} {
+        set x [expr {$x - $table_low < $table_high - $x ? $table_low - 5.0 * $slot : $table_high + 5.0 * $slot}]
+      }
+      set top_name "$kind\[[expr {2 * $index + $chain}]\]"
+      set x [snap $x $site_width]
+      lappend scan_xs $x
+      place_pin -pin_name $top_name -layer $pin_layer_vertical -location [list [snap $x $site_width] 0] -pin_size $pin_size -force_to_die_boundary
+      set south [lsearch -all -inline -not -exact $south $top_name]
+    }
+  }
+  incr index
+}
+
 # core_clk enters at the west end. The other south pins, with ctl_clk
 # beside the AXI pins, spread over the west part of the strip, where the
 # clock root, the AXI slave and the registers sit.
@@ -117,5 +148,10 @@ set x_high [expr {$x_table - 10.0}]
 set step [expr {($x_high - $x_low) / max(1, [llength $south] - 1)}]
 foreach name $south index [lsearch -all $south *] {
   set x [snap [expr {$x_low + $index * $step}] $site_width]
+  foreach scan_x $scan_xs {
+    if {abs($x - $scan_x) < 1.0} {
+      set x [expr {$x + 3 * $site_width}]
+    }
+  }
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
 }
