@@ -36,9 +36,9 @@ Stages
      - ``3_place.odb``, ``3_place.def``, ``reports/place*.txt``,
        ``reports/place*.png``
      - fixed clock cells (``clock.tcl``), port buffers, placement regions
-       on either side of the SRAM1 and SRAM2 stack where the level sets
-       ``placement_regions`` (off in the partition since their global
-       route did not converge), global placement,
+       where the level sets ``placement_regions`` (the partition's four
+       slabs, one for each SRAM), global placement, each SRAM's read
+       register moved to the SRAM's output pins,
        scan chains stitched, nets across the SRAM column split,
        ``repair_design``, a tie cell for every constant load, detailed
        placement, ``repair_timing``, removal of long rebuffer chains,
@@ -49,10 +49,12 @@ Stages
      - the level's clock structure (``clock.tcl``) and the clock tree,
        legalization, the SDC read again with propagated clocks, setup and
        then hold repair with the slow and fast Liberty loaded, detailed
-       placement
+       placement; then, in a session of its own (``shift_hold.tcl``), hold
+       repair in ``shift`` with the shift mode's budgets
    * - grt
      - ``5_grt.odb``, ``reports/grt*``
-     - layer adjustments, global route, slew, capacitance, setup and hold
+     - layer adjustments, antenna diodes on the nets that cross a hardened
+       block's edge (``diodes.tcl``), global route, slew, capacitance, setup and hold
        repair on global-route parasitics with incremental rerouting,
        antenna repair, timing at both corners
    * - drt
@@ -340,8 +342,10 @@ router does not find that detour on its own. Every gcell on the straight
 path then has a capacity of 0 and an overflow of 1. In the partition the
 place stage therefore splits such nets right after global placement
 (``flow/lib/detour.tcl``, on when ``column_detours`` is set). The loads of
-each band other than the driver's move behind an ``sg13g2_buf_1`` of
-their own, placed in that band just east of the column, so that each piece
+each band other than the driver's move behind an ``sg13g2_buf_4`` of
+their own (``detour_buffer``; the smallest buffer left 3.12 ns of slew on
+its routed detour in the second pass), placed in that band just east of
+the column, so that each piece
 routes as an L through the logic column. A point's band is the number of
 SRAMs whose middle lies below it, so an SRAM pin counts in the band that
 its pin row faces. Clock nets, tie nets and fixed cells are left alone.
@@ -471,12 +475,30 @@ regional gates are to be built there. Without it, the stage runs
      - 60 um
      - keeps leaf nets short
    * - ``-distance_between_buffers``
-     - 100 um
-     - buffers the long branches from the mid-edge pin
+     - 100 um, 200 um in the partition
+     - buffers the long branches; at 100 um the partition's stock tree was
+       12 to 13 cells deep, at 200 um 8 to 9, 0.32 ns earlier at the same
+       spread
    * - ``-clk_nets``
-     - ``core_clk``
-     - partition only. ``adc_clk`` clocks no flop, and its feed-through
-       stays where the place stage fixed it.
+     - the tap nets
+     - set by each level's ``build_clock_tree``, so that the planned
+       trunk keeps its cells and the partition's ``adc_clk`` feed-through
+       stays where the place stage fixed it
+
+Both levels define ``build_clock_tree``. The partition's plants a root
+buffer at the ``core_clk`` pin, one cell for each sink area (the four west
+bands between the SRAMs and the logic column), and taps of about 400
+sinks each, found by a few rounds of nearest-centre grouping
+(``tree_settings`` in the partition's ``setup.tcl``). The tree builder
+works below the taps only. Delay cells (``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_1`` or ``sg13g2_buf_16``, by the estimated shortfall) then go
+ahead of each early tap and each SRAM clock pin until every tap's mean
+arrival and every SRAM pin is within 0.03 ns of the latest tap.
+``reports/cts_taps.txt`` gives each tap's sinks and mean arrival before
+and after, and ``reports/cts.txt`` the arrival at every sink (minimum,
+1%, median, 99%, maximum). The top's builds the trunks described in the
+specification (Clocking) and clocks each regional gate's enable flop from
+the gate's own clock net.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
 every clock is propagated and the port budgets follow the tree. With slow
@@ -496,8 +518,29 @@ legalized again. ``reports/cts_repair.txt`` gives setup and hold slack,
 cells and area after each step, and ``reports/cts.txt`` the tree's size
 and skew.
 
+The flow's repair works in ``func``, with ``scan_en`` free. Sign-off times
+``shift`` with its own port budgets, which leave the AXI and scan inputs
+less hold room, and the second pass missed hold there by 0.038 ns at the
+fast corner. A session cannot take one mode's constraints back (the
+sign-off helper refuses a second input delay on a port that has one with
+a reference pin), so the cts stage ends with a second session,
+``flow/lib/shift_hold.tcl``, that reads the database with the ``shift``
+constraints and repairs hold to ``shift_hold_margin`` (0.08 ns). Paths to
+output ports are left out of that repair: on the AXI port's combinational
+ready paths its delay cells cost 0.5 ns of ``func`` setup, which the
+session cannot see. ``reports/shift_hold.txt`` gives the shift hold slack
+before and after.
+
 Routing and GDS
 ---------------
+
+A hardened block's abstract carries no antenna figures, so a net that
+crosses its edge can break the antenna rule in the GDS while
+``check_antennas`` passes. Before global route each such net gets an
+``sg13g2_antennanp`` (``flow/lib/diodes.tcl``, set by ``pin_diodes``): in
+the partition beside each cell that an input port drives, and at the top
+beside each partition input pin and beside each gate that a partition
+output drives. ``reports/grt_diodes.txt`` gives their count.
 
 Global route reduces the capacity of each layer as follows: Metal2 by 65%,
 Metal3 by 50% and the layers above by 15%. Metal2 carries most of the pin
@@ -740,24 +783,21 @@ threads), final 54 and abstract 155. The top took 7, 3, 87, 114, 100,
 Open items
 ----------
 
-* The partition misses setup by 0.357 ns at sign-off, on the fill strobe
-  into the element's window registers (25 endpoints). The ECO stage's
-  repair reads better than its routed result, since it times the nets
-  that it splits without wire; a second round gained nothing on setup.
-* One partition flop hangs on a level-8 clock net 570 um from its driver:
-  it breaks the clock slew limit, and is a likely cause (not traced) of
-  the partition's skew of 0.807 ns at slow in the clock targets. At the fast corner ``adc_clk_out`` leaves
-  0.20 to 0.24 ns before the partitions' leaf edge; the top's ``adc_clk``
-  offset was not retuned to the partition's longer tree.
-* SRAM3's ``B_DOUT[25]`` drives 132 fF against the macro's 64 fF: no
-  buffer stands at the SRAMs' outputs. Five slew pins and one capacitance
-  pin on long nets remain after the ECO stage.
-* The top's ``shift`` mode is not timed by the flow, only by sign-off and
-  flat timing (hold misses on AXI inputs).
-* OpenROAD's abstract of the partition carries no antenna values, so
-  top-level nets into the partitions' pins may break the antenna rule in
-  the merged GDS while ``check_antennas`` passes. No diodes are placed at
-  the partitions' pins yet. The stricter antenna check fails the top's
-  GDS on 40 such nets (worst ratio 452.0 against 200) and on two nets
-  into SRAM1 inside the partition (Stricter antenna check).
+* Global route of the partition on its four placement slabs did not
+  converge (987 gcells over capacity, about 540 of them over SRAM3): slab
+  3 holds the column on both sides of SRAM3, so its nets to SRAM3's pins
+  cross it, and the traffic between the column's bands all turns at the
+  column's east edge (run record of the third pass). The partition has
+  not been routed on the RTL of the one-cycle grant loop.
+* The figures above and ``signoff/pending`` are still the second pass's.
+  The causes listed there for the partition's setup, slew, capacitance
+  and clock slew misses, and for the top's scan input, shift hold and
+  enable-flop clock slew, each have a change in this flow (slabs, detour
+  buffers, read registers at the SRAM pins, the planned tree, scan ports
+  by partition, hold repair in shift, enable flops at the gates); none has
+  been judged on a routed database yet.
+* The stricter antenna check failed the second pass's top GDS on 40 nets
+  into the partitions' pins (worst ratio 452.0 against 200) and two into
+  SRAM1 inside the partition. The pin diodes of this flow have not been
+  checked with it.
 * Density is not checked at either level.

@@ -592,7 +592,22 @@ the divider's output flop, the ``adc_clk`` trunk: root to the block midpoint,
 then to the two quarter points, then to the four partition taps under each
 partition's clock pins. The five regional gates sit at the taps, one under
 each partition's ``core_clk`` pin and one at the midpoint for the top
-datapath. Below each gate the clock tree is built by CTS.
+datapath. Below each gate the clock tree is built by CTS. Each gate's
+enable flop stands beside the gate and is clocked from the gate's own
+input, so that its clock pin sees a short net.
+
+Inside a partition the tree is planned as well. The sinks, the SRAMs'
+clock pins among them, are split by area: the four west bands between
+the SRAMs and the logic column east of them. Each area's sinks are grouped
+around tap points, one tap for about 400 sinks, and one cell at each
+area's centre drives its taps from a root buffer at the ``core_clk`` pin.
+CTS builds a tree below each tap. The taps that come early are then
+delayed at their inputs to the latest, and each SRAM clock pin to the same
+arrival, so that the SRAMs lie inside the balance rather than on a tree of
+their own. With stock CTS from the pin the SRAMs were reached through a
+chain of 14 delay buffers and 0.3 to 0.7 ns after the flops, and the
+flops in the bands between the SRAMs came up to 0.45 ns after those in
+the logic column, where the tree's branch points fell on the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -612,12 +627,16 @@ datapath. Below each gate the clock tree is built by CTS.
      - the ``adc_clk`` H-tree mirrors the core trunk; the feed-through in
        each partition is identical
    * - ``adc_clk_out`` 0 to 2.5 ns after the partition's leaf edge
-     - trunk and feed-through sized for 1.3 ns, which keeps the capture
-       single-cycle with 0.5 ns of margin at both corners and no exception
+     - delay ahead of the ``adc_clk`` flop set for 2.2 ns at placement. In
+       the second pass a target of 1.3 ns gave 0.22 to 0.32 ns at the slow
+       corner after extraction and 0.20 to 0.24 ns before the edge at the
+       fast corner; the delay cells shrink to about half at the fast
+       corner, so 0.9 ns more puts both corners inside the window. The
+       capture stays single-cycle without an exception
    * - Gate enables
-     - launched from ungated sequencer flops at leaf arrival and captured at
-       gates about 2 ns earlier; 5.5 ns remain for at most 3.9 mm of
-       buffered wire
+     - launched from ungated sequencer flops at leaf arrival and captured by
+       enable flops clocked at the gate's input, about 2 ns earlier; 5.5 ns
+       remain for at most 3.9 mm of buffered wire
 
 ``ctl_clk`` enters at the south edge beside the AXI pins. Its tree is
 balanced to the ``core_clk`` leaf arrival in the top strip, so paths between
@@ -660,9 +679,29 @@ where the four write buses run from the north band to the bands. The 384-bit
 sample bus never crosses an SRAM, since the SRAMs block Metal1 to Metal4. No
 SRAM is rotated. Band heights follow the first synthesis.
 
+For global placement the partition's core is cut across into four slabs,
+one for each SRAM, at the middles of band A, the SRAM1 and SRAM2 stack and
+band B. A slab holds its SRAM, the elements that SRAM serves and the lanes
+that serve most of those elements, over the whole width, so that an
+element's window, delay state and window position stay together and near
+the SRAM that fills them, and the grant loop between an SRAM's fetch unit
+and its eight elements stays inside one slab. Element 15 and lane 3 go
+with subaperture 1's slab, since at ``LANES`` 7 lane 3 serves elements 15
+to 19, and the subaperture sums go there too. Other cells take the slab of
+most of their neighbours, and the cuts move within their bands until the
+slabs are about equally full. Each SRAM's read register stands at the
+SRAM's output pins, since a pin allows only 64 fF.
+
 Partitions route on Metal1 to Metal5 and carry their grid on Metal5 and
-TopMetal1, with supply pins on TopMetal1. The Metal5 straps cross the SRAMs'
-upright Metal4 supply pins. The top routes up to TopMetal1; its TopMetal1
+TopMetal1, with supply pins on TopMetal1. Over the SRAMs, 2 um Metal5 straps
+at a 20 um pitch cross the SRAMs' upright Metal4 supply pins. Across the
+logic, 1.2 um Metal5 straps of each supply at a 75.6 um pitch (every 20
+rows) join the TopMetal1 straps into a mesh. They run parallel to the
+Metal1 rails, midway between two rails, so that the rails' via stacks to
+TopMetal1 pass them; the rails still reach TopMetal1 only at its straps,
+so the drop is set mostly by the rails, and the Metal5 straps take about 4%
+of Metal5's horizontal tracks. The second pass, with TopMetal1 straps only,
+dropped 0.254% in the partition against its 1.5% share. The top routes up to TopMetal1; its TopMetal1
 straps run over the partitions on the partitions' own pitch and offset.
 TopMetal2 belongs to the chip. The static IR limit of 3% is shared as 1.5% in
 the partition and 1.5% in the top.
@@ -678,11 +717,13 @@ with ``scan_out`` driven low until the chains are stitched.
 Outline at 52% utilization
 --------------------------
 
-The outline follows from the synthesized area by the rules in the two
-floorplan scripts (``flow/mbf_partition/floorplan.tcl``,
-``flow/mbf_top/floorplan.tcl``). The figures below are for the RTL frozen
-at commit 604dba0 (``LANES`` 7), from the floorplan stage's reports of the
-second pass.
+The outline was derived from the synthesized area by the rules below,
+for the RTL frozen at commit 604dba0 (``LANES`` 7), from the floorplan
+stage's reports of the second pass. It is now fixed: each level's
+floorplan takes these figures as given, and a goal on the die area holds
+them at sign-off. The RTL of the one-cycle grant loop (commit 031b405)
+synthesizes to 654,800 um2, which fills the fixed partition to 50.3% at
+the floorplan.
 
 Partition. Synthesized standard-cell area, without the buffers that the
 floorplan stage removes: 678,092 um2 (644,745 um2 in the first full pass;

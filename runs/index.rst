@@ -183,6 +183,42 @@ area with buffers, from the placed database.
      - 0
      - 0 router; DRC and LVS not ended
      - 228,518 at global route
+   * - 031b405 (one-cycle grant loop), this record's flow, free placement
+     - mbf_partition
+     - placement
+     - -3.110 est.
+     - -3.7 est.
+     - not run
+     - not run
+     - not run
+     - 882,036
+   * - 031b405, loop boxes at the port B pins
+     - mbf_partition
+     - placement
+     - -1.674 est.
+     - -8.1 est.
+     - not run
+     - not run
+     - not run
+     - 888,673
+   * - 031b405, four slabs
+     - mbf_partition
+     - clock tree; global route stopped
+     - -0.010 est. placed, +0.102 est. after the tree
+     - 0 est.
+     - +0.044 est.
+     - 987 after 50 iterations
+     - not reached
+     - 956,967
+   * - this record's flow, on the second pass's partition views
+     - mbf_top
+     - global route
+     - -0.233
+     - -63.5
+     - +0.051
+     - 0
+     - not reached
+     - 243,964
 
 Records
 -------
@@ -211,6 +247,9 @@ Records
   pass's estimates and views disagreed with sign-off.
 * second_pass.rst: the partition's fill and grant loops, the ECO stage, both
   levels to GDS and their sign-off runs, the project's checks.
+* third_pass.rst: the one-cycle grant loop, its review and window checks,
+  the partition's placement slabs and planned clock tree, hold in shift,
+  and the top's flow changes; global route of the slabs did not converge.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.
