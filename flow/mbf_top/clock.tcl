@@ -224,27 +224,6 @@ proc build_trunks {} {
   $clock_pin disconnect
   $clock_pin connect $datapath_net
 
-  # ENABLE FLOPS
-  # Each gate's enable flop is clocked from the gate's own clock net and
-  # stands beside the gate. On the ungated tree these flops sat at its far
-  # ends, and their clock pins missed the slew limit (404 ps at the typical
-  # corner in the second pass).
-  foreach gate [concat $gates [list $datapath_gate]] {
-    set enable_flop [driver_instance [[$gate findITerm GATE] getNet]]
-    while {$enable_flop ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$enable_flop getMaster] getName]]} {
-      set enable_flop [driver_instance [[$enable_flop findITerm A] getNet]]
-    }
-    if {$enable_flop eq "NULL" || ![[$enable_flop getMaster] isSequential]} {
-      error "no enable flop drives [$gate getName]/GATE"
-    }
-    set clock_pin [$enable_flop findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$gate findITerm CLK] getNet]
-    lassign [$gate getLocation] x y
-    $enable_flop setLocation [expr {$x - [dbu 12.0]}] $y
-    $enable_flop setPlacementStatus PLACED
-  }
-
   # The ungated registers lie around the sequencer and the table port in
   # the west half. Their tree hangs on the root run at the repeater
   # nearest to their centre.
@@ -272,6 +251,26 @@ proc build_trunks {} {
   foreach iterm $ungated {
     $iterm disconnect
     $iterm connect $ungated_net
+  }
+
+  # ENABLE FLOPS
+  # Each gate's enable flop moves beside the ungated tap, where its tree
+  # is, and its output runs to the gate as data. Left beside the gates
+  # they sat at the far ends of the ungated tree (404 ps of clock slew in
+  # the second pass), and clocked from a gate's own net they came 2.7 ns
+  # before the other port registers (port skew).
+  set offset 0
+  foreach gate [concat $gates [list $datapath_gate]] {
+    set enable_flop [driver_instance [[$gate findITerm GATE] getNet]]
+    while {$enable_flop ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$enable_flop getMaster] getName]]} {
+      set enable_flop [driver_instance [[$enable_flop findITerm A] getNet]]
+    }
+    if {$enable_flop eq "NULL" || ![[$enable_flop getMaster] isSequential]} {
+      error "no enable flop drives [$gate getName]/GATE"
+    }
+    $enable_flop setLocation [dbu [expr {$nearest_x + 10.0 + $offset}]] [dbu [lindex $rows 3]]
+    $enable_flop setPlacementStatus PLACED
+    set offset [expr {$offset + 12.0}]
   }
 
   # ADC_CLK TRUNK
