@@ -798,6 +798,10 @@ Open items
   been judged on a routed database yet.
 * The stricter antenna check failed the second pass's top GDS on 40 nets
   into the partitions' pins (worst ratio 452.0 against 200) and two into
-  SRAM1 inside the partition. The pin diodes of this flow have not been
-  checked with it.
+  SRAM1 inside the partition. With the top's pin diodes the 40 pass; the
+  two nets inside the partition (241.6) remain, and the partition's own
+  diodes have not been checked with it.
+* The top's last run on the second pass's partition left three pins at
+  the slow corner up to 1.4% over the capacitance limit, which the ECO
+  stage's 10% margin against its own extraction passed.
 * Density is not checked at either level.

@@ -153,25 +153,73 @@ port's combinational ready paths, and ``s_axi_awready`` then missed
 ``func`` setup by 0.51 ns at global route; paths to output ports are now
 left out of that repair (sign-off still times them).
 
-The top (trial on the second pass's partition views)
-----------------------------------------------------
+The top on the second pass's partition views
+--------------------------------------------
 
-The top's changes were tried on the second pass's partition views up to
-global route (commit of this record's flow):
+The top's changes were run to GDS twice on the second pass's routed
+partition and its views (the partition of record), in a folder of their
+own, and judged there by hand with sign-off's timing, clock, electrical,
+routing and antenna checks (``--only``, ``-j 6``), the clock targets, flat
+timing and the stricter antenna check:
 
 - The partitions' scan ports stand under each partition's own scan pins
-  (beside the beam table where it lies between). The second pass's miss
-  on ``scan_in[6]`` (-0.42 ns at global route, -0.053 ns at sign-off) is
-  gone.
-- Each regional gate's enable flop is clocked from the gate's own clock
-  net and stands beside the gate.
-- The ``adc_clk`` offset target is 2.2 ns (Specification, Clocking), met
-  within -0.056 ns at the tree stage.
+  (beside the beam table where it lies between).
+- Hold is repaired in ``shift`` at the tree stage.
 - 2,056 antenna diodes on the nets across the partitions' edges.
+- The ``adc_clk`` offset target is 2.2 ns (Specification, Clocking).
+- The regional gates' enable flops were first clocked from each gate's
+  own net beside the gate, and then moved beside the ungated tap, on the
+  ungated tree.
 
-Global route converged; setup read -0.233 ns, on the ``adc_sample``
-inputs into the partitions' pins, as in the second pass (-0.35 ns there
-at global route, met at sign-off).
+Global route converged with no overflow both times. Sign-off on the routed
+top:
+
+.. code-block:: text
+
+                    second pass        enable flops at gates   at the ungated tap
+   setup, func      -0.053 ns          +0.247 ns               +0.126 ns
+   hold, shift      -0.038 ns (fast)   +0.097 ns               +0.070 ns
+   clock slew       404 ps (typ)       234 ps                  met
+   port skew        met                2.671 ns (0.5)          met
+   capacitance      met                met                     3 pins, worst 304.3 fF (300)
+   electrical, routing, antenna        pass                    pass but capacitance
+
+The three capacitance pins of the last run are at slow, on ``_09571_/Y``
+(304.3 fF) and on the delay cell ahead of the ungated tree
+(``core_trunk_ungated_delay3578/X``, 302.3 fF), which now also drives the
+enable flops; the flow's ECO stage passed them with its 10% margin against
+its own extraction. Its enable flops have 44 ps of clock slew at slow, at
+least 1.547 ns of setup at slow and at least 0.587 ns of hold at fast.
+
+Flat timing of the first run passes in ``shift`` at every corner (hold
++0.169, +0.104 and +0.027 ns at slow, typ and fast; the second pass missed
+by up to 0.177 ns) and in ``func`` at typ and fast; ``func`` at slow still
+misses by 0.562 ns inside the second pass's partition (element 3's window
+registers).
+
+Clock targets of the last run, with the second pass's partition view:
+
+.. code-block:: text
+
+   figure                             slow                fast         target
+   core_clk insertion delay           5.269 ns            2.273 ns     <= 5.1
+   skew within a partition            0.807 ns            0.466 ns     <= 0.6
+   skew across the block              1.181 ns            0.545 ns     <= 0.8
+   partition clock pin spread         0.122 ns            0.079 ns     <= 0.25
+   adc_clk_out after the leaf edge    1.236 to 1.366 ns   0.123 to 0.197 ns   0 to 2.5
+
+``adc_clk_out`` now lies inside its window at both corners. In the first
+run, with the same offset target and two delay cells ahead of the
+``adc_clk`` flop, it read 0.166 to 0.213 ns at slow and 0.202 to 0.223 ns
+before the edge at fast; the cause of the difference between the two runs
+was not traced. The misses at slow rest on the second pass's partition
+tree (its view's clock tree path spans 1.519 to 2.326 ns), which the
+planned tree replaces.
+
+The stricter antenna check on the first run's GDS fails on 20 markers
+(340 in the second pass), worst ratio 241.6: the two nets into SRAM1 inside
+the second pass's partition; the top's own 40 nets into the partitions'
+pins pass with the diodes.
 
 Global route of the slab placement
 ----------------------------------
@@ -234,8 +282,8 @@ Not run or not checked
   RTL were not reached; the partition of record is still the second
   pass's (commit ed7ec64), and ``signoff/pending`` still gives its
   figures.
-- The top's flow changes were run to global route on the second pass's
-  partition views only.
+- The top's flow changes were run to GDS on the second pass's partition
+  only; its DRC, LVS, power and IR on that GDS were not run.
 - The Metal5 straps were built at the floorplan and passed the grid
   checks there and after placement; their drop was not measured.
 - The stricter antenna check (Implementation flow, Stricter antenna check)

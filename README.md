@@ -16,8 +16,9 @@ trunk.
 *`mbf_top`, 5549.76 x 1576.26 um (3.52:1), drawn from its merged GDS
 (Metal2 to TopMetal1): the four partitions in a row under the north port
 band, each with its SRAM column on the west side, and the beam table and
-the top's logic in the south strip. Second pass, commit ed7ec64; the
-picture is made by `scripts/block_image.py`.*
+the top's logic in the south strip. The top of the third pass's flow on the
+second pass's partition (run record of the third pass); the picture is made
+by `scripts/block_image.py`.*
 
 ## Status
 
@@ -37,17 +38,20 @@ The design is **not signed off**. Neither level has been through
   within 0.262 ns, all with estimated parasitics. Global route did not
   converge (987 gcells over capacity, most of them over SRAM3), so the
   partition was not routed on this RTL (runs/third_pass.rst).
-* **Layout of record.** Both levels' routed databases and the sign-off
-  figures in `signoff/pending` are still the second pass's (commit
-  ed7ec64, RTL 604dba0, runs/second_pass.rst): partition setup -0.357 ns,
-  slew, capacitance and one clock slew pin; top setup -0.053 ns and hold
-  -0.038 ns in shift, three clock slew pins. The top's LVS of that GDS
-  passed (570 s, the partitions as black boxes); its DRC was still running
-  when this stop closed.
-* **Top flow changes** (scan ports under their partitions, gate enable
-  flops at the gates, a larger `adc_clk` offset, hold repair in shift,
-  antenna diodes at the partitions' pins) were run to global route on the
-  second pass's partition views; the `scan_in[6]` miss is gone there.
+* **Layout of record.** The partition's routed database and its rows in
+  `signoff/pending` are still the second pass's (commit ed7ec64, RTL
+  604dba0, runs/second_pass.rst): setup -0.357 ns, slew, capacitance and
+  one clock slew pin. The second pass's top GDS passed LVS (570 s, the
+  partitions as black boxes); its DRC was still running when this stop
+  closed.
+* **Top flow changes** (scan ports under their partitions, hold repair in
+  shift, antenna diodes at the partitions' pins, gate enable flops on the
+  ungated tree beside its tap, a larger `adc_clk` offset) were run to GDS on
+  the second pass's partition: setup (+0.126 ns) and hold (+0.070 ns) met
+  in both modes, clock slew and port skew met, `adc_clk_out` inside its
+  window at both corners; three pins over the capacitance limit by up to
+  1.4% (runs/third_pass.rst). `signoff/pending` gives the top's rows of
+  that run.
 
 ## Targets and results
 
@@ -61,8 +65,9 @@ the flow or timing that rests on the partition's timing model.
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -0.357 ns, 25 endpoints (RTL 604dba0) | sign-off, runs/second_pass.rst, ed7ec64 |
 | Setup, `mbf_partition`, placed and after the tree | 0 ns | -0.010 ns / +0.102 ns est. (RTL 031b405) | runs/third_pass.rst |
 | Hold, `mbf_partition`, routed | 0 ns at every corner | met (RTL 604dba0) | sign-off, runs/second_pass.rst, ed7ec64 |
-| Setup / hold, `mbf_top`, routed | 0 ns at every corner | -0.053 ns (1 endpoint, func) / -0.038 ns (1 endpoint, shift at fast) | sign-off, runs/second_pass.rst, ed7ec64 |
+| Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.126 ns / +0.070 ns in func and shift, on the second pass's partition (second pass: -0.053 / -0.038 ns) | sign-off `--only`, runs/third_pass.rst, flow of commit 115cac6 |
 | Skew within a partition | 0.6 ns | 0.807 ns routed (second pass); 0.262 ns est. after the planned tree | clock targets, runs/second_pass.rst; runs/third_pass.rst |
+| `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.236 to 1.366 ns slow, 0.123 to 0.197 ns fast (second pass: -0.241 ns at fast) | clock targets, runs/third_pass.rst, 115cac6 |
 | Static IR drop, partition / top | 1.5% each | 0.254% / 0.11% (before the Metal5 straps) | sign-off, runs/second_pass.rst, ed7ec64 |
 | Routing, antennas, LVS, DRC | no violation | partition: 0 router violations, antenna, LVS and DRC pass (density not checked); top: 0 router violations, antenna and LVS pass, DRC not ended | sign-off, runs/second_pass.rst, ed7ec64 |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
@@ -82,10 +87,10 @@ the commands of `scripts/signoff.sh`, except where the row says otherwise.
 | --- | --- |
 | Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits |
 | Four-state reset check (`scripts/reset_x_check.sh`) | pass |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast | **miss**: skew within a partition 0.807 ns (0.6) and across the block 0.894 ns (0.8) at slow; `adc_clk_out` 0.20 to 0.24 ns before the leaf edge at fast (at least 0). Insertion 5.099 ns (5.1) at slow, pins 0.029 ns, `adc_clk_out` spread 0.074 ns, 98.85% gated. The planned partition tree and the retuned `adc_clk` offset (runs/third_pass.rst) address both and have not been measured routed |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | **miss** at slow, third pass's top on the second pass's partition: insertion 5.269 ns (5.1), skew within a partition 0.807 ns (0.6) and across the block 1.181 ns (0.8), both from the second pass's partition tree; pins 0.122 ns, `adc_clk_out` 1.236 to 1.366 ns after the leaf edge, 98.85% gated. Fast passes every target (`adc_clk_out` 0.123 to 0.197 ns after the edge) |
 | Clock arrival table (`scripts/clock_table.tcl`) | written, 61 points |
-| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss**: setup -0.562 ns in func at slow (the partition's element 3 window registers); hold in shift at every corner (-0.177 ns at fast, AXI inputs); func hold met at every corner |
-| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | **miss**: 40 nets into the partitions' south pins over 200, worst 452.0 in `u_partition1`, reached by the top's driver on Metal5 or TopMetal1 only, and two nets into the partition's SRAM1 (241.6 and 218.8). Run by hand on the second pass's GDS, before the pin diodes, 1,545 s (Implementation flow, Stricter antenna check) |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss** in func at slow, -0.562 ns inside the second pass's partition (element 3's window registers); shift passes at every corner (the second pass missed hold by up to 0.177 ns) and func at typ and fast. Third pass's top, first run (runs/third_pass.rst) |
+| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | **miss**: 20 markers, worst ratio 241.6, the two nets into SRAM1 inside the second pass's partition; the top's own nets into the partitions' pins pass with the pin diodes (the second pass's GDS: 340 markers, worst 452.0). Third pass's top, first run, 1,586 s |
 | Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must |
 | Bad-input cases of flat timing, the chain tracer, the stricter antenna check and the hand-off SDC comparison | pass (each bad input failed) |
 
