@@ -108,12 +108,13 @@ clock is low while ``test_mode`` is high, and after a core reset until the
 first accepted line trigger.
 
 The specification asks for ``adc_clk_out`` to leave 0 to 2.5 ns after the
-partition's leaf edge (1.3 ns planned), with the four outputs within 0.4 ns
-of each other. In the second pass the spread was 0.074 ns at slow, but the
-window was 0.221 to 0.323 ns at slow and -0.241 to -0.201 ns at fast. At
-fast the clock leaves before the leaf edge. This is a miss against the
-specification, and the coming closure run must retune the top's ``adc_clk``
-offset (run record of the second pass, The project's checks).
+partition's leaf edge, with the four outputs within 0.4 ns of each other.
+In the second pass the window was 0.221 to 0.323 ns at slow and -0.241 to
+-0.201 ns at fast, before the leaf edge. With the offset retuned (2.2 ns
+target at placement) the third pass's top, on the second pass's partition,
+reads 1.236 to 1.366 ns at slow and 0.123 to 0.197 ns at fast, with a
+spread of 0.037 ns (run record of the third pass). These figures will move
+with the partition's new clock tree.
 
 Port budgets
 ------------
