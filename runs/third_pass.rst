@@ -39,14 +39,14 @@ grant, and Fetch deadline). The synthesized area fell from 678,006 to
   waiting lower slot, each grant is claimed one cycle later and filled
   three cycles after it, and no pair is fetched twice. All pass; the
   strict run with a dropped fill stops as it must.
-- The partition's and the top's 16 bench runs pass, and the LANES test
+- Sign-off's bench check passes at both levels, and the LANES test
   passes at 7 to 10.
 
 Placement of the loop
 ---------------------
 
 The first pass had missed setup on the grant loop because the elements of
-one SRAM sat far from its fetch unit. Four placements of the new RTL were
+one SRAM sat far from its fetch unit. Five placements of the new RTL were
 judged at the place stage (slow corner, placement parasitics, after
 ``repair_timing``):
 
