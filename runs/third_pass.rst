@@ -189,7 +189,12 @@ The three capacitance pins of the last run are at slow, on ``_09571_/Y``
 (``core_trunk_ungated_delay3578/X``, 302.3 fF), which now also drives the
 enable flops; the flow's ECO stage passed them with its 10% margin against
 its own extraction. Its enable flops have 44 ps of clock slew at slow, at
-least 1.547 ns of setup at slow and at least 0.587 ns of hold at fast.
+least 1.547 ns of setup at slow and at least 0.587 ns of hold at fast. A
+third run from the ECO stage with 20% margins was stopped in its second
+round after 30 minutes: its own extraction still read two pins over the
+limit, and its setup repair kept working on the 1,536 ``adc_sample``
+inputs into the partitions, which the flow's own constraints fail by
+1.1 ns and sign-off's port budgets pass. The margins stay at 10%.
 
 Flat timing of the first run passes in ``shift`` at every corner (hold
 +0.169, +0.104 and +0.027 ns at slow, typ and fast; the second pass missed
