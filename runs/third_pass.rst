@@ -226,6 +226,30 @@ The stricter antenna check on the first run's GDS fails on 20 markers
 the second pass's partition; the top's own 40 nets into the partitions'
 pins pass with the diodes.
 
+The second pass's top GDS: DRC and LVS
+--------------------------------------
+
+With ``patience = 4`` in the top's configuration, sign-off's ``drc`` and
+``lvs`` were run on the second pass's top GDS (``--only drc,lvs``, ``-j 6``)
+beside this pass's work. LVS passed in 570 s, the partitions and the beam
+table as black boxes (the partition's own LVS passed in its run). The DRC
+decks had not all ended when this stop closed: the front-end and back-end
+tables, the wells and four of the six extra decks had ended, the slowest
+of them after 13,736 s on one core, and one extra deck was still running.
+One deck found four markers, all Metal4 minimum area (``M4.d``, 0.144 um2):
+
+.. code-block:: text
+
+   M4.d  (848.54, 247.23) to (848.74, 247.80)
+   M4.d  (2230.94, 247.23) to (2231.14, 247.80)
+   M4.d  (3613.34, 247.23) to (3613.54, 247.80)
+   M4.d  (4995.74, 247.23) to (4995.94, 247.80)
+
+They stand one partition pitch (1382.4 um) apart, 2.8 um above each
+partition's south edge and beside its ``rst_n`` pin at 828.0 um. The
+partition's own DRC had found nothing there, so the piece most likely
+forms where the top's route meets that pin; it was not traced.
+
 Global route of the slab placement
 ----------------------------------
 
