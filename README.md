@@ -42,8 +42,9 @@ The design is **not signed off**. Neither level has been through
   `signoff/pending` are still the second pass's (commit ed7ec64, RTL
   604dba0, runs/second_pass.rst): setup -0.357 ns, slew, capacitance and
   one clock slew pin. The second pass's top GDS passed LVS (570 s, the
-  partitions as black boxes); its DRC was still running when this stop
-  closed.
+  partitions as black boxes); of its DRC decks all but one had ended when
+  this stop closed, and one of them found four Metal4 minimum-area markers,
+  one beside each partition's `rst_n` pin (runs/third_pass.rst).
 * **Top flow changes** (scan ports under their partitions, hold repair in
   shift, antenna diodes at the partitions' pins, gate enable flops on the
   ungated tree beside its tap, a larger `adc_clk` offset) were run to GDS on
