@@ -62,7 +62,7 @@ the flow or timing that rests on the partition's timing model.
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, RTL 031b405 |
-| Grant loop | one cycle | one cycle; met at placement and after the tree (est.) | runs/third_pass.rst, flow of this commit |
+| Grant loop | one cycle | one cycle; met at placement and after the tree (est.) | runs/third_pass.rst, flow of commit 9035f75 |
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | -0.357 ns, 25 endpoints (RTL 604dba0) | sign-off, runs/second_pass.rst, ed7ec64 |
 | Setup, `mbf_partition`, placed and after the tree | 0 ns | -0.010 ns / +0.102 ns est. (RTL 031b405) | runs/third_pass.rst |
 | Hold, `mbf_partition`, routed | 0 ns at every corner | met (RTL 604dba0) | sign-off, runs/second_pass.rst, ed7ec64 |
