@@ -164,92 +164,68 @@ Partition floorplan
 The four history SRAMs stand in a column along the west edge of the core
 and a logic column runs along the east side. From south to north the core
 holds the south band, SRAM0 mirrored (pins up), band A, SRAM1 (pins down)
-and SRAM2 mirrored back to back 6 um apart, band B, SRAM3 (pins down) and
-the north band. SRAM ``m`` is the ``m``-th SRAM instance in name order. No
-SRAM is rotated, every SRAM origin is on the site grid, and rows are cut
-10 um around each SRAM.
+and SRAM2 mirrored back to back 6 um apart, band B, SRAM3 mirrored (pins
+up) and the north band. Band A serves SRAM0 and SRAM1, band B serves
+SRAM2 and the north band serves SRAM3. SRAM ``m`` is the ``m``-th SRAM
+instance in name order. No SRAM is rotated, every SRAM origin is on the
+site grid, and rows are cut 10 um around each SRAM.
 
-The block's outline is about 3.5:1, and four partitions stand in one row
-of it, so each partition is made about square. We size the die as follows:
+The outline is fixed at the figures of the specification (Outline at 52%
+utilization): 1362.24 x 1304.10 um, 18 of the top's 76.8 um strap pitches
+less its 20.16 um channel, with 4.8 um core margins. The floorplan stage
+takes them as given and stops if the width is not a whole number of
+pitches less the channel. The logic column east of the SRAMs is 639.7 um
+wide.
 
-* The SRAM column is blocked over 712.83 um (the SRAM's 702.83 um and its
-  10 um halo) by 613.88 um (four SRAMs of 136.97 um, the 6 um gap and six
-  halos), 437,594 um2 in all.
-* The free area must hold the synthesized cell area (after ABC's buffers
-  are removed, before scan and repair) at 52%. With 644,745 um2 of cells
-  that is 1,239,894 um2, so the core needs 1,677,488 um2.
-* The die width plus the top's 20.16 um channel is a whole number of
-  76.8 um strap pitches, so that the top's TopMetal1 straps fall on the
-  partition's own in every instance. The narrowest width holds the SRAM
-  column and a 360 um logic column. The width then grows a pitch at a time
-  while the die comes nearer to square, and the height follows from the
-  area.
+The 735 um of core height beside the SRAMs is divided among the south
+band, band A, band B and the north band in the weights of
+``band_weights``: 78, 211, 198 and 248. Each band's share follows the cell
+area of the placement slab that lies on it (below), at the same fill in
+every slab: the south band and the lower half of band A hold slab 0, the
+upper half of band A slab 1, band B slab 2 and the north band slab 3, each
+with the logic column beside its SRAM. SRAM origins are snapped up to
+whole rows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+Placement slabs
+~~~~~~~~~~~~~~~
 
-   * - Pitches
-     - Die width (um)
-     - Core height (um)
-     - Die height (um)
-     - Width over height
-   * - 15
-     - 1131.84
-     - 1496.88
-     - 1512.00
-     - 0.75
-   * - 16
-     - 1208.64
-     - 1402.38
-     - 1417.50
-     - 0.85
-   * - 17
-     - 1285.44
-     - 1315.44
-     - 1330.56
-     - 0.97
-   * - 18
-     - 1362.24
-     - 1243.62
-     - 1258.74
-     - 1.08
-
-Seventeen pitches give the chosen 1285.44 by 1330.56 um die. The logic
-column east of the SRAMs is then 563 um wide, and the 761.56 um of core
-height left beside the SRAMs is divided among the south band, band A,
-band B and the north band in the plan's proportion of 50, 170, 170 and
-115. SRAM origins are snapped up to whole rows, so the bands came out at
-75.6, 259.9, 252.4 and 173.0 um.
-
-For global placement only, the core is split into two regions at the
-middle of the gap between SRAM1 and SRAM2 (``flow/lib/regions.tcl``, on
-when ``placement_regions`` is set). Subaperture 0 (elements 0 to 15,
-SRAM0 and SRAM1 with their fetch logic, lanes 0 to 2), the sum unit and
-the reset synchronizer go south. Subaperture 1 (elements 16 to 31, SRAM2
-and SRAM3, lanes 3 to 6) and the capture unit go north. At ``LANES`` 7
-lane 3 serves elements 15 to 19, so it goes north with most of its
-elements. The ranges are in ``setup.tcl``, and a lane or element in no
-range stops the stage.
+For global placement only, the core is cut across into four slabs
+(``flow/lib/regions.tcl``, on when ``placement_regions`` is set). A cut
+stands in a gap between two SRAMs (``region_cuts``): at the middle of band
+A, in the 6 um gap between SRAM1 and SRAM2, and at the top of band B just
+below SRAM3's halo. The cut in band A then moves within the band, clear of
+the halos, until its two slabs are about equally full; the cut in band B
+is fixed, so that no cell of slab 3 lies behind SRAM3. Each slab holds one
+SRAM, the eight elements that it serves with their fetch unit, and the
+lanes that serve most of them (``region_sides`` in ``setup.tcl``). Element
+15 and lane 3 go with slab 2, since at ``LANES`` 7 lane 3 serves elements
+15 to 19, and so does the sum unit; the capture unit goes with slab 3
+under the sample pins, and the reset synchronizer with slab 0. A lane or
+element in no range stops the stage.
 
 The netlist is flat, so only flops and kept cells carry their unit's
-name. Those cells seed the two sides, and each port buffer takes the side
-of its port's edge. Every other cell then takes the side that most of its
+name. Those cells seed the slabs, and each port buffer takes the slab of
+its port's edge. Every other cell then takes the slab that most of its
 already labelled neighbours hold, one wave at a time outward from the
 seeds. Nets with more than 24 pins (reset, strobes, load bus, tie cells)
 are not walked. A cell whose neighbours are evenly split is settled by
 all its neighbours after the walk, and a cell still tied or never reached
-goes south.
+goes to slab 0.
 
 gpl keeps each group inside its region and sees only the fixed cells of
 that group and the placement blockages. Each SRAM therefore joins the
-group of its half, and its halo is blocked while global placement runs.
+group of its slab, and its halo is blocked while global placement runs.
 Without the halo blockage a cell was left in the 6 um gap between SRAM1
-and SRAM2, and legalization failed (``DPL-0036``). The groups, regions
-and blockages are removed right after global placement, since buffers
-added later join no group and the legalizer would push them out of the
-regions. ``reports/place_regions.txt`` gives the cells and flops of each
-side.
+and SRAM2, and legalization failed (``DPL-0036``). gpl counts every
+blockage against every region, so a slab must be large against the four
+halos (a slab of band A alone, about 110 um, read 115% and stopped
+``GPL-0301``). The groups, regions and blockages are removed right after
+global placement, since buffers added later join no group and the
+legalizer would push them out of the regions. ``reports/place_regions.txt``
+gives the cells, flops and fill of each slab.
+
+Pins and grid
+~~~~~~~~~~~~~
 
 Pins: ``adc_sample[383:0]`` spread over the north edge in bit order from
 west to east, ``adc_clk_out`` at the east end of the north edge straight
@@ -260,10 +236,13 @@ between the two clock pins before placement, each in the orientation of its
 row so that its supply pins meet the rails.
 
 The grid has Metal1 rails joined to TopMetal1 straps (2.2 um wide, 76.8 um
-pitch), which are the block's supply pins. Over each SRAM a macro grid lays
-Metal5 straps across its upright Metal4 pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) and joins them to TopMetal1. ``VDDARRAY!`` is connected to
-``VDD``. Signals route on Metal2 to Metal5.
+pitch), which are the block's supply pins. Across the logic, 1.2 um Metal5
+straps of each supply at a 75.6 um pitch, midway between two rails, join
+the TopMetal1 straps into a mesh (Specification, Floorplan). Over each
+SRAM a macro grid lays 2 um Metal5 straps at a 20 um pitch across its
+upright Metal4 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and joins them to
+TopMetal1. ``VDDARRAY!`` is connected to ``VDD``. Signals route on Metal2 to
+Metal5.
 
 Top floorplan
 -------------
@@ -277,11 +256,10 @@ rows above its pins, or what the top's synthesized area needs at 52% after
 the channels and the port band are counted. The die width follows from the
 partitions.
 
-With the 1285.44 um partition the die is 4 x 1285.44 + 5 x 20.16 =
-5242.56 um wide. The beam table sets the strip, and the die is
-1534.68 um tall (partition, port band, strip and core margins), which is
-3.42:1. The partition of 17 strap pitches is the one nearest square, and
-the next one (18 pitches) would make the block 3.8:1.
+The outline is fixed at the figures of the specification (Outline at 52%
+utilization): with the 1362.24 um partition the die is 4 x 1362.24 +
+5 x 20.16 = 5549.76 um wide and 1576.26 um tall (partition, port band,
+strip and core margins), about 3.5:1. The beam table sets the strip.
 
 Each ``adc_sample`` and ``adc_clk_out`` pin of the top stands straight
 above the partition pin that it feeds, so the element order is the

@@ -672,25 +672,36 @@ combiner at the east end beside the coded outputs.
 Each partition stacks, from south to north: a south band (sum and control
 registers, load-bus entry, ``core_clk`` pin at mid-edge), SRAM0 flipped with
 its pins up, band A (subaperture 0), SRAM1 with pins down and SRAM2 flipped,
-band B (subaperture 1), SRAM3 with pins down, and a north band (capture, hold
-and write sequencing under the sample pins, in element order). The SRAMs stand
-in a column along the west side and a logic column runs along the east side,
-where the four write buses run from the north band to the bands. The 384-bit
-sample bus never crosses an SRAM, since the SRAMs block Metal1 to Metal4. No
-SRAM is rotated. Band heights follow the first synthesis.
+band B (subaperture 1), SRAM3 flipped with its pins up, and a north band
+(SRAM3's elements and lanes, and capture, hold and write sequencing under
+the sample pins, in element order). The SRAMs stand in a column along the
+west side and a logic column runs along the east side, where the four
+write buses run from the north band to the bands. The 384-bit sample bus
+never crosses an SRAM, since the SRAMs block Metal1 to Metal4. No SRAM is
+rotated.
 
 For global placement the partition's core is cut across into four slabs,
-one for each SRAM, at the middles of band A, the SRAM1 and SRAM2 stack and
-band B. A slab holds its SRAM, the elements that SRAM serves and the lanes
-that serve most of those elements, over the whole width, so that an
-element's window, delay state and window position stay together and near
-the SRAM that fills them, and the grant loop between an SRAM's fetch unit
-and its eight elements stays inside one slab. Element 15 and lane 3 go
-with subaperture 1's slab, since at ``LANES`` 7 lane 3 serves elements 15
-to 19, and the subaperture sums go there too. Other cells take the slab of
-most of their neighbours, and the cuts move within their bands until the
-slabs are about equally full. Each SRAM's read register stands at the
-SRAM's output pins, since a pin allows only 64 fF.
+one for each SRAM: at the middle of band A, in the gap between SRAM1 and
+SRAM2, and at the top of band B below SRAM3's halo. A slab holds its SRAM,
+the elements that SRAM serves and the lanes that serve most of those
+elements, over the whole width, so that an element's window, delay state
+and window position stay together and near the SRAM that fills them, and
+the grant loop between an SRAM's fetch unit and its eight elements stays
+inside one slab. Element 15 and lane 3 go with subaperture 1's slab, since
+at ``LANES`` 7 lane 3 serves elements 15 to 19, and the subaperture sums go
+there too. Other cells take the slab of most of their neighbours, and the
+cut in band A moves within the band until its two slabs are about equally
+full. Each SRAM's read register stands at the SRAM's output pins, since a
+pin allows only 64 fF. Band heights follow the slabs' cell areas at equal
+fill: weights 78 (south), 211 (A), 198 (B) and 248 (north).
+
+The architecture plan and the first passes faced SRAM3 down to band B and
+kept the north band for the capture unit. With the slabs, SRAM3's elements
+then filled the north band as well, and their nets to SRAM3's pins crossed
+the SRAM: global route kept 987 gcells over capacity, about 540 of them
+over SRAM3 (run record of the third pass). With SRAM3 facing the north
+band and the cut below its halo, no slab lies behind its SRAM except the
+south band of slab 0, which holds the south pins' logic.
 
 Partitions route on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1, with supply pins on TopMetal1. Over the SRAMs, 2 um Metal5 straps
@@ -738,8 +749,7 @@ the die nearest to square wins: 18 pitches, 1362.24 um wide (core
 1352.64 um with 4.8 um margins). The core height is the needed area over
 the core width, rounded up to whole rows of 3.78 um: 341 rows, 1288.98 um;
 with margins of two rows the die is 1304.10 um high. The bands share the
-height left beside the SRAMs in the weights 50 (south), 170 (A), 170 (B)
-and 115 (north).
+height left beside the SRAMs in the weights of the Floorplan section.
 
 .. code-block:: text
 
@@ -807,6 +817,12 @@ Departures from the architecture plan
        beam table only Metal5 runs east-west; with the strip sized by
        area the top's global route did not converge. The outline is
        3.52:1 (5549.76 x 1576.26 um) with the frozen RTL, 3.27:1 before
+   * - SRAM3 faces the north band, not band B; band heights follow the
+       placement slabs
+     - Each SRAM's slab lies on the side its pins face, so that no element
+       reaches its SRAM across the SRAM; with SRAM3 facing band B the north
+       band's elements crossed it and global route did not converge
+       (Floorplan)
    * - The ``adc_clk`` output flop sits at the block midpoint on the trunk,
        not at its root
      - At the root it was clocked 4.4 ns ahead of the leaves and missed

@@ -1,6 +1,10 @@
 # SPLIT OF THE CORE
-# The core is cut across at the middles between the SRAMs that
-# region_cuts names (0 is the gap above the lowest SRAM), and the sides of
+# The core is cut across in the gaps that region_cuts names: gap k lies
+# above the k-th SRAM from the bottom (0 is the gap above the lowest SRAM,
+# and the gap above the highest runs to the core's top edge). A cut given
+# as {k low} or {k high} stands fixed at the lower or upper edge of that
+# gap, clear of the SRAM halos; a bare k starts at the gap's middle and
+# moves within the gap to balance the fill of its two sides. The sides of
 # region_sides take the slabs from the bottom up.
 set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [macro_instances]]
 if {[llength $macros] != 4} {
@@ -8,11 +12,48 @@ if {[llength $macros] != 4} {
 }
 set core [[block] getCoreArea]
 set row_pitch [dbu $row_height]
+
+proc snap_row {y} {
+  set core [[block] getCoreArea]
+  return [expr {[$core yMin] + round(double($y - [$core yMin]) / $::row_pitch) * $::row_pitch}]
+}
+
+# Lowest and highest cut positions in gap k, clear of the halos.
+proc gap_range {k} {
+  set core [[block] getCoreArea]
+  set halo [dbu $::macro_halo]
+  if {$k < 0 || $k >= [llength $::macros]} {
+    error "regions: no gap $k"
+  }
+  set low [expr {[[[lindex $::macros $k] getBBox] yMax] + $halo}]
+  if {$k + 1 < [llength $::macros]} {
+    set high [expr {[[[lindex $::macros [expr {$k + 1}]] getBBox] yMin] - $halo}]
+  } else {
+    set high [$core yMax]
+  }
+  if {$high < $low} {
+    set low [expr {($low + $high) / 2}]
+    set high $low
+  }
+  return [list $low $high]
+}
+
 set edges [list [$core yMin]]
+set cut_kinds {}
 foreach cut $region_cuts {
-  set low [[[lindex $macros $cut] getBBox] yMax]
-  set high [[[lindex $macros [expr {$cut + 1}]] getBBox] yMin]
-  lappend edges [expr {[$core yMin] + round(double(($low + $high) / 2 - [$core yMin]) / $row_pitch) * $row_pitch}]
+  lassign $cut gap kind
+  if {$kind eq ""} {
+    set kind middle
+  }
+  lassign [gap_range $gap] low high
+  switch -- $kind {
+    low {set y $low}
+    high {set y $high}
+    middle {set y [expr {($low + $high) / 2}]}
+    default {error "regions: cut $cut: kind $kind is not low, high or middle"}
+  }
+  lappend edges [snap_row $y]
+  lappend cut_kinds $kind
 }
 lappend edges [$core yMax]
 set side_names [dict keys $region_sides]
@@ -194,12 +235,14 @@ foreach id [array names label] {
   }
 }
 for {set pass 0} {$pass < 3} {incr pass} {
-  foreach cut $region_cuts index [lsearch -all $region_cuts *] {
+  foreach cut $region_cuts kind $cut_kinds index [lsearch -all $region_cuts *] {
+    if {$kind ne "middle"} {
+      continue
+    }
     set edge [expr {$index + 1}]
     set low_side [lindex $side_names $index]
     set high_side [lindex $side_names $edge]
-    set y_min [expr {[[[lindex $macros $cut] getBBox] yMax] + [dbu $macro_halo]}]
-    set y_max [expr {[[[lindex $macros [expr {$cut + 1}]] getBBox] yMin] - [dbu $macro_halo]}]
+    lassign [gap_range [lindex $cut 0]] y_min y_max
     set bottom [lindex $edges $index]
     set top [lindex $edges [expr {$edge + 1}]]
     set best [lindex $edges $edge]
@@ -212,7 +255,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set best $y
       }
     }
-    lset edges $edge [expr {[$core yMin] + round(double($best - [$core yMin]) / $row_pitch) * $row_pitch}]
+    lset edges $edge [snap_row $best]
   }
 }
 foreach side $side_names low [lrange $edges 0 end-1] high [lrange $edges 1 end] {

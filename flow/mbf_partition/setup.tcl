@@ -17,8 +17,12 @@ set core_margin 4.8
 set partition_channel 20.16
 set macro_halo 10.0
 set sram_stack_gap 6.0
-set band_weights {south 50 a 170 b 170 north 115}
-set sram_orientations {MX R0 MX R0}
+# Band heights follow the cell area of the slab that each band serves
+# (Specification, Floorplan). SRAM3 faces the north band, so that its
+# slab's elements and the capture unit above it reach its pins without
+# crossing it; band A serves SRAM0 and SRAM1, band B serves SRAM2 only.
+set band_weights {south 78 a 211 b 198 north 248}
+set sram_orientations {MX R0 MX MX}
 
 # PLACEMENT
 set place_density 0.62
@@ -32,19 +36,24 @@ set band_names {south "band A" gap "band B" north}
 set read_flops_at_pins 1
 
 # PLACEMENT REGIONS
-# For global placement the core is cut into four slabs, at the middles of
-# band A, the SRAM1 and SRAM2 stack and band B. Each slab holds one SRAM,
-# the elements it serves and the lanes that serve most of them. Element
+# For global placement the core is cut into four slabs: at the middle of
+# band A, in the gap between SRAM1 and SRAM2, and along the top of band B
+# below SRAM3's halo. Each slab holds one SRAM, the elements it serves and
+# the lanes that serve most of them. Slabs 1 to 3 lie wholly on the side
+# that their SRAM's pins face; slab 0 also holds the south band, behind
+# SRAM0, where the south pins and the reset synchronizer enter. Element
 # 15 goes with its lane above the stack (at LANES 7 lane 3 serves elements
 # 15 to 19), and the subaperture sums go there too. The other cells take
 # the slab of most of their neighbours. An indexed unit in no range stops
-# the stage. Two halves cut at the stack
-# met setup after the tree but did not converge in global route
-# (runs/partition_regions.rst); the slabs keep each element's window,
+# the stage. The middle cut in band A moves to balance its two slabs' fill.
+# With the north band in the slab below SRAM3 and SRAM3 facing band B
+# (third pass), slab 3's nets crossed SRAM3 and global route kept 987
+# overflows; two halves cut at the stack did the same over SRAM0 and SRAM3
+# (runs/partition_regions.rst). The slabs keep each element's window,
 # state and window position by its SRAM, which free placement spread over
 # up to 300 um.
 set placement_regions 1
-set region_cuts {0 1 2}
+set region_cuts {0 1 {2 high}}
 set region_sides {
   slab0 {g_element {0 7} g_memory {0 0} g_lane {0 1} u_reset_sync {}}
   slab1 {g_element {8 14} g_memory {1 1} g_lane {2 2}}
