@@ -392,18 +392,33 @@ proc tree_sinks {net} {
 # the tolerance is changed to the next smaller one, and the smallest one
 # that still overshoots is taken out again. insert_buffer leaves the net
 # on the load side, so every new cell drives the same net.
+# Where the net's driver is a buffer, the delay cells go ahead of it, on
+# its input alone, so that the buffer still drives the net: a delay cell
+# that drove the ungated tree's root net itself read 302.3 fF against its
+# 300 fF limit at sign-off, on a clock net that repair_design passes over.
+# Behind a gate or a mux they go after it, on the net.
 proc add_delay {net target measure name} {
   set tolerance [trunk_setting balance_tolerance_ns]
   set cells [trunk_setting delay_cells]
   set count 0
-  lassign [[driver_instance $net] getLocation] x y
+  set driver [driver_instance $net]
+  lassign [$driver getLocation] x y
+  set ahead [regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]
   while {[set deficit [expr {$target - [eval $measure]}]] > $tolerance} {
     if {$count >= [trunk_setting delay_cell_limit]} {
       error "[$net getName] is still [format %.3f $deficit] ns short after $count delay cells"
     }
-    insert_buffer -net [$net getName] -buffer_cell [lindex $cells 0] -buffer_name ${name}_delay \
-      -net_name ${name}_delayed -location [list [microns $x] [microns $y]]
-    set inst [driver_instance $net]
+    if {$ahead} {
+      set delayed_net [[$driver findITerm A] getNet]
+      insert_buffer -net [$delayed_net getName] -load_pins [list "[$driver getName]/A"] \
+        -buffer_cell [lindex $cells 0] -buffer_name ${name}_delay \
+        -net_name ${name}_delayed -location [list [microns $x] [microns $y]]
+      set inst [driver_instance [[$driver findITerm A] getNet]]
+    } else {
+      insert_buffer -net [$net getName] -buffer_cell [lindex $cells 0] -buffer_name ${name}_delay \
+        -net_name ${name}_delayed -location [list [microns $x] [microns $y]]
+      set inst [driver_instance $net]
+    }
     estimate_parasitics -placement
     foreach cell [lrange $cells 1 end] {
       if {[eval $measure] - $target <= $tolerance} {
@@ -414,14 +429,15 @@ proc add_delay {net target measure name} {
     }
     if {[eval $measure] - $target > $tolerance} {
       set input [[$inst findITerm A] getNet]
-      foreach iterm [$net getITerms] {
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm disconnect
           $iterm connect $input
         }
       }
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      odb::dbNet_destroy $output
       estimate_parasitics -placement
       break
     }
