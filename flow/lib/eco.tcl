@@ -25,6 +25,8 @@ set eco_setup_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_rounds 2
+set capacitance_buffer sg13g2_buf_2
+source flow/lib/cap_drivers.tcl
 
 set report $out/reports/eco.txt
 file delete $report
@@ -107,6 +109,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # REPAIR
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_capacitance_drivers $out/reports/eco_capacitance_scratch.txt
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   eco_figures $report repaired
