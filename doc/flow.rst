@@ -179,12 +179,15 @@ wide.
 
 The 735 um of core height beside the SRAMs is divided among the south
 band, band A, band B and the north band in the weights of
-``band_weights``: 78, 211, 198 and 248. Each band's share follows the cell
-area of the placement slab that lies on it (below), at the same fill in
-every slab: the south band and the lower half of band A hold slab 0, the
-upper half of band A slab 1, band B slab 2 and the north band slab 3, each
-with the logic column beside its SRAM. SRAM origins are snapped up to
-whole rows.
+``band_weights``: 50, 247, 190 and 248. The south band and the lower half
+of band A hold slab 0, the upper half of band A slab 1, band B slab 2 and
+the north band slab 3, each with the logic column beside its SRAM (below),
+and the weights give the slabs about 60% fill. Band A carries the most
+traffic: both its SRAMs face it and all its nets leave through its east
+end. With weights 78, 211, 198 and 248 a global-route probe on the placed
+database (ten congestion iterations) kept 134 overflows, nearly all at
+that end; with the weights above it kept 3 (run record of the fourth
+pass). SRAM origins are snapped up to whole rows.
 
 Placement slabs
 ~~~~~~~~~~~~~~~

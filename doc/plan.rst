@@ -692,8 +692,9 @@ at ``LANES`` 7 lane 3 serves elements 15 to 19, and the subaperture sums go
 there too. Other cells take the slab of most of their neighbours, and the
 cut in band A moves within the band until its two slabs are about equally
 full. Each SRAM's read register stands at the SRAM's output pins, since a
-pin allows only 64 fF. Band heights follow the slabs' cell areas at equal
-fill: weights 78 (south), 211 (A), 198 (B) and 248 (north).
+pin allows only 64 fF. Band heights give the slabs about equal fill, with
+band A, which serves two SRAMs and whose nets all leave through its east
+end, the tallest: weights 50 (south), 247 (A), 190 (B) and 248 (north).
 
 The architecture plan and the first passes faced SRAM3 down to band B and
 kept the north band for the capture unit. With the slabs, SRAM3's elements

@@ -17,11 +17,14 @@ set core_margin 4.8
 set partition_channel 20.16
 set macro_halo 10.0
 set sram_stack_gap 6.0
-# Band heights follow the cell area of the slab that each band serves
-# (Specification, Floorplan). SRAM3 faces the north band, so that its
-# slab's elements and the capture unit above it reach its pins without
-# crossing it; band A serves SRAM0 and SRAM1, band B serves SRAM2 only.
-set band_weights {south 78 a 211 b 198 north 248}
+# SRAM3 faces the north band, so that its slab's elements and the capture
+# unit above it reach its pins without crossing it; band A serves SRAM0
+# and SRAM1, band B serves SRAM2 only (Specification, Floorplan). Band
+# heights give each slab about 60% fill. Band A, whose nets all leave
+# through its east end between two SRAMs, is the tallest: with weights
+# 78, 211, 198 and 248 a global-route probe kept 134 overflows at that
+# end, with 50, 247, 190 and 248 it kept 3 (run record of the fourth pass).
+set band_weights {south 50 a 247 b 190 north 248}
 set sram_orientations {MX R0 MX MX}
 
 # PLACEMENT
