@@ -176,7 +176,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $handle "nets routed again: $rerouted"
   close $handle
 
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
   detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
 
   # ANTENNAS

@@ -45,11 +45,14 @@ report_tree_slack $out/reports/grt_repair.txt routed
 # Slew and capacitance follow the routed length, which on the nets split
 # around the SRAM column is well over the placement estimate. Hold is
 # repaired again at the fast corner with routed wires. Each repair is
-# legalized and only the nets that it touched are routed again.
+# legalized and only the nets that it touched are routed again. The
+# incremental routes allow the few gcells that global route left over
+# capacity, as it did: without that, the first one stopped with GRT-0232
+# on the partition's 15 overflows in the fourth pass.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 report_tree_slack $out/reports/grt_repair.txt design
 repair_timing -setup -setup_margin 0.0 -max_passes $repair_passes -repair_tns $repair_tns_percent
@@ -57,7 +60,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 remove_rebuffer_chains $rebuffer_chain_limit $out/reports/grt_rebuffer_chains.txt
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_tree_slack $out/reports/grt_repair.txt timing
 
