@@ -15,7 +15,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[check_antennas -report_file $out/reports/drt_antennas.txt] == 0} {
     break
   }
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30 -allow_congestion
   detailed_route -output_drc $out/reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $out/reports/drt_antennas.txt

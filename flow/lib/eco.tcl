@@ -184,7 +184,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[check_antennas -report_file $out/reports/eco_antennas.txt] == 0} {
       break
     }
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin 30 -allow_congestion
     detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
   }
   check_antennas -report_file $out/reports/eco_antennas.txt

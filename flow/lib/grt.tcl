@@ -46,11 +46,12 @@ report_tree_slack $out/reports/grt_repair.txt routed
 # around the SRAM column is well over the placement estimate. Hold is
 # repaired again at the fast corner with routed wires. Each repair is
 # legalized and only the nets that it touched are routed again. The
-# incremental routes allow the few gcells that global route left over
-# capacity, as it did: without that, the first one stopped with GRT-0232
-# on the partition's 15 overflows in the fourth pass.
+# incremental routes and the antenna repair's own routes allow the few
+# gcells that global route left over capacity, as it did: without that,
+# the first incremental route and then repair_antennas stopped with
+# GRT-0232 on the partition's 15 overflows in the fourth pass.
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
@@ -58,14 +59,14 @@ report_tree_slack $out/reports/grt_repair.txt design
 repair_timing -setup -setup_margin 0.0 -max_passes $repair_passes -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 remove_rebuffer_chains $rebuffer_chain_limit $out/reports/grt_rebuffer_chains.txt
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_tree_slack $out/reports/grt_repair.txt timing
 
 # ANTENNAS
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_tree_slack $out/reports/grt_repair.txt antennas
