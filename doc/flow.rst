@@ -478,8 +478,14 @@ arrival and every SRAM pin is within 0.03 ns of the latest tap.
 ``reports/cts_taps.txt`` gives each tap's sinks and mean arrival before
 and after, and ``reports/cts.txt`` the arrival at every sink (minimum,
 1%, median, 99%, maximum). The top's builds the trunks described in the
-specification (Clocking) and clocks each regional gate's enable flop from
-the gate's own clock net.
+specification (Clocking), and clocks each regional gate's enable flop on
+the ungated tree beside its tap. Delay cells then balance the top's trees
+against the partitions' leaves and set the ``adc_clk`` offset. Where the
+net to be delayed is driven by a buffer they stand ahead of it, on its
+input alone, so that the buffer still drives the tree: a delay cell that
+drove the ungated tree's root net read 302.3 fF against its 300 fF limit
+at sign-off, on a clock net that ``repair_design`` passes over. Behind the
+control clock mux they follow the mux.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
 every clock is propagated and the port budgets follow the tree. With slow
@@ -527,8 +533,12 @@ Global route reduces the capacity of each layer as follows: Metal2 by 65%,
 Metal3 by 50% and the layers above by 15%. Metal2 carries most of the pin
 access, and keeping it light shortens detailed routing. The partition routes
 signals on Metal2 to Metal5, with Metal1 used only inside pin access, and
-the top up to TopMetal1. TopMetal2 is never used. Global route stops on any
-overflow. With global-route parasitics the stage then runs
+the top up to TopMetal1. TopMetal2 is never used. Global route runs 50
+extra iterations and goes on with the gcells that it leaves over capacity
+(15 in the partition of the fourth pass, all at band B's east end); the
+incremental routes and ``repair_antennas`` below allow them too, since
+both stopped with ``GRT-0232`` on those 15 otherwise, and detailed routing
+must end clean. With global-route parasitics the stage then runs
 ``repair_design`` (slew and capacitance follow the routed length, which on
 the nets split around the SRAM column is well over the placement
 estimate), legalizes, and routes the touched nets again
@@ -545,7 +555,17 @@ judged there before detailed route starts.
 
 Detailed route runs on ``ROUTE_THREADS`` threads (8). ``check_antennas``
 follows, and each remaining violation gets a diode and another detailed
-route, two rounds at most. The final stage adds ``sg13g2_fill_1`` and
+route, two rounds at most. The ECO stage (``flow/lib/eco.tcl``) then repairs the
+routed database against its own extraction at the slow and fast corners,
+in up to two rounds: ``repair_design`` with 10% slew and capacitance
+margins, then every pin still over its capacitance limit has its driver
+changed to the next drive strength of its family or, where there is none
+(delay cells, macro outputs), gets an ``sg13g2_buf_2`` behind it
+(``flow/lib/cap_drivers.tcl``; ``repair_design`` had left three such nets
+at the top at their limit through both rounds, reporting them repaired),
+then setup with a 0.05 ns margin and hold. Unchanged cells stay locked
+while new and resized cells are legalized, and only the nets whose pins
+changed or moved are routed again. The final stage adds ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` cells (decap cells break Metal1 spacing beside routed
 wires) and writes ``final.odb``, ``final.def`` and ``final.v``, which
 sign-off reads, and ``final.spef``, extracted with the kit's rules, which
