@@ -33,7 +33,11 @@ proc repair_capacitance_drivers {scratch} {
   foreach violator [capacitance_violators $scratch] {
     lassign $violator pin_name limit cap
     set inst_name [file dirname $pin_name]
+    # The report prints names without the database's escapes.
     set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "capacitance drivers: $pin_name has no instance"
     }
