@@ -10,7 +10,11 @@
 # but within the repair's margin is not found here. Returns the cells
 # changed or added.
 proc capacitance_violators {file} {
-  tee -quiet -file $file {report_check_types -max_capacitance -violators}
+  return [limit_violators $file -max_capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc limit_violators {file check count} {
+  tee -quiet -file $file [list report_check_types $check -violators]
   set handle [open $file]
   set text [read $handle]
   close $handle
@@ -22,25 +26,63 @@ proc capacitance_violators {file} {
       error "capacitance drivers: unparsed line: $line"
     }
   }
-  if {[llength $pins] != [sta::max_capacitance_violation_count]} {
-    error "capacitance drivers: [llength $pins] pins read, [sta::max_capacitance_violation_count] counted"
+  if {[llength $pins] != $count} {
+    error "capacitance drivers: [llength $pins] pins read for $check, $count counted"
   }
   return $pins
 }
 
+proc find_instance {name} {
+  # The report prints names without the database's escapes.
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "capacitance drivers: no instance $name"
+  }
+  return $inst
+}
+
+# A pin over its slew limit is mended at the driver of its net: each
+# violator is taken to that driver's output pin, once.
+proc slew_violators {file} {
+  set drivers {}
+  foreach violator [limit_violators $file -max_slew [sta::max_slew_violation_count]] {
+    lassign $violator pin_name limit slew
+    set inst [find_instance [file dirname $pin_name]]
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    if {$net eq "NULL"} {
+      error "capacitance drivers: $pin_name has no net"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver [string map {\\ {}} $driver]
+    if {![dict exists $drivers $driver]} {
+      dict set drivers $driver [list $driver $limit $slew]
+    }
+  }
+  return [dict values $drivers]
+}
+
 proc repair_capacitance_drivers {scratch} {
   set changed {}
-  foreach violator [capacitance_violators $scratch] {
+  set done {}
+  foreach violator [concat [capacitance_violators $scratch] [slew_violators $scratch]] {
     lassign $violator pin_name limit cap
+    if {$pin_name in $done} {
+      continue
+    }
+    lappend done $pin_name
     set inst_name [file dirname $pin_name]
-    # The report prints names without the database's escapes.
-    set inst [[block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[block] findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "capacitance drivers: $pin_name has no instance"
-    }
+    set inst [find_instance $inst_name]
     set master [[$inst getMaster] getName]
     set bigger ""
     if {[regexp {^(.*)_(\d+)$} $master -> family drive]} {
@@ -57,7 +99,7 @@ proc repair_capacitance_drivers {scratch} {
     }
     if {$bigger ne ""} {
       $inst swapMaster $bigger
-      puts [format "capacitance drivers: %s %.1f fF against %.1f fF, %s to %s" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}] $master [$bigger getName]]
+      puts [format "capacitance drivers: %s %.3f against %.3f, %s to %s" $pin_name $cap $limit $master [$bigger getName]]
       lappend changed $inst_name
     } else {
       set iterm [$inst findITerm [file tail $pin_name]]
@@ -69,7 +111,7 @@ proc repair_capacitance_drivers {scratch} {
       set buffer_name [string map {/ _ . _ \[ _ \] _} $pin_name]_cap
       insert_buffer -net [$net getName] -buffer_cell $::capacitance_buffer -buffer_name $buffer_name \
         -net_name ${buffer_name}_net -location [list [microns $x] [microns $y]]
-      puts [format "capacitance drivers: %s %.1f fF against %.1f fF, %s behind it" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}] $::capacitance_buffer]
+      puts [format "capacitance drivers: %s %.3f against %.3f, %s behind it" $pin_name $cap $limit $::capacitance_buffer]
       lappend changed $buffer_name
     }
   }

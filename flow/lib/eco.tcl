@@ -24,7 +24,7 @@ set_dont_use $dont_use_cells
 set eco_setup_margin 0.05
 set eco_slew_margin 10
 set eco_cap_margin 10
-set eco_rounds 2
+set eco_rounds 3
 set capacitance_buffer sg13g2_buf_2
 source flow/lib/cap_drivers.tcl
 
@@ -107,10 +107,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # REPAIR
+  # A buffer that a repair inserts drives a new net with no extracted
+  # wire until the next round, so the repair reads it as nearly free. In
+  # the fourth pass the partition's rounds went from -0.245 ns to +0.054 ns
+  # in the repair's view, -0.434 ns at the next extraction, and -0.973 ns
+  # at the last, on buffers of round 2's repair_design that drove routed
+  # nets over their limits. Only the first round buffers for slew and
+  # capacitance; setup is repaired by sizing and pin swaps alone, which
+  # keep every net and its extracted wire, and each round upsizes the
+  # drivers still over a limit. Hold repair inserts delay cells beside
+  # their loads.
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  if {$round == 1} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
   repair_capacitance_drivers $out/reports/eco_capacitance_scratch.txt
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -repair_tns $repair_tns_percent \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   eco_figures $report repaired
 
