@@ -727,7 +727,10 @@ The figures below come from the RTL frozen at commit 604dba0 (``LANES``
 7) and the flow of commit ed7ec64, on 4 threads (8 for detailed route and
 the ECO stage), from the second pass (run record of the second pass).
 Timing is at the slow corner; "est." marks the flow's own estimate, the
-others sign-off's extraction.
+others sign-off's extraction. The partition of the fourth pass (RTL
+031b405, SRAM3 facing north) replaces these figures where its run record
+gives them: setup and hold met at sign-off, IR drop 0.28%, and a fanout
+miss on the planned tree.
 
 .. list-table::
    :header-rows: 1
@@ -784,25 +787,22 @@ threads), final 54 and abstract 155. The top took 7, 3, 87, 114, 100,
 Open items
 ----------
 
-* Global route of the partition on its four placement slabs did not
-  converge (987 gcells over capacity, about 540 of them over SRAM3): slab
-  3 holds the column on both sides of SRAM3, so its nets to SRAM3's pins
-  cross it, and the traffic between the column's bands all turns at the
-  column's east edge (run record of the third pass). The partition has
-  not been routed on the RTL of the one-cycle grant loop.
-* The figures above and ``signoff/pending`` are still the second pass's.
-  The causes listed there for the partition's setup, slew, capacitance
-  and clock slew misses, and for the top's scan input, shift hold and
-  enable-flop clock slew, each have a change in this flow (slabs, detour
-  buffers, read registers at the SRAM pins, the planned tree, scan ports
-  by partition, hold repair in shift, enable flops at the gates); none has
-  been judged on a routed database yet.
-* The stricter antenna check failed the second pass's top GDS on 40 nets
-  into the partitions' pins (worst ratio 452.0 against 200) and two into
-  SRAM1 inside the partition. With the top's pin diodes the 40 pass; the
-  two nets inside the partition (241.6) remain, and the partition's own
-  diodes have not been checked with it.
-* The top's last run on the second pass's partition left three pins at
-  the slow corner up to 1.4% over the capacitance limit, which the ECO
-  stage's 10% margin against its own extraction passed.
+* The partition's planned tree leaves five buffers with 16 loads against
+  Liberty's fanout limit of 8 (the tree builder's first buffer below a
+  tap; ``-sink_clustering_size 8`` bounds only the leaves), which sign-off
+  fails. The tree stage has not been run again with a bound on the
+  branches (run record of the fourth pass, ``signoff/pending``).
+* Skew within a partition (0.675 ns) and across the block (0.869 ns) miss
+  their targets at slow in the clock targets check, which reads the
+  partition view's clock tree path (1.339 to 2.014 ns), an estimate.
+* The top was built on the partition's views of the first ECO stage and
+  judged with the final ones; its DRC, LVS and levels check were not run
+  on the fourth pass's GDS. The second pass's top GDS had four Metal4
+  minimum-area markers beside the partitions' ``rst_n`` pins, not traced.
+* In the top's ECO stage, setup repair works on the 1,536 ``adc_sample``
+  inputs that the flow's constraints fail and sign-off's port budgets
+  pass, which took 36 minutes for no change.
+* Round 1 of the ECO stage still buffers with ``repair_design``, and its
+  buffers cost up to 0.4 ns at the next extraction, which the later
+  rounds win back by sizing.
 * Density is not checked at either level.

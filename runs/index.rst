@@ -219,6 +219,69 @@ area with buffers, from the placed database.
      - 0
      - not reached
      - 243,964
+   * - c8f6169 (RTL 031b405), SRAM3 facing north, weights 78 211 198 248
+     - mbf_partition
+     - placement, global-route probe
+     - -0.143 est.
+     - -2.8 est.
+     - not run
+     - 134 after 10 iterations
+     - not run
+     - 885,240
+   * - trial on c8f6169's regions (setup not committed), north band a slab of its own, weights 60 219 325 138
+     - mbf_partition
+     - placement, global-route probe
+     - -0.164 est.
+     - -0.3 est.
+     - not run
+     - 188 after 10 iterations
+     - not run
+     - 884,769
+   * - trial on c8f6169's regions (setup not committed), each SRAM facing its own slab's band
+     - mbf_partition
+     - global placement stopped (GPL-0301)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+   * - 18e14f9, SRAM3 facing north, weights 50 247 190 248
+     - mbf_partition
+     - placement, global-route probe; tree; global route
+     - -0.209 est.; +0.106 est. after the tree; -0.319 at global route
+     - -0.2 est.; 0.0; -2.0
+     - +0.042 est.; -0.066
+     - 3 after 10 iterations; 15 after 50
+     - 0 router
+     - 886,244 placed; 967,841 at global route
+   * - c013255, first ECO stage (two rounds, buffering)
+     - mbf_partition
+     - GDS (flow's extraction)
+     - -0.973
+     - -8.2
+     - +0.026
+     - 15 at global route
+     - 0 router
+     - not recorded
+   * - cb19771, ECO by sizing, three rounds
+     - mbf_partition
+     - GDS, sign-off (``-j 7``)
+     - met (flow's extraction -0.080)
+     - 0 (flow's -0.3)
+     - met; +0.071 (shift, fast)
+     - 15 at global route
+     - 0 router; DRC see record
+     - not recorded
+   * - cb19771; top on the partition's earlier views
+     - mbf_top
+     - GDS, sign-off ``--only`` without DRC and function checks (``-j 6``)
+     - +0.155
+     - 0
+     - +0.080
+     - not recorded
+     - 0 router; DRC not run
+     - not recorded
 
 Records
 -------
@@ -250,6 +313,9 @@ Records
 * third_pass.rst: the one-cycle grant loop, its review and window checks,
   the partition's placement slabs and planned clock tree, hold in shift,
   and the top's flow changes; global route of the slabs did not converge.
+* fourth_pass.rst: SRAM3 facing the north band, floorplans judged by a
+  global-route probe, the partition routed on the one-cycle grant loop,
+  the ECO stage's capacitance drivers, and both levels' sign-off runs.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

@@ -41,8 +41,9 @@ step model_tests python3 -m pytest -q model/tests
 step lanes tests/lanes/run.sh
 step window_check env THREADS="$THREADS" scripts/window_check.sh
 
-# BAD INPUT OF THE ANTENNA CHECK
+# BAD INPUT OF THE ANTENNA CHECK AND THE CONGESTION MAP
 step antenna_selftest make antenna-selftest
+step congestion_map_selftest tests/cases/congestion_map_broken.sh
 
 # FLOW THROUGH PLACEMENT OF THE PARTITION
 step flow_partition make ci-flow THREADS="$THREADS"
