@@ -787,18 +787,19 @@ threads), final 54 and abstract 155. The top took 7, 3, 87, 114, 100,
 Open items
 ----------
 
-* The partition's planned tree leaves five buffers with 16 loads against
-  Liberty's fanout limit of 8 (the tree builder's first buffer below a
-  tap; ``-sink_clustering_size 8`` bounds only the leaves), which sign-off
-  fails. The tree stage has not been run again with a bound on the
+* Sign-off finds five pins of the partition over Liberty's fanout limit
+  of 8, the worst the tree builder's first buffers below taps of the
+  planned tree with 16 loads (``-sink_clustering_size 8`` bounds only the
+  leaves). The tree stage has not been run again with a bound on the
   branches (run record of the fourth pass, ``signoff/pending``).
 * Skew within a partition (0.675 ns) and across the block (0.869 ns) miss
   their targets at slow in the clock targets check, which reads the
   partition view's clock tree path (1.339 to 2.014 ns), an estimate.
 * The top was built on the partition's views of the first ECO stage and
-  judged with the final ones; its DRC, LVS and levels check were not run
-  on the fourth pass's GDS. The second pass's top GDS had four Metal4
-  minimum-area markers beside the partitions' ``rst_n`` pins, not traced.
+  judged with the final ones; its DRC was not run on the fourth pass's
+  GDS, and its levels check fails while the partition's run fails. The
+  second pass's top GDS had four Metal4 minimum-area markers beside the
+  partitions' ``rst_n`` pins, not traced.
 * In the top's ECO stage, setup repair works on the 1,536 ``adc_sample``
   inputs that the flow's constraints fail and sign-off's port budgets
   pass, which took 36 minutes for no change.

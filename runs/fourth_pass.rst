@@ -208,8 +208,9 @@ Sign-off of the partition
 The run read the earlier pending file, whose rows for setup, slew,
 capacitance and clock slew no longer matched a failure. This record's
 pending file keeps the record row and lists the fanout items instead;
-sign-off was not run again with it. The fanout misses are the planned tree's: below each tap, the tree
-builder's first buffer drives 16 branches (``-sink_clustering_size 8``
+sign-off was not run again with it. The worst fanout misses are the
+planned tree's: below a tap, the tree builder's first buffer drives 16
+branches (``-sink_clustering_size 8``
 bounds only the leaves), and sign-off holds every pin to Liberty's fanout
 of 8. The tree stage has not been run again with a bound on the branches;
 ``signoff/pending`` lists the item.
@@ -242,6 +243,14 @@ and record groups; ``-j 6``), beside the partition's run:
    ERROR lvs          the partition's own run had not yet passed its DRC
    ERROR goals        the bench figure comes from the bench group, not run
 
+Once the partition's run had passed its DRC and LVS, ``--only lvs,levels``:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items, 488 s (the partitions and the beam table
+                      as black boxes)
+   FAIL  levels       build/signoff/mbf_partition/report.json says FAIL
+
 The project's clock targets (``scripts/clock_targets.tcl``) on this top:
 
 .. code-block:: text
@@ -264,9 +273,19 @@ The project's checks on these databases (commands of
 .. code-block:: text
 
    scan shift, partition     PASS, 2 chains of 3,948 and 3,949 flops, 256 bits each
+   scan shift, top           PASS, 10 chains (8 through the partitions), 256 bits each
    flat timing               func slow -0.081 ns (TNS -1.3), on the flow's extraction
                              of the partition (final.spef); func typ +1.213, fast
                              +1.835; shift met at every corner (hold +0.023 ns fast)
+   stricter antenna deck     FAIL, 52 markers in 5 rules (Ant.b, Metal3 to
+                             TopMetal2), worst ratio 251.3 against 200, 1,726 s
+
+The antenna markers all lie inside the partition's cell (its coordinates
+x 300 um, near the SRAM column, and x 1200 um in the logic column, at
+y 100 to 1,000 um); the top's own nets into the partitions pass. The
+SRAMs' abstracts carry no antenna figures, so the flow's check passes
+nets into them that the stricter deck fails; which nets the markers lie
+on was not traced.
 
 Flat timing reads the flow's own extraction of the partition, which left
 -0.080 ns after the ECO stage; sign-off's extraction of the same partition
@@ -287,6 +306,9 @@ Not run or not checked
   tree builder below each tap needs a bound on its first branches, or the
   ECO stage a split of each such net into buffers of at most eight loads;
   neither was tried.
+- The stricter antenna deck's markers inside the partition were not
+  traced to their nets, and the partition has no diodes at the SRAM
+  inputs.
 - The Metal4 minimum-area markers of the second pass's top GDS beside the
   partitions' ``rst_n`` pins were not traced, and the top's DRC was not run
   to see whether they remain.

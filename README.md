@@ -35,19 +35,20 @@ The design is **not signed off**. Neither level has been through
   test.
 * **Partition (fourth pass).** SRAM3 now faces the north band and the bands
   were sized again, judged by a global-route probe (runs/fourth_pass.rst):
-  global route converged to 15 gcells over capacity, detailed route ended
+  global route left 15 gcells over capacity, detailed route ended
   clean, and the ECO stage now repairs setup by sizing only. Sign-off on
   the routed partition: setup (+0.153 ns), hold (+0.071 ns), slew,
   capacitance, clock slew, DRC (0 markers), LVS, IR drop (0.28%),
   bench, gate simulation, mutants and equivalence pass; **electrical
-  fails on fanout**: five clock buffers of the planned tree drive 16
-  loads against Liberty's 8 (`signoff/pending`).
+  fails on fanout**: five pins over Liberty's limit of 8, the worst the
+  planned tree's first buffers below a tap with 16 loads
+  (`signoff/pending`).
 * **Top.** Built on the partition's earlier views and judged with the
   final ones (`--only`, no DRC): setup +0.155 ns, hold +0.080 ns, clocks,
-  electrical and IR pass; the three capacitance pins of the third pass
-  are gone (delay cells ahead of tap buffers, drivers upsized in the ECO
-  stage). The top's DRC, LVS and the levels check were not run on this
-  GDS.
+  electrical, IR and LVS pass; the three capacitance pins of the third
+  pass are gone (delay cells ahead of tap buffers, drivers upsized in the
+  ECO stage). The levels check fails while the partition's run fails; the
+  top's DRC was not run on this GDS.
 
 ## Targets and results
 
@@ -60,13 +61,13 @@ the flow or timing that rests on the partition's timing model.
 | Grant loop | one cycle | one cycle; met routed | sign-off, runs/fourth_pass.rst |
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.153 ns (RTL 031b405); the flow's own extraction read -0.080 ns | sign-off, runs/fourth_pass.rst, cb19771 |
 | Hold, `mbf_partition`, routed | 0 ns at every corner | met; +0.071 ns in shift at fast | sign-off, runs/fourth_pass.rst |
-| Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | slew and capacitance met; **fanout: 5 clock buffers with 16 loads (8)** | sign-off, runs/fourth_pass.rst, `signoff/pending` |
+| Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | slew and capacitance met; **fanout: 5 pins over, worst clock buffers with 16 loads (8)** | sign-off, runs/fourth_pass.rst, `signoff/pending` |
 | Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.155 ns / +0.080 ns in func and shift, top built on the partition's earlier views | sign-off `--only`, runs/fourth_pass.rst |
 | Insertion delay, slow | 5.1 ns | 4.678 ns (third pass 5.269 ns) | clock targets, runs/fourth_pass.rst |
 | Skew within a partition / across the block, slow | 0.6 / 0.8 ns | **0.675 / 0.869 ns**, from the partition view's clock tree path (an estimate); fast 0.440 / 0.528 ns | clock targets, runs/fourth_pass.rst |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 0.945 to 0.998 ns slow, 0.079 to 0.111 ns fast | clock targets, runs/fourth_pass.rst |
 | Static IR drop, partition / top | 1.5% each | 0.28% (VDD) / 0.12%, with the partition's Metal5 straps | sign-off, runs/fourth_pass.rst |
-| Routing, antennas, LVS, DRC | no violation | partition: routing, antenna, LVS and DRC pass (0 markers; density not checked); top: routing and antenna pass, DRC not run on this GDS | sign-off, runs/fourth_pass.rst |
+| Routing, antennas, LVS, DRC | no violation | partition: routing, antenna, LVS and DRC pass (0 markers; density not checked); top: routing, antenna and LVS pass, DRC not run on this GDS | sign-off, runs/fourth_pass.rst |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
 | Mutants caught, partition | 26 of 30, 14 of 20 control | 26 (24 by the main bench alone) and 19, RTL 031b405 | sign-off's mutant check, runs/fourth_pass.rst |
@@ -83,12 +84,12 @@ the commands of `scripts/signoff.sh`, except where the row says otherwise.
 
 | Check | Last result |
 | --- | --- |
-| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | partition pass, every chain 256 bits; top: see the run record |
+| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits |
 | Four-state reset check (`scripts/reset_x_check.sh`) | pass (second pass; not run again) |
 | Clock targets (`scripts/clock_targets.tcl`), slow and fast | **miss** at slow: skew within a partition 0.675 ns (0.6) and across the block 0.869 ns (0.8), from the partition view's clock tree path (an estimate); insertion 4.678 ns (5.1), pins 0.190 ns, `adc_clk_out` 0.945 to 0.998 ns after the leaf edge, 98.82% gated. Fast passes every target |
 | Clock arrival table (`scripts/clock_table.tcl`) | not run on this pass |
 | Flat timing (`scripts/flat_timing.tcl`), every mode and corner | **miss** in func at slow, -0.081 ns (TNS -1.3) on the flow's extraction of the partition, which sign-off's own extraction passes; shift passes at every corner, func at typ and fast |
-| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | see the run record (third pass: 20 markers, worst 241.6, inside the second pass's partition) |
+| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | **miss**: 52 markers in 5 rules (Ant.b on Metal3 to TopMetal2), worst ratio 251.3 against 200, all inside the partition's cell (near the SRAM column at x 300 um and in the logic column at x 1200 um); the top's own nets pass. 1,726 s |
 | Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must |
 | Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison and the congestion map | pass (each bad input failed) |
 
