@@ -280,12 +280,15 @@ The project's checks on these databases (commands of
    stricter antenna deck     FAIL, 52 markers in 5 rules (Ant.b, Metal3 to
                              TopMetal2), worst ratio 251.3 against 200, 1,726 s
 
-The antenna markers all lie inside the partition's cell (its coordinates
-x 300 um, near the SRAM column, and x 1200 um in the logic column, at
-y 100 to 1,000 um); the top's own nets into the partitions pass. The
-SRAMs' abstracts carry no antenna figures, so the flow's check passes
-nets into them that the stricter deck fails; which nets the markers lie
-on was not traced.
+The antenna markers all lie inside the partition's cell, two at each of
+six places; the top's own nets into the partitions pass. Read against
+the partition's database by the nearest input pin: three lie inside the
+SRAMs, about 50 um from the address pins ``B_ADDR[2]`` of SRAM0,
+``A_ADDR[2]`` of SRAM1 and ``B_ADDR[5]`` of SRAM3 (gates inside the macros,
+whose abstracts carry no antenna figures), and three on logic cell inputs
+in the logic column (``_66895_/A1``, ``_76755_/B1``, ``_81373_/A1``), which
+the flow's ``check_antennas`` and sign-off's antenna check passed. The
+nets were named by location only, not traced.
 
 Flat timing reads the flow's own extraction of the partition, which left
 -0.080 ns after the ECO stage; sign-off's extraction of the same partition
@@ -306,9 +309,8 @@ Not run or not checked
   tree builder below each tap needs a bound on its first branches, or the
   ECO stage a split of each such net into buffers of at most eight loads;
   neither was tried.
-- The stricter antenna deck's markers inside the partition were not
-  traced to their nets, and the partition has no diodes at the SRAM
-  inputs.
+- The stricter antenna deck's markers inside the partition were named by
+  location only, and the partition has no diodes at the SRAM inputs.
 - The Metal4 minimum-area markers of the second pass's top GDS beside the
   partitions' ``rst_n`` pins were not traced, and the top's DRC was not run
   to see whether they remain.
