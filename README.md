@@ -66,7 +66,7 @@ the flow or timing that rests on the partition's timing model.
 | Insertion delay, slow | 5.1 ns | 4.678 ns (third pass 5.269 ns) | clock targets, runs/fourth_pass.rst |
 | Skew within a partition / across the block, slow | 0.6 / 0.8 ns | **0.675 / 0.869 ns**, from the partition view's clock tree path (an estimate); fast 0.440 / 0.528 ns | clock targets, runs/fourth_pass.rst |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 0.945 to 0.998 ns slow, 0.079 to 0.111 ns fast | clock targets, runs/fourth_pass.rst |
-| Static IR drop, partition / top | 1.5% each | 0.28% (VDD) / 0.12%, with the partition's Metal5 straps | sign-off, runs/fourth_pass.rst |
+| Static IR drop, partition / top | 1.5% each | 0.28% (VDD) / 0.12% (an estimate: the partitions' power at the top is what their views state), with the partition's Metal5 straps | sign-off, runs/fourth_pass.rst |
 | Routing, antennas, LVS, DRC | no violation | partition: routing, antenna, LVS and DRC pass (0 markers; density not checked); top: routing, antenna and LVS pass, DRC not run on this GDS | sign-off, runs/fourth_pass.rst |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
