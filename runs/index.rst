@@ -383,6 +383,10 @@ Records
   clean checkout: SIGNOFF PASS at both levels, the clock targets met, the
   stricter antenna deck missed by 1.4 at one place; antenna margin diodes
   in the ECO stage's first round cleared it in a scratch session.
+* eighth_pass.rst: one ``make signoff`` of a clean checkout of commit
+  3bc6ee0, with the partition's antenna margin diodes: SIGNOFF PASS at
+  both levels, every project check but the stricter antenna deck passes;
+  the deck's one place (200.1 against 200) now in the top's own logic.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

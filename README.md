@@ -23,10 +23,16 @@ the top's logic in the south strip. The seventh pass's top and partition
 ## Status
 
 **Both levels are signed off (SIGNOFF PASS) from one `make signoff` of a
-clean checkout**, commit 9765a1f, in the seventh pass (runs/seventh_pass.rst):
-a fresh clone, an empty build folder, 4 h 50 min on this machine. Of the
-project's own checks, 8 pass and one misses (the stricter antenna deck,
-by 1.4 against a limit of 200), so release 1.0 is not tagged.
+clean checkout**, commit 3bc6ee0, in the eighth pass (runs/eighth_pass.rst):
+a fresh clone, an empty build folder, 4 h 36 min on this machine;
+partition setup +0.219 ns, hold +0.086 ns, top setup +0.230 ns, hold
++0.089 ns, power 505.5 mW, clock targets met at both corners (insertion
+4.948 ns, skew across the block 0.518 ns). Of the project's own checks, 8
+pass and one misses: the stricter antenna deck, at one place in the top's
+own logic (200.1 against 200; the partition's place of the seventh pass is
+cleared by the ECO stage's margin diodes). Release 1.0 is not tagged. The
+figures below are those of the seventh pass (commit 9765a1f) unless they
+name the eighth.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
