@@ -54,6 +54,13 @@ set rebuffer_chain_limit 8
 
 # ROUTING
 set pin_diodes partitions
+# Pins that the router reads above 80% of an antenna limit get a diode in
+# the ECO stage's first round, and the cells within about 15 um may move
+# to make room (eco.tcl, Antenna margin). The eighth pass left one place
+# in the top's own logic at 200.1 against 200 on the stricter antenna deck
+# with no diode (runs/eighth_pass.rst).
+set antenna_margin 20
+set antenna_margin_window_um 15
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal1
