@@ -605,12 +605,12 @@ remains. Round 1 runs ``repair_design`` with 10% slew and capacitance
 margins and, where the level defines it, balances the clock taps again
 with a 0.2 ns allowance (``reports/eco_clock_balance.txt``; a wider
 allowance than global route's, since the rounds repair setup by sizing
-alone). Where the level sets ``antenna_margin`` (the partition: 20%),
+alone). Where the level sets ``antenna_margin`` (both levels: 20%),
 round 1 first gives every pin that ``check_antennas -verbose`` reads above
 80% of a limit a diode beside its cell, and leaves the cells within about
 15 um of each diode free to move in that round's legalization
 (``reports/eco_antenna_margin.txt``); the stricter antenna deck counts some
-nets higher than the router does (run records of the sixth and seventh
+nets higher than the router does (run records of the sixth to ninth
 passes). Every round then changes each driver still over a capacitance or
 slew limit to the next drive strength of its family or, where there is
 none (delay cells, macro outputs), puts an ``sg13g2_buf_2`` behind it
@@ -851,20 +851,25 @@ signoff`` of a clean checkout, run record of the sixth pass): partition
 155, 1,117, 386 and 39 s; 4 h 57 min from the clean clone to the last
 verdict, sign-off included. In the seventh pass (the same, run record of
 the seventh pass): partition 65, 21, 334, 322, 490, 3,681, 4,288, 49 and
-167 s; top 10, 5, 92, 192, 160, 587, 708 and 43 s; 4 h 50 min.
+167 s; top 10, 5, 92, 192, 160, 587, 708 and 43 s; 4 h 50 min. In the
+ninth pass (the same, run record of the ninth pass): partition 24, 8,
+153, 178, 301, 1,498, 1,599, 40 and 126 s; top 7, 4, 59, 98, 66, 212, 555
+and 19 s; 2 h 16 min, on a faster host (the partition's stages gave the
+eighth pass's reports line for line in about half the time).
 
 Open items
 ----------
 
-* The stricter antenna deck (``scripts/antenna_strict.sh``) finds one
-  place in the partition's cell in the seventh pass (8 markers, worst
-  ratio 201.4 against 200): a gate in the logic column whose Metal4 wire
-  the router's check passes. The sixth pass's place inside SRAM2 is gone
-  with the SRAM address diodes. The ECO stage's antenna margin (diodes at
-  the pins over 80% of a limit, in its first round) is committed after the
-  seventh pass's run and has run in a scratch session only, where the deck
-  found no marker (run record of the seventh pass); it has not been
-  through a whole ``make signoff``.
+* The stricter antenna deck (``scripts/antenna_strict.sh``) found one
+  place in the partition's cell in the seventh pass (worst ratio 201.4
+  against 200) and one in the top's own logic in the eighth (200.1, the
+  input of buffer ``fanout3046``), both on pins that the router's check
+  passes. The ECO stage's antenna margin (diodes at the pins over 80% of a
+  limit, in its first round) cleared the first in the eighth pass and,
+  set for the top too (commit d928660), the second in the ninth, where
+  the deck found no marker (run record of the ninth pass). The margin is a
+  figure chosen from those two places, not from a rule: a pin that the
+  router reads under 80% and the deck over 100% would still be missed.
 * Global route reads the east column's taps 0.15 to 0.42 ns earlier than
   the tree stage's placement estimate (seventh pass), and the balance
   after global route brings them to the latest item with delay cells. The

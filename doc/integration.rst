@@ -113,11 +113,11 @@ In the second pass the window was 0.221 to 0.323 ns at slow and -0.241 to
 -0.201 ns at fast, before the leaf edge. With the offset retuned (2.2 ns
 target at placement) the third pass's top, on the second pass's partition,
 reads 1.236 to 1.366 ns at slow and 0.123 to 0.197 ns at fast, with a
-spread of 0.037 ns (run record of the third pass). The seventh pass, the
-signed-off build of commit 9765a1f, reads 1.151 to 1.225 ns at slow and
-0.239 to 0.296 ns at fast, with a spread of 0.096 and 0.035 ns (run
-record of the seventh pass; the sixth pass read 1.176 to 1.360 ns and
-0.264 to 0.314 ns).
+spread of 0.037 ns (run record of the third pass). The ninth pass, the
+signed-off build of commit d928660, reads 1.277 to 1.352 ns at slow and
+0.263 to 0.300 ns at fast, with a spread of 0.043 and 0.025 ns (run
+record of the ninth pass; the seventh pass read 1.151 to 1.225 ns and
+0.239 to 0.296 ns).
 
 Port budgets
 ------------
@@ -200,10 +200,11 @@ the chip's clock unit. ``ctl_clk`` must rise with every other ``core_clk``
 edge, because paths between the two domains are timed as single-cycle paths
 both ways. The insertion delay of ``core_clk`` to the registers was 5.099 ns
 at slow and 2.218 ns at fast in the second pass, 5.201 ns at slow and
-2.123 ns at fast in the sixth pass, and 4.949 ns at slow and 2.132 ns at
-fast in the seventh pass (target at most 5.1 ns; skew across the block
-0.505 ns against 0.8 at slow, the partition's leaves taken from its timing
-view; run record of the seventh pass).
+2.123 ns at fast in the sixth pass, 4.949 ns at slow and 2.132 ns at
+fast in the seventh pass, and 4.969 ns at slow and 2.109 ns at fast in the
+ninth pass (target at most 5.1 ns; skew across the block 0.519 ns against
+0.8 at slow, the partition's leaves taken from its timing view; run record
+of the ninth pass).
 The clock arrival at every trunk tap and gate is in the table that
 ``scripts/clock_table.tcl`` writes.
 
@@ -279,30 +280,32 @@ Both resets must be held high while shifting. The SRAMs are not scanned.
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every chain shifted
 256 bits through the routed netlists in the scan shift simulation of the
-second pass.
+second pass, and again in that of the ninth pass (run record of the ninth
+pass).
 
 Power and IR drop
 -----------------
 
 Sign-off's power figure at the sustained workload of the testbench (the
 ``workload`` run, typical corner, activity from simulation without cell
-delays, so glitch power is left out) is 505.6 mW for the block in the
-seventh pass (commit 9765a1f): 120.9 mW for each partition, as its timing
-view states it, and 21.9 mW for the top's own cells. Sign-off's own split
-of the partition's figure gives 42.9 mW to the clock. In the sixth pass
+delays, so glitch power is left out) is 505.5 mW for the block in the
+ninth pass (commit d928660): 120.9 mW for each partition, as its timing
+view states it, and 21.8 mW for the top's own cells. Sign-off's own split
+gives 42.9 mW of the partition's figure and 12.0 mW of the top's own to
+the clock (seventh pass: 505.6 mW, 120.9 mW a partition). In the sixth pass
 (505.8 mW, 121.0 mW for each partition) the clock network's cells (tree
 buffers and inverters, taps, trunk, delay cells and clock gates, counted
 by instance name in sign-off's per-instance table) took 42.7 mW of each
 partition's 121.0 mW and 11.9 mW of the top's 21.8 mW; the flops' own
 clock-pin power lies inside the flops' figure and is not separated; that
-count was not made for the seventh pass. The second pass read 130.97 mW for one partition (commit
+count was not made for the seventh to ninth passes. The second pass read 130.97 mW for one partition (commit
 ed7ec64).
 
 The specification limits static IR drop to 3% per rail and shares it as
 1.5% in the partition and 1.5% in the top, because their drops add. In the
 second pass the partition reached 0.254% and the top 0.11%; in the
-seventh pass 0.17% (VDD) and 0.13% (VSS) in the partition and 0.14% and
-0.12% in the top. The share
+ninth pass 0.17% (VDD) and 0.13% (VSS) in the partition and 0.12% (VDD)
+and 0.13% (VSS) in the top. The share
 covers the drop from the block's TopMetal1 supply pins down, and the chip's
 own grid above them is outside it.
 
@@ -318,10 +321,11 @@ Figures that rest on estimates
   view, not from a simulation of the whole hierarchy.
 
 Both levels are signed off (SIGNOFF PASS) from one ``make signoff`` of a
-clean checkout in the seventh pass (commit 9765a1f). One of the project's
-own checks misses in that run: the stricter antenna deck (one place in
-the partition's logic column, ratio 201.4 against 200); the clock targets
-pass at both corners. The README lists what is open with its cause.
+clean checkout in the ninth pass (commit d928660), and every one of the
+project's own checks passes in that run: the clock targets and the clock
+arrival table at both corners, scan shift, the four-state reset, flat
+timing and the stricter antenna deck (run record of the ninth pass). The
+README lists what is open with its cause.
 
 Hand-off views
 --------------

@@ -482,6 +482,34 @@ no short test from the ports reaches them:
      - bit 15 of ``LINES_DONE`` stuck at 0
      - Needs 32,768 lines
 
+In the ninth pass's sign-off of the top (commit d928660, run record of the
+ninth pass) the draw, numbered afresh, gave 29 of 30 (28 by the main bench
+alone; mutant 10, ``countdown`` of the sequencer without reset, proved
+equivalent) and 18 of 20 control (17 by the main bench alone), both over
+their bars. Mutant 20 is the one above; control mutant 98 is mutant 96
+above (bit 15 of ``lines_done``). Control mutant 105 was not argued here
+before; the reason is an argument from the RTL, read for this note, not a proof:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 105
+     - in element 24 of partition 1, the term ``first_slot == (s + 2) % 3``
+       of one slot's fetch request (``take``) stuck at 1
+     - The change differs from the RTL only when the window's first slot
+       is empty while its second is not. The slots that are not empty
+       always form a prefix of the window: a request takes the lowest empty
+       slot in window order, a slot leaves empty only by that claim and
+       returns to empty only by a clear, a set-up clears all three, and a
+       shift clears the first slot while the lane moves ``first_slot`` on
+       by one (``window_first`` in the lane), so that the cleared slot
+       becomes the last. A clear wins over a claim or fill in the same
+       cycle. The state that the change needs is therefore never reached
+
 The partition is tested where it stands, inside both benches of the top
 (``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
 Mutant numbers below are those of the partition's draw, which sign-off

@@ -336,6 +336,42 @@ area with buffers, from the placed database.
      - 0 at global route
      - 0 router; sign-off DRC pass (no extra rules)
      - 247,850
+   * - 3bc6ee0, one ``make signoff`` of a clean checkout
+     - mbf_partition
+     - GDS, sign-off (``-j 7``): SIGNOFF PASS
+     - +0.219
+     - 0
+     - +0.086 (fast)
+     - 0 at global route
+     - 0 router; sign-off DRC pass
+     - 972,790 (sign-off's cell area)
+   * - 3bc6ee0, same run; top on that partition's final views
+     - mbf_top
+     - GDS, sign-off (``-j 7``): SIGNOFF PASS
+     - +0.230
+     - 0
+     - +0.089
+     - 0 at global route
+     - 0 router; sign-off DRC pass (no extra rules)
+     - 245,680 (sign-off's cell area)
+   * - d928660, one ``make signoff`` of a clean checkout
+     - mbf_partition
+     - GDS, sign-off (``-j 7``): SIGNOFF PASS
+     - +0.219
+     - 0
+     - +0.086 (fast)
+     - 0 at global route
+     - 0 router; sign-off DRC pass
+     - 972,790 (sign-off's cell area)
+   * - d928660, same run; top on that partition's final views
+     - mbf_top
+     - GDS, sign-off (``-j 7``): SIGNOFF PASS
+     - +0.230
+     - 0
+     - +0.089
+     - 0 at global route
+     - 0 router; sign-off DRC pass (no extra rules)
+     - 245,830 (sign-off's cell area)
 
 Records
 -------
@@ -387,6 +423,10 @@ Records
   3bc6ee0, with the partition's antenna margin diodes: SIGNOFF PASS at
   both levels, every project check but the stricter antenna deck passes;
   the deck's one place (200.1 against 200) now in the top's own logic.
+* ninth_pass.rst: antenna margin diodes set for the top too, and one
+  ``make signoff`` of a clean checkout of commit d928660: SIGNOFF PASS at
+  both levels and every project check passes, the stricter antenna deck
+  with no marker.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

@@ -16,23 +16,21 @@ trunk.
 *`mbf_top`, 5549.76 x 1576.26 um (3.52:1), drawn from its merged GDS
 (Metal2 to TopMetal1): the four partitions in a row under the north port
 band, each with its SRAM column on the west side, and the beam table and
-the top's logic in the south strip. The seventh pass's top and partition
-(run record of the seventh pass, commit 9765a1f); the picture is made by
+the top's logic in the south strip. The ninth pass's top and partition
+(run record of the ninth pass, commit d928660); the picture is made by
 `scripts/block_image.py`.*
 
 ## Status
 
-**Both levels are signed off (SIGNOFF PASS) from one `make signoff` of a
-clean checkout**, commit 3bc6ee0, in the eighth pass (runs/eighth_pass.rst):
-a fresh clone, an empty build folder, 4 h 36 min on this machine;
-partition setup +0.219 ns, hold +0.086 ns, top setup +0.230 ns, hold
-+0.089 ns, power 505.5 mW, clock targets met at both corners (insertion
-4.948 ns, skew across the block 0.518 ns). Of the project's own checks, 8
-pass and one misses: the stricter antenna deck, at one place in the top's
-own logic (200.1 against 200; the partition's place of the seventh pass is
-cleared by the ECO stage's margin diodes). Release 1.0 is not tagged. The
-figures below are those of the seventh pass (commit 9765a1f) unless they
-name the eighth.
+**Both levels are signed off (SIGNOFF PASS) and every project check
+passes, from one `make signoff` of a clean checkout**, commit d928660, in
+the ninth pass (runs/ninth_pass.rst): a fresh clone, an empty build folder,
+2 h 16 min on this machine, exit status 0. The clock arrival table agrees
+with the clock targets at both corners. Release 1.0 (tag `v1.0`) is the
+commit that holds this README, once one more `make signoff` of a clean
+checkout of it gives the same verdicts; that run's record (runs/release.rst)
+is committed after the tag, with documents only. The figures below are the
+ninth pass's.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
@@ -42,80 +40,74 @@ name the eighth.
   Commit fb73dae arms the partition's own assertions once their unit has
   been in reset; synthesis removes them, so the netlist is unchanged.
 * **Partition: SIGNOFF PASS**, 30 checks passed with an empty pending
-  list: setup +0.205 ns, hold +0.085 ns, DRC with the kit's extra rules
+  list: setup +0.219 ns, hold +0.086 ns, DRC with the kit's extra rules
   (density not checked), LVS, gate simulation 24 of 24, mutants 26 of 30.
-* **Top: SIGNOFF PASS**, 31 checks passed: setup +0.217 ns (port budget;
-  +0.254 ns inside), hold +0.092 ns, DRC without the kit's extra rules,
+* **Top: SIGNOFF PASS**, 31 checks passed: setup +0.230 ns (port budget;
+  +0.260 ns inside), hold +0.089 ns, DRC without the kit's extra rules,
   LVS, gate simulation 24 of 24, levels.
-* **Project checks: 8 pass, 1 misses** (`scripts/signoff.sh`, which
-  counts the two sign-off runs too: 10 passed, 1 failed). Scan shift at
-  both levels, the four-state reset, the clock targets at both corners
-  (insertion 4.949 ns against 5.1, skew across the block 0.505 ns against
-  0.8), the clock arrival table, flat timing in every mode and corner and
-  the two self-tests pass. The sixth
-  pass's clock miss came from the top's own registers, balanced to the
-  partition's latest leaf; they are now balanced to the middle of its
-  leaves, and the partition's west clock trunk runs through a spine of
-  cells beside the SRAM column. The stricter antenna deck marks one place
-  (worst ratio 201.4 against 200, a gate in the partition's logic column
-  whose Metal4 wire the router reads under its limit); the SRAM address
-  inputs, the sixth pass's place, now have diodes. Diodes at every pin
-  that the router reads above 80% of a limit, added in the ECO stage's
-  first round, are committed after the run and not in it: in a scratch
-  session on this run's routed partition the deck then found no marker,
-  and sign-off's timing checks of that partition passed (setup +0.219 ns,
-  hold +0.086 ns; run record of the seventh pass).
-* **Open.** The stricter antenna deck, and release 1.0 after a clean run
-  in which every check passes.
+* **Project checks: all 9 pass** (`scripts/signoff.sh`, which counts the
+  two sign-off runs too: 11 passed, 0 failed). Scan shift at both levels,
+  the four-state reset, the clock targets at both corners (insertion
+  4.969 ns against 5.1, skew across the block 0.519 ns against 0.8), the
+  clock arrival table, flat timing in every mode and corner, the two
+  self-tests and the stricter antenna deck on the top's GDS (no marker).
+  The deck's last place, a buffer input in the top's own logic at 200.1
+  against 200 in the eighth pass, is cleared by the ECO stage's margin
+  diodes, now set for the top as for the partition (commit d928660).
+* **Open.** Density is not checked at either level, and the top's DRC runs
+  without the kit's extra rules, which the partition's run checks. Mutant
+  survivors (partition 4 of 30 and 1 of 20 control, top 1 of 30 and 2 of
+  20 control) stand on arguments from the RTL, not proofs (Verification
+  notes). Figures that rest on the partition's timing view are marked
+  "est." or named below.
 
 ## Targets and results
 
 Figures name their run and commit. "est." marks parasitics estimated by
-the flow or timing that rests on the partition's timing model. "Seventh
-pass" is one `make signoff` of a clean checkout of commit 9765a1f (RTL
-031b405 with the checks armed of fb73dae; runs/seventh_pass.rst); "sixth
-pass" one of commit fb73dae (runs/sixth_pass.rst).
+the flow or timing that rests on the partition's timing model. "Ninth
+pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
+031b405 with the checks armed of fb73dae; runs/ninth_pass.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, `mbf_partition` / `mbf_top` | SIGNOFF PASS | **PASS** (30 and 31 checks passed, pending list empty) | `make signoff`, seventh pass |
-| Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, seventh pass |
-| Grant loop | one cycle | one cycle; met routed | sign-off, seventh pass |
-| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.205 ns, every corner and mode met; the flow's own extraction +0.060 ns | sign-off, seventh pass |
-| Hold, `mbf_partition`, routed | 0 ns at every corner | +0.085 ns at fast; the flow's own extraction +0.049 ns | sign-off, seventh pass |
-| Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, seventh pass |
-| Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.217 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.254 ns inside) / +0.092 ns, func and shift, every corner | sign-off, seventh pass |
-| Flat timing, every mode and corner | 0 ns | func slow setup +0.060, hold +0.144 ns; func fast hold +0.032 ns; shift fast hold +0.030 ns; every mode and corner met | `scripts/flat_timing.tcl`, seventh pass |
-| Insertion delay, slow | 5.1 ns | 4.949 ns (sixth pass 5.201 ns); fast 2.132 ns | clock targets, seventh pass |
-| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | 0.338 / 0.505 ns (sixth pass 0.481 / 0.855); fast 0.213 / 0.304 ns; the partition's leaves from its view's clock tree path (1.831 to 2.169 ns at slow), an estimate | clock targets, seventh pass |
-| Partition clock pin spread | 0.25 ns | 0.167 ns slow, 0.091 ns fast | clock targets, seventh pass |
-| `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.151 to 1.225 ns slow, 0.239 to 0.296 ns fast | clock targets, seventh pass |
-| Flops behind regional gates | 90% | 98.82% | clock targets, seventh pass |
-| Static IR drop, partition / top | 1.5% each | 0.17% (VDD) / 0.14% (an estimate: the partitions' power at the top is what their views state) | sign-off, seventh pass |
-| Power at the sustained workload, top | none stated | 505.6 mW (partition 120.9 mW, its clock 42.9 mW) | sign-off, seventh pass |
-| Routing, antennas, LVS, DRC | no violation | pass at both levels (DRC: density not checked; the top without the kit's extra rules, which the partition's run checks) | sign-off, seventh pass |
-| Gate simulation, both levels | every run passes | 24 of 24 at each level | sign-off, seventh pass |
-| Stricter antenna deck, top GDS | no marker (ratio 200) | **8 markers at one place, worst 201.4**, a gate in the partition's logic column (sixth pass: 10 markers, worst 240.3, inside SRAM2) | `scripts/antenna_strict.sh`, seventh pass |
+| Sign-off, `mbf_partition` / `mbf_top` | SIGNOFF PASS | **PASS** (30 and 31 checks passed, pending list empty) | `make signoff`, ninth pass |
+| Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, ninth pass |
+| Grant loop | one cycle | one cycle; met routed | sign-off, ninth pass |
+| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.219 ns (a recovery path; setup +0.225 ns), every corner and mode met; the flow's own extraction +0.048 ns | sign-off, ninth pass |
+| Hold, `mbf_partition`, routed | 0 ns at every corner | +0.086 ns at fast; the flow's own extraction +0.051 ns | sign-off, ninth pass |
+| Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, ninth pass |
+| Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.230 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.260 ns inside) / +0.089 ns, func and shift, every corner | sign-off, ninth pass |
+| Flat timing, every mode and corner | 0 ns | func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns; every mode and corner met | `scripts/flat_timing.tcl`, ninth pass |
+| Insertion delay, slow | 5.1 ns | 4.969 ns; fast 2.109 ns | clock targets, ninth pass |
+| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | 0.333 / 0.519 ns; fast 0.215 / 0.265 ns; the partition's leaves from its view's clock tree path (1.836 to 2.169 ns at slow), an estimate | clock targets, ninth pass |
+| Partition clock pin spread | 0.25 ns | 0.106 ns slow, 0.045 ns fast | clock targets, ninth pass |
+| `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.277 to 1.352 ns slow, 0.263 to 0.300 ns fast; spread 0.043 / 0.025 ns (0.4) | clock targets, ninth pass |
+| Flops behind regional gates | 90% | 98.82% | clock targets, ninth pass |
+| Static IR drop, partition / top | 1.5% each | 0.17% (VDD) / 0.13% (VSS; an estimate: the partitions' power at the top is what their views state) | sign-off, ninth pass |
+| Power at the sustained workload, top | none stated | 505.5 mW (partition 120.9 mW, its clock 42.9 mW) | sign-off, ninth pass |
+| Routing, antennas, LVS, DRC | no violation | pass at both levels (DRC: density not checked; the top without the kit's extra rules, which the partition's run checks) | sign-off, ninth pass |
+| Gate simulation, both levels | every run passes | 24 of 24 at each level | sign-off, ninth pass |
+| Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 26 (24 by the main bench alone) and 19 | sign-off's mutant check, seventh pass |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 (28 by the main bench alone) and 18 (17) | sign-off's mutant check, seventh pass |
-| Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, seventh pass |
+| Mutants caught, partition | 26 of 30, 14 of 20 control | 26 (24 by the main bench alone) and 19 (18) | sign-off's mutant check, ninth pass |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 29 (28 by the main bench alone; 1 proved equivalent) and 18 (17) | sign-off's mutant check, ninth pass |
+| Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
 
 ## Project checks
 
 `make signoff` runs these beside sign-off. They are the project's own, and
 a miss among them is listed here and in the run record. Their last results
-come from the seventh pass's `make signoff` (commit 9765a1f).
+come from the ninth pass's `make signoff` (commit d928660).
 
 | Check | Last result |
 | --- | --- |
-| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits (209 s and 1,185 s) |
-| Four-state reset check (`scripts/reset_x_check.sh`) | pass (34 s) |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners: insertion 4.949 ns (5.1), skew 0.338 ns within a partition (0.6) and 0.505 ns across the block (0.8) at slow |
+| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits (110 s and 821 s) |
+| Four-state reset check (`scripts/reset_x_check.sh`) | pass (16 s) |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners: insertion 4.969 ns (5.1), skew 0.333 ns within a partition (0.6) and 0.519 ns across the block (0.8) at slow |
 | Clock arrival table (`scripts/clock_table.tcl`) | pass at both corners, 64 points; `build/mbf_top/reports/clock_table.csv` |
-| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (849 s) |
-| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | **miss**: 8 markers in 4 rules (Ant.b on Metal4 to TopMetal2), worst ratio 201.4 against 200, one place in the partition's cell, a gate in the logic column (1283.1, 624.2 um) on a net whose Metal4 wire reads 192.4 before the driver joins; the top's own nets pass. 2,090 s |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (451 s) |
+| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | pass: 31 rules, no marker (1,081 s) |
 | Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must (not run again on this pass) |
 | Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison and the congestion map | flat timing and the chain tracer pass on this pass (each bad input failed); the others in CI |
 | Hand-off views (`make views`) | written for both levels; each hand-off SDC times its level as the committed one does (1 ps tolerance) |
@@ -134,7 +126,7 @@ shrink the layout pictures for `runs/images/`.
 | Command | Work |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS, the partition's views and the hand-off views (about 2 h 40 min on this machine in the second pass with the views, most of it the partition's global route, detailed route and ECO stage) |
+| `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
 | `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test, the stricter antenna deck on the top's GDS) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
