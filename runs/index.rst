@@ -427,6 +427,9 @@ Records
   ``make signoff`` of a clean checkout of commit d928660: SIGNOFF PASS at
   both levels and every project check passes, the stricter antenna deck
   with no marker.
+* release.rst: release 1.0, tag ``v1.0`` on commit e164a58, and its own
+  ``make signoff`` of a clean checkout: the same verdicts and figures as
+  the ninth pass.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.
