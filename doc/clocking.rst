@@ -171,31 +171,50 @@ partition's LEF and Liberty (``build/mbf_partition`` by default).
 
 ::
 
-    DATABASE=build/mbf_top/4_cts.odb openroad -no_init -exit scripts/clock_targets.tcl
-    DATABASE=build/mbf_top/4_cts.odb TABLE=build/mbf_top/reports/clock_table.csv \
+    sta -no_init -exit scripts/flat_timing.tcl
+    DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef \
+      SPEF_FAST=build/mbf_top/final_fast.spef openroad -no_init -exit scripts/clock_targets.tcl
+    DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef \
+      SPEF_FAST=build/mbf_top/final_fast.spef TABLE=build/mbf_top/reports/clock_table.csv \
       openroad -no_init -exit scripts/clock_table.tcl
 
 ``clock_targets.tcl`` prints each figure of the table above with its
 target and exits with 1 when one is missed or cannot be measured. Skew is
-the spread of the latest rising arrivals at the ``core_clk`` registers.
-Until the partitions are read flat, a partition's registers are taken to
-lie between its pin plus the view's minimum and maximum clock tree path.
-The figure within a partition is therefore the view's own spread. Flops
-inside a partition are counted from its netlist (``PARTITION_NETLIST``,
-``build/mbf_partition/synth.v`` by default), and all of them count as gated
-when the partition's clock pin is driven from a regional gate.
+the spread of the latest rising arrivals at the ``core_clk`` registers. In
+the top's session a partition's registers are taken to lie between its pin
+plus the view's minimum and maximum clock tree path, so the figure within a
+partition is the view's own spread, and these rows are marked as estimates.
+Flops inside a partition are counted from its netlist
+(``PARTITION_NETLIST``, ``build/mbf_partition/synth.v`` by default), and all
+of them count as gated when the partition's clock pin is driven from a
+regional gate.
+
+The same insertion delay and both skew figures are measured flat by
+``scripts/flat_timing.tcl``, in its functional sessions at slow and fast:
+every ``core_clk`` flop of the top and of the four partitions, each level
+with its own extraction, with the same definition (the adc_clk root flop
+left out as clock generation). It writes ``skew_slow.txt`` and
+``skew_fast.txt`` beside its reports and fails on a miss against 5.1, 0.6
+or 0.8 ns. ``clock_targets.tcl`` reads those files (``FLAT_TIMING``,
+``build/flat_timing`` by default), prints the flat rows beside the view's,
+and fails when they are missing or missed, so flat timing runs first. Its
+bad input, a partition SPEF in which one clock leaf net has a thousand
+times its wire resistance, fails all three rows
+(``tests/cases/flat_timing_broken.sh``).
 
 ``clock_table.tcl`` writes the arrival, early and late, at every trunk
 cell, delay cell, gate, the divider flop and the partition pins at both
 corners, as CSV. It exits with 1 when a point is missing or when the four
 partition ``core_clk`` pins differ by more than 0.25 ns or the forwarded
-clocks by more than 0.4 ns.
+clocks by more than 0.4 ns. It also writes ``clock_table_notes.txt``
+beside the CSV, which gives the flat figures of both corners.
 
 Open items
 ----------
 
-* The partitions are not yet read flat, so the figures within a partition
-  and across the block rest on the view's clock tree path.
+* In the top's own session the figures within a partition and across the
+  block rest on the view's clock tree path. Flat timing measures them on
+  every flop, and both are reported.
 * The forwarded clocks ``adc_clk_out0`` to ``3`` get no latency in the
   top's timing (STA-1062), because the partition's view models the
   feed-through as a clock-to-output arc. Hold on ``adc_sample`` at the

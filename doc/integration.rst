@@ -204,7 +204,10 @@ at slow and 2.218 ns at fast in the second pass, 5.201 ns at slow and
 fast in the seventh pass, and 4.969 ns at slow and 2.109 ns at fast in the
 ninth pass (target at most 5.1 ns; skew across the block 0.519 ns against
 0.8 at slow, the partition's leaves taken from its timing view; run record
-of the ninth pass).
+of the ninth pass). Measured flat on every flop of the same databases, the
+insertion delay is 5.023 ns at slow and 2.140 ns at fast, the skew within a
+partition 0.295 and 0.183 ns, and across the block 0.402 and 0.296 ns
+(``scripts/flat_timing.tcl`` on the release 1.0 run's databases).
 The clock arrival at every trunk tap and gate is in the table that
 ``scripts/clock_table.tcl`` writes.
 

@@ -427,7 +427,7 @@ Records
   ``make signoff`` of a clean checkout of commit d928660: SIGNOFF PASS at
   both levels and every project check passes, the stricter antenna deck
   with no marker.
-* release.rst: release 1.0, tag ``v1.0`` on commit e164a58, and its own
+* release.rst: release 1.0, commit e164a58, and its own
   ``make signoff`` of a clean checkout: the same verdicts and figures as
   the ninth pass.
 

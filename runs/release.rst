@@ -1,11 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 is tag ``v1.0`` on commit e164a58, which holds the ninth
-pass's record and the README's figures (run record of the ninth pass).
-Commit e164a58 changed only documents and layout pictures after commit
-d928660, the ninth pass's checkout. This record holds the release run of
-that commit and is committed after the tag, with documents only.
+Release 1.0 is commit e164a58, which holds the ninth pass's record and
+the README's figures (run record of the ninth pass). Commit e164a58
+changed only documents and layout pictures after commit d928660, the ninth
+pass's checkout. This record holds the release run of that commit and was
+committed after it, with documents only. Both levels were judged by
+``signoff run`` without ``--release``; at the release bars the partition
+does not pass (`At the release bars`_).
 
 The run
 -------
@@ -90,3 +92,28 @@ What the release leaves open
 - The top's timing, clock and power figures rest on the partition's
   views (Integration notes, Figures that rest on estimates); flat timing
   of the whole hierarchy is the separate check above.
+
+At the release bars
+-------------------
+
+After the release, both levels were judged again with ``signoff run
+signoff/NAME.toml --release -j 7``, on this run's own databases (the build
+folder of this run, copied) from a checkout of commit 0aa967c, which
+differs from e164a58 in documents only. At a release the mutant check
+counts the main bench alone, and an extra bench counts for nothing.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 559 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL mbf_partition (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL mbf_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+           fail mbf_partition: .../report.json says FAIL
+
+The partition's mutants 20, 27 and control 108 are caught only by the
+scan-enable bench (Verification notes, Mutants), so release 1.0 is not
+signed off at the release bars. Every other check of both levels passed
+there, the top's mutant check with 28 of 30 and 17 of 20 by the main bench
+alone. At a release of over 10,000 cells sign-off also leaves out the
+kit's extra DRC rules at the partition, which its run without
+``--release`` had checked. Release 1.0.1 answers this (README, Releases).

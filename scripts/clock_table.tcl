@@ -28,6 +28,29 @@ if {![info exists ::env(CORNER)]} {
   }
   close $handle
   puts "clock table: [llength [dict get $columns slow]] points written to $::env(TABLE)"
+
+  # NOTES
+  # The table holds trunk and gate taps. The insertion delay and skew at
+  # the flops come from flat timing, and stand in the notes beside it.
+  source scripts/flat_figures.tcl
+  set notes [list "Clock arrival table $::env(TABLE): rising edge, early and late, with the SDC's derates" \
+    "Database $::env(DATABASE); parasitics [expr {[info exists ::env(SPEF_SLOW)] ? "$::env(SPEF_SLOW) (slow), $::env(SPEF_FAST) (fast)" : "placement estimate"}]" \
+    "Arrivals at the partition pins come from the top with the partitions' timing views. The figures below come from flat timing (scripts/flat_timing.tcl), at every core_clk flop of both levels, each level with its own extraction"]
+  foreach corner {slow fast} {
+    if {[catch {flat_clock_figures $corner} flat]} {
+      puts "clock table: $flat"
+      exit 1
+    }
+    set items {}
+    foreach figure [dict keys $flat] limit {5.1 0.6 0.8} {
+      lassign [dict get $flat $figure] value verdict
+      lappend items "$figure $value ns (at most $limit, $verdict)"
+    }
+    lappend notes "$corner: [join $items {, }]"
+  }
+  set handle [open [file rootname $::env(TABLE)]_notes.txt w]
+  puts $handle [join $notes \n]
+  close $handle
   if {$failed} {
     puts "clock table: MISS, the partition taps disagree"
   }

@@ -177,18 +177,27 @@ set share [expr {100.0 * $flops(gated) / ($flops(gated) + $flops(ungated))}]
 # The insertion delay and skew limits are for the slow corner, and the
 # fast corner is held to them too. The adc_clk_out window applies at both.
 set rows [list \
-  [list "core_clk insertion delay" $insertion ns <= 5.1] \
-  [list "skew within a partition" $partition_skew ns <= 0.6] \
-  [list "skew across the block" $block_skew ns <= 0.8] \
+  [list "insertion delay, view (est.)" $insertion ns <= 5.1] \
+  [list "skew within a partition, view (est.)" $partition_skew ns <= 0.6] \
+  [list "skew across the block, view (est.)" $block_skew ns <= 0.8] \
   [list "partition clock pin spread" [spread $pins] ns <= 0.25] \
   [list "adc_clk_out spread" [spread $adc_out] ns <= 0.4] \
   [list "adc_clk_out after leaf edge, least" [tcl::mathfunc::min {*}$offsets] ns >= 0.0] \
   [list "adc_clk_out after leaf edge, most" [tcl::mathfunc::max {*}$offsets] ns <= 2.5] \
   [list "flops behind regional gates" $share % >= 90.0]]
 
+# FLAT FIGURES
+# Flat timing measures the same targets on every flop of both levels; its
+# figures stand beside the estimate from the view.
+source scripts/flat_figures.tcl
+if {[catch {flat_clock_figures $corner} flat]} {
+  puts "clock targets: $flat"
+  exit 1
+}
+
 set lines {}
 lappend lines "corner $corner, parasitics: $parasitics"
-lappend lines "partition leaves: clock pin plus the view's clock tree path ([dict get $tree min] to [dict get $tree max] ns), an estimate"
+lappend lines "partition leaves: clock pin plus the view's clock tree path ([dict get $tree min] to [dict get $tree max] ns), an estimate; flat figures from scripts/flat_timing.tcl below"
 lappend lines "clock generation, left out of skew: [join $generation { }]"
 lappend lines [format "flops: %d gated, %d ungated (%d in each partition)" $flops(gated) $flops(ungated) $partition_flops]
 lappend lines [format "%-36s %9s %11s  %s" figure value target result]
@@ -200,6 +209,13 @@ foreach row $rows {
     incr misses
   }
   lappend lines [format "%-36s %9.3f %-3s %2s %5s  %s" $name $value $unit $relation $limit [expr {$met ? "PASS" : "MISS"}]]
+}
+foreach figure [dict keys $flat] limit {5.1 0.6 0.8} {
+  lassign [dict get $flat $figure] value verdict
+  if {$verdict ne "PASS"} {
+    incr misses
+  }
+  lappend lines [format "%-36s %9.3f %-3s %2s %5s  %s" "$figure, flat" $value ns <= $limit $verdict]
 }
 lappend lines [format "%-36s %s" "adc_clk_out after leaf edge" [lmap value $offsets {format %.3f $value}]]
 lappend lines [format "%-36s %s" "partition clock pins" [lmap value $pins {format %.3f $value}]]

@@ -114,4 +114,65 @@ check_setup -verbose -unconstrained_endpoints > [file rootname $report]_unconstr
 set result [expr {$setup >= 0.0 && $hold >= 0.0 ? "PASS" : "MISS"}]
 puts [format "flat timing %-6s %-5s setup %8.3f ns (TNS %.1f)  hold %8.3f ns (TNS %.1f)  %s" \
   $mode $corner $setup $setup_tns $hold $hold_tns $result]
+
+# CLOCK SKEW
+# The insertion delay and both skew targets are measured here, on every
+# core_clk flop of every level with its own extraction, in the functional
+# mode at slow and fast.
+# Skew is the spread of the late arrival at the flops' clock pins, as in
+# scripts/clock_targets.tcl. The adc_clk root flop is clock generation.
+if {$mode eq "func" && $corner in {slow fast}} {
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks core_clk]] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^sg13g2_s?df} $cell] || [regexp {adc_clk_q} $name]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || $value > 1e6} {
+      puts "flat timing: no clock arrival at $name"
+      exit 1
+    }
+    set level [expr {[regexp {^(u_partition[0-3])/} $name -> instance] ? $instance : "top"}]
+    dict lappend arrivals $level $value
+  }
+
+  set lines [list "flat clock skew, mode func, corner $corner, late arrival at each core_clk flop's clock pin"]
+  lappend lines [format "%-14s %6s %9s %9s %9s" level flops earliest latest skew]
+  set all {}
+  set partition_skew 0.0
+  foreach level {top u_partition0 u_partition1 u_partition2 u_partition3} {
+    if {![dict exists $arrivals $level]} {
+      puts "flat timing: no core_clk flop found in $level"
+      exit 1
+    }
+    set values [dict get $arrivals $level]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    lappend lines [format "%-14s %6d %9.3f %9.3f %9.3f" $level [llength $values] $earliest $latest [expr {$latest - $earliest}]]
+    lappend all {*}$values
+    if {$level ne "top"} {
+      set partition_skew [expr {max($partition_skew, $latest - $earliest)}]
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$all]
+  set block_skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+
+  set skew_misses 0
+  foreach {figure value limit} [list "insertion delay" $insertion 5.1 "skew within a partition" $partition_skew 0.6 "skew across the block" $block_skew 0.8] {
+    set met [expr {$value <= $limit}]
+    if {!$met} {
+      incr skew_misses
+    }
+    lappend lines [format "%-24s %9.3f ns <= %.1f  %s" $figure $value $limit [expr {$met ? "PASS" : "MISS"}]]
+  }
+  set handle [open [file join [file dirname $report] skew_$corner.txt] w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+  if {$skew_misses > 0} {
+    set result MISS
+  }
+}
 exit [expr {$result eq "PASS" ? 0 : 1}]

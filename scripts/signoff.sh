@@ -23,11 +23,11 @@ step() {
     fi
 }
 
-# SIGNOFF PASS passes. SIGNOFF OPEN (every miss on the pending list) is
-# reported as such and counts as not signed off.
+# Each level is judged at the release bars, where the mutant check counts
+# the main bench alone and nothing may stand open. SIGNOFF PASS passes.
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" | tee "$LOGS/$level.verdict"
+    signoff run "signoff/$level.toml" --release -j "$THREADS" --out "build/signoff/$level" | tee "$LOGS/$level.verdict"
     local status=${PIPESTATUS[0]}
     grep -q '^SIGNOFF PASS' "$LOGS/$level.verdict" && [ "$status" -eq 0 ]
 }
@@ -44,10 +44,10 @@ signoff_level() {
 step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
 step scan_shift_partition scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition
 step reset_x scripts/reset_x_check.sh
+step flat_timing sta -no_init -exit scripts/flat_timing.tcl
 step clock_targets env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef SPEF_FAST=build/mbf_top/final_fast.spef openroad -no_init -exit scripts/clock_targets.tcl
 step clock_table env DATABASE=build/mbf_top/final.odb SPEF_SLOW=build/mbf_top/final_slow.spef SPEF_FAST=build/mbf_top/final_fast.spef TABLE=build/mbf_top/reports/clock_table.csv \
     openroad -no_init -exit scripts/clock_table.tcl
-step flat_timing sta -no_init -exit scripts/flat_timing.tcl
 step flat_timing_selftest tests/cases/flat_timing_broken.sh
 step scan_lockup_selftest tests/cases/scan_lockup_broken.sh
 

@@ -22,15 +22,15 @@ the top's logic in the south strip. The ninth pass's top and partition
 
 ## Status
 
-**Both levels are signed off (SIGNOFF PASS) and every project check
-passes, from one `make signoff` of a clean checkout**, commit d928660, in
-the ninth pass (runs/ninth_pass.rst): a fresh clone, an empty build folder,
-2 h 16 min on this machine, exit status 0. The clock arrival table agrees
-with the clock targets at both corners. Release 1.0 (tag `v1.0`) is the
-commit that holds this README, once one more `make signoff` of a clean
-checkout of it gives the same verdicts; that run's record (runs/release.rst)
-is committed after the tag, with documents only. The figures below are the
-ninth pass's.
+**Release 1.0 (commit e164a58) is not signed off at sign-off's release
+bars.** Both levels gave SIGNOFF PASS, and every project check passed, in
+one `make signoff` of a clean checkout of commit d928660 (ninth pass,
+runs/ninth_pass.rst) and of e164a58 (runs/release.rst), but those runs
+judged without `--release`. At the release bars the partition's mutant
+check counts the main bench alone, which catches 24 of 30 against 26, so
+the partition and with it the top fail there (runs/release.rst, At the
+release bars). `make signoff` now judges both levels at the release bars.
+The figures below are the ninth pass's.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
