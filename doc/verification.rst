@@ -208,7 +208,20 @@ runs as an extra bench of ``mbf_top`` for mutants and coverage. Both raise
 meaningful while ``scan_en`` reaches the SRAM enables alone, as in the RTL
 and the synthesized netlist. Once the chains are stitched every flop shifts
 while ``scan_en`` is high, so these checks are kept out of the main bench,
-which sign-off also runs on both netlists. Both benches include
+which sign-off also runs on both netlists.
+
+We confirmed this with a trial copy of the main bench, not kept, in which
+``core_reset`` went on after its own checks with a reset of both domains
+and the five lines of ``history_scan``. Sign-off's gate simulation of the
+partition (``signoff run signoff/mbf_partition.toml --only
+design,bench,gatesim -j 4``)
+passed that run on the synthesized netlist from all four starts and failed
+it on the routed netlist from all four. The first failure came in the line
+with ``scan_en`` high during its fill (``line 3 (entry 0) pair 9 at edge
+2164: expected 100000 300000, got 0fb6e6 306cc4``). The other eleven runs
+passed on both netlists.
+
+Both benches include
 ``tb/mbf_bench_common.svh``, which holds the clocks, the design instance, the
 line model, the ADC model, the AXI master, the resets and the watchdog. The
 scan-enable bench leaves the test mode and case-file tasks unused.
@@ -510,13 +523,28 @@ before; the reason is an argument from the RTL, read for this note, not a proof:
        becomes the last. A clear wins over a claim or fill in the same
        cycle. The state that the change needs is therefore never reached
 
-The partition is tested where it stands, inside both benches of the top
-(``signoff run signoff/mbf_partition.toml --only design,bench,mutants``).
+The same draw at commit 7013a3c gave 29 of 30 and 18 of 20 with both
+benches (``signoff run signoff/mbf_top.toml --only design,bench,mutants -j
+4``) and 28 of 30 and 17
+of 20 by the main bench alone in the release run (``signoff run
+signoff/mbf_top.toml --release -j 4``), with mutant 10 proved
+equivalent. Mutant 18 (``scan_en`` ignored at the write select of SRAM 0
+in partition 2) and control mutant 94 (``init`` of element 22 of
+partition 2 without reset, so that the element fetches after a core reset
+before its set-up) are caught by ``history_scan`` only, for the reasons
+given below for the partition's mutants 20 and 27. The top's release run
+passed every check but ``levels``, which fails with the partition.
+
+The partition is tested where it stands, inside both benches of the top.
 Mutant numbers below are those of the partition's draw, which sign-off
 places in ``u_partition0``. The draw follows the RTL's text, so the
 one-cycle grant loop of commit 031b405 (Specification, Fetch and grant)
-drew a new set in the element and the fetch unit. Figures at the RTL of
-commit 031b405, with the benches of this checkout:
+drew a new set in the element and the fetch unit. The figures are from
+commit 7013a3c, whose RTL differs from that of 031b405 in its checks
+only. Both benches count in ``signoff run signoff/mbf_partition.toml
+--only design,bench,mutants -j 4``. The main bench alone counts in
+the release run ``signoff run signoff/mbf_partition.toml --release -j 4``, which gave the same 24 and
+18 and failed only its mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -540,11 +568,68 @@ SRAM 1) and mutant 27 (element 16 requests a fetch while it is marked for
 set-up) are caught by ``history_scan`` of the scan-enable bench only. Mutant
 27 reads pairs 0 to 2 of its element after a core reset, which only the
 last two lines of that run see (`Scan enable`_). The main bench alone
-therefore catches 24 of 30, below the bar that a release applies to it.
+therefore catches 24 of 30, below the bar of 26 that a release applies to
+it, and this stays open.
+
+We looked for checks at the ports that would let the main bench catch 20,
+27 or 108 and still pass on both netlists, and found none:
+
+* Mutants 20 and 108 differ from the RTL only while ``scan_en`` is high and
+  SRAM 1 is written or read, that is while the partition's clock runs in a
+  line. Only data read in that line can show the difference. On the routed
+  netlist every flop of the partition shifts while ``scan_en`` is high, so
+  the main bench cannot judge that line there (trial run in `Scan
+  enable`_).
+* A check made only after a core reset that follows the ``scan_en``
+  window, which the routed netlist would follow, sees nothing of them
+  either. No port shows what the history held before a core reset.
+  Receive sample ``i`` reads line samples from ``S+i-64`` on, so at least
+  line sample 6, which the line itself has written. A word that the set-up
+  fetches in prime from before the line leaves the window within two
+  sample periods (Specification, Fetch and grant). The word held at port B
+  is taken again only by a read that ``scan_en`` holds off.
+* Mutant 27 adds three reads of SRAM 2 after every core reset, of pairs 0
+  to 2 of element 16. They fill slots that the set-up at the first prime
+  sample empties again, and they move the round-robin pointer, which only
+  reorders the prime fetches. Their one lasting trace is the word held at
+  port B, which again reaches a port only through a read that ``scan_en``
+  holds off.
+* A core reset in mid-line followed by a line triggered in the first cycle
+  after the core domain leaves reset is already part of ``core_reset``,
+  which compares every pair of that line with the model. It catches none
+  of these mutants, nor 7, 12, 22 or 23, because the set-up at the first
+  prime sample empties every slot and writes every window position
+  afresh.
+
+A bench could tell the routed netlist from the RTL by ``scan_out``, which
+the RTL drives low until the chains are stitched, and judge the
+``scan_en`` lines only where nothing shifts. That would catch 20, 27 and
+108 in the RTL, but the routed netlist would then never be judged on
+those lines, so we did not build it.
+
+A scratch bench, not kept, compared every output of the RTL with each
+mutant at every core edge. It wrote random beam-table entries and ran
+lines with ``RX_START`` from 60 to 110 and ``RX_LENGTH`` up to 60 on random
+stimulus. In 58 sequences of 14 steps, plain and back-to-back lines mixed
+with core resets at random edges (in a line, in the load phase, twice
+within the release window, and in test mode), most of them followed by a
+trigger in the first cycle after the core domain left reset. In 80 more,
+``scan_en`` was high for up to 300 cycles of a line and a core reset or a
+reset of both domains followed, and outputs were compared from that reset
+on over three lines. None of mutants 7, 12, 20, 22, 23, 27, 108 and 109
+changed an output, while
+mutants 2 and 13, which the main bench catches, changed outputs in every
+sequence.
 
 These survivors remain. For each, the reason is an argument from the
 specification and the RTL, not a proof, and no input that the
-specification allows gives a difference at an output:
+specification allows gives a difference at an output. We read each
+argument again against the RTL and found it right. The argument for
+mutant 7 said that every input of the partition is at its reset value at
+the early release edge. That holds only for the inputs that start work
+(the sample and load buses change freely), and the row now says so. The
+scratch comparison above supports all five, but only for the sequences
+that it ran.
 
 .. list-table::
    :header-rows: 1
@@ -557,14 +642,17 @@ specification allows gives a difference at an output:
      - first stage of the partition's reset synchronizer without reset
      - The partition leaves reset on the first edge after the top's core
        reset ends instead of the second, while the gates are held open
-       (Specification, Clock root). At that edge every input of the
-       partition is at its reset value: the earliest trigger is seen one
-       edge after the core domain leaves reset (Interface, Reset), its
+       (Specification, Clock root). At that edge the partition's strobe,
+       phase and load inputs are still low. The earliest trigger is seen
+       one edge after the core domain leaves reset (Interface, Reset), its
        ``sample_strobe`` is registered at ``T+3`` for ``C(0) = T+4``, and
-       loads come later. From the reset state with idle inputs, every
-       register takes at the first edge a value that it then keeps (only
-       the lanes' ``odd`` flag moves), so from the normal release edge on
-       the partition's state is the same
+       loads come later. From the reset state with these inputs low, every
+       register with a reset takes at the first edge a value that it then
+       keeps (only the lanes' ``odd`` flag changes, to 1), and the
+       registers without one see the same edges in both cases. From the
+       normal release edge on the partition's state is therefore the same.
+       With ``test_mode`` high the synchronizer is bypassed and the change
+       does nothing
    * - 12
      - ``pair_base`` of element 31 without reset
      - Only a grant, a fill or a lane's window write of an element that
@@ -610,10 +698,6 @@ from every output, and 22 and 23 are the changes that survived as 24 and 25
 in the draw of commit 604dba0. The window checks (`Window checks`_) cannot
 take part in sign-off's mutant runs, which flatten the partition and keep
 the bench outside the design.
-
-The run was ``signoff run signoff/mbf_partition.toml --only mutants -j 3``
-on this checkout. It also reports that the pending row of the draw over
-all modules has nothing left under it, so that row was removed.
 
 Window checks
 -------------
@@ -917,9 +1001,9 @@ Coverage
 --------
 
 Sign-off's coverage check measures the benches' line and branch coverage
-of the RTL. It was run on its own at commit 7118a39
-(``signoff run signoff/LEVEL.toml --only coverage``), with these figures
-for the main bench alone, which is what binds at a release:
+of the RTL. At a release the main bench alone counts. These figures are
+from the release runs of commit 7013a3c (``signoff run
+signoff/LEVEL.toml --release -j 4``):
 
 .. list-table::
    :header-rows: 1
@@ -929,11 +1013,11 @@ for the main bench alone, which is what binds at a release:
      - Lines
      - Branches
    * - ``mbf_partition``
-     - 100.0%
-     - 100.0%
+     - 100.0% (390 of 390)
+     - 100.0% (139 of 139)
    * - ``mbf_top``
-     - 99.5%
-     - 99.0%
+     - 99.5% (876 of 880)
+     - 99.1% (320 of 323)
 
 Sign-off leaves 18 points out of the count at each level, in constant
 functions or in code that constants switch off. ``make ci`` runs the

@@ -22,15 +22,17 @@ the top's logic in the south strip. The ninth pass's top and partition
 
 ## Status
 
-**Release 1.0 (commit e164a58) is not signed off at sign-off's release
-bars.** Both levels gave SIGNOFF PASS, and every project check passed, in
-one `make signoff` of a clean checkout of commit d928660 (ninth pass,
-runs/ninth_pass.rst) and of e164a58 (runs/release.rst), but those runs
-judged without `--release`. At the release bars the partition's mutant
-check counts the main bench alone, which catches 24 of 30 against 26, so
-the partition and with it the top fail there (runs/release.rst, At the
-release bars). `make signoff` now judges both levels at the release bars.
-The figures below are the ninth pass's.
+**Not signed off at sign-off's release bars.** `make signoff` judges both
+levels with `signoff run --release`. There the mutant check counts the
+main bench alone, which catches 24 of the partition's 30 mutants against
+26, so the partition fails on that check and the top's `levels` check
+fails with it. Both stand in `signoff/pending` with their cause. Every other
+check of both levels passes at the release bars, and every project check
+passes (release 1.0's databases, runs/release.rst, At the release bars;
+the release run of 1.0.1 is recorded after it). Judged without
+`--release`, as releases 1.0 and earlier were, both levels gave SIGNOFF
+PASS in the ninth pass (runs/ninth_pass.rst). The figures below are the
+ninth pass's unless named.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
@@ -39,27 +41,39 @@ The figures below are the ninth pass's.
   nine items, none of which needs an RTL change (Design review, F1 to F9).
   Commit fb73dae arms the partition's own assertions once their unit has
   been in reset; synthesis removes them, so the netlist is unchanged.
-* **Partition: SIGNOFF PASS**, 30 checks passed with an empty pending
-  list: setup +0.219 ns, hold +0.086 ns, DRC with the kit's extra rules
-  (density not checked), LVS, gate simulation 24 of 24, mutants 26 of 30.
-* **Top: SIGNOFF PASS**, 31 checks passed: setup +0.230 ns (port budget;
-  +0.260 ns inside), hold +0.089 ns, DRC without the kit's extra rules,
-  LVS, gate simulation 24 of 24, levels.
-* **Project checks: all 9 pass** (`scripts/signoff.sh`, which counts the
-  two sign-off runs too: 11 passed, 0 failed). Scan shift at both levels,
-  the four-state reset, the clock targets at both corners (insertion
-  4.969 ns against 5.1, skew across the block 0.519 ns against 0.8), the
-  clock arrival table, flat timing in every mode and corner, the two
-  self-tests and the stricter antenna deck on the top's GDS (no marker).
-  The deck's last place, a buffer input in the top's own logic at 200.1
-  against 200 in the eighth pass, is cleared by the ECO stage's margin
-  diodes, now set for the top as for the partition (commit d928660).
-* **Open.** Density is not checked at either level, and the top's DRC runs
-  without the kit's extra rules, which the partition's run checks. Mutant
-  survivors (partition 4 of 30 and 1 of 20 control, top 1 of 30 and 2 of
-  20 control) stand on arguments from the RTL, not proofs (Verification
-  notes). Figures that rest on the partition's timing view are marked
-  "est." or named below.
+* **Partition: SIGNOFF FAIL at the release bars**, 29 checks passed and
+  mutants failed (24 of 30 by the main bench alone; 26 with the
+  scan-enable bench, which a release does not count). Mutants 20, 27 and
+  control 108 show only in a line with `scan_en` high, which gate
+  simulation of the routed netlist cannot follow, since every flop then
+  shifts (Verification notes, Mutants). Setup +0.219 ns, hold +0.086 ns,
+  gate simulation 24 of 24.
+* **Top: SIGNOFF FAIL at the release bars** on `levels` alone (the
+  partition's verdict); 30 checks passed: setup +0.230 ns (port budget;
+  +0.260 ns inside), hold +0.089 ns, LVS, gate simulation 24 of 24, mutants
+  28 of 30 by the main bench alone.
+* **Project checks: all pass.** Scan shift at both levels, the four-state
+  reset, the clock targets at both corners, the clock arrival table, flat
+  timing in every mode and corner, the two self-tests and the stricter
+  antenna deck on the top's GDS (no marker). Flat timing now also
+  measures the insertion delay and both skew targets on every flop of both
+  levels: 5.023 ns, 0.295 ns within a partition and 0.402 ns across the
+  block at slow, where the partition's view gave 4.969, 0.333 and 0.519 ns.
+* **Open.** The partition's mutant bar at a release, above. Density is not
+  checked at either level, and at a release of over 10,000 cells sign-off
+  leaves out the kit's extra DRC rules at both levels. Mutant survivors
+  stand on arguments from the RTL, not proofs (Verification notes).
+  Figures that rest on the partition's timing view are marked "est." or
+  named below.
+
+## Releases
+
+The repository carries branch `main`; a release is named by its commit.
+
+| Release | Commit | What changed | Signed off by |
+| --- | --- | --- | --- |
+| 1.0 | e164a58 | the ninth pass's design and flow (commit d928660) with its records | `make signoff` of a clean checkout of e164a58, without `--release`: SIGNOFF PASS at both levels (runs/release.rst); at the release bars the partition fails its mutant check (24 of 30) |
+| 1.0.1 | the commit that adds this row | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | its own `make signoff` of a clean checkout, recorded after it: not signed off at the release bars (partition mutants) |
 
 ## Targets and results
 
@@ -70,7 +84,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, `mbf_partition` / `mbf_top` | SIGNOFF PASS | **PASS** (30 and 31 checks passed, pending list empty) | `make signoff`, ninth pass |
+| Sign-off, `mbf_partition` / `mbf_top`, release bars | SIGNOFF PASS | **FAIL** on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check passes | `signoff run --release` on release 1.0's databases (runs/release.rst) |
+| Sign-off without `--release` | SIGNOFF PASS | PASS (30 and 31 checks passed) | `make signoff`, ninth pass |
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, ninth pass |
 | Grant loop | one cycle | one cycle; met routed | sign-off, ninth pass |
 | Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.219 ns (a recovery path; setup +0.225 ns), every corner and mode met; the flow's own extraction +0.048 ns | sign-off, ninth pass |
@@ -78,8 +93,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, ninth pass |
 | Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.230 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.260 ns inside) / +0.089 ns, func and shift, every corner | sign-off, ninth pass |
 | Flat timing, every mode and corner | 0 ns | func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns; every mode and corner met | `scripts/flat_timing.tcl`, ninth pass |
-| Insertion delay, slow | 5.1 ns | 4.969 ns; fast 2.109 ns | clock targets, ninth pass |
-| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | 0.333 / 0.519 ns; fast 0.215 / 0.265 ns; the partition's leaves from its view's clock tree path (1.836 to 2.169 ns at slow), an estimate | clock targets, ninth pass |
+| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns; fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` on release 1.0's databases; clock targets, ninth pass |
+| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns; fast 0.183 / 0.296 ns. From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` on release 1.0's databases; clock targets, ninth pass |
 | Partition clock pin spread | 0.25 ns | 0.106 ns slow, 0.045 ns fast | clock targets, ninth pass |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.277 to 1.352 ns slow, 0.263 to 0.300 ns fast; spread 0.043 / 0.025 ns (0.4) | clock targets, ninth pass |
 | Flops behind regional gates | 90% | 98.82% | clock targets, ninth pass |
@@ -90,8 +105,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control | 26 (24 by the main bench alone) and 19 (18) | sign-off's mutant check, ninth pass |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 (28 by the main bench alone; 1 proved equivalent) and 18 (17) | sign-off's mutant check, ninth pass |
+| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | **24** of 30 by the main bench alone (26 with the scan-enable bench) and 18 (19) | sign-off's mutant check at the release bars |
+| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 28 of 30 by the main bench alone (29 with both; 1 proved equivalent) and 17 (18) | sign-off's mutant check at the release bars |
 | Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
 
 ## Project checks
@@ -104,9 +119,9 @@ come from the ninth pass's `make signoff` (commit d928660).
 | --- | --- |
 | Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits (110 s and 821 s) |
 | Four-state reset check (`scripts/reset_x_check.sh`) | pass (16 s) |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners: insertion 4.969 ns (5.1), skew 0.333 ns within a partition (0.6) and 0.519 ns across the block (0.8) at slow |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners: insertion 4.969 ns (5.1), skew 0.333 ns within a partition (0.6) and 0.519 ns across the block (0.8) at slow from the partition's view (est.), and beside them the flat figures 5.023, 0.295 and 0.402 ns |
 | Clock arrival table (`scripts/clock_table.tcl`) | pass at both corners, 64 points; `build/mbf_top/reports/clock_table.csv` |
-| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (451 s) |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (451 s); it also measures insertion delay and both skews on every flop at slow and fast and fails on a miss |
 | Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | pass: 31 rules, no marker (1,081 s) |
 | Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must (not run again on this pass) |
 | Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison and the congestion map | flat timing and the chain tracer pass on this pass (each bad input failed); the others in CI |
@@ -128,7 +143,7 @@ shrink the layout pictures for `runs/images/`.
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
 | `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
-| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top, and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block and its bad-input test, the stricter antenna deck on the top's GDS) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top at the release bars (`signoff run --release`), and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
 | `$PYTHON_EXE scripts/block_image.py GDS LYP PNG` | a small picture of a level from its merged GDS, hardened blocks drawn (the picture above) |
 | `DB=build/mbf_partition/3_place.odb ITERS=10 OUT=DIR THREADS=4 openroad -no_init -exit scripts/grt_probe.tcl` | a global-route probe of a placed database, with the grt stage's layers and adjustments; `scripts/congestion_map.py DIR/probe_congestion.rpt` sums its report by 100 um tile (run record of the fourth pass) |
