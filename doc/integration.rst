@@ -207,7 +207,7 @@ ninth pass (target at most 5.1 ns; skew across the block 0.519 ns against
 of the ninth pass). Measured flat on every flop of the same databases, the
 insertion delay is 5.023 ns at slow and 2.140 ns at fast, the skew within a
 partition 0.295 and 0.183 ns, and across the block 0.402 and 0.296 ns
-(``scripts/flat_timing.tcl`` on the release 1.0 run's databases).
+(``scripts/flat_timing.tcl``, release run of 1.0.1).
 The clock arrival at every trunk tap and gate is in the table that
 ``scripts/clock_table.tcl`` writes.
 

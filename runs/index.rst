@@ -430,6 +430,10 @@ Records
 * release.rst: release 1.0, commit e164a58, and its own
   ``make signoff`` of a clean checkout: the same verdicts and figures as
   the ninth pass.
+* release_1_0_1.rst: release 1.0.1, commit d137cf0, judged at the
+  release bars: the partition's mutant check fails (24 of 30 by the main
+  bench alone) and the top's levels check with it; every other check and
+  every project check pass, with flat clock figures.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

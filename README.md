@@ -28,8 +28,8 @@ main bench alone, which catches 24 of the partition's 30 mutants against
 26, so the partition fails on that check and the top's `levels` check
 fails with it. Both stand in `signoff/pending` with their cause. Every other
 check of both levels passes at the release bars, and every project check
-passes (release 1.0's databases, runs/release.rst, At the release bars;
-the release run of 1.0.1 is recorded after it). Judged without
+passes, in one `make signoff` of a clean checkout of release 1.0.1
+(commit d137cf0, runs/release_1_0_1.rst). Judged without
 `--release`, as releases 1.0 and earlier were, both levels gave SIGNOFF
 PASS in the ninth pass (runs/ninth_pass.rst). The figures below are the
 ninth pass's unless named.
@@ -73,7 +73,7 @@ The repository carries branch `main`; a release is named by its commit.
 | Release | Commit | What changed | Signed off by |
 | --- | --- | --- | --- |
 | 1.0 | e164a58 | the ninth pass's design and flow (commit d928660) with its records | `make signoff` of a clean checkout of e164a58, without `--release`: SIGNOFF PASS at both levels (runs/release.rst); at the release bars the partition fails its mutant check (24 of 30) |
-| 1.0.1 | the commit that adds this row | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | its own `make signoff` of a clean checkout, recorded after it: not signed off at the release bars (partition mutants) |
+| 1.0.1 | d137cf0 | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | `make signoff` of a clean checkout of d137cf0 (runs/release_1_0_1.rst): SIGNOFF FAIL at the release bars on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check and every project check pass, and the databases are the ninth pass's |
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, `mbf_partition` / `mbf_top`, release bars | SIGNOFF PASS | **FAIL** on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check passes | `signoff run --release` on release 1.0's databases (runs/release.rst) |
+| Sign-off, `mbf_partition` / `mbf_top`, release bars | SIGNOFF PASS | **FAIL** on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check passes | `make signoff` of release 1.0.1 (runs/release_1_0_1.rst) |
 | Sign-off without `--release` | SIGNOFF PASS | PASS (30 and 31 checks passed) | `make signoff`, ninth pass |
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, ninth pass |
 | Grant loop | one cycle | one cycle; met routed | sign-off, ninth pass |
@@ -93,8 +93,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, ninth pass |
 | Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.230 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.260 ns inside) / +0.089 ns, func and shift, every corner | sign-off, ninth pass |
 | Flat timing, every mode and corner | 0 ns | func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns; every mode and corner met | `scripts/flat_timing.tcl`, ninth pass |
-| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns; fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` on release 1.0's databases; clock targets, ninth pass |
-| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns; fast 0.183 / 0.296 ns. From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` on release 1.0's databases; clock targets, ninth pass |
+| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns; fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` and clock targets, release 1.0.1 run |
+| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns; fast 0.183 / 0.296 ns. From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` and clock targets, release 1.0.1 run |
 | Partition clock pin spread | 0.25 ns | 0.106 ns slow, 0.045 ns fast | clock targets, ninth pass |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.277 to 1.352 ns slow, 0.263 to 0.300 ns fast; spread 0.043 / 0.025 ns (0.4) | clock targets, ninth pass |
 | Flops behind regional gates | 90% | 98.82% | clock targets, ninth pass |
@@ -105,8 +105,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | **24** of 30 by the main bench alone (26 with the scan-enable bench) and 18 (19) | sign-off's mutant check at the release bars |
-| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 28 of 30 by the main bench alone (29 with both; 1 proved equivalent) and 17 (18) | sign-off's mutant check at the release bars |
+| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | **24** of 30 by the main bench alone (26 with the scan-enable bench) and 18 (19) | sign-off's mutant check at the release bars, release 1.0.1 run |
+| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 28 of 30 by the main bench alone (29 with both; 1 proved equivalent) and 17 (18) | sign-off's mutant check at the release bars, release 1.0.1 run |
 | Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
 
 ## Project checks
