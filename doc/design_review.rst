@@ -6,7 +6,11 @@ requirements and the plan, and each fault below was shown with a concrete
 case. A second set of cases (S1 to S5) was worked through the plan later.
 Items F1 to F9 come from a review given only the requirements and the
 Fetch and grant section with Fetch deadline, after the grant loop went
-back to one cycle (RTL commit 031b405). Where the rest of the
+back to one cycle (RTL commit 031b405). Items A1 to A9 come from a review
+given only the requirements and the AXI4-Lite port section of the interface
+note, after the ECO that drives every AXI4-Lite output from a register. The
+cycle counts in their rows were taken from directed simulations of the
+patched RTL outside the bench. Where the rest of the
 specification answers a case, the row names the section. The table keeps
 the result. "Covered by" names the test or run that shows the
 case; a name in *italics* is planned and not yet run.
@@ -237,10 +241,139 @@ case; a name in *italics* is planned and not yet run.
        whose word is first read in cycle 18. The design is unchanged
      - ``fetch_chain`` figures (first read in cycle 13 at the earliest,
        full again by cycle 11 at the latest); deadline check at 11 and 14
+   * - A1
+     - With ``awvalid``, ``wvalid`` and ``arvalid`` held high and writes
+       streamed, the priority list chooses only writes (at ``E``, ``E+3``,
+       ``E+6`` and so on), while another sentence chooses the read after the
+       first write's response. A testbench cannot check both
+     - medium (raised as high)
+     - Text fixed in AXI4-Lite port: the read is chosen at the first idle
+       edge at which ``awvalid`` and ``wvalid`` are not both high, so it
+       waits while writes keep coming. This is release 1.0's priority and is
+       kept, since neither the requirements nor AXI order reads against
+       writes. The contradicting sentence is gone
+     - bench run ``registers`` (a read and a write presented together, write
+       taken first); *five streamed writes with the valids held high and a
+       read waiting from E: writes taken at E+1, E+4, E+7, E+10 and E+13,
+       the read at E+16*
+   * - A2
+     - ``ctl_rst_n`` pulsed at ``D+3.5`` of a table high-word write: the fate
+       of the write, of the entry and of the core side's late acknowledge
+       is not stated, and that acknowledge could be taken as the next
+       read's
+     - low (raised as high)
+     - Text added in Reset during an access: the slave drops the access
+       without a response, and the core side writes the entry in full when
+       the reset falls after the ``core_clk`` edge between ``D+2`` and
+       ``D+3`` and leaves it unchanged before. The next table request waits
+       for the old acknowledge to drop, so the first table access after the
+       reset has its usual latency and its own data. The design is unchanged
+     - *ctl_reset run: a 15 ns pulse falling in each cycle from D to D+12 of
+       a whole-entry write; no response, the entry old or whole and new on
+       either side of that edge, and a read of it taken at the 4th edge after
+       the rise answered at the 15th with the entry's data*
+   * - A3
+     - ``core_rst_n`` falling during a table access gives the access no
+       stated response or edge, so the port could hang
+     - high
+     - Text added in Reset during an access: the access answers at the
+       third edge after the fall (``Z``) or at ``D+11`` if earlier, with
+       ``SLVERR`` and data 0 when ``Z`` is at or before ``D+7`` and ``OKAY``
+       with the table's word after it. A write is done exactly when the fall
+       follows the ``core_clk`` edge between ``D+3`` and ``D+4``. The port
+       does not hang. The simulation found an RTL fault that release 1.0 has
+       one cycle earlier: with ``Z`` at ``D+8`` or ``D+9`` a read answers
+       ``OKAY`` with data 0, because the core reset clears the table port's
+       read word before the slave copies it at ``D+7``. Open: the read word
+       must keep its value through a core reset
+     - *core_reset run: a 45 ns pulse falling in each core_clk cycle from D
+       to D+12 of a table read and of a high-word write; response edge,
+       response, read data and the entry afterwards. It fails on the
+       present RTL at Z = D+8 and D+9*
+   * - A4
+     - The edge at which ``CORE_READY`` falls is not given, so a table
+       access taken just after ``core_rst_n`` falls has no stated outcome
+     - low (raised as medium)
+     - Text added in First access after a reset: the slave sees
+       ``CORE_READY`` at 0 from the third edge after the fall, and an access
+       taken at the first or second edge after the fall answers ``SLVERR``
+       there (Reset during an access). The core side never serves a request
+       that it saw during its reset, so no transfer reaches logic in reset
+     - *core_reset run: the fall 1, 7 and 14 ns after the edge D at which a
+       table read is chosen gives SLVERR with data 0 and the handshake at
+       D+4; STATUS reads taken at the 2nd and 3rd edge after the fall return
+       CORE_READY 1 and 0*
+   * - A5
+     - It is not said whether ``ctl_rst_n`` is the port's reset. A response
+       pending at the fall disappears, a master still in its own reset may
+       drop a chosen valid, and a rise close to an edge moves the first
+       access
+     - medium
+     - Text added: ``ctl_rst_n`` is the port's ``ARESETn``, and the master
+       is reset with it and holds its valids low (First access after a
+       reset). A pending ``bvalid`` or ``rvalid`` drops at once and is never
+       given, and the write has taken effect (Reset during an access). A
+       reset pin that changes inside the setup and hold window can be seen
+       one edge later
+     - *ctl_reset run: the reset falling with bvalid held by bready low, and
+       with rvalid held: both drop at once and no response follows, the
+       written register reads its reset value, and a valid high at the 3rd
+       edge after the rise is taken at the 4th*
+   * - A6
+     - After ``ctl_rst_n`` alone the value of ``CORE_READY`` at the first
+       access is not given, so the first table access might answer
+       ``SLVERR``
+     - low (raised as medium)
+     - Text added in First access after a reset: ``CORE_READY`` is held in
+       the core domain and ``ctl_rst_n`` does not change it, so a table
+       access taken at the 4th edge after the rise is served. The RTL's
+       synchronizer for it has no reset
+     - *ctl_reset run: with the core running, a STATUS read and, after a
+       second reset, a table read taken at the 4th edge after the rise:
+       CORE_READY 1, and the table read OKAY with its entry at the 15th
+       edge*
+   * - A7
+     - The first edge of ``CORE_READY`` is not given after a ``core_rst_n``
+       pulse shorter than 45 ns, nor with ``test_mode`` high
+     - medium
+     - Text added in First access after a reset: the chip must hold
+       ``core_rst_n`` low for at least 45 ns. A shorter pulse that meets no
+       table access gives the same edges, and one that meets a table access
+       brings ``CORE_READY`` back between that edge and the fourth edge after
+       the access is answered. With ``test_mode`` high the slave sees 0 from
+       the third ``core_clk`` edge after the fall and 1 from the fourth
+       after the rise
+     - *core_reset run: pulses of 45 and 60 ns at both phases of ctl_clk,
+       with and without a table access, and shorter pulses without one:
+       CORE_READY 0 from the 3rd edge after the fall and 1 from the first
+       ctl_clk edge at or after the 8th core_clk edge after the rise;
+       registers run in test mode: the 3rd and 4th core_clk edges*
+   * - A8
+     - ``D`` is defined as the edge at which the valid is first seen, which
+       gives a read waiting behind a write the wrong edges (taken at
+       ``E+1`` rather than ``E+4``)
+     - low
+     - Text fixed in AXI4-Lite port: ``D`` is the idle edge at which the
+       access is chosen, with the read behind a register write as an example
+     - *registers run: awvalid, wvalid and arvalid high together at E with
+       nothing behind: write taken at E+1 with its handshake at E+2, read
+       taken at E+4 with its handshake at E+5*
+   * - A9
+     - ``rdata`` is not given for a table read answered ``SLVERR`` because
+       ``CORE_READY`` is 0
+     - low
+     - Text added in AXI4-Lite port: every read answered ``SLVERR`` returns
+       0, as the RTL already did
+     - bench runs ``core_reset`` (table reads during the reset) and
+       ``registers`` (unmapped reads); *reads ended by a core reset (A3)
+       return 0*
 
 Checked without a fault: the number formats (15, 19 and 22 bits, exact),
 four writes per SRAM per period with one hold register per element, the read
 demand of 4.5 words per five slots at the rate bound, and the SRAM pin edges.
 The fetch deadline is derived in the specification (Fetch deadline): a new
 word is first read in cycle 13 after its slot empties, and the slot is full
-again by cycle 11.
+again by cycle 11. For the AXI4-Lite port the review found no fault in the
+AXI channel dependencies, in the port budget (8.78 ns of the 15 ns period
+left for the output path after the 6.0 ns budget and the uncertainty) or in
+the throughput of one register access every three cycles.

@@ -104,8 +104,14 @@ Make targets
      - Work
    * - ``make mbf_partition``, ``make mbf_top``, ``make all``
      - a level to GDS (and the partition's views)
-   * - ``make synth|floorplan|place|cts|grt|drt|final LEVEL=...``
-     - one level up to that stage
+   * - ``make synth|floorplan|place|cts|grt|drt|eco-stage|final LEVEL=...``
+     - one level up to that stage (``eco-stage`` is the repair stage on the
+       routed database, ``5_eco.odb``)
+   * - ``make eco``
+     - ECO 1 on the routed top (Functional ECO)
+   * - ``make axi-paths``
+     - the AXI4-Lite path check on the released and ECO 1's synthesized
+       top (Functional ECO)
    * - ``make views``, ``make views-selftest``
      - the hand-off views of both levels (integration notes, Hand-off
        views), and the bad inputs of their checks
@@ -635,6 +641,54 @@ layer map, empties every cell's LEF abstract and fills it from the kit's
 standard cell GDS, the SRAM GDS and, at the top, ``mbf_partition.gds``. A
 cell left without a layout stops the stage. ``reports/route.png`` shows the
 routed level.
+
+Functional ECO
+--------------
+
+A functional change after release is made on the released routed top, not
+by a new run of the flow. ECO 1 (AXI4-Lite outputs from registers, and the
+table read word kept through a core reset; Interface, AXI4-Lite port) is
+the first. The released RTL and scripts stay as they are, so that ``make``
+still rebuilds release 1.0.1. ``make eco`` then works in ``build/eco1``:
+
+1. ``rtl/`` and ``tb/`` are copied to ``build/eco1/root`` and
+   ``eco/rtl.patch`` and ``eco/bench.patch`` are applied there. The copy is
+   synthesized by the top's own synthesis script, with the repository's
+   flow and constraints linked into it.
+2. ``flow/lib/eco_cones.py`` compares the released and the changed
+   netlist endpoint by endpoint (every register input, macro input and
+   output port), from the names of the registers, ports and macro pins at
+   the leaves of each cone. Cones that differ in structure are proved
+   equal or different with Yosys (``equiv_make``, ``equiv_simple``) on the
+   logic between the matched leaves, since ABC maps the whole top afresh
+   and most cones change shape without changing function. For ECO 1, 760
+   of 7,303 endpoints differ in structure and 300 in function.
+3. ``flow/lib/functional_eco.tcl`` copies the changed cones into the
+   routed database. A net is reused where the released netlist has the
+   same function under the same name and the database still has that net
+   from the same driver; every other cell of the cone is added. Changed
+   register inputs and output port buffers are connected to their new
+   cones, and the gates, hold delay cells and antenna diodes left without
+   a load are removed. A flop that replaces a released one of the same
+   register (the table read word, whose reset goes) takes its place,
+   clock leaf and place in its scan chain. The two new ready flops take
+   the leaf and chain of the nearest released flop of their clock whose
+   leaf has fewer than eight sinks, and enter that chain just ahead of it.
+   New cells start at the mean place of the cells they connect to and are
+   legalized with every released cell locked. Repair of slew, capacitance,
+   setup and hold keeps margins, since the new nets are not yet routed.
+   Only the nets whose pins changed are routed again, incrementally.
+4. ``flow/lib/functional_eco_finish.tcl`` gives every rerouted net's pins
+   above 80% of an antenna limit a diode, as the release's own ECO stage
+   does, places the fill and writes the database, DEF, netlist, SPEF of
+   each corner and the merged GDS. ``repair_antennas`` stopped on signal
+   11 on this database, in the session of the edits and in a fresh one,
+   so the diodes are placed by the script.
+
+The partitions are not touched: their GDS and views are the release's.
+``signoff/mbf_top_eco1.toml`` signs the ECO top off with the same limits,
+the patched netlist as ``files.synth`` and a ``[frozen]`` table whose start
+is the released top.
 
 Floorplan check
 ---------------

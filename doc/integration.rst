@@ -191,6 +191,17 @@ In ``shift`` the data ports keep the same numbers against ``core_clk``.
 The limits of the specification set the ADC, coded, line control and
 AXI4-Lite budgets. The scan budgets are the block's own.
 
+From ECO 1 every AXI4-Lite output comes from a register and every input
+ends at one, so no path runs from an ``s_axi_*`` input to an output. Each
+side then has its whole 6.0 ns budget against the 15 ns ``ctl_clk`` period.
+In release 1.0.1 the path from ``s_axi_awvalid`` through the handshake to
+``s_axi_arready`` had to fit the 3.0 ns left between the two budgets, and
+was the top's worst path (+0.230 ns at slow in the ninth pass). The master
+sees each ready one cycle after the slave has seen its valid, and one
+transfer every three cycles at most (Interface, AXI4-Lite port).
+``scripts/axi_paths.py`` checks the netlist for such paths
+(Implementation flow, Functional ECO).
+
 Clocks
 ------
 
@@ -220,9 +231,10 @@ synchronizer of their own domain. A bring-up runs as follows:
 1. Run ``core_clk`` and ``ctl_clk`` with both resets low, ``test_mode`` and
    ``scan_en`` low.
 2. Release both resets, in any order. The core domain leaves reset on the
-   second ``core_clk`` rising edge after ``core_rst_n`` rises, and the AXI
-   slave takes its first transfer in the first ``ctl_clk`` cycle after the
-   control domain leaves reset.
+   second ``core_clk`` rising edge after ``core_rst_n`` rises. The control
+   domain leaves reset on the second ``ctl_clk`` rising edge after
+   ``ctl_rst_n`` rises, and the AXI slave takes its first transfer at the
+   fourth, because its readies come from registers.
 3. Wait for ``STATUS.CORE_READY``, then write the beam table, ``DIE_POS``,
    ``RX_START``, ``RX_LENGTH`` and ``LINE_LAST``, and set ``CTRL.ENABLE``.
 4. Send the first line trigger.

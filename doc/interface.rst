@@ -132,19 +132,198 @@ AXI4-Lite port
      - out, out, out, in
      - Read data
 
-The slave handles one transaction at a time. A write is taken when both
-``awvalid`` and ``wvalid`` are high, in the cycle where ``awready`` and
-``wready`` are high together. When a read and a write are both waiting in the
-same cycle, the write is taken first. Address bits [1:0] are ignored.
+The slave handles one transaction at a time. Address bits [1:0] are ignored.
 Responses are ``OKAY`` (0) or ``SLVERR`` (2). A write with ``wstrb`` other
 than ``4'hF`` changes nothing and answers ``SLVERR``. An access to an
-unmapped address answers ``SLVERR``, and such a read returns 0.
+unmapped address answers ``SLVERR``. Every read answered with ``SLVERR``
+returns 0.
 
-While ``ctl_rst_n`` is low, or until the control domain has left reset, the
-slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and
-``rvalid`` low. The first transfer can be taken in the first ``ctl_clk``
-cycle after the control domain leaves reset (two ``ctl_clk`` rising edges
-after ``ctl_rst_n`` rises).
+This section gives the port from ECO 1 on (``eco/rtl.patch``). In release
+1.0.1 and earlier, whose RTL is ``rtl/``, the readies followed the valids
+through logic, and a transfer was taken at the first edge at which the
+slave was idle and the valids were high.
+
+Every AXI4-Lite output (``awready``, ``wready``, ``arready``, ``bvalid``,
+``bresp``, ``rvalid``, ``rresp``, ``rdata``) comes from a register, so no
+combinational path runs from an ``s_axi_*`` input to an ``s_axi_*`` output.
+The slave therefore chooses a transfer at one ``ctl_clk`` rising edge and
+takes it at the next. In this section an edge or a cycle is one of
+``ctl_clk`` (15 ns) unless ``core_clk`` is named. A signal is high at an
+edge when it is high in the cycle before that edge, which is the value the
+edge samples.
+
+The slave is idle at an edge when the control domain is out of reset, no
+ready is high, no table access is in progress, and neither ``bvalid`` nor
+``rvalid`` is high. At every idle edge ``D`` it looks at the valids:
+
+* When ``awvalid`` and ``wvalid`` are both high, it chooses the write.
+  ``awready`` and ``wready`` are high together for the one cycle after
+  ``D``, and the write is taken at ``D+1``.
+* Otherwise, when ``arvalid`` is high, it chooses the read. ``arready`` is
+  high for the one cycle after ``D``, and the read is taken at ``D+1``.
+* Otherwise it chooses nothing, and looks again at the next edge.
+
+A write and a read that are both waiting at ``D`` are thus decided at
+``D``, and the write goes first. The read is chosen at the first idle edge
+at which ``awvalid`` and ``wvalid`` are not both high. A read therefore
+waits for as long as writes keep coming. A master that holds all three
+valids high and streams writes gets them chosen at ``D``, ``D+3``, ``D+6``
+and so on, and its read is chosen at the first idle edge after the stream
+pauses. Release 1.0 had the same priority. A write with only one of its two
+valids high at ``D`` is not chosen, and a read waiting beside it goes ahead.
+A choice made at ``D`` stands, so a write that completes in the cycle after
+``D`` waits for a read chosen at ``D``.
+
+The master must keep a valid and its payload steady until the handshake, as
+AXI requires. The slave relies on this and takes the chosen transfer at
+``D+1`` whatever the valid is then. A ready is never high for two cycles in
+a row, so a valid held high after its handshake, for the next transfer, is
+not taken twice. A register write takes effect at ``D+1``, and a register
+read samples the register at ``D+1``. A read taken after a write therefore
+returns the written value.
+
+The response is raised in the cycle after ``D+1`` for every access that is
+answered at once: a register access, a table low-word write, a write with a
+partial strobe, an access to an unmapped address, and a table access while
+``CORE_READY`` is 0. A table high-word write or a table read raises its
+response in the cycle after ``D+11`` when the beam engine does not read the
+table in the meantime. An engine read delays it (see `Beam table access`_).
+A response stays high until its handshake, and the slave is idle again at
+the edge after that handshake.
+
+The table gives the edges that the master sees when it holds ``bready`` and
+``rready`` high. ``D`` is the idle edge at which the access is chosen. For an
+access that waits behind another this is later than the edge at which its
+valid was first high. A read whose valid is high together with a register
+write's, for example, is chosen at ``D+3`` of the write. Release 1.0 drove
+the readies combinationally from the valids and took a transfer at ``D``
+itself, so every access now takes one cycle more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Access
+     - Taken
+     - Response handshake
+     - Taken, release 1.0
+     - Response handshake, release 1.0
+   * - Register write or read, and every access answered at once
+     - ``D+1``
+     - ``D+2``
+     - ``D``
+     - ``D+1``
+   * - Table high-word write or table read, no engine read
+     - ``D+1``
+     - ``D+12``
+     - ``D``
+     - ``D+11``
+
+After a register access the slave is idle again at ``D+3`` (``D+2`` in
+release 1.0). A master that keeps its valids high therefore gets one register
+access every three cycles, where release 1.0 gave one every two.
+
+First access after a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``ctl_rst_n`` is the port's reset (``ARESETn`` in the AXI specification).
+The master is reset with it and holds its valids low while it is low. While
+``ctl_rst_n`` is low, and until the control domain leaves reset (at the
+second edge after ``ctl_rst_n`` rises, with ``test_mode`` low), the slave
+holds ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low.
+The first idle edge is the third edge after ``ctl_rst_n`` rises. A valid
+that is high there is taken at the fourth.
+
+A table access is served when ``CORE_READY`` is 1 at the edge where it is
+taken (``D+1``), which is the value that a read of ``STATUS`` taken at the
+same edge returns. Otherwise it answers ``SLVERR`` at once. ``CORE_READY`` is
+held in the core domain, and ``ctl_rst_n`` does not change it. After a
+``ctl_rst_n`` alone, with the core domain out of reset, a table access taken
+at the fourth edge is therefore served with the latency given above.
+
+The slave sees ``CORE_READY`` at 0 from the third edge after ``core_rst_n``
+falls. After ``core_rst_n`` rises, it sees 1 from the first ``ctl_clk`` edge
+at or after the eighth ``core_clk`` rising edge, which is the eighth or the
+ninth ``core_clk`` edge by the phase of ``ctl_clk``. With ``test_mode`` high
+these become the third ``core_clk`` edge after the fall and the fourth after
+the rise.
+
+The chip must hold ``core_rst_n`` low for at least three ``ctl_clk`` cycles
+(45 ns). After a shorter pulse that meets no table access the edges above
+still hold. After a shorter pulse that meets a table access, ``CORE_READY``
+returns to 1 at the edge above or later, and no later than the fourth edge
+after the slave answers that access if this comes after the edge above. A
+high-word write answered ``SLVERR`` may then have been done.
+
+Every edge counted from a reset pin assumes that the pin changes outside the
+setup and hold window of the flops that sample it. A change inside that
+window can be seen one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Reset released
+     - First access taken
+     - Its valid seen at ``D``
+     - Taken, release 1.0
+   * - ``ctl_rst_n``
+     - 4th ``ctl_clk`` rising edge after ``ctl_rst_n`` rises
+     - 3rd
+     - 3rd
+   * - ``ctl_rst_n`` with ``test_mode`` high (control domain on
+       ``core_clk``, no synchronizer)
+     - 2nd ``core_clk`` rising edge after ``ctl_rst_n`` rises
+     - 1st
+     - 1st
+   * - ``core_rst_n``, first table access served
+     - first ``ctl_clk`` edge at or after the 8th ``core_clk`` rising edge
+       after ``core_rst_n`` rises
+     - the ``ctl_clk`` edge before
+     - the same edge
+   * - ``core_rst_n`` with ``test_mode`` high, first table access served
+     - 4th ``core_clk`` rising edge after ``core_rst_n`` rises
+     - 3rd
+     - the same edge
+
+Reset during an access
+^^^^^^^^^^^^^^^^^^^^^^
+
+When ``ctl_rst_n`` falls, a ready that is high drops at once and its
+transfer is not taken. A ``bvalid`` or ``rvalid`` that is high drops at once,
+and that response is never given. A write whose response is lost in this way
+has taken effect, and a control register that it wrote returns to its reset
+value with the others.
+
+A table high-word write or table read that the slave has taken is dropped by
+the slave when ``ctl_rst_n`` falls and gets no response, but its core side
+goes on when the request has reached it. Without an engine read, this is the
+case when ``ctl_rst_n`` falls after the ``core_clk`` edge between ``D+2``
+and ``D+3``. A write is then done in full, and a whole-entry write keeps the
+low word that it took at ``D+1`` although the reset empties the stage. When
+``ctl_rst_n`` falls before that edge the entry is unchanged. With an engine
+read in the way, the entry is either unchanged or written in full. The slave
+raises its next
+table request only after the acknowledge of the interrupted one has dropped,
+so the first table access after the reset is served with the latency given
+above and its own result.
+
+When ``core_rst_n`` falls, let ``Z`` be the third edge after it, the first at
+which the slave sees ``CORE_READY`` at 0. A table high-word write or table
+read taken at ``D+1`` with ``CORE_READY`` at 1 raises its response in the
+cycle after ``Z`` or after ``D+11``, whichever comes first:
+
+* When ``Z`` is at or before ``D+7``, the edge at which the slave sees the
+  table's acknowledge, it answers ``SLVERR`` and a read returns 0.
+* When ``Z`` is after ``D+7``, it answers ``OKAY`` and a read returns the
+  word from the table.
+* The table is written at the ``core_clk`` edge between ``D+3`` and ``D+4``.
+  A write is done in full when ``core_rst_n`` falls after that edge and not
+  at all when it falls before, so a write answered ``SLVERR`` may have been
+  done.
+
+These edges hold without an engine read. An engine read delays ``D+7``,
+``D+11`` and the write's ``core_clk`` edge by the same number of cycles.
 
 Register map
 ------------
@@ -263,8 +442,8 @@ waits for it, and completes afterwards with its own result.
 * The engine therefore reads either the whole old entry or the whole new one.
 * While the core domain is in reset (``STATUS.CORE_READY`` low) a table
   access changes nothing and answers ``SLVERR``; a read returns 0. An access
-  that is waiting when the core domain enters reset answers ``SLVERR``; a
-  write may or may not have been done.
+  in progress when either domain enters reset ends as given in
+  `Reset during an access`_.
 * The stage is reset by ``ctl_rst_n`` only.
 
 Line timing
@@ -313,12 +492,17 @@ Reset
        read 0. The sample clock stops low until the next accepted trigger.
        ``STATUS``, ``ERROR`` and ``LINES_DONE`` clear. Table contents and
        control registers are kept. ``CORE_READY`` reads 0 until the core
-       domain has left reset and no table access is pending
+       domain has left reset and no table access is pending. A table access
+       in progress ends as given in `Reset during an access`_, and the first
+       table access served is given in `First access after a reset`_
    * - ``ctl_rst_n`` alone
-     - Resets the AXI slave, the control registers and the table stage. A
+     - Resets the AXI slave, the control registers and the table stage. The
+       slave takes its first access at the fourth ``ctl_clk`` rising edge
+       after ``ctl_rst_n`` rises (see `First access after a reset`_). A
        running line completes with the parameters taken at its trigger;
        ``ENABLE`` is 0 afterwards, so no new line starts. A table access in
-       progress on the core side completes without a response
+       progress gets no response, and its core side completes or drops it
+       (see `Reset during an access`_)
    * - Both
      - Both of the above
 

@@ -1023,3 +1023,237 @@ Sign-off leaves 18 points out of the count at each level, in constant
 functions or in code that constants switch off. ``make ci`` runs the
 coverage check at both levels with the lock, design, bench and mutant
 checks.
+
+ECO 1 bench
+-----------
+
+ECO 1 drives ``awready``, ``wready`` and ``arready`` from registers and
+keeps the beam-table read word through a core reset. Release 1.0.1's bench
+expects a transfer to be taken at the edge where its valid is first high,
+and it drops valid before the handshake, so on the patched RTL it fails
+``ctl_reset`` and ``registers``. The ECO's bench is a patch of ``tb/``
+(``eco/bench.patch``) that ``make eco`` applies to its copy after the RTL
+patch, and sign-off's ECO configuration runs it. Release 1.0.1's own
+``tb/`` is unchanged. The twelve runs keep their names and every check they
+had. The scan-enable bench builds with the changed common file. Its two
+runs are unchanged, and the handshake model below checks them too.
+
+AXI master and handshake model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The master holds valid and its payload until the handshake and takes
+  ready in whatever cycle it comes. A run may hold ``BREADY`` or ``RREADY``
+  low. The master is reset with ``ctl_rst_n``, so a fall ends its access at
+  once, drops its valids and marks the access as lost.
+* The bench counts ``host_clk`` rising edges in the clock process, ahead of
+  each edge, so a run can state in the note's edges when an access is
+  chosen, taken and answered.
+* A model of the slave, taken from the AXI4-Lite port section, follows
+  every ``host_clk`` edge of every run. At an idle edge ``D`` it chooses
+  the write when ``awvalid`` and ``wvalid`` are both high, else the read.
+  It expects that transfer's readies in the cycle after ``D`` and no ready
+  in any other cycle, and the master's valid still high at ``D+1``. The
+  response must be first high at ``D+2`` for an access answered at once and
+  at ``D+12`` for a table high-word write or table read, with the response
+  code of the register map. A read answered ``SLVERR`` must return 0. The
+  response must stay high and unchanged until its handshake, and the slave
+  is idle again at the next edge.
+* A second model gives ``CORE_READY`` as the slave sees it at each edge: 0
+  from the third edge after ``core_rst_n`` falls, 1 from the first
+  ``ctl_clk`` edge at or after the eighth ``core_clk`` edge after the rise,
+  and the third and fourth ``core_clk`` edges in test mode. It decides
+  whether a table access is served. When it drops to 0 at an edge ``Z``
+  while a table access is served, the response must be first high at the
+  edge after ``Z``, or after ``D+11`` if that comes first, with ``SLVERR``
+  when ``Z`` is at or before ``D+7``.
+* The note does not give the delay of an engine read, nor a table latency
+  in test mode. For a table access that a line start meets (from 20 core
+  cycles before ``D`` on) and for every table access in test mode, the
+  model takes its response edge as the earliest allowed, not as exact.
+
+Checks added
+~~~~~~~~~~~~
+
+Every check below is written from the interface note (AXI4-Lite port,
+First access after a reset, Reset during an access, Reset). The last column
+names the design review's item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Item
+   * - ``registers``
+     - a write and a read with their valids raised together at ``E``
+     - write taken at ``E+1``, handshake ``E+2``; read taken at ``E+4``,
+       handshake ``E+5``, with the written value
+     - A8
+   * - ``registers``
+     - five register writes streamed from ``E`` with ``awvalid`` and
+       ``wvalid`` held high and the next payload 1 ns after each
+       handshake, a read waiting from ``E``
+     - writes taken at ``E+1``, ``E+4``, ``E+7``, ``E+10``, ``E+13`` and
+       answered an edge later; read taken at ``E+16`` with the fifth
+       write's value
+     - A1
+   * - ``registers``
+     - in test mode, a write presented as ``ctl_rst_n`` rises; four 45 ns
+       ``core_rst_n`` pulses with ``STATUS`` and table reads around them
+     - the write taken at the second ``core_clk`` edge after the rise;
+       ``CORE_READY`` 1 at the second and 0 at the third edge after the
+       fall, 0 at the third and 1 at the fourth after the rise; a table
+       read taken at the third edge answers ``SLVERR``, one taken at the
+       fourth is served with its entry
+     - A7
+   * - ``ctl_reset``
+     - the first write after the mid-line reset, with its valid first high
+       at the third edge after the rise
+     - taken at the fourth edge (the release checked the third)
+     - A5
+   * - ``ctl_reset``
+     - a second line, and during it two 30 ns resets, each followed by a
+       read taken at the fourth edge after the rise: ``STATUS``, then the
+       high word of entry 0
+     - ``STATUS`` with ``BUSY`` and ``CORE_READY`` 1; the table read
+       ``OKAY`` with its word, handshake at the fifteenth edge; the line
+       completes with its data
+     - A6
+   * - ``ctl_reset``
+     - ``ctl_rst_n`` falling with ``BVALID`` held by ``BREADY`` low, and
+       with ``RVALID`` held by ``RREADY`` low
+     - the response low 1 ns after the fall and never given; the written
+       register reads its reset value; an access whose valid is first high
+       at the third edge after the rise is taken at the fourth
+     - A5
+   * - ``ctl_reset``
+     - a 15 ns reset falling 1 ns after each ``core_clk`` edge from
+       ``D-1`` to the one between ``D+11`` and ``D+12`` of a whole-entry
+       high-word write (26 falls)
+     - no response; the entry old for falls before the ``core_clk`` edge
+       between ``D+2`` and ``D+3``, whole and new after it; the high word
+       read at the fourth edge after the rise answers at the fifteenth with
+       the entry's word, and the low word agrees
+     - A2
+   * - ``core_reset``
+     - a 45 ns pulse falling 1 ns after each ``core_clk`` edge from ``D``
+       to the one between ``D+11`` and ``D+12`` of a table read and of a
+       lone high-word write (48 falls)
+     - response at ``min(Z, D+11) + 1``; ``SLVERR`` with data 0 for ``Z``
+       at or before ``D+7``, else ``OKAY`` with the table's word; the
+       write done for falls after the ``core_clk`` edge between ``D+3`` and
+       ``D+4`` and not before, the low word kept
+     - A3, A9
+   * - ``core_reset``
+     - falls 1, 7 and 14 ns after the edge ``D`` at which a table read is
+       chosen, and after edges around ``STATUS`` reads
+     - the read answers ``SLVERR`` with data 0 at ``D+4``; ``STATUS``
+       taken at the second edge after the fall reads ``CORE_READY`` 1, at
+       the third 0
+     - A4
+   * - ``core_reset``
+     - pulses of 15, 30, 45 and 60 ns falling 1 and 8.5 ns after a
+       ``ctl_clk`` edge, the 45 and 60 ns ones also during a table read
+       (64 pulses); ``R`` is the first ``ctl_clk`` edge at or after the
+       eighth ``core_clk`` edge after the rise
+     - ``CORE_READY`` 1 at the second and 0 at the third edge after the
+       fall, 0 at ``R-1`` and 1 at ``R``; the read in progress answers
+       ``SLVERR`` at the fourth edge after its ``D``; a table read taken at
+       ``R-1`` answers ``SLVERR`` at once, one taken at ``R`` is served at
+       ``R+11`` with its entry
+     - A7
+
+These were left out:
+
+* The table latency in test mode and the delay of an engine read, which
+  the note leaves open, are checked only as a lower bound.
+* Core resets shorter than 45 ns that meet a table access, for which the
+  note allows a range of edges, are not run.
+* Every reset pin changes 1 ns after a ``core_clk`` edge, or 7 or 14 ns
+  after a ``ctl_clk`` edge, so a change inside the setup and hold window is
+  not run.
+* The master raises ``awvalid`` and ``wvalid`` together, so a write with
+  one valid high beside a waiting read is not driven.
+
+Results
+~~~~~~~
+
+The ECO bench was run on the patched RTL that ``make eco`` builds. Sign-off's
+``bench`` check (``signoff run signoff/mbf_top_eco1.toml --only
+design,bench``) passed all twelve runs, with 1.5 s of simulation over all
+of them. The three runs with new checks grew as below. The others take up
+to 5% more cycles, since every access takes one cycle more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Run
+     - Core cycles, release 1.0.1
+     - Core cycles, ECO 1
+     - Result
+   * - ``core_reset``
+     - 1,257
+     - 7,343
+     - pass
+   * - ``ctl_reset``
+     - 963
+     - 4,753
+     - pass
+   * - ``registers``
+     - 2,906
+     - 3,229
+     - pass
+
+No check of the ECO bench fails on the patched RTL. The checks were seen to
+fail on scratch copies outside the repository:
+
+* With the read word's reset put back into the patched table port,
+  ``core_reset`` fails at exactly the four falls that put ``Z`` at ``D+8``
+  or ``D+9``, where the read answers ``OKAY`` with data 0. This is the RTL
+  fault of review item A3.
+* On release 1.0.1's RTL every run fails at its first access, whose ready
+  comes an edge early.
+* Copies of the bench with one expected edge or value moved in each of the
+  stream, the control reset during a table write, the core reset during a
+  table write, the edge ``R``, the test-mode edges and the held-response
+  reset fail at that check.
+
+Sign-off's mutant and coverage checks (``signoff run
+signoff/mbf_top_eco1.toml --only design,bench,mutants,coverage -j 4``)
+passed both bars. Lines and branches reach 99.5% and 99.1% by the main
+bench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 24
+
+   * - Draw
+     - Bar
+     - Caught
+     - By the main bench alone
+   * - all modules, 30
+     - 26
+     - 29 (1 replaced as equivalent)
+     - 28
+   * - control logic, 20
+     - 14
+     - 18
+     - 17
+
+The survivors are mutants 20, 98 and 105 of the ninth pass's draw, argued
+in `Mutants`_. Mutants 18 and 94 are caught by ``history_scan`` only.
+
+Gate simulation (``signoff run signoff/mbf_top_eco1.toml --only
+design,bench,gatesim -j 4``) passed all twelve runs on the ECO's
+synthesized netlist from every start. On the ECO's routed database every
+run fails from every start at the first read after reset: from the random
+starts ``RVALID`` never rises, and from the all-ones start ``ARREADY`` does
+not. Sign-off's equivalence check of the same database (``--only equiv``)
+fails too, with 161 registers whose next state differs from the
+synthesized netlist and 50 loops found only in the routed one. The fault
+therefore lies in the routed ECO database, not in the bench, and the
+routed ECO stays unverified at gate level until a database passes
+``equiv``.

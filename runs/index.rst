@@ -430,6 +430,9 @@ Records
 * release.rst: release 1.0, commit e164a58, and its own
   ``make signoff`` of a clean checkout: the same verdicts and figures as
   the ninth pass.
+* eco1_development.rst: ECO 1 (AXI4-Lite outputs from registers) on
+  release 1.0.1's routed top, six development runs: equivalence, LVS and
+  DRC pass, the new nets miss slew, capacitance and setup; not signed off.
 * release_1_0_1.rst: release 1.0.1, commit d137cf0, judged at the
   release bars: the partition's mutant check fails (24 of 30 by the main
   bench alone) and the top's levels check with it; every other check and

@@ -6,8 +6,10 @@
 #   sta -no_init -exit scripts/flat_timing.tcl     every mode and corner
 #
 # With CORNER and MODE set it runs one of them. REPORT names the figures
-# file (default build/flat_timing/MODE_CORNER.txt); PARTITION_NETLIST,
-# TOP_NETLIST, PARTITION_SPEF, TOP_SPEF and TOP_SDC replace the inputs
+# file (default FLAT_DIR/MODE_CORNER.txt, FLAT_DIR build/flat_timing),
+# TOP_BUILD (build/mbf_top) the top's folder, for an ECO's top, and
+# PARTITION_NETLIST, TOP_NETLIST, PARTITION_SPEF, TOP_SPEF and TOP_SDC
+# replace single inputs
 # (tests/cases/flat_timing_broken.sh). Any missing file, an
 # SDC line that matches nothing or an unconstrained endpoint fails it, and
 # so does negative slack.
@@ -15,8 +17,9 @@
 set modes {func shift}
 set corners {slow typ fast}
 
+set folder [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "build/flat_timing"}]
 if {![info exists ::env(CORNER)]} {
-  file mkdir build/flat_timing
+  file mkdir $folder
   set failed {}
   foreach mode $modes {
     foreach corner $corners {
@@ -35,7 +38,7 @@ if {![info exists ::env(CORNER)]} {
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/flat_timing/${mode}_$corner.txt"}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$folder/${mode}_$corner.txt"}]
 file mkdir [file dirname $report]
 
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -45,11 +48,12 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set partition_netlist [setting PARTITION_NETLIST build/mbf_partition/final.v]
-set top_netlist [setting TOP_NETLIST build/mbf_top/final.v]
+set top_build [setting TOP_BUILD build/mbf_top]
+set top_netlist [setting TOP_NETLIST $top_build/final.v]
 # Each corner's SPEF carries its capacitance scale, as sign-off's does.
 set spef_file [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
 set partition_spef [setting PARTITION_SPEF build/mbf_partition/$spef_file]
-set top_spef [setting TOP_SPEF build/mbf_top/$spef_file]
+set top_spef [setting TOP_SPEF $top_build/$spef_file]
 set top_sdc [setting TOP_SDC constraints/mbf_top.sdc]
 
 set inputs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib]

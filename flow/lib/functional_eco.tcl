@@ -1,0 +1,592 @@
+source flow/lib/util.tcl
+set level $::env(LEVEL)
+open_level $level
+set out $::env(OUT)
+file mkdir $out/reports
+read_views {slow fast}
+read_db $::env(START)
+apply_wire_rc {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(SDC) $out/reports/eco_sdc.txt
+free_scan_enable
+exempt_flow_hold
+# As in the release's ECO stage: clocks whose latencies mix between the two
+# corners leave the setup repair only, never the SDC that sign-off reads.
+foreach pattern $flow_setup_exempt_clocks {
+  set clocks [get_clocks -quiet $pattern]
+  if {[llength $clocks] > 0} {
+    set_false_path -setup -from $clocks
+  }
+}
+set fanout_limit 8
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+source $::env(CHANGES)
+set report $out/reports/eco.txt
+set handle [open $report w]
+close $handle
+
+proc note {text} {
+  set handle [open $::report a]
+  puts $handle $text
+  close $handle
+  puts $text
+}
+
+# NAMES
+# The database escapes brackets in instance and net names; port and pin
+# names keep them.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_iterm {name} {
+  set cut [string last / $name]
+  set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "ECO: no pin $name in the database"
+  }
+  return $iterm
+}
+
+# Input ports reach the logic through the flow's input buffer and any
+# hold delay cells, so new loads join the net behind them.
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO: no port $name"
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+set new_nets [dict create]
+proc resolve {reference} {
+  global new_nets
+  lassign $reference kind name
+  switch $kind {
+    db_pin {
+      set net [[find_iterm $name] getNet]
+      if {$net eq "NULL"} {
+        error "ECO: pin $name has no net"
+      }
+      return $net
+    }
+    db_port {
+      return [port_net $name]
+    }
+    db_net {
+      set net [[block] findNet [escaped $name]]
+      if {$net eq "NULL"} {
+        error "ECO: no net $name"
+      }
+      return $net
+    }
+    new {
+      if {![dict exists $new_nets $name]} {
+        dict set new_nets $name [odb::dbNet_create [block] "$::eco_prefix[format net%04d [dict size $new_nets]]"]
+      }
+      return [dict get $new_nets $name]
+    }
+  }
+  error "ECO: reference not understood: $reference"
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# SNAPSHOT
+remove_fillers
+set before_cells [dict create]
+foreach inst [[block] getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+# Global route takes the level's layer adjustments before it starts, as
+# in its own stage. Set only before -end_incremental, they left the new
+# nets' capacity model at the defaults, and nets of 400 um routed to 1.4 pF.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach {layer adjustment} $layer_adjustments {
+  set level_number [[$tech findLayer $layer] getRoutingLevel]
+  if {$level_number >= $lowest && $level_number <= $highest} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental -allow_congestion
+
+# NEW LOGIC
+set added {}
+foreach {name master pins} $eco_cells {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] [escaped $name]]
+  lappend added $inst
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [resolve $reference]
+  }
+}
+
+# NEW REGISTERS
+# A new flop is the scan twin of its synthesized cell. One that replaces a
+# released flop of the same register takes its place, clock leaf, scan
+# enable and place in its chain. Any other flop takes its clock leaf and
+# its place in a chain after placement, beside the nearest released flop
+# on the same clock whose leaf has room.
+set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set new_flops {}
+set unclocked {}
+set replaced_flops {}
+foreach {name master pins old_name clock_like reset_like} $eco_flops {
+  if {![dict exists $scan_twin $master]} {
+    error "ECO: no scan twin for $master"
+  }
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster [dict get $scan_twin $master]] [escaped $name]]
+  lappend added $inst
+  lappend new_flops $inst
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [resolve $reference]
+  }
+  [$inst findITerm RESET_B] connect [[[find_inst $reset_like] findITerm RESET_B] getNet]
+  if {$old_name eq ""} {
+    lappend unclocked $inst $clock_like
+    note "new flop $name: reset of $reset_like"
+    continue
+  }
+  set old [find_inst $old_name]
+  foreach pin {CLK SCE SCD} {
+    [$inst findITerm $pin] connect [[$old findITerm $pin] getNet]
+  }
+  foreach iterm [[[$old findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect [[$inst findITerm Q] getNet]
+    }
+  }
+  lassign [$old getLocation] x y
+  set orient [$old getOrient]
+  lappend replaced_flops "[$old getName] [[$old getMaster] getName]"
+  odb::dbInst_destroy $old
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  note "new flop $name in place of $old_name"
+}
+
+# CHANGED ENDPOINTS
+# A register input is connected to its new cone directly, so hold delay
+# cells in front of it fall dead. An output port keeps its buffer.
+foreach {kind name reference} $eco_reconnect {
+  set net [resolve $reference]
+  if {$kind eq "pin"} {
+    set iterm [find_iterm $name]
+  } else {
+    set port_driver NULL
+    foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_driver [$iterm getInst]
+      }
+    }
+    if {$port_driver eq "NULL" || ![string match sg13g2_buf_* [[$port_driver getMaster] getName]]} {
+      error "ECO: port $name has no output buffer"
+    }
+    set iterm [$port_driver findITerm A]
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# REMOVED REGISTERS
+# The register's scan input passes to the next flop of its chain.
+foreach name $eco_removed_flops {
+  set inst [find_inst $name]
+  set scan_in [[$inst findITerm SCD] getNet]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $scan_in
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# PLACEMENT
+# Each new cell starts at the mean place of the placed cells it connects
+# to, taken again over a few passes for cells that connect only to new
+# ones. Unchanged cells are locked through legalization.
+proc neighbour_mean {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [dict exists $placed [$cell getName]]} {
+        lassign [dict get $placed [$cell getName]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set placed [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $added {
+    set point [neighbour_mean $inst $placed]
+    if {$point ne ""} {
+      dict set placed [$inst getName] $point
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $placed [$inst getName]]} {
+    error "ECO: no placed neighbour for [$inst getName]"
+  }
+  lassign [dict get $placed [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CLOCKS OF NEW FLOPS
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+foreach {inst candidates} $unclocked {
+  set best ""
+  foreach name $candidates {
+    set other [find_inst $name]
+    if {[llength [[[$other findITerm CLK] getNet] getITerms]] >= $fanout_limit} {
+      continue
+    }
+    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+      set best $other
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no clock leaf with room for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set scan_in [$best findITerm SCD]
+  [$inst findITerm SCD] connect [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$inst findITerm Q] getNet]
+  note "new flop [$inst getName]: clock leaf and scan chain of [$best getName]"
+}
+# NEAREST TAP
+# A new cell's input on a released signal joins the net of that signal's
+# repeater tree whose driver is nearest, not the source: the AXI port's
+# signals reach the beam table through repeaters, and in the first runs
+# new gates there tied to the port's own net made branches of up to 2 mm.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc repeater_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set following [[$inst findITerm X] getNet]
+      # The new cells' own buffers are not part of the released tree.
+      if {$following ne "NULL" && [$following getSigType] ne "CLOCK" && $following ni $nets
+          && ![dict exists $::new_net_names [$following getName]]} {
+        lappend nets $following
+      }
+    }
+  }
+  return $nets
+}
+
+set new_net_names [dict create]
+foreach net [dict values $new_nets] {
+  dict set new_net_names [$net getName] 1
+}
+set trees [dict create]
+set moved_taps 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [dict exists $new_net_names [$net getName]] || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} {
+      continue
+    }
+    if {![dict exists $trees [$net getName]]} {
+      dict set trees [$net getName] [repeater_tree $net]
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate [dict get $trees [$net getName]] {
+      set driver [driver_of $candidate]
+      if {$driver eq ""} {
+        continue
+      }
+      set gap [distance $inst $driver]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $candidate
+        set best_distance $gap
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_taps
+    }
+  }
+}
+note "new cell inputs moved to a nearer repeater: $moved_taps"
+
+# DEAD LOGIC
+# Cells whose outputs no longer reach a pin or port are removed, with the
+# antenna diodes on their nets, until none is left.
+set removed {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp|fill|decap|antenna)} [$master getName]]
+        || ![dict exists $before_cells [$inst getName]]} {
+      continue
+    }
+    set outputs {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+    }
+    if {$clock} {
+      continue
+    }
+    if {[llength $outputs] == 0} {
+      continue
+    }
+    set live 0
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set live 1
+      }
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] ne $antenna_cell} {
+          set live 1
+        }
+      }
+    }
+    if {$live} {
+      continue
+    }
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] getName] eq $antenna_cell} {
+            lappend removed "[[$load getInst] getName] $antenna_cell"
+            odb::dbInst_destroy [$load getInst]
+          }
+        }
+      }
+    }
+    lappend removed "[$inst getName] [$master getName]"
+    odb::dbInst_destroy $inst
+    set sweeping 1
+  }
+}
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set handle [open $out/reports/eco_removed.txt w]
+puts $handle [join $removed \n]
+close $handle
+note "cells added: [llength $added] ([llength $new_flops] flops)"
+note "cells removed: [llength $removed]"
+
+global_connect
+
+# REPAIR
+# The released layout met every limit, so only the new nets and the nets
+# that gained loads can break one. Repair may size a released driver in
+# place; it moves none.
+# The nets are not routed yet, so the repairs keep margins: in the first
+# run, with none, 22 new pins read over the slew limit after routing and
+# one hold path -3 ps. There is no setup repair here: with both corners
+# loaded it chased released recovery paths that sign-off meets, and
+# resized and removed released cells.
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Nets whose pins changed, and the nets of added and resized cells.
+set touched_cells [dict create]
+set resized {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    dict set touched_cells $name 1
+    continue
+  }
+  lassign [dict get $before_cells $name] master location
+  if {$location ne [$inst getLocation]} {
+    error "ECO: released cell $name was moved"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    dict set touched_cells $name 1
+    lappend resized "$name $master [[$inst getMaster] getName]"
+  }
+}
+note "released cells resized: [llength $resized]"
+foreach line $resized {
+  note "  resized $line"
+}
+set rerouted 0
+set rerouted_names {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+    lappend rerouted_names $name
+  }
+}
+note "cells added or resized after repair: [dict size $touched_cells]"
+note "nets routed again: $rerouted"
+set handle [open $out/reports/eco_rerouted.txt w]
+puts $handle [join $rerouted_names \n]
+close $handle
+
+# ROUTING
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+
+# FROZEN EXCEPTIONS
+# Sign-off's frozen check compares the ECO top with the released one. The
+# released cells that the ECO removed and the flops that join the clock
+# tree are its exceptions; the list is written here and must equal the
+# committed signoff/mbf_top_eco1_frozen.toml (make eco compares them).
+set except {}
+# Sign-off does not count antenna diodes as placed cells.
+foreach line [concat $replaced_flops $removed] {
+  if {[lindex $line 1] eq $antenna_cell} {
+    continue
+  }
+  lappend except "  \"[string map {\\ {}} [lindex $line 0]]\","
+}
+foreach inst $new_flops {
+  lappend except "  \"[string map {\\ {}} [$inst getName]]\","
+}
+set handle [open $out/mbf_top_eco1_frozen.toml w]
+puts $handle "# Generated by make eco (flow/lib/functional_eco.tcl): the released cells"
+puts $handle "# that ECO 1 removes and the flops it adds to the clock tree."
+puts $handle "\[frozen\]"
+puts $handle "start = \"build/mbf_top/final.odb\""
+puts $handle "keep = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]"
+puts $handle "reason = \"removed: the released gates, hold delay cells and diodes of the changed cones, and the table read word's flops, replaced in place without their reset; added to the clock tree: the two ready flops and those 32 flops\""
+puts $handle "except = \["
+puts $handle [join [lsort -unique $except] \n]
+puts $handle "\]"
+close $handle
+
+# Antenna repair needs a session of its own: in this one, after the
+# cells removed above, repair_antennas stopped on signal 11.
+write_db $out/eco_routed.odb

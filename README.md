@@ -59,6 +59,15 @@ ninth pass's unless named.
   measures the insertion delay and both skew targets on every flop of both
   levels: 5.023 ns, 0.295 ns within a partition and 0.402 ns across the
   block at slow, where the partition's view gave 4.969, 0.333 and 0.519 ns.
+* **ECO 1 (AXI4-Lite outputs from registers) is in development, not
+  signed off.** `make eco` copies the changed cones into the released
+  routed top (`eco/rtl.patch`, Implementation flow, Functional ECO). Its
+  top is equivalent to the patched RTL and passes LVS, DRC and the
+  structural check that no AXI4-Lite input reaches an output through
+  logic, but the new nets route far longer than their pins' spread and
+  miss slew, capacitance and setup (-10.3 ns at slow in the development
+  runs; runs/eco1_development.rst). Its bench (`eco/bench.patch`) passes on
+  the patched RTL. No release 1.1 is made.
 * **Open.** The partition's mutant bar at a release, above. Density is not
   checked at either level, and at a release of over 10,000 cells sign-off
   leaves out the kit's extra DRC rules at both levels. Mutant survivors
@@ -74,6 +83,7 @@ The repository carries branch `main`; a release is named by its commit.
 | --- | --- | --- | --- |
 | 1.0 | e164a58 | the ninth pass's design and flow (commit d928660) with its records | `make signoff` of a clean checkout of e164a58, without `--release`: SIGNOFF PASS at both levels (runs/release.rst); at the release bars the partition fails its mutant check (24 of 30) |
 | 1.0.1 | d137cf0 | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | `make signoff` of a clean checkout of d137cf0 (runs/release_1_0_1.rst): SIGNOFF FAIL at the release bars on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check and every project check pass, and the databases are the ninth pass's |
+| 1.1 | not made | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.1's routed top | not signed off (runs/eco1_development.rst) |
 
 ## Targets and results
 
@@ -140,10 +150,12 @@ shrink the layout pictures for `runs/images/`.
 
 | Command | Work |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
+| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels and of ECO 1's patched RTL, the AXI4-Lite path check on the released and ECO 1's synthesized top, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
 | `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
+| `make eco` | ECO 1 on the routed top in `build/eco1` (Implementation flow, Functional ECO); fails when the frozen check's exceptions differ from `signoff/mbf_top_eco1_frozen.toml` |
+| `make axi-paths` | `scripts/axi_paths.py` on the released top, which must fail, and on ECO 1's synthesized top |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
-| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and then of the top at the release bars (`signoff run --release`), and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: `make eco`, sign-off of the partition, the top and ECO 1's top at the release bars (`signoff run --release`), and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS; the same on ECO 1's top, with the AXI4-Lite path check) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
 | `$PYTHON_EXE scripts/block_image.py GDS LYP PNG` | a small picture of a level from its merged GDS, hardened blocks drawn (the picture above) |
 | `DB=build/mbf_partition/3_place.odb ITERS=10 OUT=DIR THREADS=4 openroad -no_init -exit scripts/grt_probe.tcl` | a global-route probe of a placed database, with the grt stage's layers and adjustments; `scripts/congestion_map.py DIR/probe_congestion.rpt` sums its report by 100 um tile (run record of the fourth pass) |
