@@ -539,7 +539,7 @@ The flow's repair works in ``func``, with ``scan_en`` free. Sign-off times
 ``shift`` with its own port budgets, which leave the AXI and scan inputs
 less hold room, and the second pass missed hold there by 0.038 ns at the
 fast corner. A session cannot take one mode's constraints back (the
-sign-off helper refuses a second input delay on a port that has one with
+SDC reader of sign-off refuses a second input delay on a port that has one with
 a reference pin), so the cts stage ends with a second session,
 ``flow/lib/shift_hold.tcl``, that reads the database with the ``shift``
 constraints and repairs hold to ``shift_hold_margin`` (0.08 ns). Paths to
