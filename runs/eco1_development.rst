@@ -8,7 +8,7 @@ made on release 1.0.1's routed top by ``make eco`` (Implementation flow,
 Functional ECO). This record covers the development runs in one build
 folder on that top, whose database is byte for byte the ninth pass's. The
 ECO is not signed off: its layout misses slew, capacitance and setup on
-the new nets.
+the new nets (run 7, the last).
 
 The patch
 ---------
@@ -89,6 +89,16 @@ Layout runs
      - routed: setup -21.422 ns, 86 slew pins; legalization stopped
        (DPL-0033, a resized cell over a neighbour), so the lock was
        reverted
+   * - 7
+     - the loop fix, resized released cells free in the routed repair, the
+       bench patch
+     - sign-off: equivalence, gate simulation (24 of 24), RTL comparison,
+       LVS, structure, antennas, routing, power and IR pass; 23 slew pins
+       (worst 14.4 ns at ``u_axi_slave.stage_data[27]``), 9 capacitance
+       pins (worst 955 fF), setup -11.062 ns at slow (11 endpoints, all
+       from ``s_axi_wstrb`` into the staged word); the frozen check fails
+       on one released flop that the repair resized and legalization moved
+       by 15 um
 
 Run 3's sign-off (``signoff run signoff/mbf_top_eco1.toml -j 4``, before
 the bench patch) gave:
@@ -105,6 +115,30 @@ the bench patch) gave:
    PASS  drc          3 of 3 items passed
    FAIL  goals        6 of 7 items passed
            fail nets_rerouted: 2383 (at most 2000)
+
+Run 7's sign-off, with the bench patch (``signoff run
+signoff/mbf_top_eco1.toml -j 6``, not at the release bars):
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+           fail placement: 1 changes: u_axi_slave.stage_data[25]$_DFFE_PN0P_ (was 2663.04 147.42 MX, is 2663.04 162.54 MX)
+   FAIL  electrical   7 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 23 pins over; worst u_axi_slave.stage_data[27]$_DFFE_PN0P_/D 14.4 ns (at most 2.5)
+           fail capacitance/func/slow_1p08V_125C: 9 pins over; worst eco1__12708_/Y 954.8 fF (at most 300)
+   FAIL  slack        34 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -11.062 ns (at least 0), s_axi_wstrb[1] to u_axi_slave.stage_data[27]$_DFFE_PN0P_/D; 11 of 5268 endpoints miss
+   FAIL  goals        5 of 7 items passed
+           fail cells_moved: 1 (at most 0)
+           fail cells_resized: 6 (at most 0)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for mbf_top-eco1
+   SIGNOFF FAIL mbf_top-eco1 (not signed off): 27 passed; failed: frozen, slack, electrical, goals, record
+
+Equivalence, gate simulation, the RTL comparison, LVS, DRC, antennas,
+routing, placement, power, IR, mutants (28 of 30, 18 of 20 with both
+benches) and coverage pass. Power at the workload is 505.5 mW, as the
+release's.
 
 Diagnosis
 ---------
@@ -125,6 +159,15 @@ lengths of run 3, before the incremental route; a patch that keeps the
 released muxes and changes only their selects would avoid most of the
 copied cells.
 
+.. image:: images/eco1_area_released.png
+
+.. image:: images/eco1_area.png
+
+*The south strip from x 1,700 to 3,000 um and y 0 to 260 um, routing
+layers only: release 1.0.1's top (above) and run 7's ECO top (below). The
+beam table begins at the right third. Drawn from each final DEF by
+``scripts/area_image.py`` with* ``BOX="1700 0 3000 260"``.
+
 The bench
 ---------
 
@@ -133,7 +176,7 @@ runs on the patched RTL, with 1.5 s of simulation. At the release bars'
 count, the main bench alone catches 28 of 30 mutants and 17 of 20 in
 control logic, and covers 99.5% of lines and 99.1% of branches. Its gate
 simulation of run 5's netlist failed in every run, as the equivalence
-check of that database did; it was not run again after the fix.
+check of that database did; on run 7's netlist it passes 24 of 24.
 
 What is open
 ------------

@@ -65,8 +65,9 @@ ninth pass's unless named.
   top is equivalent to the patched RTL and passes LVS, DRC and the
   structural check that no AXI4-Lite input reaches an output through
   logic, but the new nets route far longer than their pins' spread and
-  miss slew, capacitance and setup (-10.3 ns at slow in the development
-  runs; runs/eco1_development.rst). Its bench (`eco/bench.patch`) passes on
+  miss slew, capacitance and setup (-11.062 ns at slow in the last
+  development run, where equivalence and gate simulation pass;
+  runs/eco1_development.rst). Its bench (`eco/bench.patch`) passes on
   the patched RTL. No release 1.1 is made.
 * **Open.** The partition's mutant bar at a release, above. Density is not
   checked at either level, and at a release of over 10,000 cells sign-off
