@@ -253,9 +253,9 @@ case; a name in *italics* is planned and not yet run.
        kept, since neither the requirements nor AXI order reads against
        writes. The contradicting sentence is gone
      - bench run ``registers`` (a read and a write presented together, write
-       taken first); *five streamed writes with the valids held high and a
+       taken first); ECO 1 bench, ``registers``: five streamed writes with the valids held high and a
        read waiting from E: writes taken at E+1, E+4, E+7, E+10 and E+13,
-       the read at E+16*
+       the read at E+16
    * - A2
      - ``ctl_rst_n`` pulsed at ``D+3.5`` of a table high-word write: the fate
        of the write, of the entry and of the core side's late acknowledge
@@ -268,10 +268,10 @@ case; a name in *italics* is planned and not yet run.
        ``D+3`` and leaves it unchanged before. The next table request waits
        for the old acknowledge to drop, so the first table access after the
        reset has its usual latency and its own data. The design is unchanged
-     - *ctl_reset run: a 15 ns pulse falling in each cycle from D to D+12 of
+     - ECO 1 bench, ``ctl_reset``: a 15 ns pulse falling in each cycle from D to D+12 of
        a whole-entry write; no response, the entry old or whole and new on
        either side of that edge, and a read of it taken at the 4th edge after
-       the rise answered at the 15th with the entry's data*
+       the rise answered at the 15th with the entry's data
    * - A3
      - ``core_rst_n`` falling during a table access gives the access no
        stated response or edge, so the port could hang
@@ -284,12 +284,12 @@ case; a name in *italics* is planned and not yet run.
        does not hang. The simulation found an RTL fault that release 1.0 has
        one cycle earlier: with ``Z`` at ``D+8`` or ``D+9`` a read answers
        ``OKAY`` with data 0, because the core reset clears the table port's
-       read word before the slave copies it at ``D+7``. Open: the read word
-       must keep its value through a core reset
-     - *core_reset run: a 45 ns pulse falling in each core_clk cycle from D
+       read word before the slave copies it at ``D+7``. Fixed in ECO 1's patch: the read
+       word has no reset
+     - ECO 1 bench, ``core_reset``: a 45 ns pulse falling in each core_clk cycle from D
        to D+12 of a table read and of a high-word write; response edge,
-       response, read data and the entry afterwards. It fails on the
-       present RTL at Z = D+8 and D+9*
+       response, read data and the entry afterwards. It failed without that fix at
+       Z = D+8 and D+9 and passes with it
    * - A4
      - The edge at which ``CORE_READY`` falls is not given, so a table
        access taken just after ``core_rst_n`` falls has no stated outcome
@@ -299,10 +299,10 @@ case; a name in *italics* is planned and not yet run.
        taken at the first or second edge after the fall answers ``SLVERR``
        there (Reset during an access). The core side never serves a request
        that it saw during its reset, so no transfer reaches logic in reset
-     - *core_reset run: the fall 1, 7 and 14 ns after the edge D at which a
+     - ECO 1 bench, ``core_reset``: the fall 1, 7 and 14 ns after the edge D at which a
        table read is chosen gives SLVERR with data 0 and the handshake at
        D+4; STATUS reads taken at the 2nd and 3rd edge after the fall return
-       CORE_READY 1 and 0*
+       CORE_READY 1 and 0
    * - A5
      - It is not said whether ``ctl_rst_n`` is the port's reset. A response
        pending at the fall disappears, a master still in its own reset may
@@ -315,10 +315,10 @@ case; a name in *italics* is planned and not yet run.
        given, and the write has taken effect (Reset during an access). A
        reset pin that changes inside the setup and hold window can be seen
        one edge later
-     - *ctl_reset run: the reset falling with bvalid held by bready low, and
+     - ECO 1 bench, ``ctl_reset``: the reset falling with bvalid held by bready low, and
        with rvalid held: both drop at once and no response follows, the
        written register reads its reset value, and a valid high at the 3rd
-       edge after the rise is taken at the 4th*
+       edge after the rise is taken at the 4th
    * - A6
      - After ``ctl_rst_n`` alone the value of ``CORE_READY`` at the first
        access is not given, so the first table access might answer
@@ -328,10 +328,10 @@ case; a name in *italics* is planned and not yet run.
        the core domain and ``ctl_rst_n`` does not change it, so a table
        access taken at the 4th edge after the rise is served. The RTL's
        synchronizer for it has no reset
-     - *ctl_reset run: with the core running, a STATUS read and, after a
+     - ECO 1 bench, ``ctl_reset``: with the core running, a STATUS read and, after a
        second reset, a table read taken at the 4th edge after the rise:
        CORE_READY 1, and the table read OKAY with its entry at the 15th
-       edge*
+       edge
    * - A7
      - The first edge of ``CORE_READY`` is not given after a ``core_rst_n``
        pulse shorter than 45 ns, nor with ``test_mode`` high
@@ -343,11 +343,11 @@ case; a name in *italics* is planned and not yet run.
        the access is answered. With ``test_mode`` high the slave sees 0 from
        the third ``core_clk`` edge after the fall and 1 from the fourth
        after the rise
-     - *core_reset run: pulses of 45 and 60 ns at both phases of ctl_clk,
+     - ECO 1 bench, ``core_reset``: pulses of 45 and 60 ns at both phases of ctl_clk,
        with and without a table access, and shorter pulses without one:
        CORE_READY 0 from the 3rd edge after the fall and 1 from the first
        ctl_clk edge at or after the 8th core_clk edge after the rise;
-       registers run in test mode: the 3rd and 4th core_clk edges*
+       registers run in test mode: the 3rd and 4th core_clk edges
    * - A8
      - ``D`` is defined as the edge at which the valid is first seen, which
        gives a read waiting behind a write the wrong edges (taken at
@@ -355,9 +355,9 @@ case; a name in *italics* is planned and not yet run.
      - low
      - Text fixed in AXI4-Lite port: ``D`` is the idle edge at which the
        access is chosen, with the read behind a register write as an example
-     - *registers run: awvalid, wvalid and arvalid high together at E with
+     - ECO 1 bench, ``registers``: awvalid, wvalid and arvalid high together at E with
        nothing behind: write taken at E+1 with its handshake at E+2, read
-       taken at E+4 with its handshake at E+5*
+       taken at E+4 with its handshake at E+5
    * - A9
      - ``rdata`` is not given for a table read answered ``SLVERR`` because
        ``CORE_READY`` is 0
@@ -366,7 +366,7 @@ case; a name in *italics* is planned and not yet run.
        0, as the RTL already did
      - bench runs ``core_reset`` (table reads during the reset) and
        ``registers`` (unmapped reads); *reads ended by a core reset (A3)
-       return 0*
+       return 0
 
 Checked without a fault: the number formats (15, 19 and 22 bits, exact),
 four writes per SRAM per period with one hold register per element, the read
