@@ -15,8 +15,9 @@ Testbench
   has twice that period, and its rising edges are set in the same time step
   as every other ``core_clk`` rising edge.
 * Inputs change 1 ns after a clock edge, so that the next edge takes them.
-  ``scan_in`` and ``scan_en`` are held at 0, and ``test_mode`` is raised
-  only at the end of ``registers``.
+  ``scan_in`` and ``scan_en`` are held at 0 outside the second half of
+  ``core_reset`` (`Scan enable`_). ``test_mode`` is raised there and at the
+  end of ``registers``.
 * For test mode the bench stops ``ctl_clk`` low and then raises
   ``test_mode`` while ``core_clk`` is low, so the control clock mux switches
   between two low inputs. The AXI master then runs on ``core_clk``, and the
@@ -151,13 +152,18 @@ Runs
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-receive with a table read in flight and
        ``TRIGGER_IGNORED`` set; accesses during the reset; a trigger in the
-       first cycle after the core domain leaves reset
+       first cycle after the core domain leaves reset; then the shift
+       probe, a reset of both domains and the five history lines of
+       `Scan enable`_
      - outputs, ``status_error`` included, clear at once; ``STATUS``, ``ERROR`` and ``LINES_DONE`` read
        0; table accesses answer ``SLVERR`` with data 0 and change nothing;
        control registers kept; the access in flight is answered; the
        sample clock stays low until the trigger; the new line starts with
-       ``C(0) = T+4`` on entry 0 and matches its expected data
-     - S2, S4, core reset rules
+       ``C(0) = T+4`` on entry 0 and matches its expected data; every
+       register at its reset value after the probe; every pair of the
+       history lines, those with ``scan_en`` high only where no chain
+       shifts
+     - S2, S4, core reset rules, ``scan_en`` at the SRAM enables
    * - ``ctl_reset``
      - ``ctl_rst_n`` alone in mid-line; a write in the first ``ctl_clk``
        cycle after the control domain leaves reset; a trigger afterwards; a
@@ -201,14 +207,12 @@ Runs
 Scan enable
 -----------
 
-The two ``scan_en`` checks sit in a bench of their own
-(``tb/mbf_scan_enable_tb.sv``, module ``mbf_scan_enable_tb``), which sign-off
-runs as an extra bench of ``mbf_top`` for mutants and coverage. Both raise
-``scan_en`` with the clocks running and ``test_mode`` low. That is only
-meaningful while ``scan_en`` reaches the SRAM enables alone, as in the RTL
-and the synthesized netlist. Once the chains are stitched every flop shifts
-while ``scan_en`` is high, so these checks are kept out of the main bench,
-which sign-off also runs on both netlists.
+``scan_en`` also holds every SRAM's memory enable off (Interface, Ports of mbf_top),
+and the checks of that rule raise it with the clocks running and
+``test_mode`` low. They mean something only while ``scan_en`` reaches the
+SRAM enables alone, as in the RTL and the synthesized netlist. Once the
+chains are stitched, every flop shifts while ``scan_en`` is high, and a line
+run that way cannot be judged.
 
 We confirmed this with a trial copy of the main bench, not kept, in which
 ``core_reset`` went on after its own checks with a reset of both domains
@@ -221,10 +225,46 @@ with ``scan_en`` high during its fill (``line 3 (entry 0) pair 9 at edge
 2164: expected 100000 300000, got 0fb6e6 306cc4``). The other eleven runs
 passed on both netlists.
 
-Both benches include
+The main bench therefore finds out from the ports whether the design under
+test shifts before it raises ``scan_en`` in a line. ``core_reset`` goes on
+after its own checks as follows:
+
+* Shift probe. The bench enters test mode, so that every regional gate is
+  open, raises ``scan_en`` and drives a pseudo-random bit stream of its own
+  on each ``scan_in`` for 8,192 core edges, reading ``scan_out`` 1 ns after
+  each edge. A chain whose ``scan_out`` is low at every edge is taken as
+  not stitched, since the RTL drives it low until the chains are stitched
+  (Specification, Scan). A chain whose last 512 bits repeat its own
+  ``scan_in`` stream, delayed and possibly inverted, shifts, and the log
+  gives its length. Any other ``scan_out`` fails the run, because the bench
+  cannot decide. The probe finds chains of up to 7,680 flops. The
+  specification expects up to about 2,600, and the routed partition's
+  chains have 3,916 and 3,917 (`Scan shift simulation`_).
+* Checks that fail during the probe are held. Where no chain shifts they
+  count, so on the RTL every edge of the probe is judged as in any other
+  run. Where a chain shifts the log gives their number and they are
+  dropped, because a design that shifts is in no state that the
+  specification gives.
+* Both domains are reset, and every register must read its reset value.
+* The five history lines below follow. Where a chain shifted, the three
+  lines that raise ``scan_en`` are left out, and the log says so
+  (``scan_en lines not judged: ...``). The first line and the line after
+  the first core reset keep ``scan_en`` low and are judged on every
+  design.
+
+The RTL is therefore judged on all five lines, and a routed netlist on the
+two with ``scan_en`` low and on its recovery from a whole shift. The
+synthesized netlist has no chains, so it is judged like the RTL.
+
+The scan-enable bench (``tb/mbf_scan_enable_tb.sv``, module
+``mbf_scan_enable_tb``) keeps its two runs, and sign-off runs it as an
+extra bench of both levels for mutants and coverage. Its ``history_scan``
+runs the same five lines as ``core_reset``, from one task of the common
+file, without the probe. Both benches include
 ``tb/mbf_bench_common.svh``, which holds the clocks, the design instance, the
-line model, the ADC model, the AXI master, the resets and the watchdog. The
-scan-enable bench leaves the test mode and case-file tasks unused.
+line model, the ADC model, the AXI master, the resets, the watchdog and the
+history lines. The scan-enable bench leaves the test mode and case-file
+tasks unused.
 
 .. list-table::
    :header-rows: 1
@@ -285,43 +325,57 @@ holds 0x7FF, in the read register instead. This is the only check that
 sees such a read, and it rests on the macro's output holding its last word
 while the memory enable is off.
 
-Test mode
----------
+We saw the probe decide on scratch copies of the RTL, not kept, each
+built with sign-off's Verilator command and run with ``+test=core_reset``:
 
-The test-mode section in ``registers`` runs after the constant-stimulus
-lines, while the sample clock is running, so the per-edge check sees
-``adc_clk_out`` held low against a live divider. Its steps are:
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-* ``ctl_clk`` stops, ``test_mode`` rises, and ``ID``, ``RX_START`` and table
-  entry 9 are written and read on ``core_clk``.
-* ``ctl_rst_n`` is low for two edges. A write of ``RX_LENGTH`` is presented
-  as it rises and must be taken at the next edge, and ``RX_START`` and
-  ``CTRL`` must read their reset values.
-* ``core_rst_n`` is released with ``line_trigger`` low at the next edge and
-  high at the one after. Through a synchronizer the domain would leave reset
-  at that second edge and ignore the trigger, so the bench expects
-  ``status_busy`` from the following cycle. A second core reset ends the
-  line at once.
-* ``test_mode`` falls while ``core_clk`` is low, ``ctl_clk`` restarts, both
-  domains are reset, and entry 9 must read back unchanged.
+   * - Copy
+     - ``core_reset``
+   * - each partition's ``scan_out`` from two shift registers of 3,917 and
+       3,916 flops that move while ``scan_en`` is high, the second
+       inverted
+     - pass, ``shift probe: the design shifts, scan_out chains: 0 (3917
+       flops) 1 (3916 flops, inverted)`` and so on to chain 7, no held
+       failure, both ``not judged`` lines, 4 lines and 66 pairs compared
+   * - the same with ``scan_out[0]`` of each partition tied high
+     - fail, ``shift probe cannot decide, scan_out chains: 0 (neither low
+       nor its scan_in) 2 (...) 4 (...) 6 (...)``
+   * - ``scan_out`` low, each partition's ``adc_clk_out`` ORed with
+       ``scan_en``
+     - fail, ``8192 checks failed in shift mode, the first at 9296000:
+       adc_clk_out is 1 at edge 1240, expected 0``
 
-Running
--------
+Sign-off's gate simulation of the partition with this bench (``signoff
+run signoff/mbf_partition.toml --only design,bench,gatesim -j 3``, on the
+partition of the clean build of release 1.0.1's scripts made for ECO 1's
+development) passed all twelve runs on the synthesized and the routed
+netlist, from all four starts. On the synthesized netlist ``core_reset``
+gave ``shift probe: scan_out low on every chain for 8192 edges, so no flop
+shifts`` and compared 114 pairs over 7 lines, so the lines with
+``scan_en`` high were judged. On the routed netlist it gave ``shift probe:
+the design shifts, scan_out chains: 0 (3948 flops) 1 (3949 flops)`` and so
+on to chain 7, ``1637 checks failed while it shifted and are not
+counted``, and both ``scan_en lines not judged`` lines, and then passed
+the reset values and the two lines with ``scan_en`` low.
 
-Each bench is built once with Verilator (``--binary --timing``) from the RTL
-file lists, the PDK's standard-cell and SRAM models (``+define+FUNCTIONAL``)
-and its own file, and runs from the repository root with ``+test=NAME``.
-Each run prints the lines it starts and the number of coded pairs it
-compared.
+The first such run failed ``core_reset`` on the routed netlist at every
+start, with ``mbf_channel_combiner.sv:154: Assertion failed``. In the
+partition's gate simulation the top around the partition netlist is RTL,
+and its own assertions on the partitions' sum outputs saw those outputs
+shift. The probe therefore turns assertions off (``$assertoff``) and the
+reset after it turns them on again. On the RTL this leaves the design's
+assertions out of the probe's 8,192 edges only. The bench's own checks
+still count there.
 
-Results
--------
-
-The twelve runs of the main bench and the two of the scan-enable bench were
-made on the RTL of this checkout with the RTL's own assertions on
-(``--assert``) from zero starts, and passed. Every run was also made from
-a random start (``+verilator+rand+reset+2``) and passed. Sign-off's
-``bench`` check passed all twelve runs.
+``core_reset`` took on the shift probe and the history lines later. Its row
+is from sign-off's bench check of that change (``signoff run
+signoff/mbf_partition.toml --only design,bench,mutants -j 3``), which
+passed all twelve runs with 3.1 s of simulation in all
+(``rtl_simulation_s``). The other rows did not move. ``core_reset`` also passed from three random
+starts (``+verilator+rand+reset+2``, seeds 1 to 3).
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +422,9 @@ a random start (``+verilator+rand+reset+2``) and passed. Sign-off's
      - 64
      - pass
    * - ``core_reset``
-     - 1,257
-     - 2
-     - 49
+     - 11,933
+     - 7
+     - 114
      - pass
    * - ``ctl_reset``
      - 963
@@ -440,9 +494,11 @@ data-driven runs. Copies of the RTL with one change each fail these runs:
      - ``core_reset``, ``triggers``
      - ``status_error`` high during the core reset
 
-The two ``scan_en`` write changes pass every run of the main bench and fail
-only their own run of the scan-enable bench. The main bench holds
-``scan_en`` at 0, so the read change cannot show there either.
+These copies were run before the main bench took on the history lines, and
+the two ``scan_en`` changes then passed every run of the main bench. They
+were not made again. Sign-off's mutants 20 and 108 of the partition make
+the same changes at SRAM 1 alone, and both now fail ``core_reset``
+(`Mutants`_).
 
 Mutants
 -------
@@ -535,16 +591,35 @@ before its set-up) are caught by ``history_scan`` only, for the reasons
 given below for the partition's mutants 20 and 27. The top's release run
 passed every check but ``levels``, which fails with the partition.
 
+With the history lines in ``core_reset`` the same draw (``signoff run
+signoff/mbf_top.toml --only design,bench,mutants -j 3``) gives 29 of 30,
+with mutant 10 proved equivalent, and 18 of 20, all of them by the main
+bench alone. Mutant 18 and control mutant 94 now fail ``core_reset``. The
+survivors are mutant 20 and control mutants 98 and 105, argued above.
+
 The partition is tested where it stands, inside both benches of the top.
 Mutant numbers below are those of the partition's draw, which sign-off
 places in ``u_partition0``. The draw follows the RTL's text, so the
 one-cycle grant loop of commit 031b405 (Specification, Fetch and grant)
-drew a new set in the element and the fetch unit. The figures are from
-commit 7013a3c, whose RTL differs from that of 031b405 in its checks
-only. Both benches count in ``signoff run signoff/mbf_partition.toml
---only design,bench,mutants -j 4``. The main bench alone counts in
-the release run ``signoff run signoff/mbf_partition.toml --release -j 4``, which gave the same 24 and
-18 and failed only its mutant check.
+drew a new set in the element and the fetch unit. At commit 7013a3c, whose
+RTL differs from that of 031b405 in its checks only, both benches caught
+26 of 30 and 19 of 20, and the main bench alone 24 and 18 in the release
+run (``signoff run signoff/mbf_partition.toml --release -j 4``), which
+failed only its mutant check. Mutants 20 and 108 (``scan_en`` ignored at
+the write and read selects of SRAM 1) and mutant 27 (element 16 requests a
+fetch while it is marked for set-up) were caught by ``history_scan`` of the
+scan-enable bench alone.
+
+With the history lines in ``core_reset`` the main bench catches all three.
+The figures below come from ``signoff run signoff/mbf_partition.toml
+--only design,bench,mutants -j 3`` on the RTL of this checkout, which is
+that of 7013a3c. Sign-off refuses ``--only`` beside ``--release``
+(``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole
+release run needs the routed database, so the main bench's count is taken
+from the same run. Sign-off tries the main bench's runs before the extra
+bench's, notes the main bench's share as the one that binds at a release
+(``all: 86.7% by the design's own bench alone``), and names in
+``mutants.csv`` the first run that failed for each mutant.
 
 .. list-table::
    :header-rows: 1
@@ -557,55 +632,75 @@ the release run ``signoff run signoff/mbf_partition.toml --release -j 4``, which
    * - all modules, 30
      - 26
      - 26
-     - 24
+     - 26
    * - control logic, 20
      - 14
      - 19
-     - 18
+     - 19
 
-Mutants 20 and 108 (``scan_en`` ignored at the write and read selects of
-SRAM 1) and mutant 27 (element 16 requests a fetch while it is marked for
-set-up) are caught by ``history_scan`` of the scan-enable bench only. Mutant
-27 reads pairs 0 to 2 of its element after a core reset, which only the
-last two lines of that run see (`Scan enable`_). The main bench alone
-therefore catches 24 of 30, below the bar of 26 that a release applies to
-it, and this stays open.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
 
-We looked for checks at the ports that would let the main bench catch 20,
-27 or 108 and still pass on both netlists, and found none:
+   * - First failing run
+     - All modules
+     - Control logic
+   * - ``ctl_reset``
+     - 1, 2, 3, 5, 6, 8, 9, 10, 11, 13, 14, 15, 17, 18, 19, 21, 24, 25, 26,
+       29
+     - 90 to 95, 98 to 103, 106
+   * - ``die_pos``
+     - 4, 16
+     - 97, 104, 105, 107
+   * - ``core_reset``
+     - 20, 27
+     - 108
+   * - ``workload``
+     - 0
+     -
+   * - ``pointer_limits``
+     - 28
+     -
+   * - ``rate_bound``
+     -
+     - 96
+   * - survived
+     - 7, 12, 22, 23
+     - 109
+
+The main bench alone therefore meets the release bar of 26 exactly, with
+no margin. No release run of the whole configuration has been made with
+this bench, and the row ``release_partition_mutants`` in
+``signoff/pending`` still gives the earlier 24 of 30.
+
+Mutants 20, 27 and 108 show only in a line with ``scan_en`` high, which is
+why no other check of the main bench catches them:
 
 * Mutants 20 and 108 differ from the RTL only while ``scan_en`` is high and
   SRAM 1 is written or read, that is while the partition's clock runs in a
-  line. Only data read in that line can show the difference. On the routed
-  netlist every flop of the partition shifts while ``scan_en`` is high, so
-  the main bench cannot judge that line there (trial run in `Scan
-  enable`_).
+  line. Only data read in that line can show the difference.
 * A check made only after a core reset that follows the ``scan_en``
-  window, which the routed netlist would follow, sees nothing of them
-  either. No port shows what the history held before a core reset.
-  Receive sample ``i`` reads line samples from ``S+i-64`` on, so at least
-  line sample 6, which the line itself has written. A word that the set-up
-  fetches in prime from before the line leaves the window within two
-  sample periods (Specification, Fetch and grant). The word held at port B
-  is taken again only by a read that ``scan_en`` holds off.
+  window sees nothing of them. No port shows what the history held before
+  a core reset. Receive sample ``i`` reads line samples from ``S+i-64``
+  on, so at least line sample 6, which the line itself has written. A word
+  that the set-up fetches in prime from before the line leaves the window
+  within two sample periods (Specification, Fetch and grant). The word
+  held at port B is taken again only by a read that ``scan_en`` holds off.
 * Mutant 27 adds three reads of SRAM 2 after every core reset, of pairs 0
   to 2 of element 16. They fill slots that the set-up at the first prime
   sample empties again, and they move the round-robin pointer, which only
   reorders the prime fetches. Their one lasting trace is the word held at
   port B, which again reaches a port only through a read that ``scan_en``
-  holds off.
-* A core reset in mid-line followed by a line triggered in the first cycle
-  after the core domain leaves reset is already part of ``core_reset``,
-  which compares every pair of that line with the model. It catches none
-  of these mutants, nor 7, 12, 22 or 23, because the set-up at the first
-  prime sample empties every slot and writes every window position
-  afresh.
+  holds off. Only the last two history lines see it.
+* The core reset in mid-line at the start of ``core_reset``, followed by a
+  line triggered in the first cycle after the core domain leaves reset,
+  catches none of these mutants, nor 7, 12, 22 or 23, because the set-up
+  at the first prime sample empties every slot and writes every window
+  position afresh.
 
-A bench could tell the routed netlist from the RTL by ``scan_out``, which
-the RTL drives low until the chains are stitched, and judge the
-``scan_en`` lines only where nothing shifts. That would catch 20, 27 and
-108 in the RTL, but the routed netlist would then never be judged on
-those lines, so we did not build it.
+On a routed netlist the lines with ``scan_en`` high are left out (`Scan
+enable`_), so they are judged on the RTL and the synthesized netlist only.
+The mutant check runs the RTL.
 
 A scratch bench, not kept, compared every output of the RTL with each
 mutant at every core edge. It wrote random beam-table entries and ran
@@ -803,6 +898,13 @@ scan-enable runs, the three window runs and ``underrun`` with
 first seventeen pass and the strict run stops with ``WINDOW FAIL
 partition 2 element 5``. Results go to ``build/window_check/``
 (``WINDOW_OUT`` overrides it), and ``make ci`` runs it.
+
+With the shift probe and the history lines in ``core_reset`` the script's
+main bench passed all twelve runs with the checks bound in, and
+``core_reset`` printed ``WINDOW FIGURES reads 14904, refills 7086, full
+again by cycle 7, first read at cycle 13 or later, margin 6 or more``. The
+two scan-enable runs passed as well. That run was stopped while the window
+bench was still building, so it gave no ``window_check`` verdict.
 
 Results at the RTL of commit 031b405 (the one-cycle grant loop), which the
 later commits of this checkout leave unchanged:
@@ -1257,3 +1359,13 @@ synthesized netlist and 50 loops found only in the routed one. The fault
 therefore lies in the routed ECO database, not in the bench, and the
 routed ECO stays unverified at gate level until a database passes
 ``equiv``.
+
+The history lines and the shift probe came into ``tb/`` after these runs.
+``eco/bench.patch`` still applies to it (``patch --dry-run -p1``, hunks 3
+to 8 of the common file at an offset of 12 lines, none with fuzz). We
+copied ``rtl/``, ``tb/`` and ``tests/`` to a scratch folder, applied
+``eco/rtl.patch`` and ``eco/bench.patch``, and built both benches with
+sign-off's Verilator command. The twelve runs of the main bench passed,
+``core_reset`` in 18,073 core cycles with ``shift probe: scan_out low on
+every chain for 8192 edges, so no flop shifts``, and so did ``table_scan``
+and ``history_scan``. Sign-off's ECO configuration was not run again.

@@ -32,8 +32,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# The scan-enable checks raise scan_en in functional operation, so they
-# stand in a bench of their own that netlist simulation does not run.
+# The scan-enable bench repeats the main bench's scan_en lines without its
+# shift probe, and counts for mutants and coverage only.
 [[extra_bench]]
 top = "mbf_scan_enable_tb"
 files = ["rtl/common/mbf_sync.sv", "rtl/common/mbf_clock_gate.sv", "rtl/common/mbf_clock_mux.sv", "rtl/common/mbf_beam_table_ram.sv", "rtl/top/mbf_clock_root.sv", "rtl/top/mbf_sequencer.sv", "rtl/top/mbf_table_port.sv", "rtl/top/mbf_beam_engine.sv", "rtl/top/mbf_code_generator.sv", "rtl/top/mbf_channel_combiner.sv", "rtl/top/mbf_registers.sv", "rtl/top/mbf_axi_slave.sv", "rtl/top/mbf_top.sv", "tb/mbf_scan_enable_tb.sv"]

@@ -123,7 +123,19 @@
   int    error_count = 0;
   string test_name;
 
+  // While failures_held is set, a failed check is counted apart until the
+  // run decides whether it can be judged at all.
+  bit    failures_held = 1'b0;
+  int    held_count = 0;
+  string held_first = "";
+
   function automatic void fail(input string message);
+    if (failures_held) begin
+      if (held_count == 0)
+        held_first = $sformatf("%0t: %s", $time, message);
+      held_count++;
+      return;
+    end
     error_count++;
     if (error_count <= MAX_PRINTED)
       $display("BENCH FAIL %s at %0t: %s", test_name, $time, message);
@@ -886,4 +898,101 @@
     else
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     $finish;
+  endtask
+
+  // HISTORY LINES WITH SCAN_EN
+
+  // With scan_en_judged low the lines that raise scan_en are left out, and
+  // the others run as written.
+  task automatic history_scan_lines(input bit scan_en_judged);
+    // A line on constant 0x800 that is long enough to write every history word
+    table_write(0, 32'h00001234, 32'h00000000);
+    stimulus_seed = 32'd2;
+    reg_write(REG_RX_LENGTH, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_line_done();
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h0);
+
+    // Every pointer clamps to 58.875, so receive samples 3 to 7 read line
+    // samples 10 to 13. Those are presented as 0x7FF, and with their writes
+    // held off the history still holds 0x800 there.
+    table_write(0, 32'h06011234, 32'h00000008);
+    reg_write(REG_RX_LENGTH, 32'd16);
+    if (scan_en_judged) begin
+      window_seed = 32'd1;
+      window_first = 10;
+      window_last = 13;
+      expect_line(EXPECT_CONSTANT, 32'h1234);
+      trigger_now();
+      wait_until_edge(line_c0 + 5 * 10);
+      scan_en = 1'b1;
+      wait_until_edge(line_c0 + 5 * 16);
+      scan_en = 1'b0;
+      wait_line_done();
+      wait_edges(4);
+      reg_check(REG_ERROR, 32'h1);
+      reg_check(REG_LINES_DONE, 32'd2);
+
+      // The same line with samples 10 to 13 written, and scan_en high from
+      // C(60) to C(90), across every fetch that receive uses. With the reads
+      // held off, each read register repeats the last word read before C(60),
+      // which holds 0x800, so the pairs again match the constant prediction.
+      reg_write(REG_ERROR, 32'hF);
+      expect_line(EXPECT_CONSTANT, 32'h1234);
+      trigger_now();
+      wait_until_edge(line_c0 + 5 * 60);
+      scan_en = 1'b1;
+      wait_until_edge(line_c0 + 5 * 90);
+      scan_en = 1'b0;
+      wait_line_done();
+      window_first = -1;
+      window_last = -1;
+      wait_edges(4);
+      reg_check(REG_ERROR, 32'h1);
+      reg_check(REG_LINES_DONE, 32'd3);
+    end else begin
+      $display("scan_en lines not judged: the fill and the fetches with scan_en high");
+    end
+
+    // After a core reset no element may fetch before its window is set up
+    // in prime. This line leaves 0x7FF in the history from line sample 60
+    // on, which includes every element's pairs 0 to 2 for the sample count
+    // that the reset restarts, but reads only samples below 30. Each read
+    // register therefore holds a word of 0x800 after the line.
+    core_reset_assert();
+    wait_edges(3);
+    core_reset_release();
+    window_seed = 32'd1;
+    window_first = 60;
+    window_last = 95;
+    expect_line(EXPECT_CONSTANT, 32'h1234);
+    trigger_now();
+    wait_line_done();
+    window_first = -1;
+    window_last = -1;
+    wait_edges(4);
+    reg_check(REG_ERROR, 32'h1);
+
+    // The next line after another core reset runs with scan_en high from
+    // C(2), so every fetch returns the word held from the line before. A
+    // read between the reset and C(2) would hold 0x7FF instead.
+    if (scan_en_judged) begin
+      core_reset_assert();
+      wait_edges(3);
+      core_reset_release();
+      expect_line(EXPECT_CONSTANT, 32'h1234);
+      trigger_now();
+      wait_until_edge(line_c0 + 5 * 2);
+      scan_en = 1'b1;
+      wait_line_done();
+      scan_en = 1'b0;
+      wait_edges(4);
+      reg_check(REG_ERROR, 32'h1);
+      reg_check(REG_LINES_DONE, 32'd1);
+    end else begin
+      $display("scan_en lines not judged: the line after a core reset with scan_en high from C(2)");
+    end
   endtask

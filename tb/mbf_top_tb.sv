@@ -528,6 +528,141 @@ module mbf_top_tb;
     table_check(9, 32'h13579BDF, 32'h2468ACE0);
   endtask
 
+  // SCAN ENABLE LINES
+
+  // Chains of up to SHIFT_EDGES - SHIFT_COMPARED flops are found.
+  localparam int SHIFT_EDGES = 8192;
+  localparam int SHIFT_COMPARED = 512;
+
+  logic [9:0] shift_applied[SHIFT_EDGES];
+  logic [9:0] shift_seen[SHIFT_EDGES];
+
+  function automatic logic shift_pattern(input int edge_number, input int chain);
+    logic [11:0] word;
+    word = stimulus(32'(edge_number), chain, 32'h5CA9);
+    return word[7];
+  endfunction
+
+  // Returns the delay after which scan_out[chain] repeats scan_in[chain],
+  // or -1 where it never does.
+  function automatic int shift_delay(input int chain, output bit inverted);
+    bit plain;
+    bit flipped;
+    inverted = 1'b0;
+    for (int delay = 0; delay <= SHIFT_EDGES - SHIFT_COMPARED; delay++) begin
+      plain = 1'b1;
+      flipped = 1'b1;
+      for (int e = SHIFT_EDGES - SHIFT_COMPARED; e < SHIFT_EDGES && (plain || flipped); e++) begin
+        if (shift_seen[e][chain] !== shift_applied[e - delay][chain])
+          plain = 1'b0;
+        if (shift_seen[e][chain] !== !shift_applied[e - delay][chain])
+          flipped = 1'b0;
+      end
+      if (plain || flipped) begin
+        inverted = !plain;
+        return delay;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Shift mode with a pattern of its own on every scan_in. The RTL drives
+  // scan_out low until the chains are stitched, and a stitched netlist
+  // returns each pattern a chain length later. Checks that fail meanwhile
+  // are held, and they count unless the design shifts, because a design that
+  // shifts is not in any state that the specification gives.
+  task automatic shift_probe(output bit shifts);
+    bit    silent[10];
+    bit    follows;
+    bit    undecided;
+    bit    inverted;
+    int    delay;
+    string chains;
+
+    // The RTL's own assertions around a partition netlist see its outputs
+    // shift, so they are off until the reset that follows the probe.
+    failures_held = 1'b1;
+    held_count = 0;
+    $assertoff;
+    enter_test_mode();
+    @(posedge core_clk);
+    #1;
+    scan_en = 1'b1;
+    for (int e = 0; e < SHIFT_EDGES; e++) begin
+      for (int chain = 0; chain < 10; chain++)
+        scan_in[chain] = shift_pattern(e, chain);
+      shift_applied[e] = scan_in;
+      @(posedge core_clk);
+      #1;
+      shift_seen[e] = scan_out;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    follows = 1'b0;
+    undecided = 1'b0;
+    chains = "";
+    for (int chain = 0; chain < 10; chain++) begin
+      silent[chain] = 1'b1;
+      for (int e = 0; e < SHIFT_EDGES; e++)
+        if (shift_seen[e][chain] !== 1'b0)
+          silent[chain] = 1'b0;
+      if (silent[chain])
+        continue;
+      delay = shift_delay(chain, inverted);
+      if (delay < 0) begin
+        undecided = 1'b1;
+        chains = {chains, $sformatf(" %0d (neither low nor its scan_in)", chain)};
+      end else begin
+        follows = 1'b1;
+        chains = {chains, $sformatf(" %0d (%0d flops", chain, delay + 1)};
+        if (inverted)
+          chains = {chains, ", inverted"};
+        chains = {chains, ")"};
+      end
+    end
+
+    failures_held = 1'b0;
+    shifts = follows && !undecided;
+    if (undecided) begin
+      fail($sformatf("shift probe cannot decide, scan_out chains:%s", chains));
+    end else if (shifts) begin
+      checks_on = 1'b0;
+      $display("shift probe: the design shifts, scan_out chains:%s", chains);
+      $display("shift probe: %0d checks failed while it shifted and are not counted", held_count);
+    end else begin
+      $display("shift probe: scan_out low on every chain for %0d edges, so no flop shifts", SHIFT_EDGES);
+    end
+    if (!shifts && held_count > 0) begin
+      fail($sformatf("%0d checks failed in shift mode, the first at %s", held_count, held_first));
+      error_count += held_count - 1;
+    end
+    leave_test_mode();
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(REG_CTRL, 32'd0);
+    reg_check(REG_LINE_LAST, 32'd0);
+    reg_check(REG_RX_START, 32'd70);
+    reg_check(REG_RX_LENGTH, 32'd256);
+    reg_check(REG_DIE_POS, 32'd0);
+    reg_check(REG_STATUS, status_value(1'b0, 0));
+    reg_check(REG_ERROR, 32'd0);
+    reg_check(REG_LINES_DONE, 32'd0);
+    reg_check(REG_ID, ID_VALUE);
+  endtask
+
+  // The history lines with scan_en high are judged only where no flop
+  // shifts. A design that shifts is brought back by a reset of both domains.
+  task automatic test_scan_enable_lines();
+    bit shifts;
+    shift_probe(shifts);
+    reset_both();
+    $asserton;
+    check_reset_values();
+    history_scan_lines(!shifts);
+  endtask
+
   // RUN CONTROL
 
   initial begin
@@ -556,7 +691,10 @@ module mbf_top_tb;
         run_case("full_scale_pos");
       end
       "table":          test_table();
-      "core_reset":     test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_scan_enable_lines();
+      end
       "ctl_reset":      test_ctl_reset();
       "triggers":       test_triggers();
       "registers":      test_registers();
