@@ -17,10 +17,10 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt eco eco-stage eco-synth axi-paths final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco views-eco1 eco-stage eco-synth axi-paths final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
 .DELETE_ON_ERROR:
 
-all: mbf_partition mbf_top views
+all: mbf_partition mbf_top views-mbf_partition views-mbf_top
 
 # A stage runs again when the content of its inputs changes. Each stamp
 # holds the checksums of those inputs and is rewritten only when they
@@ -185,7 +185,7 @@ endef
 $(eval $(call view_rules,mbf_partition,$(PARTITION_SDC),))
 $(eval $(call view_rules,mbf_top,$(TOP_SDC),$(PARTITION_VIEWS)))
 
-views: views-mbf_partition views-mbf_top
+views: views-mbf_partition views-mbf_top views-eco1
 	@test "$(PARTITION_SOURCE)" = final || { echo "views: the top was built on the partition's $(PARTITION_SOURCE) database, not its routed one"; exit 1; }
 
 # A budget changed in a hand-off SDC must fail the comparison, and a layout
@@ -272,6 +272,59 @@ eco: $(ECO)/final.gds
 	  { diff $(ECO)/mbf_top_eco1_frozen.toml signoff/mbf_top_eco1_frozen.toml | head -n 20; \
 	    echo "eco: the frozen exceptions differ from signoff/mbf_top_eco1_frozen.toml"; exit 1; }
 eco-synth: $(ECO)/synth.v
+
+# ECO 1's top, from build/eco1 into build/views/mbf_top_eco1, by the same
+# scripts. make all leaves it out, since it builds the release only.
+ECO_VIEWS := build/views/mbf_top_eco1
+
+$(ECO_VIEWS)/stamps/views: STAMP_VALUES = $(TOP_SDC) $(VIEW_CORNERS)
+$(ECO_VIEWS)/stamps/views: $(ECO)/final.odb $(TOP_SDC) $(PARTITION_VIEWS) $(FLOW_LIB) flow/lib/views.tcl flow/mbf_top/setup.tcl FORCE
+	$(stamp)
+
+$(ECO_VIEWS)/mbf_top.lef $(ECO_VIEWS)/mbf_top_pg.v $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(corner).lib) &: $(ECO_VIEWS)/stamps/views
+	@for corner in $(VIEW_CORNERS); do \
+	  LEVEL=mbf_top BUILD=$(ECO) VIEWS=$(ECO_VIEWS) CORNER=$$corner SDC=$(TOP_SDC) openroad -no_init -exit -log $(ECO_VIEWS)/views_$$corner.log flow/lib/views.tcl > $(ECO_VIEWS)/views_$$corner.stdout 2>&1 || { tail -n 20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+
+$(ECO_VIEWS)/stamps/sdc: STAMP_VALUES = $(TOP_SDC) $(VIEW_CORNERS)
+$(ECO_VIEWS)/stamps/sdc: $(ECO)/final.v $(ECO)/final.spef $(ECO)/final_slow.spef $(ECO)/final_fast.spef $(TOP_SDC) $(PARTITION_VIEWS) $(FLOW_LIB) flow/lib/handoff_sdc.tcl flow/mbf_top/setup.tcl FORCE
+	$(stamp)
+
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(mode)_$(corner).sdc)) &: $(ECO_VIEWS)/stamps/sdc
+	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  LEVEL=mbf_top BUILD=$(ECO) VIEWS=$(ECO_VIEWS) MODE=$$mode CORNER=$$corner SDC=$(TOP_SDC) openroad -no_init -exit -log $(ECO_VIEWS)/handoff_$${mode}_$$corner.log flow/lib/handoff_sdc.tcl > $(ECO_VIEWS)/handoff_$${mode}_$$corner.stdout 2>&1 || { tail -n 20 $(ECO_VIEWS)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+$(ECO_VIEWS)/reports/sdc_comparison.txt: $(ECO_VIEWS)/stamps/sdc $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(mode)_$(corner).sdc)) scripts/compare_sdc.sh scripts/compare_sdc.tcl scripts/compare_sdc.py
+	@mkdir -p $(@D)
+	BUILD=$(ECO) scripts/compare_sdc.sh mbf_top $(ECO_VIEWS) $(ECO_VIEWS)/compare > $@.next || { cat $@.next; exit 1; }
+	@mv $@.next $@
+	@tail -n 1 $@
+
+$(ECO_VIEWS)/mbf_top.gds: $(ECO)/final.gds scripts/check_gds.py
+	@mkdir -p $(@D)
+	$$PYTHON_EXE scripts/check_gds.py $< mbf_top $(KIT_LAYOUTS)
+	cp $< $@
+
+$(ECO_VIEWS)/mbf_top.v: $(ECO)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/mbf_top_typ.spef: $(ECO)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/mbf_top_%.spef: $(ECO)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/pins_mbf_top.csv: $(ECO)/final.def scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $< $@
+
+views-eco1: $(ECO_VIEWS)/mbf_top.gds $(ECO_VIEWS)/mbf_top.lef $(ECO_VIEWS)/mbf_top_pg.v $(ECO_VIEWS)/mbf_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(corner).lib $(ECO_VIEWS)/mbf_top_$(corner).spef) \
+  $(ECO_VIEWS)/reports/sdc_comparison.txt $(ECO_VIEWS)/pins_mbf_top.csv
 
 # No combinational path from an AXI4-Lite input to an output: the check
 # fails on the released top and passes on ECO 1's.

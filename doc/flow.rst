@@ -663,22 +663,38 @@ still rebuilds release 1.0.1. ``make eco`` then works in ``build/eco1``:
    logic between the matched leaves, since ABC maps the whole top afresh
    and most cones change shape without changing function. For ECO 1, 760
    of 7,303 endpoints differ in structure and 300 in function.
-3. ``flow/lib/functional_eco.tcl`` copies the changed cones into the
-   routed database. A net is reused where the released netlist has the
-   same function under the same name and the database still has that net
-   from the same driver; every other cell of the cone is added. Changed
-   register inputs and output port buffers are connected to their new
-   cones, and the gates, hold delay cells and antenna diodes left without
-   a load are removed. A flop that replaces a released one of the same
-   register (the table read word, whose reset goes) takes its place,
-   clock leaf and place in its scan chain. The two new ready flops take
-   the leaf and chain of the nearest released flop of their clock whose
-   leaf has fewer than eight sinks, and enter that chain just ahead of it.
-   New cells start at the mean place of the cells they connect to and are
-   legalized with every released cell locked. Repair of slew, capacitance,
-   setup and hold keeps margins, since the new nets are not yet routed.
-   Only the nets whose pins changed are routed again, incrementally.
-4. ``flow/lib/functional_eco_finish.tcl`` gives every rerouted net's pins
+3. Inside a changed cone, a net of the changed netlist is matched to a
+   released net of the same function, in either polarity, by random
+   patterns (4,096 at each leaf, drawn from the leaf's name so that both
+   netlists see the same ones) on the cells' Liberty functions. Yosys
+   then proves each match on the logic between the leaves, and only
+   proved matches are used. A released net is reused only where the
+   routed database still has it from the same driver. An inverted match
+   costs one inverter. A flop that replaces a released one of the same
+   register (the table read word, whose reset goes) counts as the
+   released leaf and drives its output net, so the cones that read it do
+   not change.
+4. ``flow/lib/functional_eco.tcl`` copies the remaining cells of the
+   changed cones into the routed database. Changed register inputs and
+   output port buffers are connected to their new cones, and the gates,
+   hold delay cells and antenna diodes left without a load are removed
+   before placement, so that the new cells can take their sites and
+   tracks. A replacing flop takes the released flop's place, clock leaf
+   and place in its scan chain. The two new ready flops take the leaf and
+   chain of the nearest released flop of their clock whose leaf has fewer
+   than eight sinks, and enter that chain just ahead of it. Each new cell
+   goes to the median of the edges of its nets' boxes, over ten passes,
+   then its inputs on released signals join the nearest net of that
+   signal's repeater tree, and it is placed again and legalized with
+   every released cell locked. A released net that gains loads feeds them
+   through a buffer of its own among them. Repair of slew, capacitance
+   and hold then works on the new nets alone (every released net is
+   marked dont-touch for it), with margins since the new nets are not yet
+   routed, so no released cell changes size or place. Only the nets whose
+   pins changed are routed again, incrementally, and the guide length of
+   each is compared with its pins' box before the detailed route.
+5. ``flow/lib/functional_eco_finish.tcl`` repairs the new nets again on
+   their extracted wires (released nets dont-touch), gives every rerouted net's pins
    above 80% of an antenna limit a diode, as the release's own ECO stage
    does, places the fill and writes the database, DEF, netlist, SPEF of
    each corner and the merged GDS. ``repair_antennas`` stopped on signal

@@ -5,10 +5,11 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set sdc $::env(SDC)
 set out $::env(OUT)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 read_views $corner
-read_verilog build/$level/final.v
+read_verilog $build/final.v
 link_design $design
-set spef build/$level/[dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+set spef $build/[dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
 read_spef $spef
 
 # The committed SDC needs the sign-off helper and the mode; the hand-off

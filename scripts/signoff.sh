@@ -56,6 +56,7 @@ liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p0
         FLAT_TIMING=build/flat_timing_eco1 TABLE=build/eco1/reports/clock_table.csv openroad -no_init -exit scripts/clock_table.tcl
     step eco1_scan_shift env SCAN_OUT=build/scan_shift/eco1 scripts/scan_shift_sim.sh build/eco1/final.v mbf_top build/mbf_partition/final.v
     step eco1_antenna_strict scripts/antenna_strict.sh build/eco1/final.gds mbf_top build/signoff/antenna_strict_eco1
+    step eco1_views make views-eco1
 } &
 
 # The project's own checks

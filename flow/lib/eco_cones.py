@@ -16,6 +16,7 @@ from the same driver.
 
 import hashlib
 import json
+import random
 import re
 import subprocess
 import sys
@@ -64,6 +65,7 @@ class Netlist:
                 if not isinstance(bit, str):
                     self.names.setdefault(bit, (name, index, len(net["bits"])))
         self.memo = {}
+        self.alias = {}
 
     def is_leaf_cell(self, name):
         kind = self.cells[name]["type"]
@@ -85,7 +87,7 @@ class Netlist:
             return f"port {driver[1]}" if width == 1 else f"port {driver[1]}[{driver[2]}]"
         _, name, pin, index = driver
         if self.is_leaf_cell(name):
-            return f"pin {name}/{self.pin_name(name, pin, index)}"
+            return f"pin {self.alias.get(name, name)}/{self.pin_name(name, pin, index)}"
         return None
 
     def signature(self, bit):
@@ -128,6 +130,77 @@ class Netlist:
         return points
 
 
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+def cell_functions(liberty):
+    """Output pin functions of the library's cells, as Python expressions."""
+    functions = {}
+    cell = pin = None
+    with open(liberty) as handle:
+        for line in handle:
+            found = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+            if found:
+                cell, pin = found.group(1), None
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if found and cell and pin:
+                text = found.group(1)
+                if not re.fullmatch(r"[A-Za-z0-9_!*+^() ]+", text):
+                    sys.exit(f"{liberty}: function of {cell}/{pin} not understood: {text}")
+                functions[(cell, pin)] = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    if not functions:
+        sys.exit(f"{liberty}: no cell functions")
+    return functions
+
+
+def leaf_value(leaf):
+    if leaf == "const 0":
+        return 0
+    if leaf == "const 1":
+        return MASK
+    return random.Random(hashlib.sha1(leaf.encode()).digest()).getrandbits(WIDTH)
+
+
+def simulate(netlist, functions):
+    """Random-pattern values of every bit, leaves drawn from their names, so
+    that both netlists see the same patterns at the same leaves."""
+    values = {}
+
+    def value(bit):
+        if bit in values:
+            return values[bit]
+        leaf = netlist.label(bit)
+        if leaf is not None:
+            if leaf == "undriven" or leaf in ("const x", "const z"):
+                result = None
+            else:
+                result = leaf_value(leaf)
+        else:
+            _, name, pin, _ = netlist.driver[bit]
+            cell = netlist.cells[name]
+            expression = functions.get((cell["type"], pin))
+            if expression is None:
+                sys.exit(f"no function for {cell['type']}/{pin}")
+            inputs = {}
+            for input_pin, bits in cell["connections"].items():
+                if cell["port_directions"][input_pin] != "output":
+                    inputs[input_pin] = value(bits[0])
+            if any(item is None for item in inputs.values()):
+                result = None
+            else:
+                result = eval(expression, {"__builtins__": {}}, inputs) & MASK
+        values[bit] = result
+        return result
+
+    return value
+
+
 def safe(text):
     return "x_" + re.sub(r"[^A-Za-z0-9_]", "_", text) + "_" + hashlib.sha1(text.encode()).hexdigest()[:8]
 
@@ -156,7 +229,10 @@ def write_model(netlist, module, path, leaves, points):
         bit = points[point]
         name = safe(" ".join(point))
         outputs.append(name)
-        body.append(f"  assign {name} = {wire(bit)};")
+        if isinstance(bit, tuple):
+            body.append(f"  assign {name} = ~{wire(bit[1])};")
+        else:
+            body.append(f"  assign {name} = {wire(bit)};")
     inputs = sorted(safe(leaf) for leaf in leaves)
     internal = sorted(set(value for value in wires.values() if value.startswith(module + "_")))
     with open(path, "w") as handle:
@@ -170,20 +246,21 @@ def write_model(netlist, module, path, leaves, points):
         handle.write("\n".join(body) + "\nendmodule\n")
 
 
-def differing(old, new, points, work, liberty):
-    """Endpoints whose function differs, proved with Yosys's equiv_* passes
-    on the logic between matched leaves."""
+def prove(old, new, old_points, new_points, work, liberty, stem):
+    """Points whose function differs between the two netlists, or could not
+    be shown equal, by Yosys's equiv_* passes on the logic between matched
+    leaves. Both dictionaries have the same points."""
     leaves = set()
     for netlist in (old, new):
         for bit, driver in netlist.driver.items():
             leaf = netlist.label(bit)
             if leaf is not None and not leaf.startswith("const") and leaf != "undriven":
                 leaves.add(leaf)
-    write_model(old, "released", f"{work}/released.v", leaves, {p: b for p, b in points.items()})
-    write_model(new, "changed", f"{work}/changed.v", leaves, {p: new_bit for p, new_bit in new.endpoints().items() if p in points})
+    write_model(old, "released", f"{work}/{stem}_released.v", leaves, old_points)
+    write_model(new, "changed", f"{work}/{stem}_changed.v", leaves, new_points)
     script = f"""read_liberty -ignore_miss_func {liberty}
-read_verilog {work}/released.v
-read_verilog {work}/changed.v
+read_verilog {work}/{stem}_released.v
+read_verilog {work}/{stem}_changed.v
 hierarchy -check
 flatten
 opt_clean
@@ -192,18 +269,18 @@ hierarchy -top equiv
 equiv_simple
 equiv_status
 """
-    with open(f"{work}/equiv.ys", "w") as handle:
+    with open(f"{work}/{stem}.ys", "w") as handle:
         handle.write(script)
-    result = subprocess.run(["yosys", "-q", "-l", f"{work}/equiv.log", "-s", f"{work}/equiv.ys"],
+    result = subprocess.run(["yosys", "-q", "-l", f"{work}/{stem}.log", "-s", f"{work}/{stem}.ys"],
                             capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f"yosys equivalence run failed, see {work}/equiv.log")
-    with open(f"{work}/equiv.log") as handle:
+        sys.exit(f"yosys equivalence run failed, see {work}/{stem}.log")
+    with open(f"{work}/{stem}.log") as handle:
         log = handle.read()
     match = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", log)
     if not match:
-        sys.exit(f"no equiv_status summary in {work}/equiv.log")
-    names = {safe(" ".join(point)): point for point in points}
+        sys.exit(f"no equiv_status summary in {work}/{stem}.log")
+    names = {safe(" ".join(point)): point for point in old_points}
     unproven = set()
     for line in log.splitlines():
         found = re.match(r"\s*Unproven \$equiv \S+: (\S+) (\S+)", line)
@@ -213,8 +290,14 @@ equiv_status
                 if base in names:
                     unproven.add(names[base])
     if int(match.group(3)) > 0 and not unproven:
-        sys.exit(f"unproven points in {work}/equiv.log name no endpoint")
+        sys.exit(f"unproven points in {work}/{stem}.log name no point")
     return unproven
+
+
+def differing(old, new, points, work, liberty):
+    """Endpoints whose function differs."""
+    new_points = {point: bit for point, bit in new.endpoints().items() if point in points}
+    return prove(old, new, points, new_points, work, liberty, "equiv")
 
 
 def main():
@@ -247,6 +330,20 @@ def main():
         if not SEQUENTIAL.match(kind) or not re.match(r"^sg13g2_dfrbpq?_", kind):
             sys.exit(f"{name} ({kind}) added or removed: only plain flops may be")
 
+    # A register whose name differs only in the cell's suffix (a reset or
+    # an enable given up) replaces the released one in its place and drives
+    # its output net, so its output counts as the released leaf.
+    def base(name):
+        return name.split("$")[0]
+    removed_by_base = {base(name): name for name in removed}
+    replaced = {}
+    for name in added:
+        if base(name) in removed_by_base:
+            replaced[name] = removed_by_base.pop(base(name))
+    replaced_old = set(replaced.values())
+    removed = sorted(removed_by_base.values())
+    new.alias = dict(replaced)
+
     # CHANGED ENDPOINTS
     old_points = old.endpoints()
     new_points = new.endpoints()
@@ -268,15 +365,72 @@ def main():
             sys.exit(f"the clock or reset of {point[1]} changed, which this ECO does not handle")
 
     # CONES
-    # Cells of the changed cones, copied up to their leaves or to a net whose
-    # function the released netlist already has under the same name.
+    # Cells of the changed cones are copied up to their leaves, or up to a
+    # released net of the same function that the routed database still has
+    # from the same driver. Nets are matched on random patterns at the
+    # leaves, in either polarity, and a match is used only once Yosys has
+    # proved it. An inverted match costs one inverter.
+    functions = cell_functions(liberty)
+    old_value = simulate(old, functions)
+    new_value = simulate(new, functions)
     old_by_signature = {}
-    for bit, (name, index, width) in old.names.items():
+    old_by_value = {}
+    for bit, (name, index, width) in sorted(old.names.items(), key=lambda item: item[1]):
         driver = old.driver.get(bit, ("",))
         if driver[0] == "cell" and old.label(bit) is None:
             net = name if width == 1 else f"{name}[{index}]"
             if database_nets.get(net) == driver[1]:
                 old_by_signature.setdefault(old.signature(bit), net)
+                value = old_value(bit)
+                if value not in (None, 0, MASK):
+                    old_by_value.setdefault(value, (net, bit))
+    old_leaf_bits = {}
+    for bit in old.driver:
+        leaf = old.label(bit)
+        if leaf is not None and not leaf.startswith("const") and leaf != "undriven":
+            if leaf.startswith("pin ") and leaf[4:].split("/")[0] in removed:
+                continue
+            old_leaf_bits[leaf_value(leaf)] = (leaf, bit)
+
+    cone_bits = []
+    seen = set()
+    stack = [new_points[point] for point in changed]
+    while stack:
+        bit = stack.pop()
+        if bit in seen or isinstance(bit, str):
+            continue
+        seen.add(bit)
+        if new.label(bit) is not None:
+            continue
+        cone_bits.append(bit)
+        _, name, _, _ = new.driver[bit]
+        cell = new.cells[name]
+        for cell_pin, bits in cell["connections"].items():
+            if cell["port_directions"][cell_pin] != "output":
+                stack.extend(bits)
+    matches = {}
+    for bit in sorted(cone_bits):
+        value = new_value(bit)
+        if value in (None, 0, MASK):
+            continue
+        if value in old_leaf_bits:
+            matches[bit] = ("leaf",) + old_leaf_bits[value]
+        elif value in old_by_value:
+            matches[bit] = ("net",) + old_by_value[value]
+        elif (~value & MASK) in old_by_value:
+            matches[bit] = ("inverted",) + old_by_value[~value & MASK]
+    match_old = {}
+    match_new = {}
+    for bit, (kind, name, old_bit) in matches.items():
+        point = ("match", str(bit))
+        match_old[point] = ("not", old_bit) if kind == "inverted" else old_bit
+        match_new[point] = bit
+    unproven = prove(old, new, match_old, match_new, work, liberty, "matches") if matches else set()
+    for point in unproven:
+        del matches[int(point[1])]
+    match_counts = {"proposed": len(match_old), "unproven": len(unproven)}
+    for kind in ("leaf", "net", "inverted"):
+        match_counts[kind] = sum(1 for item in matches.values() if item[0] == kind)
 
     cells = {}
     net_refs = {}
@@ -298,6 +452,15 @@ def main():
                     ref = f"db_pin {leaf[4:]}"
             else:
                 ref = f"db_port {leaf[5:]}"
+        elif bit in matches and matches[bit][0] == "leaf":
+            leaf = matches[bit][1]
+            ref = f"db_pin {leaf[4:]}" if leaf.startswith("pin ") else f"db_port {leaf[5:]}"
+        elif bit in matches and matches[bit][0] == "net":
+            ref = f"db_net {matches[bit][1]}"
+        elif bit in matches:
+            name = f"inv_{bit}"
+            cells[name] = ("sg13g2_inv_1", [("A", f"db_net {matches[bit][1]}"), ("Y", f"new {NAME_PREFIX}{name}/Y")])
+            ref = f"new {NAME_PREFIX}{name}/Y"
         else:
             reuse = old_by_signature.get(new.signature(bit))
             if reuse is not None:
@@ -329,16 +492,6 @@ def main():
         ref = reference(bit)
         reconnect.append((point, ref))
 
-    # A register whose name differs only in the cell's suffix (a reset or
-    # an enable given up) replaces the released one in its place.
-    def base(name):
-        return name.split("$")[0]
-    removed_by_base = {base(name): name for name in removed}
-    replaced = {}
-    for name in added:
-        if base(name) in removed_by_base:
-            replaced[name] = removed_by_base.pop(base(name))
-    removed = sorted(removed_by_base.values())
 
     flops = []
     for name in added:
@@ -346,7 +499,10 @@ def main():
         connections = []
         for pin, bits in cell["connections"].items():
             if cell["port_directions"][pin] == "output":
-                connections.append((pin, f"new {name}/{pin}"))
+                if name in replaced:
+                    connections.append((pin, f"db_pin {replaced[name]}/{pin}"))
+                else:
+                    connections.append((pin, f"new {name}/{pin}"))
         # Clock and reset follow a released register on the same nets.
         # A reset tied off for a flop without one is taken, where it can be,
         # from a released flop on the same clock, so that the tie is near.
@@ -400,6 +556,8 @@ def main():
         handle.write(f"registers replaced in place: {len(replaced)}\n")
         handle.write(f"logic cells copied: {len(cells)}\n")
         handle.write(f"released nets reused: {sum(1 for ref in net_refs.values() if ref.startswith('db_net'))}\n")
+        handle.write("functional matches: {proposed} proposed, {unproven} unproven, "
+                     "{leaf} to leaves, {net} to nets, {inverted} inverted\n".format(**match_counts))
         for point in changed:
             handle.write("changed " + " ".join(point[1:]) + "\n")
         for name in added:

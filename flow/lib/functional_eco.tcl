@@ -204,6 +204,35 @@ foreach {name master pins old_name clock_like reset_like} $eco_flops {
   note "new flop $name in place of $old_name"
 }
 
+# A new flop without a reset gets a tie cell of its own beside it. Shared
+# with the released tie of its model flop, one tie net spanned 500 um.
+set tie_count 0
+foreach inst $new_flops {
+  set reset_net [[$inst findITerm RESET_B] getNet]
+  set tie_driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+      set tie_driver [$iterm getInst]
+    }
+  }
+  if {$tie_driver eq ""} {
+    continue
+  }
+  set tie [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_tiehi] "${eco_prefix}tie[format %04d $tie_count]"]
+  set tie_net [odb::dbNet_create [block] "${eco_prefix}tienet[format %04d $tie_count]"]
+  incr tie_count
+  [$inst findITerm RESET_B] disconnect
+  [$inst findITerm RESET_B] connect $tie_net
+  [$tie findITerm L_HI] connect $tie_net
+  lappend added $tie
+  if {[$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
+note "tie cells for flops without a reset: $tie_count"
+
 # CHANGED ENDPOINTS
 # A register input is connected to its new cone directly, so hold delay
 # cells in front of it fall dead. An output port keeps its buffer.
@@ -241,171 +270,10 @@ foreach name $eco_removed_flops {
   odb::dbInst_destroy $inst
 }
 
-# PLACEMENT
-# Each new cell starts at the mean place of the placed cells it connects
-# to, taken again over a few passes for cells that connect only to new
-# ones. Unchanged cells are locked through legalization.
-proc neighbour_mean {inst placed} {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [dict exists $placed [$cell getName]]} {
-        lassign [dict get $placed [$cell getName]] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  if {[llength $xs] == 0} {
-    return {}
-  }
-  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-}
-
-set placed [dict create]
-foreach inst [[block] getInsts] {
-  if {[$inst isPlaced]} {
-    set box [$inst getBBox]
-    dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-for {set pass 0} {$pass < 6} {incr pass} {
-  foreach inst $added {
-    set point [neighbour_mean $inst $placed]
-    if {$point ne ""} {
-      dict set placed [$inst getName] $point
-    }
-  }
-}
-foreach inst $added {
-  if {![dict exists $placed [$inst getName]]} {
-    error "ECO: no placed neighbour for [$inst getName]"
-  }
-  lassign [dict get $placed [$inst getName]] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CLOCKS OF NEW FLOPS
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-foreach {inst candidates} $unclocked {
-  set best ""
-  foreach name $candidates {
-    set other [find_inst $name]
-    if {[llength [[[$other findITerm CLK] getNet] getITerms]] >= $fanout_limit} {
-      continue
-    }
-    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
-      set best $other
-    }
-  }
-  if {$best eq ""} {
-    error "ECO: no clock leaf with room for [$inst getName]"
-  }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
-  set scan_in [$best findITerm SCD]
-  [$inst findITerm SCD] connect [$scan_in getNet]
-  $scan_in disconnect
-  $scan_in connect [[$inst findITerm Q] getNet]
-  note "new flop [$inst getName]: clock leaf and scan chain of [$best getName]"
-}
-# NEAREST TAP
-# A new cell's input on a released signal joins the net of that signal's
-# repeater tree whose driver is nearest, not the source: the AXI port's
-# signals reach the beam table through repeaters, and in the first runs
-# new gates there tied to the port's own net made branches of up to 2 mm.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc repeater_tree {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set following [[$inst findITerm X] getNet]
-      # The new cells' own buffers are not part of the released tree.
-      if {$following ne "NULL" && [$following getSigType] ne "CLOCK" && $following ni $nets
-          && ![dict exists $::new_net_names [$following getName]]} {
-        lappend nets $following
-      }
-    }
-  }
-  return $nets
-}
-
-set new_net_names [dict create]
-foreach net [dict values $new_nets] {
-  dict set new_net_names [$net getName] 1
-}
-set trees [dict create]
-set moved_taps 0
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-        || [dict exists $new_net_names [$net getName]] || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} {
-      continue
-    }
-    if {![dict exists $trees [$net getName]]} {
-      dict set trees [$net getName] [repeater_tree $net]
-    }
-    set best $net
-    set best_distance ""
-    foreach candidate [dict get $trees [$net getName]] {
-      set driver [driver_of $candidate]
-      if {$driver eq ""} {
-        continue
-      }
-      set gap [distance $inst $driver]
-      if {$best_distance eq "" || $gap < $best_distance} {
-        set best $candidate
-        set best_distance $gap
-      }
-    }
-    if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved_taps
-    }
-  }
-}
-note "new cell inputs moved to a nearer repeater: $moved_taps"
-
 # DEAD LOGIC
 # Cells whose outputs no longer reach a pin or port are removed, with the
-# antenna diodes on their nets, until none is left.
+# antenna diodes on their nets, until none is left. This runs ahead of
+# placement, so that the new cells can take the sites and tracks freed.
 set removed {}
 set sweeping 1
 while {$sweeping} {
@@ -477,6 +345,319 @@ close $handle
 note "cells added: [llength $added] ([llength $new_flops] flops)"
 note "cells removed: [llength $removed]"
 
+# PLACEMENT
+# Each new cell goes to the median of the edges of its nets' boxes (the
+# centre of its optimal region), taken again over a few passes as its
+# neighbours move. A mean of pin places, used before, was drawn to the far
+# ends of long released nets. A released net of many pins counts only by
+# its pin nearest the cell, since the cell joins the nearest tap of that
+# signal later. Unchanged cells are locked through legalization.
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $values $middle]
+  }
+  return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}]
+}
+
+proc optimal_point {inst placed} {
+  set xs {}
+  set ys {}
+  set here {}
+  if {[dict exists $placed [$inst getName]]} {
+    set here [dict get $placed [$inst getName]]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}
+        || [[$iterm getMTerm] getName] in {SCD SCE RESET_B CLK}} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [dict exists $placed [$cell getName]]} {
+        lappend points [dict get $placed [$cell getName]]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 8 && ![dict exists $::new_net_names [$net getName]]} {
+      if {$here eq ""} {
+        continue
+      }
+      lassign $here hx hy
+      set best ""
+      foreach point $points {
+        lassign $point px py
+        set gap [expr {abs($px - $hx) + abs($py - $hy)}]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $point
+          set best_gap $gap
+        }
+      }
+      set points [list $best]
+    }
+    set box_xs {}
+    set box_ys {}
+    foreach point $points {
+      lappend box_xs [lindex $point 0]
+      lappend box_ys [lindex $point 1]
+    }
+    lappend xs [tcl::mathfunc::min {*}$box_xs] [tcl::mathfunc::max {*}$box_xs]
+    lappend ys [tcl::mathfunc::min {*}$box_ys] [tcl::mathfunc::max {*}$box_ys]
+  }
+  if {[llength $xs] == 0} {
+    return $here
+  }
+  return [list [expr {int([median $xs])}] [expr {int([median $ys])}]]
+}
+
+set new_net_names [dict create]
+foreach net [dict values $new_nets] {
+  dict set new_net_names [$net getName] 1
+}
+set placed [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set movable {}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    lappend movable $inst
+  }
+}
+proc place_new {movable} {
+  global placed
+  for {set pass 0} {$pass < 10} {incr pass} {
+    foreach inst $movable {
+      set point [optimal_point $inst $placed]
+      if {$point ne ""} {
+        dict set placed [$inst getName] $point
+      }
+    }
+  }
+  foreach inst $movable {
+    if {![dict exists $placed [$inst getName]]} {
+      error "ECO: no placed neighbour for [$inst getName]"
+    }
+    lassign [dict get $placed [$inst getName]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new $movable
+# NEAREST TAP
+# A new cell's input on a released signal joins the net of that signal's
+# repeater tree whose driver is nearest, not the source: the AXI port's
+# signals reach the beam table through repeaters, and in the first runs
+# new gates there tied to the port's own net made branches of up to 2 mm.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc repeater_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set following [[$inst findITerm X] getNet]
+      # The new cells' own buffers are not part of the released tree.
+      if {$following ne "NULL" && [$following getSigType] ne "CLOCK" && $following ni $nets
+          && ![dict exists $::new_net_names [$following getName]]} {
+        lappend nets $following
+      }
+    }
+  }
+  return $nets
+}
+
+set trees [dict create]
+set moved_taps 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [dict exists $new_net_names [$net getName]] || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} {
+      continue
+    }
+    if {![dict exists $trees [$net getName]]} {
+      dict set trees [$net getName] [repeater_tree $net]
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate [dict get $trees [$net getName]] {
+      set driver [driver_of $candidate]
+      if {$driver eq ""} {
+        continue
+      }
+      set gap [distance $inst $driver]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $candidate
+        set best_distance $gap
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_taps
+    }
+  }
+}
+note "new cell inputs moved to a nearer repeater: $moved_taps"
+
+# LEGALIZATION
+# The cells are placed again on the nets that the taps changed.
+proc legalize_new {} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+place_new $movable
+legalize_new
+
+# CLOCKS OF NEW FLOPS
+foreach {inst candidates} $unclocked {
+  set best ""
+  foreach name $candidates {
+    set other [find_inst $name]
+    if {[llength [[[$other findITerm CLK] getNet] getITerms]] >= $fanout_limit} {
+      continue
+    }
+    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+      set best $other
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no clock leaf with room for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set scan_in [$best findITerm SCD]
+  [$inst findITerm SCD] connect [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$inst findITerm Q] getNet]
+  note "new flop [$inst getName]: clock leaf and scan chain of [$best getName]"
+}
+
+global_connect
+
+# TAP BUFFERS
+# A released net that gains loads feeds them through a buffer of its own,
+# placed among them, and every released net is kept from repair. Repair
+# then sizes and buffers new nets only, so no released cell changes size
+# (run 7 resized six, and one of them moved in legalization). Clock, reset
+# and scan pins join their trees directly.
+set tap_count 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $new_net_names $name] || ![dict exists $before_nets $name]
+      || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![dict exists $before_cells [[$iterm getInst] getName]]
+        && [[$iterm getMTerm] getName] ni {SCD SCE RESET_B CLK}} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  # The released pins' box, and the released pin nearest the new loads
+  set released_points {}
+  foreach pin [dict get $before_nets $name] {
+    set cut [string last / $pin]
+    set cell [string range $pin 0 [expr {$cut - 1}]]
+    if {$cut > 0 && [dict exists $placed $cell] && [[block] findInst $cell] ne "NULL"} {
+      lappend released_points [dict get $placed $cell]
+    }
+  }
+  set load_xs {}
+  set load_ys {}
+  foreach iterm $new_loads {
+    set box [[$iterm getInst] getBBox]
+    lappend load_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend load_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set inside 1
+  if {[llength $released_points] > 0} {
+    set xs {}
+    set ys {}
+    foreach point $released_points {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    set reach 20000
+    foreach x $load_xs y $load_ys {
+      if {$x < [tcl::mathfunc::min {*}$xs] - $reach || $x > [tcl::mathfunc::max {*}$xs] + $reach
+          || $y < [tcl::mathfunc::min {*}$ys] - $reach || $y > [tcl::mathfunc::max {*}$ys] + $reach} {
+        set inside 0
+      }
+    }
+  }
+  if {$inside && [llength [net_pins $net]] <= [llength [dict get $before_nets $name]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_1] "${eco_prefix}tap[format %04d $tap_count]"]
+  set tap_net [odb::dbNet_create [block] "${eco_prefix}tapnet[format %04d $tap_count]"]
+  incr tap_count
+  dict set new_net_names [$tap_net getName] 1
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend added $buffer
+  # Beside the released pin nearest the new loads, so that the released
+  # net keeps its length and the new one, which repair may buffer, runs on.
+  set target [list [expr {int([median $load_xs])}] [expr {int([median $load_ys])}]]
+  set spot $target
+  set best_gap ""
+  foreach point $released_points {
+    set gap [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set spot $point
+      set best_gap $gap
+    }
+  }
+  $buffer setLocation [lindex $spot 0] [lindex $spot 1]
+  $buffer setPlacementStatus PLACED
+}
+note "tap buffers: $tap_count"
+legalize_new
 global_connect
 
 # REPAIR
@@ -488,21 +669,69 @@ global_connect
 # one hold path -3 ps. There is no setup repair here: with both corners
 # loaded it chased released recovery paths that sign-off meets, and
 # resized and removed released cells.
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set kept {}
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [dict exists $before_nets [$net getName]] && ![dict exists $new_net_names [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend kept $net
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+
+# Setup repair sees only the ECO's endpoints: the others leave it by false
+# paths that only this session holds. With both corners loaded some
+# released paths read negative that sign-off meets, and repair chased
+# them in the first runs.
+set eco_endpoints [dict create]
+foreach {kind name reference} $eco_reconnect {
+  dict set eco_endpoints [string map {\\ {}} $name] 1
 }
-check_placement -verbose
+foreach inst $new_flops {
+  dict set eco_endpoints "[string map {\\ {}} [$inst getName]]/D" 1
+}
+set other_endpoints {}
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+  if {![dict exists $eco_endpoints [string map {\\ {}} [get_full_name $pin]]]} {
+    lappend other_endpoints $pin
+  }
+}
+foreach port [all_outputs] {
+  if {![dict exists $eco_endpoints [get_full_name $port]]} {
+    lappend other_endpoints $port
+  }
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet -filter "direction == input" "[$inst getName]/*"] {
+      if {![dict exists $eco_endpoints [string map {\\ {}} [get_full_name $pin]]]} {
+        lappend other_endpoints $pin
+      }
+    }
+  }
+}
+set_false_path -setup -to $other_endpoints
+note "setup repair endpoints: [dict size $eco_endpoints] of the ECO, [llength $other_endpoints] others left out"
+note [format "before setup repair: setup %.3f ns at [get_full_name [get_property [lindex [find_timing_paths -path_delay max] 0] endpoint]]" [sta::worst_slack -max]]
+repair_timing -setup -setup_margin 0.5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+note [format "after setup repair: setup %.3f ns" [sta::worst_slack -max]]
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.0
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+
+# A released cell that repair sized anyway goes back to its own master.
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    set master [lindex [dict get $before_cells $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      note "  released cell $name set back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+legalize_new
 
 # NETS TO ROUTE AGAIN
 # Nets whose pins changed, and the nets of added and resized cells.
@@ -557,6 +786,58 @@ close $handle
 
 # ROUTING
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+
+# DETOURS
+# Guide length against the box of each routed-again net, judged before the
+# detailed route. In run 7 nine nets of about 400 um took guides of 5 mm
+# round the partitions.
+set detours {}
+set guide_total 0.0
+set box_total 0.0
+set unguided 0
+foreach name $rerouted_names {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    incr unguided
+    continue
+  }
+  set length 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set guide_total [expr {$guide_total + $length}]
+  set box_total [expr {$box_total + $span}]
+  lappend detours [list $name [expr {$length / 1000.0}] [expr {$span / 1000.0}]]
+}
+set detours [lsort -real -decreasing -index 1 $detours]
+note [format "guides: %.1f mm for %.1f mm of net boxes over %d nets, %d without guides" \
+  [expr {$guide_total / 1e6}] [expr {$box_total / 1e6}] [llength $detours] $unguided]
+foreach item [lrange $detours 0 14] {
+  note [format "  guide %-40s %8.1f um, box %7.1f um" {*}$item]
+}
+estimate_parasitics -global_routing
+note [format "global route: setup %.3f ns at the ECO's endpoints, slew pins %d, capacitance pins %d" \
+  [sta::worst_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+write_db $out/eco_grt.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "grt"} {
+  exit
+}
 detailed_route -output_drc $out/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
 
 # FROZEN EXCEPTIONS
@@ -585,6 +866,26 @@ puts $handle "reason = \"removed: the released gates, hold delay cells and diode
 puts $handle "except = \["
 puts $handle [join [lsort -unique $except] \n]
 puts $handle "\]"
+close $handle
+
+# The routed repair in the next session sizes and buffers these nets only,
+# and times these endpoints only.
+set handle [open $out/reports/eco_new_cells.txt w]
+foreach inst [[block] getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+set handle [open $out/reports/eco_endpoints.txt w]
+puts $handle [join [dict keys $eco_endpoints] \n]
+close $handle
+set handle [open $out/reports/eco_new_nets.txt w]
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && ![dict exists $before_nets [$net getName]]} {
+    puts $handle [$net getName]
+  }
+}
 close $handle
 
 # Antenna repair needs a session of its own: in this one, after the

@@ -60,15 +60,76 @@ foreach {layer adjustment} $layer_adjustments {
   }
 }
 global_route -start_incremental -allow_congestion
+
+# Only the ECO's own nets are repaired, so that no released cell changes
+# size. In run 7 a released flop that this repair resized moved 15 um in
+# legalization.
+set handle [open $out/reports/eco_new_nets.txt]
+set new_nets [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set new_nets $name 1
+}
+close $handle
+set kept {}
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
+set handle [open $out/reports/eco_endpoints.txt]
+set eco_endpoints [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set eco_endpoints $name 1
+}
+close $handle
+set other_endpoints {}
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+  if {![dict exists $eco_endpoints [string map {\\ {}} [get_full_name $pin]]]} {
+    lappend other_endpoints $pin
+  }
+}
+foreach port [all_outputs] {
+  if {![dict exists $eco_endpoints [get_full_name $port]]} {
+    lappend other_endpoints $port
+  }
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet -filter "direction == input" "[$inst getName]/*"] {
+      if {![dict exists $eco_endpoints [string map {\\ {}} [get_full_name $pin]]]} {
+        lappend other_endpoints $pin
+      }
+    }
+  }
+}
+set_false_path -setup -to $other_endpoints
+note [format "routed, at the ECO's endpoints: setup %.3f ns" [sta::worst_slack -max]]
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+set handle [open $out/reports/eco_new_cells.txt]
+set new_cells [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set new_cells $name 1
+}
+close $handle
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && ![dict exists $new_cells $name]} {
+    set master [lindex [dict get $before_cells $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      note "  released cell $name set back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
 set locked {}
 foreach inst [[block] getInsts] {
-  # A released cell that the repair resized is left free: locked in place,
-  # its larger size overlapped a neighbour and legalization stopped
-  # (DPL-0033).
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]
-      && [lindex [dict get $before_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

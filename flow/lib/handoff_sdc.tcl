@@ -3,12 +3,13 @@ set level $::env(LEVEL)
 open_level $level
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set out build/views/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
+set out [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views/$level"}]
 file mkdir $out/reports
 read_views $corner
-read_verilog build/$level/final.v
+read_verilog $build/final.v
 link_design $design
-set spef build/$level/[dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+set spef $build/[dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
 read_spef $spef
 
 # COMMITTED CONSTRAINTS

@@ -3,10 +3,13 @@ set level $::env(LEVEL)
 open_level $level
 # After the setup file, whose view list loops over a variable of this name.
 set corner $::env(CORNER)
-set out build/views/$level
+# ECO 1's top is written from its own build folder into a views folder of
+# its own.
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
+set out [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views/$level"}]
 file mkdir $out/work $out/reports
 read_views $corner
-read_db build/$level/final.odb
+read_db $build/final.odb
 set ::clock_tree_built 1
 
 # TIMING MODEL
