@@ -676,6 +676,9 @@ foreach net [[block] getNets] {
     lappend kept $net
   }
 }
+# Liberty's fanout limit of 8, which sign-off holds, binds repair's own
+# buffers too: run 8 left one with ten loads.
+set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 

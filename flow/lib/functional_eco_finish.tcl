@@ -77,6 +77,9 @@ foreach net [[block] getNets] {
     lappend kept $net
   }
 }
+# Liberty's fanout limit of 8, which sign-off holds, binds repair's own
+# buffers too: run 8 left one with ten loads.
+set_max_fanout 8 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 set handle [open $out/reports/eco_endpoints.txt]
 set eco_endpoints [dict create]
