@@ -621,6 +621,16 @@ bench's, notes the main bench's share as the one that binds at a release
 (``all: 86.7% by the design's own bench alone``), and names in
 ``mutants.csv`` the first run that failed for each mutant.
 
+A whole release run of the partition followed on the routed partition of
+the clean build made for ECO 1's development, with the assertions turned
+off during the shift probe (``signoff run signoff/mbf_partition.toml
+--release -j 4``, in a folder of its own). It gave ``SIGNOFF PASS
+mbf_partition: 30 passed`` with the mutant check at ``26 of 30 caught``
+and ``19 of 20``, the survivors being 7, 12, 22, 23 and 109. The bar of 26
+is met with no margin, so a single new survivor fails a release. That run
+was not part of a ``make signoff``, and the top was not judged at the
+release bars after it.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 24

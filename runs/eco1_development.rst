@@ -5,10 +5,14 @@ ECO 1 drives every AXI4-Lite output from a register (Interface, AXI4-Lite
 port) and keeps the beam table's read word through a core reset, which the
 review of the new handshake showed to be needed (Design review, A3). It is
 made on release 1.0.1's routed top by ``make eco`` (Implementation flow,
-Functional ECO). This record covers the development runs in one build
-folder on that top, whose database is byte for byte the ninth pass's. The
-ECO is not signed off: its layout misses slew, capacitance and setup on
-the new nets (run 7, the last).
+Functional ECO). Runs 1 to 7 were made in one build folder on that top,
+whose database is byte for byte the ninth pass's. Run 8 was made on a
+release top rebuilt by ``make all`` from an empty build folder on commit
+d36a7cc (release 1.0.1's RTL and scripts). The ECO is not signed off.
+Run 8's sign-off at the release bars passes every check but three: one
+repair buffer drives ten loads against the fanout limit of eight, LVS
+found no verdict of the partition in its usual folder, and
+``runs/signoff.csv`` has no row for the ECO top.
 
 The patch
 ---------
@@ -99,6 +103,21 @@ Layout runs
        from ``s_axi_wstrb`` into the staged word); the frozen check fails
        on one released flop that the repair resized and legalization moved
        by 15 um
+   * - 8
+     - released nets of the same function matched by random patterns
+       and proved by Yosys, replacing flops drive the released read
+       word's net (555 copied cells instead of 726); dead gates removed
+       before placement; new cells at the median of their nets' boxes;
+       tap buffers beside the released pins for new loads on released
+       nets; a tie cell for each flop without a reset; repair on new nets
+       only (released nets dont-touch), with setup repair at the ECO's
+       232 endpoints
+     - global route: guides 222.6 mm for 112.4 mm of pin boxes over 1,321
+       nets, setup +0.320 ns at the ECO's endpoints, no slew or
+       capacitance pin; routed with 0 DRC violations, +1.060 ns at the
+       ECO's endpoints. Sign-off at the release bars: setup +0.280 ns,
+       hold +0.064 ns, frozen, equivalence, gate simulation (24 of 24),
+       DRC, goals pass; fanout 10 on one repair buffer; LVS error (below)
 
 Run 3's sign-off (``signoff run signoff/mbf_top_eco1.toml -j 4``, before
 the bench patch) gave:
@@ -140,33 +159,111 @@ routing, placement, power, IR, mutants (28 of 30, 18 of 20 with both
 benches) and coverage pass. Power at the workload is 505.5 mW, as the
 release's.
 
-Diagnosis
----------
+Run 8
+-----
 
-The new nets are far longer once routed than their pins' spread: a
-two-pin net between ``eco1__10965_`` (x 2,718 um) and ``eco1__10966_``
-(x 2,314 um) extracted to 1.41 pF, several millimetres of wire, and a
-flop output in the beam table's row to 1.1 pF. The cells themselves lie
-where their neighbours are, within 25 um of their start. A scratch
-session that removed every signal wire of run 5's database and routed
-the whole top again gave setup -10.029 ns and 144 slew pins, so the
-incremental route alone is not the cause. The copied cones put about 800
-cells and 1,300 nets into the south strip between the AXI pins and the
-beam table, where the released logic already fills the tracks. Routed
-repair resized drivers but buffered none of these nets. The next attempt
-is a buffer tree for each long new net at placement, from the routed
-lengths of run 3, before the incremental route; a patch that keeps the
-released muxes and changes only their selects would avoid most of the
-copied cells.
+Run 7's long nets had two causes, which a global-route probe of each
+change showed (``ECO_STOP=grt`` ends the script after the global route,
+in about a minute). The new cells were drawn to the far ends of long
+released nets by the mean of their neighbours' places, and they were
+placed while the dead released gates still held their sites. Repair then
+could not buffer the long nets, and setup repair was left out. Run 8
+places each new cell at the median of its nets' boxes, removes the dead
+gates first, feeds new loads on a released net through a tap buffer
+beside the released pins, and repairs setup at the ECO's endpoints only,
+with every released net dont-touch so that no released cell changes. The
+layer adjustments of the release were kept. Lowering them (Metal2 0.4,
+Metal3 0.25, or none) shortened the guides by 3% and 7% only. The cone
+comparison now matches nets by function, which cut the copied cells from
+682 (the structural match on the same netlists) to 555.
+
+.. code-block:: text
+
+   global route: setup 0.320 ns at the ECO's endpoints, slew pins 0, capacitance pins 0
+   routed: setup -0.861 ns, hold 0.031 ns, slew pins 0, capacitance pins 0
+   routed, at the ECO's endpoints: setup 1.060 ns
+   antenna violations after routing: 0
+
+The routed figure of -0.861 ns is for every endpoint with both corners
+loaded in one session, where released paths read negative that sign-off,
+one corner at a time, meets.
+
+Run 8's sign-off (``signoff run signoff/mbf_top_eco1.toml --release -j 4
+--out build/h19/release_eco1``, beside the partition's own release run in
+another folder):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   16 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst fanout1912/X 10 (at most 8)
+   ERROR lvs          11 of 12 items passed
+           error inside/mbf_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL mbf_top-eco1 (not signed off): 29 passed; failed: lvs, electrical, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner)
+     - Run 7
+     - Run 8
+   * - setup
+     - -11.062 ns
+     - +0.280 ns
+   * - hold
+     - not read
+     - +0.064 ns
+   * - slew, capacitance pins over
+     - 23, 9
+     - 0, 0
+   * - cells added, removed
+     - not read
+     - 857, 734
+   * - cells moved, resized
+     - 1, 6
+     - 0, 0
+   * - nets rerouted
+     - not read
+     - 2,248 (at most 3,040)
+   * - worst output port path
+     - not read
+     - +2.301 ns (``status_busy``)
+   * - mutants, main bench alone
+     - 28 of 30
+     - 29 of 30, 18 of 20
+
+In release 1.0.1 the top's worst port budget was ``s_axi_awvalid`` to
+``s_axi_arready`` (+0.230 ns in the ninth pass). In run 8 no AXI4-Lite
+output has a combinational path from an input, and the worst output path
+of the top is ``status_busy`` at +2.301 ns, so the AXI4-Lite outputs meet
+their 6.0 ns budget with more margin. Their own figures were not read out
+of the report in this session.
+
+The fanout miss is a buffer that repair added: repair held Liberty's
+fanout limit only through slew. The ECO scripts now set the limit of eight
+for repair (commit 11d5ffe), which was not run through sign-off in this
+session. The LVS error comes from the folder: the ECO top's LVS reads the
+partition's verdict from ``build/signoff/mbf_partition``, which
+``make signoff`` writes before it signs off the ECO top, while this run's
+partition verdict went to another folder. The record check needs a run
+with ``--record``.
 
 .. image:: images/eco1_area_released.png
 
 .. image:: images/eco1_area.png
 
-*The south strip from x 1,700 to 3,000 um and y 0 to 260 um, routing
-layers only: release 1.0.1's top (above) and run 7's ECO top (below). The
-beam table begins at the right third. Drawn from each final DEF by
-``scripts/area_image.py`` with* ``BOX="1700 0 3000 260"``.
+*The south strip from x 1,300 to 3,000 um and y 0 to 260 um, routing
+layers only: release 1.0.1's top (above) and run 8's ECO top (below). The
+beam table begins at x 2,300 um. Drawn from each final DEF by
+``scripts/area_image.py`` with* ``BOX="1300 0 3000 260"``.
 
 The bench
 ---------
@@ -181,13 +278,14 @@ check of that database did; on run 7's netlist it passes 24 of 24.
 What is open
 ------------
 
-- Slew, capacitance and setup on the new nets (above); the ECO top is not
-  signed off, and no release 1.1 is made.
-- The frozen check lists the removed cells from the ECO's own run
-  (``signoff/mbf_top_eco1_frozen.toml``, generated); ``make eco`` fails
-  when a run gives another list.
-- ``runs/signoff.csv`` has no row for the ECO top yet (sign-off's record
-  check).
-- The project's checks on the ECO top run in ``scripts/signoff.sh`` but
-  were not run in a ``make signoff``; the ECO top's hand-off views are not
-  written.
+- The fanout fix is not yet through sign-off, and the ECO top has no
+  ``runs/signoff.csv`` row. No ``make signoff`` has run the ECO with the
+  project's checks on its top (flat timing, clock targets, scan shift,
+  reset, the stricter antenna deck). ``make views-eco1`` wrote run 8's
+  views (GDS check, the hand-off SDCs of both modes at three corners with
+  ``sdc comparison: PASS (tolerance 1 ps)``, Liberty, LEF, SPEF and the pin
+  table with 1,720 pins), but not inside a ``make signoff``. The ECO top
+  is not signed off, and no release 1.1 is made.
+- The frozen check's exceptions are generated by the ECO's run
+  (``signoff/mbf_top_eco1_frozen.toml``), and ``make eco`` fails when a
+  run gives another list.

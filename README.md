@@ -23,16 +23,17 @@ the top's logic in the south strip. The ninth pass's top and partition
 ## Status
 
 **Not signed off at sign-off's release bars.** `make signoff` judges both
-levels with `signoff run --release`. There the mutant check counts the
-main bench alone, which catches 24 of the partition's 30 mutants against
-26, so the partition fails on that check and the top's `levels` check
-fails with it. Both stand in `signoff/pending` with their cause. Every other
-check of both levels passes at the release bars, and every project check
-passes, in one `make signoff` of a clean checkout of release 1.0.1
-(commit d137cf0, runs/release_1_0_1.rst). Judged without
-`--release`, as releases 1.0 and earlier were, both levels gave SIGNOFF
-PASS in the ninth pass (runs/ninth_pass.rst). The figures below are the
-ninth pass's unless named.
+levels with `signoff run --release`, where the mutant check counts the
+main bench alone. In the last `make signoff` (release 1.0.1, commit
+d137cf0, runs/release_1_0_1.rst) that bench caught 24 of the partition's
+30 mutants against 26, so the partition failed that check and the top's
+`levels` check failed with it. Every other check of both levels and every
+project check passed. The main bench now also runs the `scan_en` lines
+(Verification notes, Scan enable), and a release run of the partition
+alone, on a clean rebuild of release 1.0.1's layout, gave SIGNOFF PASS
+with 26 of 30. No `make signoff` has run since, so no release is signed
+off at the release bars yet. The figures below are the ninth pass's
+unless named.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
@@ -41,17 +42,16 @@ ninth pass's unless named.
   nine items, none of which needs an RTL change (Design review, F1 to F9).
   Commit fb73dae arms the partition's own assertions once their unit has
   been in reset; synthesis removes them, so the netlist is unchanged.
-* **Partition: SIGNOFF FAIL at the release bars**, 29 checks passed and
-  mutants failed (24 of 30 by the main bench alone; 26 with the
-  scan-enable bench, which a release does not count). Mutants 20, 27 and
-  control 108 show only in a line with `scan_en` high, which gate
-  simulation of the routed netlist cannot follow, since every flop then
-  shifts (Verification notes, Mutants). Setup +0.219 ns, hold +0.086 ns,
-  gate simulation 24 of 24.
-* **Top: SIGNOFF FAIL at the release bars** on `levels` alone (the
-  partition's verdict); 30 checks passed: setup +0.230 ns (port budget;
-  +0.260 ns inside), hold +0.089 ns, LVS, gate simulation 24 of 24, mutants
-  28 of 30 by the main bench alone.
+* **Partition: SIGNOFF PASS at the release bars** in a run of its own
+  (30 checks, mutants 26 of 30 and 19 of 20 by the main bench alone,
+  setup +0.219 ns, hold +0.086 ns, gate simulation 24 of 24), on the
+  partition of a clean rebuild of release 1.0.1's scripts; not yet in a
+  `make signoff`. In release 1.0.1's `make signoff` it failed on mutants
+  (24 of 30).
+* **Top: SIGNOFF FAIL at the release bars** in release 1.0.1's `make
+  signoff`, on `levels` alone (the partition's verdict); 30 checks passed:
+  setup +0.230 ns (port budget; +0.260 ns inside), hold +0.089 ns, LVS,
+  gate simulation 24 of 24. Not judged again since.
 * **Project checks: all pass.** Scan shift at both levels, the four-state
   reset, the clock targets at both corners, the clock arrival table, flat
   timing in every mode and corner, the two self-tests and the stricter
@@ -61,15 +61,18 @@ ninth pass's unless named.
   block at slow, where the partition's view gave 4.969, 0.333 and 0.519 ns.
 * **ECO 1 (AXI4-Lite outputs from registers) is in development, not
   signed off.** `make eco` copies the changed cones into the released
-  routed top (`eco/rtl.patch`, Implementation flow, Functional ECO). Its
-  top is equivalent to the patched RTL and passes LVS, DRC and the
-  structural check that no AXI4-Lite input reaches an output through
-  logic, but the new nets route far longer than their pins' spread and
-  miss slew, capacitance and setup (-11.062 ns at slow in the last
-  development run, where equivalence and gate simulation pass;
-  runs/eco1_development.rst). Its bench (`eco/bench.patch`) passes on
-  the patched RTL. No release 1.1 is made.
-* **Open.** The partition's mutant bar at a release, above. Density is not
+  routed top (`eco/rtl.patch`, Implementation flow, Functional ECO). Run 8
+  (runs/eco1_development.rst) routes clean, and its sign-off at the
+  release bars passes setup (+0.280 ns), hold (+0.064 ns), frozen,
+  equivalence, gate simulation, DRC, mutants (29 of 30 by the main bench
+  alone) and its goals (857 cells added, 734 removed, none moved or
+  resized, 2,248 nets rerouted). It fails on one repair buffer with ten
+  loads (limit 8), on LVS, which found the partition's verdict in another
+  folder than `make signoff` uses, and on its missing `runs/signoff.csv`
+  row. The fanout fix is committed but not through sign-off. No release
+  1.1 is made.
+* **Open.** A `make signoff` with the new bench and the ECO, ECO 1's
+  record row and its project checks. Density is not
   checked at either level, and at a release of over 10,000 cells sign-off
   leaves out the kit's extra DRC rules at both levels. Mutant survivors
   stand on arguments from the RTL, not proofs (Verification notes).
@@ -84,7 +87,7 @@ The repository carries branch `main`; a release is named by its commit.
 | --- | --- | --- | --- |
 | 1.0 | e164a58 | the ninth pass's design and flow (commit d928660) with its records | `make signoff` of a clean checkout of e164a58, without `--release`: SIGNOFF PASS at both levels (runs/release.rst); at the release bars the partition fails its mutant check (24 of 30) |
 | 1.0.1 | d137cf0 | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | `make signoff` of a clean checkout of d137cf0 (runs/release_1_0_1.rst): SIGNOFF FAIL at the release bars on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check and every project check pass, and the databases are the ninth pass's |
-| 1.1 | not made | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.1's routed top | not signed off (runs/eco1_development.rst) |
+| 1.1 | not made | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.1's routed top | not signed off: run 8 fails fanout, LVS (folder) and record at the release bars (runs/eco1_development.rst) |
 
 ## Targets and results
 
@@ -116,8 +119,8 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | **24** of 30 by the main bench alone (26 with the scan-enable bench) and 18 (19) | sign-off's mutant check at the release bars, release 1.0.1 run |
-| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 28 of 30 by the main bench alone (29 with both; 1 proved equivalent) and 17 (18) | sign-off's mutant check at the release bars, release 1.0.1 run |
+| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | 26 of 30 and 19 of 20 by the main bench alone (24 and 18 in release 1.0.1's run) | sign-off's release run of the partition alone (Verification notes, Mutants) |
+| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 29 of 30 by the main bench alone (1 proved equivalent) and 18 of 20 | `signoff run signoff/mbf_top.toml --only design,bench,mutants` with the new bench (Verification notes, Mutants) |
 | Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
 
 ## Project checks
@@ -152,8 +155,9 @@ shrink the layout pictures for `runs/images/`.
 | Command | Work |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels and of ECO 1's patched RTL, the AXI4-Lite path check on the released and ECO 1's synthesized top, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
+| `make all` | both levels to GDS, the partition's views and the release's hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
 | `make eco` | ECO 1 on the routed top in `build/eco1` (Implementation flow, Functional ECO); fails when the frozen check's exceptions differ from `signoff/mbf_top_eco1_frozen.toml` |
+| `make views-eco1` | ECO 1's top hand-off views in `build/views/mbf_top_eco1`; `make views` writes them beside the release's |
 | `make axi-paths` | `scripts/axi_paths.py` on the released top, which must fail, and on ECO 1's synthesized top |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
 | `make signoff` | `make all`, then `scripts/signoff.sh`: `make eco`, sign-off of the partition, the top and ECO 1's top at the release bars (`signoff run --release`), and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS; the same on ECO 1's top, with the AXI4-Lite path check) |
