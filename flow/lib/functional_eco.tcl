@@ -570,6 +570,25 @@ foreach {inst candidates} $unclocked {
   note "new flop [$inst getName]: clock leaf and scan chain of [$best getName]"
 }
 
+# RESET FANOUT
+# A new flop that joins a full leaf of a released reset tree moves up the
+# tree until a net has room. In run 8 the two ready flops gave a released
+# reset buffer ten loads against Liberty's limit of eight.
+foreach inst $new_flops {
+  set iterm [$inst findITerm RESET_B]
+  set net [$iterm getNet]
+  while {[llength [$net getITerms]] - 1 > $fanout_limit} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "ECO: no reset net with room for [$inst getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  note "new flop [$inst getName]: reset from [$net getName]"
+}
+
 global_connect
 
 # TAP BUFFERS
