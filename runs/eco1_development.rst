@@ -9,10 +9,12 @@ Functional ECO). Runs 1 to 7 were made in one build folder on that top,
 whose database is byte for byte the ninth pass's. Run 8 was made on a
 release top rebuilt by ``make all`` from an empty build folder on commit
 d36a7cc (release 1.0.1's RTL and scripts). The ECO is not signed off.
-Run 8's sign-off at the release bars passes every check but three: one
-repair buffer drives ten loads against the fanout limit of eight, LVS
-found no verdict of the partition in its usual folder, and
-``runs/signoff.csv`` has no row for the ECO top.
+Run 8's sign-off at the release bars passed every check but three: a
+released reset buffer drove ten loads against the fanout limit of eight,
+LVS found no verdict of the partition in its usual folder, and
+``runs/signoff.csv`` has no row for the ECO top. Run 10 mends the fanout,
+and a partial sign-off of it passes electrical and slack, but no whole
+sign-off has judged it.
 
 The patch
 ---------
@@ -117,7 +119,19 @@ Layout runs
        capacitance pin; routed with 0 DRC violations, +1.060 ns at the
        ECO's endpoints. Sign-off at the release bars: setup +0.280 ns,
        hold +0.064 ns, frozen, equivalence, gate simulation (24 of 24),
-       DRC, goals pass; fanout 10 on one repair buffer; LVS error (below)
+       DRC, goals pass; fanout 10 on a released reset buffer; LVS error
+       (below)
+   * - 9
+     - repair holds the fanout limit of 8
+     - the same layout figures; the fanout miss stayed, since its buffer
+       is released (below)
+   * - 10
+     - a new flop that joins a full leaf of a released reset tree moves
+       up the tree to a net with room
+     - routed with 0 DRC violations, +1.183 ns at the ECO's endpoints,
+       same frozen exceptions; partial sign-off passes electrical (19 of
+       19), slack (setup +0.255 ns, hold +0.059 ns), frozen, equivalence
+       and the ECO's five goals
 
 Run 3's sign-off (``signoff run signoff/mbf_top_eco1.toml -j 4``, before
 the bench patch) gave:
@@ -247,10 +261,29 @@ of the top is ``status_busy`` at +2.301 ns, so the AXI4-Lite outputs meet
 their 6.0 ns budget with more margin. Their own figures were not read out
 of the report in this session.
 
-The fanout miss is a buffer that repair added: repair held Liberty's
-fanout limit only through slew. The ECO scripts now set the limit of eight
-for repair (commit 11d5ffe), which was not run through sign-off in this
-session. The LVS error comes from the folder: the ECO top's LVS reads the
+The fanout miss is ``fanout1912``, a released buffer of the core reset
+tree with eight flops, which the two new ready flops joined. Setting the
+fanout limit for repair (run 9, commit 11d5ffe) did not reach it, since
+released nets are kept from repair. Run 10 (commit 1aab917) moves each new
+flop up the reset tree to a net with room (``net1915`` and ``net1917``).
+Its partial sign-off (``signoff run signoff/mbf_top_eco1.toml --only
+frozen,electrical,slack,goals,equiv -j 8``) gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       7 of 7 items passed
+   ERROR goals        5 of 7 items passed
+   figures: period_ns=7.5 setup_slack_ns=0.25548 hold_slack_ns=0.058789
+
+The two goals in error are the design's own (bench cycles and die area),
+whose figures come from checks that the partial run left out. The ECO's
+goals passed: 857 cells added, 734 removed, 0 moved, 0 resized and 2,224
+nets rerouted.
+
+The LVS error comes from the folder: the ECO top's LVS reads the
 partition's verdict from ``build/signoff/mbf_partition``, which
 ``make signoff`` writes before it signs off the ECO top, while this run's
 partition verdict went to another folder. The record check needs a run
@@ -278,14 +311,17 @@ check of that database did; on run 7's netlist it passes 24 of 24.
 What is open
 ------------
 
-- The fanout fix is not yet through sign-off, and the ECO top has no
-  ``runs/signoff.csv`` row. No ``make signoff`` has run the ECO with the
-  project's checks on its top (flat timing, clock targets, scan shift,
-  reset, the stricter antenna deck). ``make views-eco1`` wrote run 8's
-  views (GDS check, the hand-off SDCs of both modes at three corners with
-  ``sdc comparison: PASS (tolerance 1 ps)``, Liberty, LEF, SPEF and the pin
-  table with 1,720 pins), but not inside a ``make signoff``. The ECO top
-  is not signed off, and no release 1.1 is made.
+- Run 10 has had a partial sign-off only. A whole ``make signoff`` must
+  still judge it at the release bars (with LVS reading the partition's
+  verdict from ``build/signoff/mbf_partition``), record its
+  ``runs/signoff.csv`` row with ``--record``, and run the project's
+  checks on its top (flat timing, clock targets, scan shift, reset, the
+  stricter antenna deck). ``make views-eco1`` wrote run 8's views (GDS
+  check, the hand-off SDCs of both modes at three corners with ``sdc
+  comparison: PASS (tolerance 1 ps)``, Liberty, LEF, SPEF and the pin
+  table), outside a ``make signoff``. The ECO top is not signed off, and
+  no release 1.1 is made.
+- The integration notes do not yet give the new handshake's port budgets.
 - The frozen check's exceptions are generated by the ECO's run
   (``signoff/mbf_top_eco1_frozen.toml``), and ``make eco`` fails when a
-  run gives another list.
+  run gives another list. Runs 8 to 10 gave the same list.

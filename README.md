@@ -66,11 +66,13 @@ unless named.
   release bars passes setup (+0.280 ns), hold (+0.064 ns), frozen,
   equivalence, gate simulation, DRC, mutants (29 of 30 by the main bench
   alone) and its goals (857 cells added, 734 removed, none moved or
-  resized, 2,248 nets rerouted). It fails on one repair buffer with ten
-  loads (limit 8), on LVS, which found the partition's verdict in another
-  folder than `make signoff` uses, and on its missing `runs/signoff.csv`
-  row. The fanout fix is committed but not through sign-off. No release
-  1.1 is made.
+  resized, 2,248 nets rerouted). It failed on a released reset buffer
+  that the new flops took to ten loads (limit 8), on LVS, which found the
+  partition's verdict in another folder than `make signoff` uses, and on
+  its missing `runs/signoff.csv` row. Run 10 mends the fanout, and a
+  partial sign-off of it passes electrical, slack (setup +0.255 ns, hold
+  +0.059 ns), frozen, equivalence and the ECO's goals. No whole sign-off
+  has judged run 10, and no release 1.1 is made.
 * **Open.** A `make signoff` with the new bench and the ECO, ECO 1's
   record row and its project checks. Density is not
   checked at either level, and at a release of over 10,000 cells sign-off
