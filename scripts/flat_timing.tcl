@@ -119,6 +119,53 @@ set result [expr {$setup >= 0.0 && $hold >= 0.0 ? "PASS" : "MISS"}]
 puts [format "flat timing %-6s %-5s setup %8.3f ns (TNS %.1f)  hold %8.3f ns (TNS %.1f)  %s" \
   $mode $corner $setup $setup_tns $hold $hold_tns $result]
 
+# AXI4-LITE PORT BUDGETS
+# A report, not a check: the worst setup and hold slack of the paths that
+# start at each s_axi_* input and of those that end at each s_axi_*
+# output, bus by bus, in the functional mode, for the run record and the
+# integration notes. Ports that no path reaches are written as such.
+if {$mode eq "func"} {
+  set buses [dict create]
+  foreach port [get_ports s_axi_*] {
+    set name [get_full_name $port]
+    regsub {\[[0-9]+\]$} $name {} bus
+    dict set buses $bus [get_property $port direction]
+    foreach delay {max min} {
+      if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+      }
+      foreach end $ends {
+        set slack [get_property $end slack]
+        set key $bus,$delay
+        if {![dict exists $buses $key] || $slack < [dict get $buses $key]} {
+          dict set buses $key $slack
+        }
+      }
+    }
+  }
+  if {[dict size $buses] == 0} {
+    puts "flat timing: no s_axi_* port found"
+    exit 1
+  }
+  set lines [list "AXI4-Lite port budgets, mode func, corner $corner: worst slack (ns) of the paths from each input bus and to each output bus"]
+  lappend lines [format "%-16s %-6s %9s %9s" port dir setup hold]
+  foreach bus [lsort [dict keys $buses]] {
+    if {[string first , $bus] >= 0} {
+      continue
+    }
+    set row [list $bus [dict get $buses $bus]]
+    foreach delay {max min} {
+      lappend row [expr {[dict exists $buses $bus,$delay] ? [format %.3f [dict get $buses $bus,$delay]] : "no path"}]
+    }
+    lappend lines [format "%-16s %-6s %9s %9s" {*}$row]
+  }
+  set handle [open [file join [file dirname $report] axi_ports_$corner.txt] w]
+  puts $handle [join $lines \n]
+  close $handle
+}
+
 # CLOCK SKEW
 # The insertion delay and both skew targets are measured here, on every
 # core_clk flop of every level with its own extraction, in the functional
