@@ -202,6 +202,82 @@ transfer every three cycles at most (Interface, AXI4-Lite port).
 ``scripts/axi_paths.py`` checks the netlist for such paths
 (Implementation flow, Functional ECO).
 
+The budgets of the release's top and of ECO 1's top, as flat timing
+writes them (``axi_ports_CORNER.txt``, mode ``func``, the worst slack of
+the paths that start at each input bus or end at each output bus, in ns).
+Source: ``scripts/flat_timing.tcl`` at commit 8f932cc, on a clean rebuild
+of release 1.0.1's top and on ECO 1's run 10 (run record of ECO 1's
+development):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Release, slow setup
+     - ECO 1, slow setup
+     - Release, fast hold
+     - ECO 1, fast hold
+   * - ``s_axi_awready``
+     - +0.344
+     - +7.561
+     - +0.506
+     - +0.312
+   * - ``s_axi_wready``
+     - +0.465
+     - +7.526
+     - +0.480
+     - +0.327
+   * - ``s_axi_arready``
+     - +0.208
+     - +8.058
+     - +0.461
+     - +0.230
+   * - ``s_axi_awvalid``
+     - +0.208
+     - +6.151
+     - +0.449
+     - +0.248
+   * - ``s_axi_wvalid``
+     - +0.494
+     - +6.344
+     - +0.285
+     - +0.115
+   * - ``s_axi_arvalid``
+     - +0.561
+     - +6.035
+     - +0.326
+     - +0.361
+   * - ``s_axi_awaddr``
+     - +2.542
+     - +1.286
+     - +0.196
+     - +0.163
+   * - ``s_axi_araddr``
+     - +1.916
+     - +2.136
+     - +0.337
+     - +0.095
+   * - ``s_axi_wstrb``
+     - +1.415
+     - +1.093
+     - +0.341
+     - +0.219
+   * - ``s_axi_wdata``
+     - +5.291
+     - +4.772
+     - +0.263
+     - +0.319
+
+The other buses (``bvalid``, ``bresp``, ``bready``, ``rvalid``,
+``rdata``, ``rresp``, ``rready``) keep more than 4.7 ns of setup slack at
+slow and more than 0.11 ns of hold slack at fast in both. After the ECO
+the readies leave at least 7.5 ns and the valids at least 6.0 ns of
+setup slack at slow, and the tightest AXI4-Lite budget is a write strobe
+or address input into the slave's staging registers (+1.093 ns at slow).
+The hand-off SDC keeps the 6.0 ns budgets of the specification; the slack
+above them is the interconnect's to use, not a promise of the block.
+
 Clocks
 ------
 

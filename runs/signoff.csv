@@ -29,3 +29,18 @@ mbf_top,setup_slack_ns,0.299539
 mbf_top,synth_cells,8316
 mbf_top,timed_endpoints,12195
 mbf_top,wire_length_um,1.38514e+06
+mbf_top-eco1,bench_cycles,6931
+mbf_top-eco1,bench_cycles_per_output,5
+mbf_top-eco1,cell_area_um2,246426
+mbf_top-eco1,core_area_um2,8.64897e+06
+mbf_top-eco1,die_area_um2,8.74786e+06
+mbf_top-eco1,excepted_endpoints,16
+mbf_top-eco1,exceptions,7
+mbf_top-eco1,hold_slack_ns,0.058789
+mbf_top-eco1,max_delays_ns,7.5
+mbf_top-eco1,period_ns,7.5
+mbf_top-eco1,power_mw,505.345
+mbf_top-eco1,setup_slack_ns,0.255479
+mbf_top-eco1,synth_cells,8266
+mbf_top-eco1,timed_endpoints,12173
+mbf_top-eco1,wire_length_um,1.40666e+06
