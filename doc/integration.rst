@@ -205,9 +205,9 @@ transfer every three cycles at most (Interface, AXI4-Lite port).
 The budgets of the release's top and of ECO 1's top, as flat timing
 writes them (``axi_ports_CORNER.txt``, mode ``func``, the worst slack of
 the paths that start at each input bus or end at each output bus, in ns).
-Source: ``scripts/flat_timing.tcl`` at commit 8f932cc, on a clean rebuild
-of release 1.0.1's top and on ECO 1's run 10 (run record of ECO 1's
-development):
+Source: ``make signoff`` of releases 1.0.2 and 1.1 (commit 13a0f82, run
+record of releases 1.0.2 and 1.1), whose release top and ECO 1 top give
+these figures:
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,9 @@ made on release 1.0.1's routed top by ``make eco`` (Implementation flow,
 Functional ECO). Runs 1 to 7 were made in one build folder on that top,
 whose database is byte for byte the ninth pass's. Run 8 was made on a
 release top rebuilt by ``make all`` from an empty build folder on commit
-fa734f5 (release 1.0.1's RTL and flow). The ECO is not signed off.
+fa734f5 (release 1.0.1's RTL and flow). The ECO was not signed off in these runs; run 10's database, rebuilt
+byte for byte, is signed off at the release bars as release 1.1 (run
+record of releases 1.0.2 and 1.1).
 Run 8's sign-off at the release bars passed every check but three: a
 released reset buffer drove ten loads against the fanout limit of eight,
 LVS found no verdict of the partition in its usual folder, and

@@ -431,12 +431,17 @@ Records
   ``make signoff`` of a clean checkout: the same verdicts and figures as
   the ninth pass.
 * eco1_development.rst: ECO 1 (AXI4-Lite outputs from registers) on
-  release 1.0.1's routed top, six development runs: equivalence, LVS and
-  DRC pass, the new nets miss slew, capacitance and setup; not signed off.
+  release 1.0.1's routed top, its development runs to run 10.
 * release_1_0_1.rst: release 1.0.1, commit d137cf0, judged at the
   release bars: the partition's mutant check fails (24 of 30 by the main
   bench alone) and the top's levels check with it; every other check and
   every project check pass, with flat clock figures.
+
+* release_1_1.rst: releases 1.0.2 and 1.1, commit 13a0f82, from one
+  ``make signoff`` of a clean checkout: SIGNOFF PASS at the release bars
+  for the partition, the top and ECO 1's top, and every project check
+  passes (21 of 21), with the ECO's figures and the AXI4-Lite port
+  budgets before and after.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

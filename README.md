@@ -22,18 +22,12 @@ the top's logic in the south strip. The ninth pass's top and partition
 
 ## Status
 
-**Not signed off at sign-off's release bars.** `make signoff` judges both
-levels with `signoff run --release`, where the mutant check counts the
-main bench alone. In the last `make signoff` (release 1.0.1, commit
-d137cf0, runs/release_1_0_1.rst) that bench caught 24 of the partition's
-30 mutants against 26, so the partition failed that check and the top's
-`levels` check failed with it. Every other check of both levels and every
-project check passed. The main bench now also runs the `scan_en` lines
-(Verification notes, Scan enable), and a release run of the partition
-alone, on a clean rebuild of release 1.0.1's layout, gave SIGNOFF PASS
-with 26 of 30. No `make signoff` has run since, so no release is signed
-off at the release bars yet. The figures below are the ninth pass's
-unless named.
+**Signed off at sign-off's release bars: releases 1.0.2 and 1.1 (commit
+13a0f82).** One `make signoff` of a clean checkout (runs/release_1_1.rst)
+gave SIGNOFF PASS with `signoff run --release` for `mbf_partition`,
+`mbf_top` and ECO 1's top (`mbf_top-eco1`), and all 21 steps of
+`scripts/signoff.sh` passed. Figures below name their run; "release run"
+is that `make signoff`.
 
 * **RTL.** Frozen at commit 604dba0 and changed since for one stated
   requirement: the grant loop closes in one cycle again (commit 031b405,
@@ -42,44 +36,31 @@ unless named.
   nine items, none of which needs an RTL change (Design review, F1 to F9).
   Commit fb73dae arms the partition's own assertions once their unit has
   been in reset; synthesis removes them, so the netlist is unchanged.
-* **Partition: SIGNOFF PASS at the release bars** in a run of its own
-  (30 checks, mutants 26 of 30 and 19 of 20 by the main bench alone,
-  setup +0.219 ns, hold +0.086 ns, gate simulation 24 of 24), on the
-  partition of a clean rebuild of release 1.0.1's scripts; not yet in a
-  `make signoff`. In release 1.0.1's `make signoff` it failed on mutants
-  (24 of 30).
-* **Top: SIGNOFF FAIL at the release bars** in release 1.0.1's `make
-  signoff`, on `levels` alone (the partition's verdict); 30 checks passed:
-  setup +0.230 ns (port budget; +0.260 ns inside), hold +0.089 ns, LVS,
-  gate simulation 24 of 24. Not judged again since.
-* **Project checks: all pass.** Scan shift at both levels, the four-state
-  reset, the clock targets at both corners, the clock arrival table, flat
-  timing in every mode and corner, the two self-tests and the stricter
-  antenna deck on the top's GDS (no marker). Flat timing now also
-  measures the insertion delay and both skew targets on every flop of both
-  levels: 5.023 ns, 0.295 ns within a partition and 0.402 ns across the
-  block at slow, where the partition's view gave 4.969, 0.333 and 0.519 ns.
-* **ECO 1 (AXI4-Lite outputs from registers) is in development, not
-  signed off.** `make eco` copies the changed cones into the released
-  routed top (`eco/rtl.patch`, Implementation flow, Functional ECO). Run 8
-  (runs/eco1_development.rst) routes clean, and its sign-off at the
-  release bars passes setup (+0.280 ns), hold (+0.064 ns), frozen,
-  equivalence, gate simulation, DRC, mutants (29 of 30 by the main bench
-  alone) and its goals (857 cells added, 734 removed, none moved or
-  resized, 2,248 nets rerouted). It failed on a released reset buffer
-  that the new flops took to ten loads (limit 8), on LVS, which found the
-  partition's verdict in another folder than `make signoff` uses, and on
-  its missing `runs/signoff.csv` row. Run 10 mends the fanout, and a
-  partial sign-off of it passes electrical, slack (setup +0.255 ns, hold
-  +0.059 ns), frozen, equivalence and the ECO's goals. No whole sign-off
-  has judged run 10, and no release 1.1 is made.
-* **Open.** A `make signoff` with the new bench and the ECO, ECO 1's
-  record row and its project checks. Density is not
-  checked at either level, and at a release of over 10,000 cells sign-off
-  leaves out the kit's extra DRC rules at both levels. Mutant survivors
-  stand on arguments from the RTL, not proofs (Verification notes).
-  Figures that rest on the partition's timing view are marked "est." or
-  named below.
+  ECO 1's RTL change is a patch in `eco/`, applied to a copy.
+* **Partition: SIGNOFF PASS at the release bars** (29 checks passed;
+  mutants 26 of 30 and 19 of 20 by the main bench alone, setup +0.219 ns,
+  hold +0.086 ns, gate simulation 24 of 24).
+* **Top (release 1.0.2): SIGNOFF PASS at the release bars** (30 checks;
+  setup +0.230 ns at the port budget `s_axi_awvalid` to `s_axi_arready`,
+  hold +0.089 ns, mutants 29 of 30 and 18 of 20, LVS, gate simulation 24
+  of 24).
+* **ECO 1 top (release 1.1): SIGNOFF PASS at the release bars** (31
+  checks; setup +0.255 ns, hold +0.059 ns, frozen with every exception
+  listed, equivalence with the patched RTL, goals: 857 cells added, 734
+  removed, none moved or resized, 2,224 nets rerouted). Every AXI4-Lite
+  output now comes from a register; the AXI4-Lite path check finds no
+  combinational path from an `s_axi_*` input to an output.
+* **Project checks: all pass** on both tops: scan shift, four-state
+  reset, clock targets and arrival table, flat timing in every mode and
+  corner with the flat clock figures, the two self-tests, the stricter
+  antenna deck (no marker) and the hand-off views.
+* **Open.** The partition's mutant bar of 26 is met with no margin, and
+  survivors stand on arguments from the RTL, not proofs (Verification
+  notes). ECO 1's flat hold margin at fast is +0.015 ns in `shift` and
+  +0.016 ns in `func`. Density is not checked at either level, and at a
+  release of over 10,000 cells sign-off leaves out the kit's extra DRC
+  rules. Figures that rest on the partition's timing view are marked
+  "est." or named below.
 
 ## Releases
 
@@ -89,7 +70,8 @@ The repository carries branch `main`; a release is named by its commit.
 | --- | --- | --- | --- |
 | 1.0 | e164a58 | the ninth pass's design and flow (commit d928660) with its records | `make signoff` of a clean checkout of e164a58, without `--release`: SIGNOFF PASS at both levels (runs/release.rst); at the release bars the partition fails its mutant check (24 of 30) |
 | 1.0.1 | d137cf0 | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | `make signoff` of a clean checkout of d137cf0 (runs/release_1_0_1.rst): SIGNOFF FAIL at the release bars on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check and every project check pass, and the databases are the ninth pass's |
-| 1.1 | not made | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.1's routed top | not signed off: run 8 fails fanout, LVS (folder) and record at the release bars (runs/eco1_development.rst) |
+| 1.0.2 | 13a0f82 | release 1.0.1's RTL, constraints, flow and layout, judged with the main bench's shift probe at the end of `core_reset` (commit d36a7cc) | `make signoff` of a clean checkout (runs/release_1_1.rst; its `make all` ran on f02ac97, whose build inputs are the same): SIGNOFF PASS at the release bars at both levels |
+| 1.1 | 13a0f82 | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.2's routed top (`make eco`) | the same `make signoff`: SIGNOFF PASS at the release bars for ECO 1's top, every project check passes |
 
 ## Targets and results
 
@@ -100,7 +82,7 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, `mbf_partition` / `mbf_top`, release bars | SIGNOFF PASS | **FAIL** on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check passes | `make signoff` of release 1.0.1 (runs/release_1_0_1.rst) |
+| Sign-off, `mbf_partition` / `mbf_top` / ECO 1 top, release bars | SIGNOFF PASS | **PASS** at all three (29, 30 and 31 checks passed) | release run (runs/release_1_1.rst) |
 | Sign-off without `--release` | SIGNOFF PASS | PASS (30 and 31 checks passed) | `make signoff`, ninth pass |
 | Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, ninth pass |
 | Grant loop | one cycle | one cycle; met routed | sign-off, ninth pass |
@@ -108,9 +90,9 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Hold, `mbf_partition`, routed | 0 ns at every corner | +0.086 ns at fast; the flow's own extraction +0.051 ns | sign-off, ninth pass |
 | Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, ninth pass |
 | Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.230 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.260 ns inside) / +0.089 ns, func and shift, every corner | sign-off, ninth pass |
-| Flat timing, every mode and corner | 0 ns | func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns; every mode and corner met | `scripts/flat_timing.tcl`, ninth pass |
-| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns; fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` and clock targets, release 1.0.1 run |
-| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns; fast 0.183 / 0.296 ns. From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` and clock targets, release 1.0.1 run |
+| Flat timing, every mode and corner | 0 ns | release top: func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns. ECO 1 top: func slow setup +0.048 ns, func fast hold +0.016 ns, shift fast hold +0.015 ns; every mode and corner met at both | `scripts/flat_timing.tcl`, release run |
+| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns (ECO 1 top 5.020); fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` in the release run; view figures from clock targets, release 1.0.1 run |
+| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns at both tops; fast 0.183 / 0.296 ns (ECO 1 top 0.183 / 0.330). From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` in the release run; view figures from clock targets, release 1.0.1 run |
 | Partition clock pin spread | 0.25 ns | 0.106 ns slow, 0.045 ns fast | clock targets, ninth pass |
 | `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.277 to 1.352 ns slow, 0.263 to 0.300 ns fast; spread 0.043 / 0.025 ns (0.4) | clock targets, ninth pass |
 | Flops behind regional gates | 90% | 98.82% | clock targets, ninth pass |
@@ -121,27 +103,35 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 | Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | 26 of 30 and 19 of 20 by the main bench alone (24 and 18 in release 1.0.1's run) | sign-off's release run of the partition alone (Verification notes, Mutants) |
-| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 29 of 30 by the main bench alone (1 proved equivalent) and 18 of 20 | `signoff run signoff/mbf_top.toml --only design,bench,mutants` with the new bench (Verification notes, Mutants) |
+| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | 26 of 30 and 19 of 20 by the main bench alone (24 and 18 in release 1.0.1's run) | release run |
+| Mutants caught, top and ECO 1 top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 29 of 30 (1 proved equivalent) and 18 of 20 at each | release run |
 | Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
+| ECO 1: cells added / removed | 950 / 950, set before the first layout run | 857 / 734 | ECO 1's sign-off goals, release run |
+| ECO 1: cells moved / resized | 0 / 0 | 0 / 0; frozen ports, pins, pin order, outline, placement and clock tree with every exception listed | ECO 1's sign-off, release run |
+| ECO 1: nets rerouted | 3,040 | 2,224 | ECO 1's sign-off goals, release run |
+| ECO 1 top: setup / hold, routed | 0 ns at every corner | +0.255 ns / +0.059 ns | ECO 1's sign-off, release run |
+| AXI4-Lite readies, setup slack at slow | 0 ns against 6.0 ns budgets | release top +0.208 ns (`s_axi_awvalid` to `s_axi_arready`, flat); ECO 1 top +7.526 ns or more; tightest ECO 1 AXI4-Lite budget +1.093 ns (`s_axi_wstrb` input) | `scripts/flat_timing.tcl` (`axi_ports_slow.txt`), release run; integration notes, Port budgets |
+| Combinational path from `s_axi_*` input to output | none | none in ECO 1's routed netlist (65 input, 41 output bits) | `scripts/axi_paths.py`, release run; the release top's netlist, its bad input, fails it in CI (`make axi-paths`) |
 
 ## Project checks
 
 `make signoff` runs these beside sign-off. They are the project's own, and
 a miss among them is listed here and in the run record. Their last results
-come from the ninth pass's `make signoff` (commit d928660).
+come from the release run (`make signoff` of commit 13a0f82,
+runs/release_1_1.rst); "both tops" means release 1.0.2's top and ECO 1's.
 
 | Check | Last result |
 | --- | --- |
-| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits (110 s and 821 s) |
-| Four-state reset check (`scripts/reset_x_check.sh`) | pass (16 s) |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners: insertion 4.969 ns (5.1), skew 0.333 ns within a partition (0.6) and 0.519 ns across the block (0.8) at slow from the partition's view (est.), and beside them the flat figures 5.023, 0.295 and 0.402 ns |
-| Clock arrival table (`scripts/clock_table.tcl`) | pass at both corners, 64 points; `build/mbf_top/reports/clock_table.csv` |
-| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (451 s); it also measures insertion delay and both skews on every flop at slow and fast and fails on a miss |
-| Stricter antenna deck on the top's GDS (`scripts/antenna_strict.sh`) | pass: 31 rules, no marker (1,081 s) |
-| Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must (not run again on this pass) |
-| Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison and the congestion map | flat timing and the chain tracer pass on this pass (each bad input failed); the others in CI |
-| Hand-off views (`make views`) | written for both levels; each hand-off SDC times its level as the committed one does (1 ps tolerance) |
+| Scan shift simulation, partition (2 chains) and both tops (10 chains), routed netlists | pass, every chain 256 bits; ECO 1's chain 8 holds 837 flops, two more than the release's (238 s, 1,022 s and 1,123 s) |
+| Four-state reset check (`scripts/reset_x_check.sh`), both tops | pass (40 s and 34 s) |
+| AXI4-Lite path check (`scripts/axi_paths.py`), ECO 1's routed netlist | pass, no combinational path from an `s_axi_*` input to an output (16 s) |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast, both tops | pass at both corners; at slow the flat figures 5.023 (ECO 1: 5.020), 0.295 and 0.402 ns, and beside them the view's (est.) 4.969, 0.333 and 0.519 ns (ECO 1: 4.887, 0.333 and 0.439 ns) |
+| Clock arrival table (`scripts/clock_table.tcl`), both tops | pass at both corners, 64 points; `build/mbf_top/reports/clock_table.csv`, `build/eco1/reports/clock_table.csv` |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner, both tops | pass (1,061 s and 956 s); it also measures insertion delay and both skews on every flop at slow and fast, fails on a miss, and writes the AXI4-Lite port budgets |
+| Stricter antenna deck (`scripts/antenna_strict.sh`), both tops' GDS | pass: 31 rules, no marker (2,086 s and 2,078 s) |
+| Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must (not run in the release run) |
+| Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison, the AXI4-Lite path check and the congestion map | flat timing and the chain tracer pass in the release run (each bad input failed); the others in CI |
+| Hand-off views (`make views`, `make views-eco1`) | written for both levels and ECO 1's top; each hand-off SDC times its level as the committed one does (1 ps tolerance) |
 
 ## Tools
 
@@ -157,7 +147,7 @@ shrink the layout pictures for `runs/images/`.
 | Command | Work |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels and of ECO 1's patched RTL, the AXI4-Lite path check on the released and ECO 1's synthesized top, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS, the partition's views and the release's hand-off views (1 h 31 min on this machine in the ninth pass, most of it the partition's detailed route and ECO stage; `make signoff` then took 45 min more) |
+| `make all` | both levels to GDS, the partition's views and the release's hand-off views (1 h 31 min on this machine in the ninth pass, 3 h 16 min in the release run on a loaded machine, most of it the partition's detailed route and ECO stage; `make signoff` then took 1 h 31 min more in the release run) |
 | `make eco` | ECO 1 on the routed top in `build/eco1` (Implementation flow, Functional ECO); fails when the frozen check's exceptions differ from `signoff/mbf_top_eco1_frozen.toml` |
 | `make views-eco1` | ECO 1's top hand-off views in `build/views/mbf_top_eco1`; `make views` writes them beside the release's |
 | `make axi-paths` | `scripts/axi_paths.py` on the released top, which must fail, and on ECO 1's synthesized top |
