@@ -78,7 +78,10 @@ The repository carries branch `main`; a release is named by its commit.
 Figures name their run and commit. "est." marks parasitics estimated by
 the flow or timing that rests on the partition's timing model. "Ninth
 pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
-031b405 with the checks armed of fb73dae; runs/ninth_pass.rst).
+031b405 with the checks armed of fb73dae; runs/ninth_pass.rst). "Release
+run" is the `make signoff` of commit 13a0f82 (runs/release_1_1.rst), whose
+databases repeat the ninth pass's layout at both levels; rows that name
+the ninth pass give figures the release run repeats or did not report.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
