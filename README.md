@@ -80,8 +80,9 @@ the flow or timing that rests on the partition's timing model. "Ninth
 pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 031b405 with the checks armed of fb73dae; runs/ninth_pass.rst). "Release
 run" is the `make signoff` of commit 13a0f82 (runs/release_1_1.rst), whose
-databases repeat the ninth pass's layout at both levels; rows that name
-the ninth pass give figures the release run repeats or did not report.
+power, setup and hold figures at both levels equal those of release
+1.0.1's run; rows that name the ninth pass give figures that the release
+run did not report again.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
