@@ -81,8 +81,7 @@ pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
 031b405 with the checks armed of fb73dae; runs/ninth_pass.rst). "Release
 run" is the `make signoff` of commit 13a0f82 (runs/release_1_1.rst), whose
 power, setup and hold figures at both levels equal those of release
-1.0.1's run; rows that name the ninth pass give figures that the release
-run did not report again.
+1.0.1's run; rows that name the ninth pass keep that run's figures.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
