@@ -17,7 +17,7 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt eco views-eco1 eco-stage eco-synth axi-paths final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco-stage final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top views-mbf_partition views-mbf_top
@@ -185,151 +185,13 @@ endef
 $(eval $(call view_rules,mbf_partition,$(PARTITION_SDC),))
 $(eval $(call view_rules,mbf_top,$(TOP_SDC),$(PARTITION_VIEWS)))
 
-views: views-mbf_partition views-mbf_top views-eco1
+views: views-mbf_partition views-mbf_top
 	@test "$(PARTITION_SOURCE)" = final || { echo "views: the top was built on the partition's $(PARTITION_SOURCE) database, not its routed one"; exit 1; }
 
 # A budget changed in a hand-off SDC must fail the comparison, and a layout
 # with an abstract or empty cell the GDS check.
 views-selftest: build/views/mbf_partition/mbf_partition_func_slow.sdc
 	tests/cases/views_broken.sh
-
-# ECO 1
-# AXI4-Lite outputs from registers, made on the released routed top. The
-# release's RTL and scripts stay as they are and still build build/mbf_top;
-# eco/rtl.patch is applied to a copy of rtl/ in build/eco1/root, whose flow
-# and constraints are the repository's, and synthesized there as the top is.
-# flow/lib/eco_cones.py finds the endpoints whose logic changed, and the
-# ECO script copies their new cones into the routed database.
-ECO := build/eco1
-ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_JSON = yosys -q -p "read_liberty -lib $(ECO_LIBERTY); read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib; read_liberty -lib build/mbf_partition/mbf_partition_slow.lib; read_verilog $(1); hierarchy -top mbf_top; write_json $(2)"
-ALL_RTL := $(sort $(mbf_partition_RTL) $(mbf_top_RTL))
-
-$(ECO)/stamps/rtl: STAMP_VALUES = eco1
-$(ECO)/stamps/rtl: $(ALL_RTL) eco/rtl.patch $(wildcard eco/bench.patch) $(wildcard tb/*) FORCE
-	$(stamp)
-
-ECO_RTL := $(addprefix $(ECO)/root/,$(ALL_RTL))
-
-$(ECO_RTL) &: $(ECO)/stamps/rtl
-	rm -rf $(ECO)/root
-	mkdir -p $(ECO)/root/build/mbf_top/reports
-	cp -r rtl tb $(ECO)/root/
-	patch -d $(ECO)/root -p1 -s < eco/rtl.patch
-	if [ -f eco/bench.patch ]; then patch -d $(ECO)/root -p1 -s < eco/bench.patch; fi
-	ln -s $(CURDIR)/flow $(ECO)/root/flow
-	ln -s $(CURDIR)/constraints $(ECO)/root/constraints
-	touch $(ECO_RTL)
-
-$(ECO)/stamps/synth: STAMP_VALUES = eco1
-$(ECO)/stamps/synth: $(ECO_RTL) flow/lib/synth.tcl flow/lib/kit.tcl flow/mbf_top/setup.tcl FORCE
-	$(stamp)
-
-$(ECO)/synth.v: $(ECO)/stamps/synth
-	cd $(ECO)/root && LEVEL=mbf_top FILES="rtl/partition/files.f rtl/top/files.f" TMPDIR=/tmp yosys -q -l build/mbf_top/synth.log -c flow/lib/synth.tcl
-	cp $(ECO)/root/build/mbf_top/synth.v $@
-
-$(ECO)/released.json: build/mbf_top/synth.v build/mbf_partition/mbf_partition_slow.lib
-	@mkdir -p $(@D)
-	$(call ECO_JSON,build/mbf_top/synth.v,$@)
-
-$(ECO)/changed.json: $(ECO)/synth.v build/mbf_partition/mbf_partition_slow.lib
-	$(call ECO_JSON,$(ECO)/synth.v,$@)
-
-$(ECO)/database_nets.txt: build/mbf_top/final.odb flow/lib/eco_nets.tcl
-	@mkdir -p $(@D)
-	DATABASE=$< NETS=$@ openroad -no_init -exit flow/lib/eco_nets.tcl > $(ECO)/eco_nets.log 2>&1
-
-$(ECO)/stamps/cones: STAMP_VALUES = eco1
-$(ECO)/stamps/cones: $(ECO)/released.json $(ECO)/changed.json $(ECO)/database_nets.txt flow/lib/eco_cones.py FORCE
-	$(stamp)
-
-$(ECO)/changes.tcl: $(ECO)/stamps/cones
-	@mkdir -p $(ECO)/reports $(ECO)/cones
-	python3 flow/lib/eco_cones.py $(ECO)/released.json $(ECO)/changed.json $(ECO)/database_nets.txt $@ $(ECO)/reports/eco_cones.txt $(ECO)/cones $(ECO_LIBERTY)
-	@head -n 7 $(ECO)/reports/eco_cones.txt
-
-$(ECO)/stamps/eco: STAMP_VALUES = $(TOP_SDC) $(ROUTE_THREADS)
-$(ECO)/stamps/eco: $(ECO)/changes.tcl build/mbf_top/final.odb $(TOP_SDC) $(PARTITION_VIEWS) $(FLOW_LIB) flow/lib/functional_eco.tcl flow/mbf_top/setup.tcl FORCE
-	$(stamp)
-
-$(ECO)/eco_routed.odb: $(ECO)/stamps/eco
-	$(call timed,eco1,LEVEL=mbf_top OUT=$(ECO) START=build/mbf_top/final.odb SDC=$(TOP_SDC) CHANGES=$(ECO)/changes.tcl THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -exit -log $(ECO)/eco.log flow/lib/functional_eco.tcl > $(ECO)/eco.stdout 2>&1,eco)
-
-$(ECO)/stamps/finish: STAMP_VALUES = $(ROUTE_THREADS)
-$(ECO)/stamps/finish: $(ECO)/eco_routed.odb $(TOP_SDC) flow/lib/functional_eco_finish.tcl flow/lib/extract.tcl flow/lib/stream.py build/mbf_partition/mbf_partition.gds FORCE
-	$(stamp)
-
-$(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final_slow.spef $(ECO)/final_fast.spef &: $(ECO)/stamps/finish
-	$(call timed,eco1,LEVEL=mbf_top OUT=$(ECO) SDC=$(TOP_SDC) THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -exit -log $(ECO)/finish.log flow/lib/functional_eco_finish.tcl > $(ECO)/finish.stdout 2>&1,finish)
-
-# The frozen check's exceptions follow from the ECO's own run and are
-# committed; a run that gives another list stops here.
-eco: $(ECO)/final.gds
-	@cmp -s $(ECO)/mbf_top_eco1_frozen.toml signoff/mbf_top_eco1_frozen.toml || \
-	  { diff $(ECO)/mbf_top_eco1_frozen.toml signoff/mbf_top_eco1_frozen.toml | head -n 20; \
-	    echo "eco: the frozen exceptions differ from signoff/mbf_top_eco1_frozen.toml"; exit 1; }
-eco-synth: $(ECO)/synth.v
-
-# ECO 1's top, from build/eco1 into build/views/mbf_top_eco1, by the same
-# scripts. make all leaves it out, since it builds the release only.
-ECO_VIEWS := build/views/mbf_top_eco1
-
-$(ECO_VIEWS)/stamps/views: STAMP_VALUES = $(TOP_SDC) $(VIEW_CORNERS)
-$(ECO_VIEWS)/stamps/views: $(ECO)/final.odb $(TOP_SDC) $(PARTITION_VIEWS) $(FLOW_LIB) flow/lib/views.tcl flow/mbf_top/setup.tcl FORCE
-	$(stamp)
-
-$(ECO_VIEWS)/mbf_top.lef $(ECO_VIEWS)/mbf_top_pg.v $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(corner).lib) &: $(ECO_VIEWS)/stamps/views
-	@for corner in $(VIEW_CORNERS); do \
-	  LEVEL=mbf_top BUILD=$(ECO) VIEWS=$(ECO_VIEWS) CORNER=$$corner SDC=$(TOP_SDC) openroad -no_init -exit -log $(ECO_VIEWS)/views_$$corner.log flow/lib/views.tcl > $(ECO_VIEWS)/views_$$corner.stdout 2>&1 || { tail -n 20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-
-$(ECO_VIEWS)/stamps/sdc: STAMP_VALUES = $(TOP_SDC) $(VIEW_CORNERS)
-$(ECO_VIEWS)/stamps/sdc: $(ECO)/final.v $(ECO)/final.spef $(ECO)/final_slow.spef $(ECO)/final_fast.spef $(TOP_SDC) $(PARTITION_VIEWS) $(FLOW_LIB) flow/lib/handoff_sdc.tcl flow/mbf_top/setup.tcl FORCE
-	$(stamp)
-
-$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(mode)_$(corner).sdc)) &: $(ECO_VIEWS)/stamps/sdc
-	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
-	  LEVEL=mbf_top BUILD=$(ECO) VIEWS=$(ECO_VIEWS) MODE=$$mode CORNER=$$corner SDC=$(TOP_SDC) openroad -no_init -exit -log $(ECO_VIEWS)/handoff_$${mode}_$$corner.log flow/lib/handoff_sdc.tcl > $(ECO_VIEWS)/handoff_$${mode}_$$corner.stdout 2>&1 || { tail -n 20 $(ECO_VIEWS)/handoff_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-
-$(ECO_VIEWS)/reports/sdc_comparison.txt: $(ECO_VIEWS)/stamps/sdc $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(mode)_$(corner).sdc)) scripts/compare_sdc.sh scripts/compare_sdc.tcl scripts/compare_sdc.py
-	@mkdir -p $(@D)
-	BUILD=$(ECO) scripts/compare_sdc.sh mbf_top $(ECO_VIEWS) $(ECO_VIEWS)/compare > $@.next || { cat $@.next; exit 1; }
-	@mv $@.next $@
-	@tail -n 1 $@
-
-$(ECO_VIEWS)/mbf_top.gds: $(ECO)/final.gds scripts/check_gds.py
-	@mkdir -p $(@D)
-	$$PYTHON_EXE scripts/check_gds.py $< mbf_top $(KIT_LAYOUTS)
-	cp $< $@
-
-$(ECO_VIEWS)/mbf_top.v: $(ECO)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/mbf_top_typ.spef: $(ECO)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/mbf_top_%.spef: $(ECO)/final_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/pins_mbf_top.csv: $(ECO)/final.def scripts/pin_table.py
-	@mkdir -p $(@D)
-	python3 scripts/pin_table.py $< $@
-
-views-eco1: $(ECO_VIEWS)/mbf_top.gds $(ECO_VIEWS)/mbf_top.lef $(ECO_VIEWS)/mbf_top_pg.v $(ECO_VIEWS)/mbf_top.v \
-  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/mbf_top_$(corner).lib $(ECO_VIEWS)/mbf_top_$(corner).spef) \
-  $(ECO_VIEWS)/reports/sdc_comparison.txt $(ECO_VIEWS)/pins_mbf_top.csv
-
-# No combinational path from an AXI4-Lite input to an output: the check
-# fails on the released top and passes on ECO 1's.
-axi-paths: build/mbf_top/synth.v $(ECO)/synth.v scripts/axi_paths.py
-	tests/cases/axi_paths_released.sh
 
 # TARGETS
 synth: build/$(LEVEL)/synth.v
@@ -345,10 +207,9 @@ mbf_partition: build/mbf_partition/mbf_partition.gds $(PARTITION_VIEWS)
 mbf_top: build/mbf_top/final.gds
 
 # SIGN-OFF
-# Every level from a clean build to GDS, then scripts/signoff.sh: ECO 1 on
-# the top (make eco, a step of its own, so that its failure stops no other
-# check), sign-off at each level and of the ECO's top, and the project's
-# own checks on the final netlists and databases of both tops.
+# Every level from a clean build to GDS, then scripts/signoff.sh: sign-off
+# at each level and the project's own checks on the final netlists and
+# databases.
 signoff: all
 	THREADS=$(SIGNOFF_THREADS) scripts/signoff.sh
 

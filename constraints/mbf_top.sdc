@@ -44,6 +44,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# ctl_clk rises with every other core_clk edge, and the chip may bring it to its port up to 0.15 ns before or after
+# that core_clk edge (integration notes, Clocks). Paths between the two clocks, both ways, carry that window on top
+# of the uncertainties above. In shift the control domain runs on core_clk, and ctl_clk clocks nothing.
+if {$mode eq "func"} {
+    set ctl_clk_window 0.15
+    foreach {launch capture} {ctl_clk core_clk core_clk ctl_clk} {
+        set_clock_uncertainty -setup [expr {0.22 + $ctl_clk_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold [expr {0.05 + $ctl_clk_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

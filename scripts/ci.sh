@@ -57,12 +57,6 @@ step synth_top make synth LEVEL=mbf_top THREADS="$THREADS"
 step early_top signoff_step "$LOGS/early_top.verdict" run signoff/mbf_top.toml \
     --early build/mbf_top/synth.v -j "$THREADS" --out build/signoff/ci-early-mbf_top
 
-# ECO 1 ON ITS PATCHED RTL
-step eco_synth make eco-synth THREADS="$THREADS"
-step axi_paths make axi-paths
-step signoff_function_eco1 signoff_step "$LOGS/function_eco1.verdict" run signoff/mbf_top_eco1.toml \
-    --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci-function-mbf_top_eco1 &
-
 wait
 
 passed=$(cat "$LOGS"/*.result | grep -c '^PASS')

@@ -32,34 +32,17 @@ signoff_level() {
     grep -q '^SIGNOFF PASS' "$LOGS/$level.verdict" && [ "$status" -eq 0 ]
 }
 
-# ECO 1 on the released top, ahead of the sign-off runs that read it
-step eco1 make eco
-
 # The partition is judged first: the top's levels check reads the
 # partition's verdict (build/signoff/mbf_partition/report.json), so the two
 # must not run side by side. The project's checks run meanwhile.
 {
     step signoff_mbf_partition signoff_level mbf_partition
     step signoff_mbf_top signoff_level mbf_top
-    step signoff_mbf_top_eco1 signoff_level mbf_top_eco1
-} &
-
-# ECO 1's top (make eco): the project's checks, beside the release's
-liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-{
-    step eco1_axi_paths python3 scripts/axi_paths.py build/eco1/final.v "$liberty" build/axi_paths/eco1_final
-    step eco1_reset_x env RESET_X_OUT=build/reset_x_eco1 scripts/reset_x_check.sh build/eco1/root
-    step eco1_flat_timing env TOP_BUILD=build/eco1 FLAT_DIR=build/flat_timing_eco1 sta -no_init -exit scripts/flat_timing.tcl
-    step eco1_clock_targets env DATABASE=build/eco1/final.odb SPEF_SLOW=build/eco1/final_slow.spef SPEF_FAST=build/eco1/final_fast.spef \
-        FLAT_TIMING=build/flat_timing_eco1 openroad -no_init -exit scripts/clock_targets.tcl
-    step eco1_clock_table env DATABASE=build/eco1/final.odb SPEF_SLOW=build/eco1/final_slow.spef SPEF_FAST=build/eco1/final_fast.spef \
-        FLAT_TIMING=build/flat_timing_eco1 TABLE=build/eco1/reports/clock_table.csv openroad -no_init -exit scripts/clock_table.tcl
-    step eco1_scan_shift env SCAN_OUT=build/scan_shift/eco1 scripts/scan_shift_sim.sh build/eco1/final.v mbf_top build/mbf_partition/final.v
-    step eco1_antenna_strict scripts/antenna_strict.sh build/eco1/final.gds mbf_top build/signoff/antenna_strict_eco1
-    step eco1_views make views-eco1
 } &
 
 # The project's own checks
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+step axi_paths python3 scripts/axi_paths.py build/mbf_top/final.v "$liberty" build/axi_paths/final
 step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
 step scan_shift_partition scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition
 step reset_x scripts/reset_x_check.sh
@@ -78,7 +61,7 @@ wait
 passed=$(cat "$LOGS"/*.result | grep -c '^PASS')
 failed=$(cat "$LOGS"/*.result | grep -c '^FAIL')
 grep -h '^FAIL' "$LOGS"/*.result || true
-for level in mbf_partition mbf_top mbf_top_eco1; do
+for level in mbf_partition mbf_top; do
     tail -n 1 "$LOGS/$level.verdict" 2>/dev/null || echo "no verdict for $level"
 done
 echo "signoff: $passed passed, $failed failed"

@@ -28,14 +28,32 @@
   bit   ctl_clk_held = 1'b0;
   logic test_mode = 1'b0;
 
+  // Edge counts for the AXI timing. They are updated in the clock process
+  // itself, before the edge, so that every process woken by the edge reads
+  // the new count.
+  longint host_edges = 0;            // host_clk rising edges so far
+  int     core_edges_since_rise = 0; // core_clk edges since core_rst_n last rose
+  int     host_edges_since_fall = 0; // host_clk edges since core_rst_n last fell
+  bit     core_fall_pending = 1'b0;
+  bit     core_rise_pending = 1'b0;
+  bit     core_ready_expected = 1'b0; // CORE_READY as the slave sees it at this edge
+
   // Both clocks change in the same step, so that a ctl_clk rising edge and
   // its core_clk edge are one event for every flop. In test mode the control
   // domain runs on core_clk, and host_clk follows it.
   initial begin
+    logic host_next;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     forever begin
       #(period_ns / 2.0);
+      host_next = test_mode ? 1'b1 : (ctl_clk_held ? ctl_clk : ~ctl_clk);
+      if (core_rise_pending)
+        core_edges_since_rise++;
+      if (host_next && !host_clk) begin
+        host_edges++;
+        update_core_ready();
+      end
       core_clk = 1'b1;
       if (!ctl_clk_held)
         ctl_clk = ~ctl_clk;
@@ -46,6 +64,23 @@
         host_clk = 1'b0;
     end
   end
+
+  // CORE_READY is seen at 0 from the third host_clk edge after core_rst_n
+  // falls, and at 1 again from the first host_clk edge at or after the
+  // eighth core_clk edge after it rises (the fourth in test mode).
+  function automatic void update_core_ready();
+    if (core_fall_pending) begin
+      host_edges_since_fall++;
+      if (host_edges_since_fall >= 3) begin
+        core_ready_expected = 1'b0;
+        core_fall_pending = 1'b0;
+      end
+    end
+    if (core_rise_pending && !core_fall_pending && core_edges_since_rise >= (test_mode ? 4 : 8)) begin
+      core_ready_expected = 1'b1;
+      core_rise_pending = 1'b0;
+    end
+  endfunction
 
   // DESIGN
 
@@ -518,12 +553,200 @@
       adc_sample[12 * n +: 12] = stimulus(sample[31:0], n, seed);
   end
 
-  // AXI PROTOCOL MONITOR
+  // AXI HANDSHAKE MODEL
 
-  bit ctl_up = 1'b0;
-  int ctl_release_edges = 0;
-  int writes_open = 0;
-  int reads_open = 0;
+  // Follows the slave as the interface note gives it, at every host_clk edge:
+  // the transfer chosen at an idle edge D, the readies in the cycle after D,
+  // and the edge at which the response is first high.
+  localparam int SLAVE_IDLE       = 0;
+  localparam int SLAVE_CHOSEN     = 1;   // ready high in the cycle after D
+  localparam int SLAVE_SERVING    = 2;   // taken at D+1, no response yet
+  localparam int SLAVE_RESPONDING = 3;   // response held until its handshake
+
+  bit          ctl_up = 1'b0;
+  int          ctl_release_edges = 0;
+  int          ctl_resets = 0;
+
+  int          slave_state = SLAVE_IDLE;
+  bit          slave_write = 1'b0;
+  logic [11:0] slave_address = '0;
+  longint      slave_chosen_edge = 0;
+  int          slave_lines = 0;
+  bit          slave_table = 1'b0;       // served by the core side
+  bit          slave_fault_seen = 1'b0;  // CORE_READY seen at 0 while served
+  longint      slave_due_edge = 0;       // first edge with the response high
+  bit          slave_due_exact = 1'b0;   // otherwise the earliest such edge
+  bit          slave_response_known = 1'b0;
+  logic [1:0]  slave_response = 2'b00;
+  logic [1:0]  slave_held_response = 2'b00;
+  logic [31:0] slave_held_data = '0;
+
+  // Ternaries pad string literals to one width, so the names come from here
+  function automatic string access_kind(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic void slave_choose(input bit write, input longint edge_number);
+    slave_state = SLAVE_CHOSEN;
+    slave_write = write;
+    slave_address = write ? s_axi_awaddr : s_axi_araddr;
+    slave_chosen_edge = edge_number;
+    slave_lines = lines_started;
+  endfunction
+
+  function automatic void slave_take(input longint edge_number);
+    slave_state = SLAVE_SERVING;
+    slave_table = 1'b0;
+    slave_fault_seen = 1'b0;
+    slave_due_edge = edge_number + 1;
+    slave_due_exact = 1'b1;
+    slave_response_known = 1'b1;
+    slave_response = OKAY;
+    if (slave_write && s_axi_wstrb != 4'hF)
+      slave_response = SLVERR;
+    else if (!slave_address[11])
+      slave_response = (slave_address[11:2] <= 10'd8) ? OKAY : SLVERR;
+    else if (!core_ready_expected)
+      slave_response = SLVERR;
+    else if (slave_write && !slave_address[2])
+      slave_response = OKAY;
+    else begin
+      slave_table = 1'b1;
+      slave_due_edge = slave_chosen_edge + 12;
+      // An engine read delays the response by an amount that the note leaves
+      // open. In test mode no table latency is given at all.
+      if (line_active && cycle < line_trigger_edge + 20)
+        slave_due_exact = 1'b0;
+      if (test_mode) begin
+        slave_due_edge = slave_chosen_edge + 2;
+        slave_due_exact = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void slave_respond(input longint edge_number);
+    logic [1:0] response;
+    response = slave_write ? s_axi_bresp : s_axi_rresp;
+    if (slave_response_known && response !== slave_response)
+      fail($sformatf("%s of %h answered %0d at edge %0d, expected %0d (chosen at %0d)",
+                     access_kind(slave_write), slave_address, response, edge_number, slave_response,
+                     slave_chosen_edge));
+    if (!slave_write && response === SLVERR && s_axi_rdata !== '0)
+      fail($sformatf("read of %h answered SLVERR with data %h", slave_address, s_axi_rdata));
+    slave_held_response = response;
+    slave_held_data = s_axi_rdata;
+  endfunction
+
+  function automatic void slave_serve(input longint edge_number);
+    bit valid;
+    bit ready;
+    valid = slave_write ? s_axi_bvalid : s_axi_rvalid;
+    ready = slave_write ? s_axi_bready : s_axi_rready;
+    if (slave_table && lines_started != slave_lines)
+      slave_due_exact = 1'b0;
+
+    // A core reset: Z is the first edge at which CORE_READY is seen at 0
+    if (slave_table && !slave_fault_seen && !core_ready_expected && edge_number <= slave_chosen_edge + 11) begin
+      slave_fault_seen = 1'b1;
+      if (slave_due_exact) begin
+        slave_due_edge = edge_number + 1;
+        slave_response = (edge_number <= slave_chosen_edge + 7) ? SLVERR : OKAY;
+      end else begin
+        slave_due_edge = slave_chosen_edge + 2;
+        slave_response_known = 1'b0;
+      end
+    end
+
+    if (slave_write ? s_axi_rvalid : s_axi_bvalid)
+      fail($sformatf("%s response high during a %s at edge %0d", access_kind(!slave_write),
+                     access_kind(slave_write), edge_number));
+    if (!valid) begin
+      if (slave_due_exact && edge_number == slave_due_edge) begin
+        fail($sformatf("no response to the %s of %h at edge %0d (chosen at %0d)", access_kind(slave_write),
+                       slave_address, edge_number, slave_chosen_edge));
+        slave_due_exact = 1'b0;
+      end
+      return;
+    end
+    if (edge_number < slave_due_edge)
+      fail($sformatf("response to the %s of %h at edge %0d, expected from edge %0d (chosen at %0d)",
+                     access_kind(slave_write), slave_address, edge_number, slave_due_edge, slave_chosen_edge));
+    slave_respond(edge_number);
+    slave_state = ready ? SLAVE_IDLE : SLAVE_RESPONDING;
+  endfunction
+
+  function automatic void slave_hold(input longint edge_number);
+    bit valid;
+    bit ready;
+    valid = slave_write ? s_axi_bvalid : s_axi_rvalid;
+    ready = slave_write ? s_axi_bready : s_axi_rready;
+    if (!valid) begin
+      fail($sformatf("response to the %s of %h dropped before its handshake at edge %0d",
+                     access_kind(slave_write), slave_address, edge_number));
+      slave_state = SLAVE_IDLE;
+      return;
+    end
+    if ((slave_write ? s_axi_bresp : s_axi_rresp) !== slave_held_response
+        || (!slave_write && s_axi_rdata !== slave_held_data))
+      fail($sformatf("response to the %s of %h changed before its handshake at edge %0d",
+                     access_kind(slave_write), slave_address, edge_number));
+    if (ready)
+      slave_state = SLAVE_IDLE;
+  endfunction
+
+  function automatic void slave_step(input longint edge_number);
+    bit write_ready;
+    bit read_ready;
+    write_ready = (slave_state == SLAVE_CHOSEN) && slave_write;
+    read_ready = (slave_state == SLAVE_CHOSEN) && !slave_write;
+    if (s_axi_awready !== write_ready || s_axi_wready !== write_ready || s_axi_arready !== read_ready)
+      fail($sformatf("awready %b wready %b arready %b at edge %0d, expected %b %b %b",
+                     s_axi_awready, s_axi_wready, s_axi_arready, edge_number, write_ready, write_ready, read_ready));
+
+    case (slave_state)
+      SLAVE_IDLE: begin
+        if (s_axi_bvalid)
+          fail($sformatf("BVALID without an open write at edge %0d", edge_number));
+        if (s_axi_rvalid)
+          fail($sformatf("RVALID without an open read at edge %0d", edge_number));
+        if (s_axi_awvalid && s_axi_wvalid)
+          slave_choose(1'b1, edge_number);
+        else if (s_axi_arvalid)
+          slave_choose(1'b0, edge_number);
+      end
+      SLAVE_CHOSEN: begin
+        if (s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("response high at edge %0d before the transfer is taken", edge_number));
+        if (slave_write ? !(s_axi_awvalid && s_axi_wvalid) : !s_axi_arvalid)
+          fail($sformatf("master dropped valid before the handshake at edge %0d", edge_number));
+        slave_take(edge_number);
+      end
+      SLAVE_SERVING:    slave_serve(edge_number);
+      SLAVE_RESPONDING: slave_hold(edge_number);
+      default:          slave_state = SLAVE_IDLE;
+    endcase
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_fall_pending = 1'b1;
+    core_rise_pending = 1'b0;
+    host_edges_since_fall = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_pending = 1'b1;
+    core_edges_since_rise = 0;
+  end
+
+  // The slave's flops are reset at once, so whatever it held is gone.
+  always @(negedge ctl_rst_n) begin
+    ctl_resets++;
+    ctl_up = 1'b0;
+    ctl_release_edges = 0;
+    slave_state = SLAVE_IDLE;
+  end
 
   // The synchronizer is bypassed in test mode, so the domain is up as soon as
   // ctl_rst_n is high.
@@ -531,31 +754,18 @@
     if (test_mode && ctl_rst_n)
       ctl_up = 1'b1;
     if (checks_on) begin
-      if (!ctl_up && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-        fail($sformatf("AXI ready or valid high while the control domain is in reset (edge %0d)", cycle));
-      if (s_axi_bvalid && s_axi_bready) begin
-        if (writes_open == 0)
-          fail("BVALID without an open write");
-        else
-          writes_open--;
+      if (!ctl_up) begin
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("AXI ready or valid high while the control domain is in reset (edge %0d)", cycle));
+      end else begin
+        slave_step(host_edges);
       end
-      if (s_axi_rvalid && s_axi_rready) begin
-        if (reads_open == 0)
-          fail("RVALID without an open read");
-        else
-          reads_open--;
-      end
-      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready)
-        writes_open++;
-      if (s_axi_arvalid && s_axi_arready)
-        reads_open++;
     end
 
     if (!ctl_rst_n) begin
       ctl_up = 1'b0;
       ctl_release_edges = 0;
-      writes_open = 0;
-      reads_open = 0;
+      slave_state = SLAVE_IDLE;
     end else if (!ctl_up) begin
       ctl_release_edges++;
       if (ctl_release_edges >= 2)
@@ -576,48 +786,86 @@
     endcase
   endfunction
 
-  // Inputs change 1 ns after a host_clk edge, and ready and valid are
-  // sampled at the edge.
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response, output longint taken_edge);
+  typedef struct {
+    longint      valid_edge;      // first host_clk edge with valid high
+    longint      taken_edge;
+    longint      response_edge;   // handshake of BVALID or RVALID
+    logic [1:0]  response;
+    logic [31:0] data;
+    bit          lost;            // ctl_rst_n fell before the response
+  } access_t;
+
+  function automatic access_t access_start();
+    access_t access;
+    access.valid_edge = host_edges + 1;
+    access.taken_edge = -1;
+    access.response_edge = -1;
+    access.response = 2'b11;
+    access.data = '0;
+    access.lost = 1'b0;
+    return access;
+  endfunction
+
+  // The master is reset with the port, so a fall of ctl_rst_n ends the wait.
+  task automatic next_host_edge(input int resets, output bit alive);
+    @(posedge host_clk or negedge ctl_rst_n);
+    alive = ctl_rst_n && ctl_resets == resets;
+  endtask
+
+  // Valid and payload stay until the handshake, which may come in any cycle.
+  // Inputs change 1 ns after a host_clk edge, and ready and valid are sampled
+  // at the edge. With at_once the valid rises now, otherwise 1 ns after the
+  // next host_clk edge.
+  task automatic write_access(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input bit at_once, output access_t access);
     int waited;
-    response = 2'b11;
-    taken_edge = -1;
-    @(posedge host_clk);
-    #1;
+    int resets;
+    bit alive;
+    if (!at_once) begin
+      @(posedge host_clk);
+      #1;
+    end
+    access = access_start();
+    resets = ctl_resets;
     s_axi_awaddr = address;
-    s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
+    s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
 
     waited = 0;
-    forever begin
-      @(posedge host_clk);
-      if (s_axi_awready && s_axi_wready)
-        break;
-      if (s_axi_awready != s_axi_wready)
+    alive = 1'b1;
+    while (alive && access.taken_edge < 0 && waited <= AXI_TIMEOUT) begin
+      next_host_edge(resets, alive);
+      if (alive && s_axi_awready && s_axi_wready)
+        access.taken_edge = host_edges;
+      else if (alive && s_axi_awready != s_axi_wready)
         fail($sformatf("write to %h: awready %b and wready %b differ", address, s_axi_awready, s_axi_wready));
       waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("write to %h not taken within %0d cycles", address, AXI_TIMEOUT));
-        #1;
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        return;
-      end
     end
-    #1;
-    taken_edge = cycle;
+    if (alive)
+      #1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+    if (!alive) begin
+      access.lost = 1'b1;
+      return;
+    end
+    if (access.taken_edge < 0) begin
+      fail($sformatf("write to %h not taken within %0d cycles", address, AXI_TIMEOUT));
+      return;
+    end
 
     waited = 0;
-    forever begin
-      @(posedge host_clk);
-      if (s_axi_bvalid) begin
-        response = s_axi_bresp;
-        break;
+    while (access.response_edge < 0) begin
+      next_host_edge(resets, alive);
+      if (!alive) begin
+        access.lost = 1'b1;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        access.response = s_axi_bresp;
+        access.response_edge = host_edges;
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
@@ -626,45 +874,54 @@
       end
     end
     #1;
-    if (response == OKAY && strobe == 4'hF)
+    if (access.response == OKAY && strobe == 4'hF)
       shadow_write(address, data);
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                          output longint taken_edge);
+  task automatic read_access(input logic [11:0] address, input bit at_once, output access_t access);
     int waited;
-    response = 2'b11;
-    data = '0;
-    taken_edge = -1;
-    @(posedge host_clk);
-    #1;
+    int resets;
+    bit alive;
+    if (!at_once) begin
+      @(posedge host_clk);
+      #1;
+    end
+    access = access_start();
+    resets = ctl_resets;
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
 
     waited = 0;
-    forever begin
-      @(posedge host_clk);
-      if (s_axi_arready)
-        break;
+    alive = 1'b1;
+    while (alive && access.taken_edge < 0 && waited <= AXI_TIMEOUT) begin
+      next_host_edge(resets, alive);
+      if (alive && s_axi_arready)
+        access.taken_edge = host_edges;
       waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("read of %h not taken within %0d cycles", address, AXI_TIMEOUT));
-        #1;
-        s_axi_arvalid = 1'b0;
-        return;
-      end
     end
-    #1;
-    taken_edge = cycle;
+    if (alive)
+      #1;
     s_axi_arvalid = 1'b0;
+    if (!alive) begin
+      access.lost = 1'b1;
+      return;
+    end
+    if (access.taken_edge < 0) begin
+      fail($sformatf("read of %h not taken within %0d cycles", address, AXI_TIMEOUT));
+      return;
+    end
 
     waited = 0;
-    forever begin
-      @(posedge host_clk);
-      if (s_axi_rvalid) begin
-        response = s_axi_rresp;
-        data = s_axi_rdata;
-        break;
+    while (access.response_edge < 0) begin
+      next_host_edge(resets, alive);
+      if (!alive) begin
+        access.lost = 1'b1;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        access.response = s_axi_rresp;
+        access.data = s_axi_rdata;
+        access.response_edge = host_edges;
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
@@ -673,6 +930,27 @@
       end
     end
     #1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output longint taken_edge);
+    access_t access;
+    write_access(address, data, strobe, 1'b0, access);
+    if (access.lost)
+      fail($sformatf("write to %h lost to a control reset", address));
+    response = access.response;
+    taken_edge = access.taken_edge;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output longint taken_edge);
+    access_t access;
+    read_access(address, 1'b0, access);
+    if (access.lost)
+      fail($sformatf("read of %h lost to a control reset", address));
+    data = access.data;
+    response = access.response;
+    taken_edge = access.taken_edge;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
@@ -705,33 +983,76 @@
       fail($sformatf("read of %h: response %0d", address, response));
   endtask
 
-  // Presents a write at once and expects it taken at the next host_clk edge.
-  task automatic write_first_cycle(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    s_axi_awaddr = address;
-    s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
-    @(posedge host_clk);
-    if (!(s_axi_awready && s_axi_wready))
-      fail($sformatf("write to %h in the first cycle after the control reset was not taken", address));
-    #1;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    response = 2'b11;
-    for (int waited = 0; waited < AXI_TIMEOUT; waited++) begin
-      @(posedge host_clk);
-      if (s_axi_bvalid) begin
-        response = s_axi_bresp;
-        break;
-      end
+  // Returns 1 ns after host_clk edge n, or at once in the cycle after it.
+  task automatic wait_host_edge(input longint n);
+    if (host_edges > n)
+      fail($sformatf("host_clk edge %0d already passed (now %0d)", n, host_edges));
+    if (host_edges < n) begin
+      while (host_edges < n)
+        @(posedge host_clk);
+      #1;
     end
+  endtask
+
+  // Presents an access so that it is chosen at edge taken - 1, and checks
+  // that it is taken at the given edge.
+  task automatic write_taken_at(input logic [11:0] address, input logic [31:0] data, input longint taken_edge,
+                                output access_t access);
+    wait_host_edge(taken_edge - 2);
+    write_access(address, data, 4'hF, 1'b1, access);
+    if (access.taken_edge != taken_edge)
+      fail($sformatf("write to %h taken at edge %0d, expected %0d", address, access.taken_edge, taken_edge));
+  endtask
+
+  task automatic read_taken_at(input logic [11:0] address, input longint taken_edge, output access_t access);
+    wait_host_edge(taken_edge - 2);
+    read_access(address, 1'b1, access);
+    if (access.taken_edge != taken_edge)
+      fail($sformatf("read of %h taken at edge %0d, expected %0d", address, access.taken_edge, taken_edge));
+  endtask
+
+  // Edges and response of an access, against the interface note. A mask of
+  // 0 leaves the data unchecked, and an edge of -1 leaves that edge unchecked.
+  function automatic void check_access(input string what, input access_t access, input longint taken_edge,
+                                       input longint response_edge, input logic [1:0] response,
+                                       input logic [31:0] data = '0, input logic [31:0] mask = '0);
+    if (access.lost) begin
+      fail($sformatf("%s: lost to a control reset", what));
+      return;
+    end
+    if (taken_edge >= 0 && access.taken_edge != taken_edge)
+      fail($sformatf("%s: taken at edge %0d, expected %0d", what, access.taken_edge, taken_edge));
+    if (response_edge >= 0 && access.response_edge != response_edge)
+      fail($sformatf("%s: response at edge %0d, expected %0d", what, access.response_edge, response_edge));
+    if (access.response !== response)
+      fail($sformatf("%s: response %0d, expected %0d", what, access.response, response));
+    if ((access.data & mask) !== (data & mask))
+      fail($sformatf("%s: data %h, expected %h", what, access.data & mask, data & mask));
+  endfunction
+
+  // Pulses ctl_rst_n from 1 ns after the next host_clk edge and returns at
+  // the rise with the number of the last edge before it.
+  task automatic ctl_reset_pulse(input real low_ns, output longint rise_edge);
+    @(posedge host_clk);
     #1;
-    if (response !== OKAY)
-      fail($sformatf("write to %h after the control reset: response %0d", address, response));
-    else
-      shadow_write(address, data);
+    ctl_rst_n = 1'b0;
+    shadow_reset();
+    #(low_ns);
+    ctl_rst_n = 1'b1;
+    rise_edge = host_edges;
+  endtask
+
+  // core_rst_n falls 1 ns after host_clk edge n, or 1 ns after the core_clk
+  // edge that follows it when late is set.
+  task automatic core_reset_pulse(input longint n, input bit late, input real low_ns);
+    wait_host_edge(n);
+    if (late) begin
+      @(posedge core_clk);
+      #1;
+    end
+    core_rst_n = 1'b0;
+    #(low_ns);
+    core_rst_n = 1'b1;
   endtask
 
   function automatic logic [11:0] table_address(input int entry, input bit high);

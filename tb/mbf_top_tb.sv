@@ -215,6 +215,176 @@ module mbf_top_tb;
     reg_check(REG_LINES_DONE, 32'd1);
     reg_check(REG_STATUS, status_value(1'b0, (case_line_last == 0) ? 0 : 1));
     table_check(0, table_words[0], table_words[1]);
+
+    core_reset_during_access();
+    core_reset_after_choice();
+    core_ready_edges();
+  endtask
+
+  // A 45 ns core reset falling in each core_clk cycle from D to D+12 of a
+  // table read and of a high-word write. Z is the third edge after the fall.
+  task automatic core_reset_during_access();
+    localparam logic [31:0] LOW = 32'h20202020;
+    localparam logic [31:0] OLD_HIGH = 32'h02020202;
+    localparam logic [31:0] NEW_HIGH = 32'h2C2C2C2C;
+    access_t     access;
+    longint      chosen;
+    longint      z;
+    longint      answered;
+    logic [1:0]  response;
+    string       what;
+
+    table_write(20, LOW, OLD_HIGH);
+    for (int write = 0; write < 2; write++) begin
+      for (int half = 0; half < 24; half++) begin
+        if (write)
+          reg_write(table_address(20, 1'b1), OLD_HIGH);
+        @(posedge host_clk);
+        #1;
+        chosen = host_edges + 1;
+        fork
+          if (write)
+            write_access(table_address(20, 1'b1), NEW_HIGH, 4'hF, 1'b1, access);
+          else
+            read_access(table_address(20, 1'b1), 1'b1, access);
+          core_reset_pulse(chosen + half / 2, half % 2, 45.0);
+        join
+
+        z = chosen + half / 2 + 3;
+        answered = ((z < chosen + 11) ? z : chosen + 11) + 1;
+        response = (z <= chosen + 7) ? SLVERR : OKAY;
+        what = $sformatf("table %s with core_rst_n falling %0d.%0d cycles after D", access_kind(write),
+                         half / 2, (half % 2) * 5);
+        if (write)
+          check_access(what, access, chosen + 1, answered, response);
+        else
+          check_access(what, access, chosen + 1, answered, response,
+                       (response == OKAY) ? OLD_HIGH : 32'd0, '1);
+
+        // The write is done when the fall follows the core_clk edge between
+        // D+3 and D+4
+        wait_core_ready();
+        if (write)
+          table_check(20, LOW, (half >= 7) ? NEW_HIGH : OLD_HIGH);
+      end
+    end
+  endtask
+
+  // core_rst_n falling 1, 7 and 14 ns after an edge, first during a table
+  // read chosen at that edge, then around STATUS reads.
+  task automatic core_reset_after_choice();
+    int          offsets[3];
+    access_t     access;
+    longint      chosen;
+
+    offsets = '{1, 7, 14};
+    foreach (offsets[n]) begin
+      @(posedge host_clk);
+      #1;
+      chosen = host_edges + 1;
+      fork
+        read_access(table_address(20, 1'b0), 1'b1, access);
+        begin
+          wait_host_edge(chosen);
+          #(offsets[n] - 1);
+          core_rst_n = 1'b0;
+          #45;
+          core_rst_n = 1'b1;
+        end
+      join
+      check_access($sformatf("table read with core_rst_n falling %0d ns after D", offsets[n]), access,
+                   chosen + 1, chosen + 4, SLVERR, 32'd0, '1);
+      wait_core_ready();
+
+      for (int probe = 2; probe <= 3; probe++) begin
+        @(posedge host_clk);
+        #1;
+        chosen = host_edges + 1;
+        fork
+          begin
+            wait_host_edge(chosen);
+            #(offsets[n] - 1);
+            core_rst_n = 1'b0;
+            #45;
+            core_rst_n = 1'b1;
+          end
+          read_taken_at(REG_STATUS, chosen + probe, access);
+        join
+        check_access($sformatf("STATUS taken at edge %0d after core_rst_n falls (%0d ns)", probe, offsets[n]),
+                     access, chosen + probe, chosen + probe + 1, OKAY, (probe == 2) ? 32'h2 : 32'h0, 32'h2);
+        wait_core_ready();
+      end
+    end
+  endtask
+
+  // CORE_READY around core resets of 15 to 60 ns falling at both phases of
+  // ctl_clk, seen through STATUS and through the first table read served.
+  // R is the first ctl_clk edge at or after the eighth core_clk edge after
+  // the rise. Pulses of 45 and 60 ns also meet a table read.
+  task automatic core_ready_edges();
+    access_t     access;
+    access_t     first;
+    longint      fall_edge;
+    longint      ready_edge;
+    string       what;
+
+    for (int length = 1; length <= 4; length++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int probe = 0; probe < 10; probe++) begin
+          if (probe >= 6 && length < 3)
+            continue;
+          @(posedge host_clk);
+          #1;
+          fall_edge = host_edges + 2;
+          ready_edge = fall_edge + length + 4 + late;
+          what = $sformatf("core reset of %0d ns falling %0.1f ns after a ctl_clk edge", 15 * length,
+                           late ? 8.5 : 1.0);
+          fork
+            core_reset_pulse(fall_edge, late, 15.0 * length);
+            begin
+              if (probe >= 6) begin
+                read_access(table_address(0, 1'b1), 1'b1, first);
+                check_access({what, ": table read in progress"}, first, fall_edge, fall_edge + 4, SLVERR,
+                             32'd0, '1);
+              end
+              case ((probe >= 6) ? probe - 4 : probe)
+                0: begin
+                  read_taken_at(REG_STATUS, fall_edge + 2, access);
+                  check_access({what, ": STATUS at the 2nd edge"}, access, fall_edge + 2, fall_edge + 3, OKAY,
+                               32'h2, 32'h2);
+                end
+                1: begin
+                  read_taken_at(REG_STATUS, fall_edge + 3, access);
+                  check_access({what, ": STATUS at the 3rd edge"}, access, fall_edge + 3, fall_edge + 4, OKAY,
+                               32'h0, 32'h2);
+                end
+                2: begin
+                  read_taken_at(REG_STATUS, ready_edge - 1, access);
+                  check_access({what, ": STATUS an edge before R"}, access, ready_edge - 1, ready_edge, OKAY,
+                               32'h0, 32'h2);
+                end
+                3: begin
+                  read_taken_at(REG_STATUS, ready_edge, access);
+                  check_access({what, ": STATUS at R"}, access, ready_edge, ready_edge + 1, OKAY,
+                               32'h2, 32'h2);
+                end
+                4: begin
+                  read_taken_at(table_address(0, 1'b1), ready_edge - 1, access);
+                  check_access({what, ": table read an edge before R"}, access, ready_edge - 1, ready_edge, SLVERR,
+                               32'd0, '1);
+                end
+                default: begin
+                  read_taken_at(table_address(0, 1'b1), ready_edge, access);
+                  check_access({what, ": table read at R"}, access, ready_edge, ready_edge + 11, OKAY,
+                               table_words[1], '1);
+                end
+              endcase
+            end
+          join
+          wait_core_ready();
+        end
+      end
+    end
   endtask
 
   task automatic test_ctl_reset();
@@ -222,6 +392,8 @@ module mbf_top_tb;
     logic [31:0] data;
     logic [1:0]  response;
     longint      taken_edge;
+    longint      rise_edge;
+    access_t     access;
 
     load_case(PROTOCOL_CASE, ok);
     if (!ok)
@@ -244,9 +416,10 @@ module mbf_top_tb;
     repeat (3) @(posedge host_clk);
     #1;
     ctl_rst_n = 1'b1;
-    repeat (2) @(posedge host_clk);
-    #1;
-    write_first_cycle(REG_RX_LENGTH, 32'h000000AB);
+    rise_edge = host_edges;
+    write_taken_at(REG_RX_LENGTH, 32'h000000AB, rise_edge + 4, access);
+    check_access("write first high at the third edge after the control reset", access, rise_edge + 4,
+                 rise_edge + 5, OKAY);
     reg_check(REG_RX_LENGTH, 32'h000000AB);
 
     // The line runs on with the parameters taken at its trigger
@@ -270,6 +443,132 @@ module mbf_top_tb;
     reg_write(table_address(7, 1'b1), 32'h99999999);
     table_check(7, 32'h70707070, 32'h99999999);
     table_check(0, table_words[0], table_words[1]);
+
+    // With a line running, CORE_READY is 1 at the first access after a
+    // control reset, and the first table read is served as usual
+    case_parameters(case_line_last);
+    reg_write(REG_CTRL, 32'd1);
+    expect_line(EXPECT_CASE, 0);
+    trigger_now();
+    wait_until_edge(line_trigger_edge + 40);
+    ctl_reset_pulse(30.0, rise_edge);
+    read_taken_at(REG_STATUS, rise_edge + 4, access);
+    check_access("STATUS first after a control reset", access, rise_edge + 4, rise_edge + 5, OKAY,
+                 status_value(1'b1, 0), '1);
+    ctl_reset_pulse(30.0, rise_edge);
+    read_taken_at(table_address(0, 1'b1), rise_edge + 4, access);
+    check_access("table read first after a control reset", access, rise_edge + 4, rise_edge + 15, OKAY,
+                 table_words[1], '1);
+    if (!line_active)
+      fail("the line ended during the control resets");
+    wait_line_done();
+    wait_edges(4);
+    reg_check(REG_LINES_DONE, 32'd2);
+
+    held_response_reset();
+    reset_during_entry_write();
+  endtask
+
+  // Waits until the held response is high, keeps it for three more edges,
+  // and resets the control domain, which must drop the response at once.
+  task automatic hold_and_reset(input bit write, output longint rise_edge);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge host_clk);
+      waited++;
+    end while (!(write ? s_axi_bvalid : s_axi_rvalid) && waited < AXI_TIMEOUT);
+    repeat (3) @(posedge host_clk);
+    #1;
+    ctl_rst_n = 1'b0;
+    shadow_reset();
+    #1;
+    if (write ? s_axi_bvalid : s_axi_rvalid)
+      fail($sformatf("%s still high after ctl_rst_n fell", write ? "BVALID" : "RVALID"));
+    #29;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    ctl_rst_n = 1'b1;
+    rise_edge = host_edges;
+  endtask
+
+  // ctl_rst_n falls while the master holds BREADY or RREADY low
+  task automatic held_response_reset();
+    access_t access;
+    longint  rise_edge;
+
+    s_axi_bready = 1'b0;
+    fork
+      write_access(REG_RX_START, 32'h00000123, 4'hF, 1'b0, access);
+      hold_and_reset(1'b1, rise_edge);
+    join
+    if (!access.lost)
+      fail("write response given although ctl_rst_n fell while it was held");
+    read_taken_at(REG_RX_START, rise_edge + 4, access);
+    check_access("RX_START after a control reset that ended its write's response", access, rise_edge + 4,
+                 rise_edge + 5, OKAY, 32'd70, '1);
+
+    reg_write(REG_DIE_POS, 32'd5);
+    s_axi_rready = 1'b0;
+    fork
+      read_access(REG_DIE_POS, 1'b0, access);
+      hold_and_reset(1'b0, rise_edge);
+    join
+    if (!access.lost)
+      fail("read response given although ctl_rst_n fell while it was held");
+    write_taken_at(REG_LINE_LAST, 32'h0000005A, rise_edge + 4, access);
+    check_access("write after a control reset that ended a read's response", access, rise_edge + 4,
+                 rise_edge + 5, OKAY);
+    reg_check(REG_LINE_LAST, 32'h0000005A);
+    reg_check(REG_DIE_POS, 32'd0);
+  endtask
+
+  // A 15 ns control reset falling in each core_clk cycle from the one before
+  // D to the one before the response handshake at D+12 of a whole-entry
+  // high-word write. The core side writes the entry in full when the fall
+  // comes after the core_clk edge between D+2 and D+3.
+  task automatic reset_during_entry_write();
+    localparam logic [31:0] OLD_LOW = 32'h12121212;
+    localparam logic [31:0] OLD_HIGH = 32'h21212121;
+    localparam logic [31:0] NEW_LOW = 32'hC3C3C3C3;
+    localparam logic [31:0] NEW_HIGH = 32'h3C3C3C3C;
+    access_t     access;
+    longint      chosen;
+    longint      rise_edge;
+    bit          written;
+    string       what;
+
+    for (int half = 0; half < 26; half++) begin
+      table_write(12, OLD_LOW, OLD_HIGH);
+      reg_write(table_address(12, 1'b0), NEW_LOW);
+      @(posedge host_clk);
+      #1;
+      chosen = host_edges + 1;
+      fork
+        write_access(table_address(12, 1'b1), NEW_HIGH, 4'hF, 1'b1, access);
+        begin
+          wait_host_edge(chosen - 1 + half / 2);
+          if (half % 2) begin
+            @(posedge core_clk);
+            #1;
+          end
+          ctl_rst_n = 1'b0;
+          shadow_reset();
+          #15;
+          ctl_rst_n = 1'b1;
+          rise_edge = host_edges;
+        end
+      join
+
+      what = $sformatf("whole-entry write with ctl_rst_n falling %0.1f cycles after D", (half - 2) / 2.0);
+      written = half >= 7;
+      if (!access.lost)
+        fail($sformatf("%s: answered", what));
+      read_taken_at(table_address(12, 1'b1), rise_edge + 4, access);
+      check_access({what, ", high word read"}, access, rise_edge + 4, rise_edge + 15, OKAY,
+                   written ? NEW_HIGH : OLD_HIGH, '1);
+      reg_check(table_address(12, 1'b0), written ? NEW_LOW : OLD_LOW);
+    end
   endtask
 
   task automatic test_triggers();
@@ -339,6 +638,69 @@ module mbf_top_tb;
     reg_check(REG_LINES_DONE, 32'd1);
   endtask
 
+  // Holds awvalid and wvalid high from one write to the next, with the next
+  // payload 1 ns after each handshake, while a read waits beside them.
+  task automatic stream_with_read();
+    logic [11:0] addresses[5];
+    logic [31:0] values[5];
+    longint      taken[5];
+    longint      answered[5];
+    longint      start_edge;
+    access_t     read_result;
+
+    addresses = '{REG_LINE_LAST, REG_RX_START, REG_RX_LENGTH, REG_DIE_POS, REG_RX_LENGTH};
+    values = '{32'h00000011, 32'h00000222, 32'h00000333, 32'h00000005, 32'h00000044};
+    fork
+      begin
+        @(posedge host_clk);
+        #1;
+        start_edge = host_edges + 1;
+        s_axi_awaddr = addresses[0];
+        s_axi_wdata = values[0];
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        for (int n = 0; n < 5; n++) begin
+          taken[n] = -1;
+          answered[n] = -1;
+          for (int waited = 0; waited < AXI_TIMEOUT && taken[n] < 0; waited++) begin
+            @(posedge host_clk);
+            if (s_axi_awready && s_axi_wready)
+              taken[n] = host_edges;
+          end
+          #1;
+          if (n < 4) begin
+            s_axi_awaddr = addresses[n + 1];
+            s_axi_wdata = values[n + 1];
+          end else begin
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+          end
+          for (int waited = 0; waited < AXI_TIMEOUT && taken[n] >= 0 && answered[n] < 0; waited++) begin
+            @(posedge host_clk);
+            if (s_axi_bvalid && s_axi_bready) begin
+              answered[n] = host_edges;
+              if (s_axi_bresp === OKAY)
+                shadow_write(addresses[n], values[n]);
+              else
+                fail($sformatf("streamed write %0d answered %0d", n, s_axi_bresp));
+            end
+          end
+        end
+      end
+      read_access(REG_RX_LENGTH, 1'b0, read_result);
+    join
+
+    if (read_result.valid_edge != start_edge)
+      fail("streamed writes and the read not raised together");
+    for (int n = 0; n < 5; n++)
+      if (taken[n] != start_edge + 1 + 3 * n || answered[n] != start_edge + 2 + 3 * n)
+        fail($sformatf("streamed write %0d taken at %0d and answered at %0d, expected E+%0d and E+%0d (E %0d)",
+                       n, taken[n], answered[n], 1 + 3 * n, 2 + 3 * n, start_edge));
+    check_access("read waiting beside streamed writes", read_result, start_edge + 16, start_edge + 17, OKAY,
+                 values[4], '1);
+  endtask
+
   task automatic test_registers();
     logic [11:0] rw_address[5];
     logic [31:0] rw_mask[5];
@@ -349,6 +711,11 @@ module mbf_top_tb;
     logic [1:0]  write_response;
     longint      read_edge;
     longint      write_edge;
+    access_t     read_result;
+    access_t     write_result;
+    access_t     access;
+    longint      rise_edge;
+    longint      fall_edge;
 
     rw_address = '{REG_CTRL, REG_LINE_LAST, REG_RX_START, REG_RX_LENGTH, REG_DIE_POS};
     rw_mask = '{32'h1, 32'hFF, 32'hFFF, 32'hFFF, 32'h7};
@@ -401,18 +768,35 @@ module mbf_top_tb;
     reg_check(REG_LINES_DONE, 32'd0);
     reg_check(REG_ID, ID_VALUE);
 
-    // Read and write in the same cycle
+    // Read and write in the same cycle, with nothing behind them: the write
+    // is chosen at E, and the read at E+3
     written_data = 32'h00000456;
     fork
-      axi_write(REG_RX_LENGTH, written_data, 4'hF, write_response, write_edge);
-      axi_read(REG_RX_LENGTH, data, read_response, read_edge);
+      write_access(REG_RX_LENGTH, written_data, 4'hF, 1'b0, write_result);
+      read_access(REG_RX_LENGTH, 1'b0, read_result);
     join
+    write_response = write_result.response;
+    read_response = read_result.response;
+    data = read_result.data;
+    write_edge = write_result.taken_edge;
+    read_edge = read_result.taken_edge;
     if (write_response !== OKAY || read_response !== OKAY)
       fail("simultaneous read and write not answered OKAY");
     if (data !== written_data)
       fail($sformatf("read beside a write returned %h, expected the written %h", data, written_data));
     if (write_edge < 0 || read_edge < write_edge)
       fail($sformatf("read taken at edge %0d before the write at %0d", read_edge, write_edge));
+    if (read_result.valid_edge != write_result.valid_edge)
+      fail("read and write valids not raised together");
+    check_access("write beside a read", write_result, write_result.valid_edge + 1, write_result.valid_edge + 2,
+                 OKAY);
+    check_access("read beside a write", read_result, write_result.valid_edge + 4, write_result.valid_edge + 5,
+                 OKAY, written_data, '1);
+
+    // Five writes streamed with the valids held high and a read waiting
+    // from E: the writes are taken every three edges, and the read after
+    // the stream ends
+    stream_with_read();
 
     // Lines on constant stimulus, with START_RAISED and TRIGGER_IGNORED
     table_write(0, 32'h00001234, 32'h00000000);
@@ -502,10 +886,55 @@ module mbf_top_tb;
     repeat (2) @(posedge host_clk);
     #1;
     ctl_rst_n = 1'b1;
-    write_first_cycle(REG_RX_LENGTH, 32'h000000CD);
+    rise_edge = host_edges;
+    write_taken_at(REG_RX_LENGTH, 32'h000000CD, rise_edge + 2, access);
+    check_access("write first high at the first edge after the control reset in test mode", access, rise_edge + 2,
+                 rise_edge + 3, OKAY);
     reg_check(REG_RX_START, 32'd70);
     reg_check(REG_CTRL, 32'd0);
     reg_check(REG_RX_LENGTH, 32'h000000CD);
+
+    // CORE_READY without the synchronizers: 0 from the third core_clk edge
+    // after the fall, 1 from the fourth after the rise. The 45 ns pulses
+    // rise 1 ns after the sixth edge after the fall.
+    for (int probe = 0; probe < 4; probe++) begin
+      @(posedge host_clk);
+      #1;
+      fall_edge = host_edges + 1;
+      rise_edge = fall_edge + 6;
+      fork
+        core_reset_pulse(fall_edge, 1'b0, 45.0);
+        case (probe)
+          0: begin
+            read_taken_at(REG_STATUS, fall_edge + 2, access);
+            check_access("STATUS at the 2nd edge after a core reset in test mode", access, fall_edge + 2,
+                         fall_edge + 3, OKAY, 32'h2, 32'h2);
+            read_taken_at(REG_STATUS, rise_edge + 3, access);
+            check_access("STATUS at the 3rd edge after a core reset ends in test mode", access, rise_edge + 3,
+                         rise_edge + 4, OKAY, 32'h0, 32'h2);
+          end
+          1: begin
+            read_taken_at(REG_STATUS, fall_edge + 3, access);
+            check_access("STATUS at the 3rd edge after a core reset in test mode", access, fall_edge + 3,
+                         fall_edge + 4, OKAY, 32'h0, 32'h2);
+            read_taken_at(table_address(9, 1'b1), rise_edge + 4, access);
+            check_access("table read at the 4th edge after a core reset ends in test mode", access, rise_edge + 4,
+                         -1, OKAY, 32'h2468ACE0, '1);
+          end
+          2: begin
+            read_taken_at(table_address(9, 1'b1), rise_edge + 3, access);
+            check_access("table read at the 3rd edge after a core reset ends in test mode", access, rise_edge + 3,
+                         rise_edge + 4, SLVERR, 32'd0, '1);
+          end
+          default: begin
+            read_taken_at(REG_STATUS, rise_edge + 4, access);
+            check_access("STATUS at the 4th edge after a core reset ends in test mode", access, rise_edge + 4,
+                         rise_edge + 5, OKAY, 32'h2, 32'h2);
+          end
+        endcase
+      join
+      wait_core_ready();
+    end
 
     // Core reset acts without the synchronizer, so a trigger two edges
     // after the release already starts a line

@@ -63,17 +63,30 @@ module mbf_axi_slave (
   );
 
   // HANDSHAKE
-  // Ready depends on valid, so that a write is taken only with its address
-  // and data together, and a waiting write goes ahead of a read. The
-  // synchronized reset holds every ready low until the domain leaves reset.
+  // Ready comes from a register. The slave chooses at one edge from the
+  // valids it sees and takes the transfer at the next, which is safe because
+  // valid stays high until its handshake. A write needs its address and data
+  // together and goes ahead of a read seen at the same edge.
   state_t state;
   logic   accepting;
+  logic   write_chosen;
+  logic   read_chosen;
   logic   write_take;
   logic   read_take;
 
-  assign accepting = rst_n & (state == IDLE) & ~s_axi_bvalid & ~s_axi_rvalid;
-  assign write_take = accepting & s_axi_awvalid & s_axi_wvalid;
-  assign read_take = accepting & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+  assign accepting = (state == IDLE) & ~s_axi_bvalid & ~s_axi_rvalid & ~write_take & ~read_take;
+  assign write_chosen = accepting & s_axi_awvalid & s_axi_wvalid;
+  assign read_chosen = accepting & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_take <= 1'b0;
+      read_take <= 1'b0;
+    end else begin
+      write_take <= write_chosen;
+      read_take <= read_chosen;
+    end
+  end
 
   assign s_axi_awready = write_take;
   assign s_axi_wready = write_take;

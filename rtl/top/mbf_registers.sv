@@ -39,7 +39,11 @@ module mbf_registers (
   assign read_mapped = read_word <= ID;
 
   // WRITE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The core domain samples these registers at every core_clk edge, so they
+  // change only at clock edges: the synchronized reset is taken at the next
+  // edge, not at once. With test_mode low it stays low through the next two
+  // edges after any fall of ctl_rst_n, so every reset reaches them.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
       line_last <= 8'd0;

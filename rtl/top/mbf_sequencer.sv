@@ -216,6 +216,22 @@ module mbf_sequencer (
   end
 
   // LINE INDEX AND COUNT
+  // While ENABLE is 0 the index is held at 0. A line during which ENABLE
+  // was 0 leaves it at 0 when it ends, so that the first line triggered
+  // after ENABLE is set again uses entry 0. The flag is cleared by the start
+  // pulse, off the late trigger pin.
+  logic enable_dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_dropped <= 1'b0;
+    end else if (!enable) begin
+      enable_dropped <= 1'b1;
+    end else if (table_read) begin
+      enable_dropped <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_index <= 8'd0;
@@ -224,7 +240,7 @@ module mbf_sequencer (
       if (!enable) begin
         line_index <= 8'd0;
       end else if (line_end) begin
-        line_index <= (line_index >= line_last) ? 8'd0 : line_index + 8'd1;
+        line_index <= (enable_dropped || line_index >= line_last) ? 8'd0 : line_index + 8'd1;
       end
       if (line_end) begin
         lines_done <= lines_done + 16'd1;

@@ -48,20 +48,24 @@ module mbf_table_port (
       access_taken <= 1'b0;
       acknowledge <= 1'b0;
       read_half <= 32'd0;
-      read_word <= 32'd0;
     end else begin
       core_ready <= core_ready | ~request_seen;
       access_done <= access;
       access_taken <= access_done;
       read_half <= request_word ? memory_read_data[63:32] : memory_read_data[31:0];
-      if (access_taken & ~request_write) begin
-        read_word <= read_half;
-      end
       if (access_taken) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The read word has no reset. The control domain copies it two edges
+  // after the acknowledge, and a core reset in between must not clear it.
+  always_ff @(posedge clk) begin
+    if (access_taken & ~request_write) begin
+      read_word <= read_half;
     end
   end
 
