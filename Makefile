@@ -17,7 +17,7 @@ PARTITION_VIEWS := build/mbf_partition/mbf_partition.lef $(foreach corner,slow t
 # it start from the partition's clock tree, with estimated timing.
 PARTITION_SOURCE ?= final
 
-.PHONY: all synth floorplan place cts grt drt eco-stage final abstract mbf_partition mbf_top views views-selftest ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
+.PHONY: all synth floorplan place cts grt drt eco-stage final abstract mbf_partition mbf_top views views-selftest axi-paths ctl-reset-paths ci ci-flow check-floorplan check-floorplan-selftest antenna-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 all: mbf_partition mbf_top views-mbf_partition views-mbf_top
@@ -192,6 +192,15 @@ views: views-mbf_partition views-mbf_top
 # with an abstract or empty cell the GDS check.
 views-selftest: build/views/mbf_partition/mbf_partition_func_slow.sdc
 	tests/cases/views_broken.sh
+
+# NETLIST PATH CHECKS
+# Each check passes on the synthesized top and must fail on a top
+# synthesized from a patched copy of the RTL.
+axi-paths: build/mbf_top/synth.v scripts/axi_paths.py
+	tests/cases/axi_paths_broken.sh
+
+ctl-reset-paths: build/mbf_top/synth.v scripts/ctl_reset_paths.py
+	tests/cases/ctl_reset_paths_broken.sh
 
 # TARGETS
 synth: build/$(LEVEL)/synth.v

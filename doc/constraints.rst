@@ -58,6 +58,13 @@ Every clock gets 0.22 ns of setup and 0.05 ns of hold uncertainty. Cells and
 nets are derated by 5% early and late. Once ``::clock_tree_built`` is set, both
 files propagate every clock.
 
+The chip may bring ``ctl_clk`` to its port up to 0.15 ns before or after the
+``core_clk`` edge that it rises with (Integration notes, Clocks). The top's
+SDC therefore gives paths between the two clocks, in both directions, an
+inter-clock uncertainty of 0.37 ns for setup and 0.20 ns for hold in
+``func``, which is the window added to the uncertainties above. In ``shift``
+the control domain runs on ``core_clk`` and the window does not apply.
+
 Port environment
 ----------------
 

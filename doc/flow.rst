@@ -107,11 +107,12 @@ Make targets
    * - ``make synth|floorplan|place|cts|grt|drt|eco-stage|final LEVEL=...``
      - one level up to that stage (``eco-stage`` is the repair stage on the
        routed database, ``5_eco.odb``)
-   * - ``make eco``
-     - ECO 1 on the routed top (Functional ECO)
    * - ``make axi-paths``
-     - the AXI4-Lite path check on the released and ECO 1's synthesized
-       top (Functional ECO)
+     - the AXI4-Lite path check on the synthesized top, and on its bad
+       input (the top with combinational readies), which must fail
+   * - ``make ctl-reset-paths``
+     - the control reset path check on the synthesized top, and on its bad
+       input (the control registers cleared at once), which must fail
    * - ``make views``, ``make views-selftest``
      - the hand-off views of both levels (integration notes, Hand-off
        views), and the bad inputs of their checks
@@ -645,11 +646,12 @@ routed level.
 Functional ECO
 --------------
 
-A functional change after release is made on the released routed top, not
-by a new run of the flow. ECO 1 (AXI4-Lite outputs from registers, and the
-table read word kept through a core reset; Interface, AXI4-Lite port) is
-the first. The released RTL and scripts stay as they are, so that ``make``
-still rebuilds release 1.0.1. ``make eco`` then works in ``build/eco1``:
+ECO 1 (AXI4-Lite outputs from registers, and the table read word kept
+through a core reset) was made on release 1.0.2's routed top. Its RTL
+change is now part of the RTL, and the top is laid out from it by the flow
+above, so the build and CI no longer run the ECO. Its scripts stay in the
+tree and run at commit 13a0f82, where ``make eco`` works in
+``build/eco1``:
 
 1. ``rtl/`` and ``tb/`` are copied to ``build/eco1/root`` and
    ``eco/rtl.patch`` and ``eco/bench.patch`` are applied there. The copy is

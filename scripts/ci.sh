@@ -54,6 +54,8 @@ step floorplan_check_selftest make check-floorplan-selftest THREADS="$THREADS"
 step early_partition signoff_step "$LOGS/early_partition.verdict" run signoff/mbf_partition.toml \
     --early build/mbf_partition/3_place.odb -j "$THREADS" --out build/signoff/ci-early-mbf_partition
 step synth_top make synth LEVEL=mbf_top THREADS="$THREADS"
+step axi_paths make axi-paths
+step ctl_reset_paths make ctl-reset-paths
 step early_top signoff_step "$LOGS/early_top.verdict" run signoff/mbf_top.toml \
     --early build/mbf_top/synth.v -j "$THREADS" --out build/signoff/ci-early-mbf_top
 

@@ -43,6 +43,7 @@ signoff_level() {
 # The project's own checks
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 step axi_paths python3 scripts/axi_paths.py build/mbf_top/final.v "$liberty" build/axi_paths/final
+step ctl_reset_paths python3 scripts/ctl_reset_paths.py build/mbf_top/final.v "$liberty" build/ctl_reset_paths/final
 step scan_shift_top scripts/scan_shift_sim.sh build/mbf_top/final.v mbf_top build/mbf_partition/final.v
 step scan_shift_partition scripts/scan_shift_sim.sh build/mbf_partition/final.v mbf_partition
 step reset_x scripts/reset_x_check.sh
