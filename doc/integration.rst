@@ -105,7 +105,10 @@ the block's pin from 1.0 to 3.4 ns after that rising edge at the
 ``adc_clk_out[p]`` pin. The budget is measured at the pins, so the wire
 between the block and the ADC array belongs to the chip and the ADC. The
 clock is low while ``test_mode`` is high, and after a core reset until the
-first accepted line trigger.
+first accepted line trigger. The core reset clears it asynchronously. A core
+reset that asserts while ``adc_clk_out`` is high therefore ends that pulse at
+once, so the ADC array can see one high pulse of any width from zero to the
+full 15 ns.
 
 The specification asks for ``adc_clk_out`` to leave 0 to 2.5 ns after the
 partition's leaf edge, with the four outputs within 0.4 ns of each other.
@@ -191,91 +194,15 @@ In ``shift`` the data ports keep the same numbers against ``core_clk``.
 The limits of the specification set the ADC, coded, line control and
 AXI4-Lite budgets. The scan budgets are the block's own.
 
-From ECO 1 every AXI4-Lite output comes from a register and every input
-ends at one, so no path runs from an ``s_axi_*`` input to an output. Each
-side then has its whole 6.0 ns budget against the 15 ns ``ctl_clk`` period.
-In release 1.0.1 the path from ``s_axi_awvalid`` through the handshake to
-``s_axi_arready`` had to fit the 3.0 ns left between the two budgets, and
-was the top's worst path (+0.230 ns at slow in the ninth pass). The master
+Every AXI4-Lite output comes from a register and every input ends at one,
+so no path runs from an ``s_axi_*`` input to an output, and each side has
+its whole 6.0 ns budget against the 15 ns ``ctl_clk`` period. The master
 sees each ready one cycle after the slave has seen its valid, and one
 transfer every three cycles at most (Interface, AXI4-Lite port).
-``scripts/axi_paths.py`` checks the netlist for such paths
-(Implementation flow, Functional ECO).
-
-The budgets of the release's top and of ECO 1's top, as flat timing
-writes them (``axi_ports_CORNER.txt``, mode ``func``, the worst slack of
-the paths that start at each input bus or end at each output bus, in ns).
-Source: ``make signoff`` of releases 1.0.2 and 1.1 (commit 13a0f82, run
-record of releases 1.0.2 and 1.1), whose release top and ECO 1 top give
-these figures:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Ports
-     - Release, slow setup
-     - ECO 1, slow setup
-     - Release, fast hold
-     - ECO 1, fast hold
-   * - ``s_axi_awready``
-     - +0.344
-     - +7.561
-     - +0.506
-     - +0.312
-   * - ``s_axi_wready``
-     - +0.465
-     - +7.526
-     - +0.480
-     - +0.327
-   * - ``s_axi_arready``
-     - +0.208
-     - +8.058
-     - +0.461
-     - +0.230
-   * - ``s_axi_awvalid``
-     - +0.208
-     - +6.151
-     - +0.449
-     - +0.248
-   * - ``s_axi_wvalid``
-     - +0.494
-     - +6.344
-     - +0.285
-     - +0.115
-   * - ``s_axi_arvalid``
-     - +0.561
-     - +6.035
-     - +0.326
-     - +0.361
-   * - ``s_axi_awaddr``
-     - +2.542
-     - +1.286
-     - +0.196
-     - +0.163
-   * - ``s_axi_araddr``
-     - +1.916
-     - +2.136
-     - +0.337
-     - +0.095
-   * - ``s_axi_wstrb``
-     - +1.415
-     - +1.093
-     - +0.341
-     - +0.219
-   * - ``s_axi_wdata``
-     - +5.291
-     - +4.772
-     - +0.263
-     - +0.319
-
-The other buses (``bvalid``, ``bresp``, ``bready``, ``rvalid``,
-``rdata``, ``rresp``, ``rready``) keep more than 4.7 ns of setup slack at
-slow and more than 0.11 ns of hold slack at fast in both. After the ECO
-the readies leave at least 7.5 ns and the valids at least 6.0 ns of
-setup slack at slow, and the tightest AXI4-Lite budget is a write strobe
-or address input into the slave's staging registers (+1.093 ns at slow).
-The hand-off SDC keeps the 6.0 ns budgets of the specification; the slack
+``scripts/axi_paths.py`` checks the synthesized and the routed netlists of
+the top for such paths. The slack at
+these ports has not yet been measured on the layout of this release. The
+hand-off SDC keeps the 6.0 ns budgets of the specification, and any slack
 above them is the interconnect's to use, not a promise of the block.
 
 Clocks
@@ -285,9 +212,14 @@ Clocks
 chip's clock pad, and ``ctl_clk`` (66.67 MHz) beside the AXI4-Lite pins from
 the chip's clock unit. ``ctl_clk`` must rise with every other ``core_clk``
 edge, because paths between the two domains are timed as single-cycle paths
-both ways. The insertion delay of ``core_clk`` to the registers was 5.099 ns
-at slow and 2.218 ns at fast in the second pass, 5.201 ns at slow and
-2.123 ns at fast in the sixth pass, 4.949 ns at slow and 2.132 ns at
+both ways. The chip must bring ``ctl_clk`` to its port within 0.15 ns of the
+``core_clk`` edge it rises with. The block's constraints carry this window on
+every path between the two clocks, both ways, on top of the clock
+uncertainty (0.22 ns setup, 0.05 ns hold).
+
+The insertion delay of ``core_clk`` to the registers was 5.099 ns at slow
+and 2.218 ns at fast in the second pass, 5.201 ns at slow and 2.123 ns at
+fast in the sixth pass, 4.949 ns at slow and 2.132 ns at
 fast in the seventh pass, and 4.969 ns at slow and 2.109 ns at fast in the
 ninth pass (target at most 5.1 ns; skew across the block 0.519 ns against
 0.8 at slow, the partition's leaves taken from its timing view; run record
@@ -322,9 +254,9 @@ Reset section:
   low until the next accepted trigger. Table contents and control registers
   are kept. Table accesses answer ``SLVERR`` until ``CORE_READY`` is set
   again, so the bus never hangs.
-* ``ctl_rst_n`` alone resets the AXI slave, the control registers and the
-  table stage. A running line completes, and since ``ENABLE`` is then 0 no
-  new line starts.
+* ``ctl_rst_n`` alone resets the AXI slave, the table stage and, at the
+  next ``ctl_clk`` edge, the control registers. A running line completes,
+  and since ``ENABLE`` is then 0 no new line starts.
 
 Die position and sample phase
 -----------------------------

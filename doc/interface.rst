@@ -35,8 +35,9 @@ Ports of mbf_top
    * - ``ctl_clk``
      - in
      - south
-     - 66.67 MHz control clock, synchronous with ``core_clk``; its rising
-       edges coincide with every other ``core_clk`` rising edge
+     - 66.67 MHz control clock, synchronous with ``core_clk``. It rises with
+       every other ``core_clk`` rising edge, and the chip must bring it to
+       its port within 0.15 ns of the ``core_clk`` edge it rises with
    * - ``core_rst_n``
      - in
      - south
@@ -60,8 +61,10 @@ Ports of mbf_top
        high for two core cycles and low for three. It rises one core edge
        before each capture edge, so the sample that the ADC presents after
        a rising edge is captured at the next core edge. Low while
-       ``test_mode`` is high and until the first line trigger after a core
-       reset
+       ``test_mode`` is high and until the first accepted line trigger after
+       a core reset. A core reset that asserts while ``adc_clk_out`` is high
+       ends that pulse at once, so the ADC array can see one high pulse of
+       any width
    * - ``coded_ch0[21:0]``, ``coded_ch1[21:0]``
      - out
      - east
@@ -135,13 +138,9 @@ AXI4-Lite port
 The slave handles one transaction at a time. Address bits [1:0] are ignored.
 Responses are ``OKAY`` (0) or ``SLVERR`` (2). A write with ``wstrb`` other
 than ``4'hF`` changes nothing and answers ``SLVERR``. An access to an
-unmapped address answers ``SLVERR``. Every read answered with ``SLVERR``
-returns 0.
-
-This section gives the port from ECO 1 on (``eco/rtl.patch``). In release
-1.0.1 and earlier, whose RTL is ``rtl/``, the readies followed the valids
-through logic, and a transfer was taken at the first edge at which the
-slave was idle and the valids were high.
+unmapped address answers ``SLVERR``. A write to a read-only register
+(``STATUS``, ``LINES_DONE``, ``ID``) changes nothing and answers ``OKAY``.
+Every read answered with ``SLVERR`` returns 0.
 
 Every AXI4-Lite output (``awready``, ``wready``, ``arready``, ``bvalid``,
 ``bresp``, ``rvalid``, ``rresp``, ``rdata``) comes from a register, so no
@@ -169,8 +168,8 @@ at which ``awvalid`` and ``wvalid`` are not both high. A read therefore
 waits for as long as writes keep coming. A master that holds all three
 valids high and streams writes gets them chosen at ``D``, ``D+3``, ``D+6``
 and so on, and its read is chosen at the first idle edge after the stream
-pauses. Release 1.0 had the same priority. A write with only one of its two
-valids high at ``D`` is not chosen, and a read waiting beside it goes ahead.
+pauses. A write with only one of its two valids high at ``D`` is not
+chosen, and a read waiting beside it goes ahead.
 A choice made at ``D`` stands, so a write that completes in the cycle after
 ``D`` waits for a read chosen at ``D``.
 
@@ -187,7 +186,8 @@ answered at once: a register access, a table low-word write, a write with a
 partial strobe, an access to an unmapped address, and a table access while
 ``CORE_READY`` is 0. A table high-word write or a table read raises its
 response in the cycle after ``D+11`` when the beam engine does not read the
-table in the meantime. An engine read delays it (see `Beam table access`_).
+table in the meantime. An engine read delays it by at most one cycle (see
+`Reset during an access`_).
 A response stays high until its handshake, and the slave is idle again at
 the edge after that handshake.
 
@@ -195,33 +195,36 @@ The table gives the edges that the master sees when it holds ``bready`` and
 ``rready`` high. ``D`` is the idle edge at which the access is chosen. For an
 access that waits behind another this is later than the edge at which its
 valid was first high. A read whose valid is high together with a register
-write's, for example, is chosen at ``D+3`` of the write. Release 1.0 drove
-the readies combinationally from the valids and took a transfer at ``D``
-itself, so every access now takes one cycle more.
+write's, for example, is chosen at ``D+3`` of the write.
+
+With ``test_mode`` high the control domain runs on ``core_clk``, and ``D``
+and every edge of the table are ``core_clk`` rising edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 52 16 16 16
 
    * - Access
      - Taken
+     - Write reaches the table
      - Response handshake
-     - Taken, release 1.0
-     - Response handshake, release 1.0
-   * - Register write or read, and every access answered at once
+   * - Register write or read, and every access answered at once, with
+       ``test_mode`` low or high
      - ``D+1``
+     - \-
      - ``D+2``
-     - ``D``
-     - ``D+1``
    * - Table high-word write or table read, no engine read
      - ``D+1``
+     - ``core_clk`` edge between ``D+3`` and ``D+4``
      - ``D+12``
-     - ``D``
-     - ``D+11``
+   * - Table high-word write or table read, no engine read, ``test_mode``
+       high
+     - ``D+1``
+     - ``D+5``
+     - ``D+17``
 
-After a register access the slave is idle again at ``D+3`` (``D+2`` in
-release 1.0). A master that keeps its valids high therefore gets one register
-access every three cycles, where release 1.0 gave one every two.
+After a register access the slave is idle again at ``D+3``. A master that
+keeps its valids high therefore gets one register access every three cycles.
 
 First access after a reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -261,39 +264,43 @@ window can be seen one edge later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 36 30
 
    * - Reset released
      - First access taken
      - Its valid seen at ``D``
-     - Taken, release 1.0
    * - ``ctl_rst_n``
      - 4th ``ctl_clk`` rising edge after ``ctl_rst_n`` rises
      - 3rd
-     - 3rd
    * - ``ctl_rst_n`` with ``test_mode`` high (control domain on
        ``core_clk``, no synchronizer)
-     - 2nd ``core_clk`` rising edge after ``ctl_rst_n`` rises
-     - 1st
-     - 1st
+     - 3rd ``core_clk`` rising edge after ``ctl_rst_n`` rises. The slave is
+       idle from the 1st edge, so a valid raised at that edge is taken at
+       the 3rd
+     - 2nd
    * - ``core_rst_n``, first table access served
      - first ``ctl_clk`` edge at or after the 8th ``core_clk`` rising edge
        after ``core_rst_n`` rises
      - the ``ctl_clk`` edge before
-     - the same edge
    * - ``core_rst_n`` with ``test_mode`` high, first table access served
      - 4th ``core_clk`` rising edge after ``core_rst_n`` rises
      - 3rd
-     - the same edge
 
 Reset during an access
 ^^^^^^^^^^^^^^^^^^^^^^
 
 When ``ctl_rst_n`` falls, a ready that is high drops at once and its
 transfer is not taken. A ``bvalid`` or ``rvalid`` that is high drops at once,
-and that response is never given. A write whose response is lost in this way
-has taken effect, and a control register that it wrote returns to its reset
-value with the others.
+and that response is never given. The control registers take the
+synchronized reset at the next ``ctl_clk`` edge, not at once, so they change
+only at ``ctl_clk`` edges, also when ``ctl_rst_n`` asserts. With
+``test_mode`` low the synchronized reset stays low through the next two
+``ctl_clk`` edges after any fall of ``ctl_rst_n``, so every reset reaches
+them. With ``test_mode`` high it reaches them only when ``ctl_rst_n`` is low
+at a ``core_clk`` edge. A write taken at ``D+1`` whose response is lost to a
+reset therefore always takes effect (a write of 1 to an ``ERROR`` bit clears
+it), and a control register that it wrote then returns to its reset value
+with the others.
 
 A table high-word write or table read that the slave has taken is dropped by
 the slave when ``ctl_rst_n`` falls and gets no response, but its core side
@@ -322,8 +329,9 @@ cycle after ``Z`` or after ``D+11``, whichever comes first:
   at all when it falls before, so a write answered ``SLVERR`` may have been
   done.
 
-These edges hold without an engine read. An engine read delays ``D+7``,
-``D+11`` and the write's ``core_clk`` edge by the same number of cycles.
+These edges hold without an engine read. An engine read in the way delays
+``D+7`` and ``D+11`` by at most one cycle, and the write's ``core_clk`` edge
+by at most one ``core_clk`` cycle.
 
 Register map
 ------------
@@ -341,25 +349,30 @@ Register map
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``: line triggers are accepted. While 0 the line index is
-       held at 0
+     - [0] ``ENABLE``: line triggers are accepted. While ``ENABLE`` is 0,
+       ``LINE`` reads 0, also while a line runs, and a trigger is ignored
+       without an error. The first line triggered after ``ENABLE`` is set
+       again uses entry 0
    * - 0x004
      - ``LINE_LAST``
      - RW
      - 0
      - [7:0] index of the last line of a frame. Lines use beam-table
-       entries 0 to ``LINE_LAST`` in turn
+       entries 0 to ``LINE_LAST`` in turn. A line end uses the value held
+       before its end edge (see `Line timing`_)
    * - 0x008
      - ``RX_START``
      - RW
      - 70
-     - [11:0] receive start, in samples after line sample 0. A value below
-       70 is raised to 70 and sets ``ERROR.START_RAISED``
+     - [11:0] receive start, in samples after line sample 0. Reads back as
+       written. The line raises a value below 70 to 70 and sets
+       ``ERROR.START_RAISED``
    * - 0x00C
      - ``RX_LENGTH``
      - RW
      - 256
-     - [11:0] receive samples per line. A value of 0 is taken as 1
+     - [11:0] receive samples per line. Reads back as written. The line
+       takes 0 as 1
    * - 0x010
      - ``DIE_POS``
      - RW
@@ -397,8 +410,9 @@ Register map
 
 Unused bits read as 0 and ignore writes. ``CTRL``, ``LINE_LAST``,
 ``RX_START``, ``RX_LENGTH`` and ``DIE_POS`` are control-domain registers,
-reset by ``ctl_rst_n``. ``STATUS``, ``ERROR`` and ``LINES_DONE`` are held in
-the core domain and reset by ``core_rst_n``. Every bit of one register is
+reset by ``ctl_rst_n`` at the next ``ctl_clk`` edge, so they change only at
+``ctl_clk`` edges (see `Reset during an access`_). ``STATUS``, ``ERROR`` and
+``LINES_DONE`` are held in the core domain and reset by ``core_rst_n``. Every bit of one register is
 sampled at the same edge, so a read of ``STATUS`` or ``ERROR`` while it
 changes returns either the old or the new value of each bit, taken at one
 instant.
@@ -420,7 +434,7 @@ Error bits
    * - ``START_RAISED``
      - A line started with ``RX_START`` below 70
    * - ``TRIGGER_IGNORED``
-     - A trigger came while a line was active
+     - A trigger came with ``ENABLE`` at 1 while a line was active
 
 When a set event and a write of 1 to the same bit fall in the same cycle, the
 bit stays set.
@@ -435,15 +449,16 @@ waits for it, and completes afterwards with its own result.
 * A write of the low word of entry ``k`` is staged together with ``k``. It
   does not change the table.
 * A write of the high word of entry ``k`` writes all 64 bits when the staged
-  low word belongs to entry ``k``, and then empties the stage. Otherwise it
-  writes bits [63:32] alone and leaves [31:0] of the entry unchanged. The
-  stage is kept.
+  low word belongs to entry ``k``. The stage is emptied when the high word
+  is taken, whatever its response, so after ``SLVERR`` both words are
+  written again. Otherwise the write changes bits [63:32] alone, leaves
+  [31:0] of the entry unchanged and keeps the stage.
 * A read returns the word from the table. A staged low word is not visible.
 * The engine therefore reads either the whole old entry or the whole new one.
 * While the core domain is in reset (``STATUS.CORE_READY`` low) a table
-  access changes nothing and answers ``SLVERR``; a read returns 0. An access
-  in progress when either domain enters reset ends as given in
-  `Reset during an access`_.
+  access changes nothing, the stage included, and answers ``SLVERR`` at
+  once. A read then returns 0. An access in progress when either domain
+  enters reset ends as given in `Reset during an access`_.
 * The stage is reset by ``ctl_rst_n`` only.
 
 Line timing
@@ -462,19 +477,22 @@ active. Call the edge at which it is first seen high ``T``.
   same edges.
 * The line uses beam-table entry ``STATUS.LINE``, read after ``T``. Its
   parameters ``RX_START`` (``S``), ``RX_LENGTH`` (``L``) and ``DIE_POS`` are
-  taken at ``T``. A register write during a line takes effect at the next
-  line.
+  taken at ``T``, so a write of them during a line takes effect at the next
+  line. A register write taken at ``T``, ``ENABLE`` included, is not seen
+  by that trigger or its line. An ``ENABLE`` of 0 written at ``T`` counts
+  from ``T+1`` as 0 during the line.
 * Receive sample ``i`` (0 to ``L-1``) is formed from line samples up to
   ``S+i-5``. Its coded pair is registered on the outputs at edge
   ``C(S+i+4)``, and ``coded_valid`` is high in the cycle after that edge.
   Exactly one coded pair comes every five cycles, ``L`` pairs per line.
-* The line ends at edge ``C(S+L+5)``: ``BUSY`` falls, the regional gates
-  close, ``LINES_DONE`` counts up and the line index moves to the next entry
-  (after ``LINE_LAST`` it returns to 0). A trigger seen at ``C(S+L+5)`` or
-  later starts the next line.
-* A trigger edge while a line is active (from ``T`` up to the edge before
-  ``C(S+L+5)``) is ignored and sets ``ERROR.TRIGGER_IGNORED``. A trigger while
-  ``CTRL.ENABLE`` is 0 is ignored without an error.
+* The line ends at edge ``C(S+L+5)``. There ``BUSY`` falls, the regional
+  gates close, ``LINES_DONE`` counts up, and the line index moves to the
+  next entry, or to 0 when it is at or above the ``LINE_LAST`` held before
+  that edge or when ``ENABLE`` was 0 at any time during the line. A trigger
+  seen at ``C(S+L+5)`` or later starts the next line.
+* A trigger edge with ``ENABLE`` at 1 while a line is active (from ``T`` up
+  to the edge before ``C(S+L+5)``) is ignored and sets
+  ``ERROR.TRIGGER_IGNORED``.
 
 Reset
 -----
@@ -496,8 +514,9 @@ Reset
        in progress ends as given in `Reset during an access`_, and the first
        table access served is given in `First access after a reset`_
    * - ``ctl_rst_n`` alone
-     - Resets the AXI slave, the control registers and the table stage. The
-       slave takes its first access at the fourth ``ctl_clk`` rising edge
+     - Resets the AXI slave, the table stage and, at the next ``ctl_clk``
+       edge, the control registers. The slave takes its first access at the
+       fourth ``ctl_clk`` rising edge
        after ``ctl_rst_n`` rises (see `First access after a reset`_). A
        running line completes with the parameters taken at its trigger;
        ``ENABLE`` is 0 afterwards, so no new line starts. A table access in
@@ -564,7 +583,12 @@ partition is hardened and delivered with its own views.
      - in
      - south
      - Writes one element's delay state. The load bus is registered at the
-       partition's entry and may be driven only while the partition is idle
+       partition's entry. Counting the cycle in which ``sample_strobe`` is
+       first high with ``seq_prime`` high in a line as cycle 0, a load may
+       come from the cycle after the last ``sum_valid`` of the line before
+       (or from reset) up to cycle 4. A load in receive takes the place of
+       another element's step, and a later load in prime can leave the
+       element's window set up from the old pointer
    * - ``load_element[4:0]``
      - in
      - south

@@ -194,7 +194,18 @@ last, with ``load_valid`` raised at the addressed partition only. The engine
 has priority on the table. Loading ends about 140 cycles after the trigger,
 well before the prime period. Loads must come only while the partitions are
 idle, because a load uses the lane's write port and would take the place of
-another element's step.
+another element's step. A load at the partition's port in cycle ``k`` is
+registered at the entry and decoded in the next two cycles, and writes the
+delay state and the set-up mark at the end of cycle ``k+2``. Counted from the
+cycle in which ``sample_strobe`` is first high with ``seq_prime`` high, the
+element in place ``j`` of its lane is read for the first prime sample in
+cycle ``7+j``, and the window is set up from what that read finds. A load
+must therefore come by cycle 4. A load one cycle later can leave the window
+set up from the old pointer, and a later one in prime moves the set-up to a
+later prime sample. The last step of a line is written in the second cycle
+before its last ``sum_valid``, so a load from the cycle after that
+``sum_valid`` meets no step. The interface note gives this window at the
+partition's ports.
 
 Receive sequence
 ----------------
@@ -533,6 +544,19 @@ Sticky error bits are held in the core domain. A write of 1 from the control
 domain lasts one ``ctl_clk`` cycle, which is two ``core_clk`` cycles, and a
 set event in the same cycle wins.
 
+Every AXI4-Lite output of the slave comes from a register. The slave chooses
+a transfer at one ``ctl_clk`` edge from the valids it sees and takes it at
+the next, so no path runs from an ``s_axi_*`` input to an ``s_axi_*`` output
+and each side keeps its whole port budget. The table port's read word has no
+reset, so that a core reset between the acknowledge and the control domain's
+copy of the word does not clear it.
+
+The control registers take the synchronized control reset at the next
+``ctl_clk`` edge rather than at once. The sequencer samples them at every
+``core_clk`` edge, and a reset between edges could change them inside its
+setup and hold window, or drop a clear of ``ERROR`` that the slave had
+already taken.
+
 Clock root
 ~~~~~~~~~~
 
@@ -555,8 +579,10 @@ from rest, ``adc_clk`` never gives a short pulse at start; a core reset can
 cut one pulse short.
 
 Resets assert asynchronously and release on the second edge of their domain's
-clock. With ``test_mode`` high the synchronizers are bypassed, so scan
-controls the resets directly. While the core domain is in reset, and for
+clock. The control registers alone take the synchronized control reset at
+the next ``ctl_clk`` edge (see `Register file and AXI4-Lite slave`_). With
+``test_mode`` high the synchronizers are bypassed, so scan controls the
+resets directly. While the core domain is in reset, and for
 three cycles after, the five regional gates are held open. Every gated
 register then sees clock edges with its reset low, the partitions' own reset
 synchronizers release while their clocks run, a register without a reset
@@ -640,7 +666,10 @@ the logic column, where the tree's branch points fell on the SRAMs.
 
 ``ctl_clk`` enters at the south edge beside the AXI pins. Its tree is
 balanced to the ``core_clk`` leaf arrival in the top strip, so paths between
-the two are timed both ways with ordinary single-cycle checks. In ``shift``,
+the two are timed both ways with ordinary single-cycle checks. The chip may
+bring ``ctl_clk`` to its port up to 0.15 ns before or after its ``core_clk``
+edge, and these paths carry that window on top of the clock uncertainty in
+``func``. In ``shift``,
 ``test_mode`` forces every gate open, the clock mux gives the control domain
 ``core_clk``, and ``adc_clk_out`` is held low. ``shift`` runs ``core_clk`` at
 25 MHz with ``scan_en`` high.
