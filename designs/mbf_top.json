@@ -71,8 +71,8 @@
       "+test=codes",
       "+test=table",
       "+test=core_reset",
-      "+test=ctl_reset",
-      "+test=triggers",
+      "+test=ctl_reset,error_clear_reset",
+      "+test=triggers,frame_restart",
       "+test=registers",
       "+test=basic"
     ]

@@ -172,6 +172,19 @@ Runs
        that cycle; control registers at reset values; no line and no error
        from the trigger; the stage was emptied
      - control reset rules
+   * - ``error_clear_reset``
+     - eight trials, each a constant-stimulus line with an ignored trigger
+       followed by a write of 0x8 to ``ERROR`` chosen at ``D``, with a 45 ns
+       ``ctl_rst_n`` pulse falling 1 ns into one of the eight half
+       ``core_clk`` cycles from ``D`` to ``D+2``. Sign-off allows twelve
+       runs, so it follows ``ctl_reset`` in that run
+       (``+test=ctl_reset,error_clear_reset``)
+     - the write gets no response and is taken at ``D+1`` for the falls
+       after that edge only; ``ERROR``, read first after the reset, is 0
+       with ``status_error`` low where the write was taken, and 0x8 with
+       ``status_error`` high where it was not
+     - a register write cut by a control reset; ``ERROR`` kept through
+       ``ctl_rst_n``
    * - ``triggers``
      - a trigger with ``ENABLE`` at 0; triggers in mid-line and at the edge
        before ``C(S+L+5)``; a line after a gap and one back to back; a
@@ -181,6 +194,19 @@ Runs
        starts at ``C(S+L+5)``; no line from the held trigger, and a line from
        the next rising edge
      - line timing rules
+   * - ``frame_restart``
+     - entries 0 to 3 of case ``workload`` with ``RX_START`` 70,
+       ``RX_LENGTH`` 120 and ``LINE_LAST`` 3; lines on entries 0 and 1,
+       then a 45 ns ``ctl_rst_n`` 200 core cycles into the line of entry 2,
+       the line registers and ``CTRL`` written again during that line, and
+       two more lines; the same with ``CTRL`` written 0 and then 1 in place
+       of the reset. It follows ``triggers`` in that run
+       (``+test=triggers,frame_restart``)
+     - ``STATUS.LINE`` reads 0 from the reset or the write of 0 on; the
+       interrupted line completes on entry 2 and the next two use entries 0
+       and 1, each line's entry found by matching its coded pairs with the
+       expected pairs of every entry; ``STATUS`` after every line
+     - ``ENABLE`` holding the line index at 0, the order of a frame
    * - ``registers``
      - every register; constant stimulus lines on three entries with
        ``RX_START`` 10, ``RX_LENGTH`` 6 and 0; ``test_mode`` at the end,

@@ -328,6 +328,7 @@
   longint   line_last_valid = -1;
 
   int       line_index = 0;
+  bit       line_index_held = 1'b0; // ENABLE was 0 during the active line
   int       lines_done = 0;
   int       lines_started = 0;
   int       pairs_checked = 0;
@@ -395,7 +396,8 @@
         worst_spacing = spacing;
       spacing_lines++;
     end
-    line_index = (line_index >= shadow_line_last) ? 0 : line_index + 1;
+    line_index = (line_index_held || line_index >= shadow_line_last) ? 0 : line_index + 1;
+    line_index_held = 1'b0;
   endfunction
 
   function automatic void expected_pair(input int pair, output logic [21:0] channel0, output logic [21:0] channel1);
@@ -508,6 +510,7 @@
       line_active = 1'b0;
       clock_running = 1'b0;
       line_index = 0;
+      line_index_held = 1'b0;
       lines_done = 0;
       error_predicted = '0;
       trigger_previous = 1'b1;
@@ -532,8 +535,12 @@
           start_line();
         end
       end
-      if (!shadow_enable && !line_active)
+      // The frame restarts at entry 0 even when ENABLE drops during a line
+      if (!shadow_enable) begin
         line_index = 0;
+        if (line_active)
+          line_index_held = 1'b1;
+      end
     end
   end
 

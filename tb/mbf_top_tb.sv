@@ -571,6 +571,75 @@ module mbf_top_tb;
     end
   endtask
 
+  // A write of 1 to ERROR.TRIGGER_IGNORED with a 45 ns control reset falling
+  // 1 ns into each half core_clk cycle from D to D+2. The write takes effect
+  // exactly when the master saw awready and wready high at D+1, which the
+  // fall cuts off before that edge and not after it. ERROR lies in the core
+  // domain, so the reset itself leaves it alone.
+  task automatic test_error_clear_reset();
+    access_t access;
+    access_t result;
+    longint  chosen;
+    longint  rise_edge;
+    real     fall_ns;
+    bit      taken;
+    string   seen;
+    string   what;
+
+    table_write(0, 32'h00001234, 32'h00000000);
+    stimulus_seed = 32'd1;
+
+    for (int half = 0; half < 8; half++) begin
+      // Line with an ignored trigger
+      reg_write(REG_RX_LENGTH, 32'd4);
+      reg_write(REG_CTRL, 32'd1);
+      expect_line(EXPECT_CONSTANT, 32'h1234);
+      trigger_now();
+      trigger_seen_at(line_trigger_edge + 10);
+      wait_line_done();
+      wait_edges(4);
+      reg_check(REG_ERROR, 32'h8);
+      if (status_error !== 1'b1)
+        fail("status_error low after an ignored trigger");
+
+      // ERROR write cut by the control reset
+      fall_ns = 1.0 + half * period_ns / 2.0;
+      @(posedge host_clk);
+      #1;
+      chosen = host_edges + 1;
+      fork
+        write_access(REG_ERROR, 32'h00000008, 4'hF, 1'b1, access);
+        begin
+          wait_host_edge(chosen);
+          #(fall_ns - 1.0);
+          ctl_rst_n = 1'b0;
+          shadow_reset();
+          #(6.0 * period_ns);
+          ctl_rst_n = 1'b1;
+          rise_edge = host_edges;
+        end
+      join
+
+      what = $sformatf("ERROR write with ctl_rst_n falling %0.2f ns after D", fall_ns);
+      taken = access.taken_edge == chosen + 1;
+      seen = taken ? "taken at D+1" : "not taken";
+      if (!access.lost)
+        fail($sformatf("%s: answered", what));
+      if (taken != (half >= 4))
+        fail($sformatf("%s: taken at edge %0d, expected %0d", what, access.taken_edge,
+                       (half >= 4) ? chosen + 1 : -1));
+
+      // First access after the reset
+      read_taken_at(REG_ERROR, rise_edge + 4, result);
+      $display("error_clear_reset: fall %0.2f ns after D, write %s, ERROR %h, status_error %b", fall_ns, seen,
+               result.data, status_error);
+      check_access({what, ", ERROR read"}, result, rise_edge + 4, rise_edge + 5, OKAY, taken ? 32'h0 : 32'h8,
+                   '1);
+      if (status_error !== !taken)
+        fail($sformatf("%s: status_error %b", what, status_error));
+    end
+  endtask
+
   task automatic test_triggers();
     bit          ok;
     int          lines[3];
@@ -636,6 +705,140 @@ module mbf_top_tb;
     wait_line_done();
     wait_edges(4);
     reg_check(REG_LINES_DONE, 32'd1);
+  endtask
+
+  // FRAME RESTART
+
+  localparam int RESTART_NONE = 0;
+  localparam int RESTART_RESET = 1;   // ctl_rst_n alone
+  localparam int RESTART_CTRL = 2;    // CTRL written 0, then 1
+
+  task automatic frame_parameters();
+    reg_write(REG_RX_START, 32'd70);
+    reg_write(REG_RX_LENGTH, 32'd120);
+    reg_write(REG_DIE_POS, 32'(case_die_pos));
+    reg_write(REG_LINE_LAST, 32'd3);
+  endtask
+
+  // Collects the coded pairs of the active line and returns the case line
+  // whose expected pairs all match them, or -1.
+  task automatic watch_line_entry(output int entry, output int pairs);
+    logic [21:0] seen0[$];
+    logic [21:0] seen1[$];
+    bit          match;
+    while (line_active) begin
+      @(posedge core_clk);
+      #1;
+      if (coded_valid === 1'b1) begin
+        seen0.push_back(coded_ch0);
+        seen1.push_back(coded_ch1);
+      end
+    end
+
+    pairs = seen0.size();
+    entry = -1;
+    for (int line = 0; line < case_lines && entry < 0 && pairs > 0 && pairs <= case_length; line++) begin
+      match = 1'b1;
+      for (int i = 0; i < pairs && match; i++)
+        if (seen0[i] !== expected_words[2 * (line * case_length + i)][21:0]
+            || seen1[i] !== expected_words[2 * (line * case_length + i) + 1][21:0])
+          match = 1'b0;
+      if (match)
+        entry = line;
+    end
+  endtask
+
+  function automatic string restart_name(input int kind);
+    if (kind == RESTART_RESET)
+      return "with ctl_rst_n";
+    if (kind == RESTART_CTRL)
+      return "with CTRL 0 then 1";
+    return "plain";
+  endfunction
+
+  task automatic restart_frame(input int kind);
+    longint  rise_edge;
+    access_t access;
+
+    if (kind == RESTART_RESET) begin
+      ctl_reset_pulse(45.0, rise_edge);
+      read_taken_at(REG_STATUS, rise_edge + 4, access);
+      check_access("STATUS first after the control reset", access, rise_edge + 4, rise_edge + 5, OKAY,
+                   status_value(1'b1, 0), '1);
+      frame_parameters();
+    end else begin
+      reg_write(REG_CTRL, 32'd0);
+    end
+    reg_check(REG_STATUS, status_value(1'b1, 0));
+    reg_write(REG_CTRL, 32'd1);
+    reg_check(REG_STATUS, status_value(1'b1, 0));
+  endtask
+
+  // Runs one line that must use the given entry, with a restart 200 core
+  // cycles into it, and checks STATUS once it has ended.
+  task automatic frame_line(input int entry, input int restart, input int next_line);
+    int          seen;
+    int          pairs;
+    string       found;
+    logic [31:0] status;
+    expect_line(EXPECT_CASE, entry);
+    trigger_now();
+    if (!line_active)
+      fail($sformatf("line of entry %0d did not start", entry));
+    fork
+      watch_line_entry(seen, pairs);
+      if (restart != RESTART_NONE) begin
+        wait_until_edge(line_trigger_edge + 200);
+        restart_frame(restart);
+        if (!line_active)
+          fail("the line ended before the restart was written");
+      end
+    join
+    wait_edges(4);
+
+    reg_read(REG_STATUS, status);
+    found = "no entry";
+    if (seen >= 0)
+      found = $sformatf("entry %0d", seen);
+    $display("frame_restart: line %0d %s, %0d pairs matching %s, expected entry %0d; then STATUS %h",
+             lines_started - 1, restart_name(restart), pairs, found, entry, status);
+    if (seen != entry)
+      fail($sformatf("line %0d: coded output matches %s, expected entry %0d", lines_started - 1, found, entry));
+    if (status !== status_value(1'b0, next_line))
+      fail($sformatf("STATUS %h after line %0d, expected %h", status, lines_started - 1,
+                     status_value(1'b0, next_line)));
+  endtask
+
+  // ENABLE cleared during the line of entry 2, by a control reset and then
+  // by writes of CTRL. The frame restarts, so the next lines use entries 0
+  // and 1 while the interrupted line completes on entry 2.
+  task automatic test_frame_restart();
+    bit ok;
+
+    load_case("workload", ok);
+    if (!ok)
+      return;
+    if (case_lines != 4 || case_line_last != 3 || case_rx_start != 70 || case_length < 120)
+      fail("case workload: four lines on entries 0 to 3 at RX_START 70 and at least 120 samples expected");
+    for (int entry = 0; entry < 4; entry++)
+      table_write(entry, table_words[2 * entry], table_words[2 * entry + 1]);
+    frame_parameters();
+    stimulus_seed = case_seed;
+
+    // Each kind starts from a frame restarted while idle, so that a fault
+    // in the first does not move the lines of the second.
+    for (int kind = RESTART_RESET; kind <= RESTART_CTRL; kind++) begin
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_CTRL, 32'd1);
+      reg_check(REG_STATUS, status_value(1'b0, 0));
+      frame_line(0, RESTART_NONE, 1);
+      frame_line(1, RESTART_NONE, 2);
+      frame_line(2, kind, 0);
+      frame_line(0, RESTART_NONE, 1);
+      frame_line(1, RESTART_NONE, 2);
+    end
+    reg_check(REG_ERROR, 32'd0);
+    reg_check(REG_LINES_DONE, 32'd10);
   endtask
 
   // Holds awvalid and wvalid high from one write to the next, with the next
@@ -1094,12 +1297,8 @@ module mbf_top_tb;
 
   // RUN CONTROL
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
-    reset_both();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":       test_workload();
       "pointer_limits": begin
         run_case("pointer_limits");
@@ -1125,16 +1324,38 @@ module mbf_top_tb;
         test_scan_enable_lines();
       end
       "ctl_reset":      test_ctl_reset();
+      "error_clear_reset": test_error_clear_reset();
       "triggers":       test_triggers();
+      "frame_restart":  test_frame_restart();
       "registers":      test_registers();
       "basic": begin
         run_case("basic");
         run_case("rx_length_0");
         run_case("lanes");
       end
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
+  // Sign-off allows twelve runs, so one run may name several tests,
+  // separated by commas. Each test starts from a reset of both domains.
+  initial begin
+    string tests;
+    int    first;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "basic";
+
+    first = 0;
+    for (int k = 0; k <= tests.len(); k++) begin
+      if (k == tests.len() || tests.getc(k) == ",") begin
+        test_name = tests.substr(first, k - 1);
+        reset_both();
+        run_test(test_name);
+        first = k + 1;
+      end
+    end
+
+    test_name = tests;
     finish_run();
   end
 
