@@ -29,16 +29,27 @@ Testbench
   gives for the line, so a sample clock out of phase shows up in the data as
   well as in the clock check.
 * The AXI master runs one access at a time, or a read and a write together
-  where a run needs it. ``BREADY`` and ``RREADY`` are held high. A missing
-  handshake or response fails after 200 ``ctl_clk`` cycles.
+  where a run needs it. It holds each valid until its handshake, and
+  ``BREADY`` and ``RREADY`` stay high unless a run holds them low
+  (`AXI4-Lite handshake and reset checks`_). A missing handshake or
+  response fails after 200 cycles of the master's clock.
 * A line model follows the trigger rules of the interface note at every
   ``core_clk`` edge. It tracks ``ENABLE``, the line index, ``LINES_DONE``,
   the predicted ``START_RAISED`` and ``TRIGGER_IGNORED`` bits, the phase of
   the sample clock, and for the active line ``T``, ``C(0)``, ``S``, ``L`` and
   its end edge ``C(S+L+5)``.
+* In the line model the index steps to the next entry at the end of each
+  line, and back to 0 after the line of entry ``LINE_LAST``. A core reset
+  sets it to 0, and it is held at 0 while ``ENABLE`` is 0. A line during
+  which ``ENABLE`` was 0 also leaves it at 0 when it ends, so the first line
+  after ``ENABLE`` is set again uses entry 0.
+* ``+test=`` names one test or a comma-separated list of tests
+  (``+test=triggers,frame_restart``), and the bench runs ``basic`` when it
+  is not given. Every test in the list starts after a reset of both
+  domains.
 * Every run has a watchdog of 400,000 core cycles. A run prints
   ``BENCH FAIL`` for every failed check (the first 40 in full) and ends with
-  ``BENCH PASS`` only when no check failed.
+  ``BENCH PASS`` only when no check of any of its tests failed.
 
 The bench does not write files, reach inside ``dut``, override parameters or
 use DPI.
@@ -103,6 +114,14 @@ differ in both words.
 
 Runs
 ----
+
+Sign-off's bench check of the top runs each test below as a run of its
+own, with two exceptions. Sign-off allows twelve runs, so
+``error_clear_reset`` follows ``ctl_reset`` in one run
+(``+test=ctl_reset,error_clear_reset``) and ``frame_restart`` follows
+``triggers`` in another (``+test=triggers,frame_restart``). The partition's
+configuration keeps ``+test=ctl_reset`` and ``+test=triggers``, so the two
+added tests are not part of its bench, mutant or coverage runs.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +195,7 @@ Runs
      - eight trials, each a constant-stimulus line with an ignored trigger
        followed by a write of 0x8 to ``ERROR`` chosen at ``D``, with a 45 ns
        ``ctl_rst_n`` pulse falling 1 ns into one of the eight half
-       ``core_clk`` cycles from ``D`` to ``D+2``. Sign-off allows twelve
-       runs, so it follows ``ctl_reset`` in that run
-       (``+test=ctl_reset,error_clear_reset``)
+       ``core_clk`` cycles from ``D`` to ``D+2``
      - the write gets no response and is taken at ``D+1`` for the falls
        after that edge only; ``ERROR``, read first after the reset, is 0
        with ``status_error`` low where the write was taken, and 0x8 with
@@ -200,8 +217,7 @@ Runs
        then a 45 ns ``ctl_rst_n`` 200 core cycles into the line of entry 2,
        the line registers and ``CTRL`` written again during that line, and
        two more lines; the same with ``CTRL`` written 0 and then 1 in place
-       of the reset. It follows ``triggers`` in that run
-       (``+test=triggers,frame_restart``)
+       of the reset
      - ``STATUS.LINE`` reads 0 from the reset or the write of 0 on; the
        interrupted line completes on entry 2 and the next two use entries 0
        and 1, each line's entry found by matching its coded pairs with the
@@ -229,6 +245,183 @@ Runs
      - cases ``basic``, ``rx_length_0`` and ``lanes``
      - every pair; ``ERROR`` after each case
      - case contract
+
+AXI4-Lite handshake and reset checks
+------------------------------------
+
+The slave drives ``awready``, ``wready`` and ``arready`` from registers and
+keeps the beam-table read word through a core reset (Interface, AXI4-Lite
+port). A transfer is therefore taken one edge after the slave chooses it,
+and the master must hold its valid until then. The main bench models the
+handshake at every edge of every run and adds the checks below around both
+resets. The scan-enable bench includes the same common file, so the model
+judges its two runs as well.
+
+AXI master and handshake model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The master holds valid and its payload until the handshake and takes
+  ready in whatever cycle it comes. A run may hold ``BREADY`` or ``RREADY``
+  low. The master is reset with ``ctl_rst_n``, so a fall ends its access at
+  once, drops its valids and marks the access as lost.
+* The bench counts ``host_clk`` rising edges in the clock process, ahead of
+  each edge, so a run can state in the note's edges when an access is
+  chosen, taken and answered.
+* A model of the slave, taken from the AXI4-Lite port section, follows
+  every ``host_clk`` edge of every run. At an idle edge ``D`` it chooses
+  the write when ``awvalid`` and ``wvalid`` are both high, else the read.
+  It expects that transfer's readies in the cycle after ``D`` and no ready
+  in any other cycle, and the master's valid still high at ``D+1``. The
+  response must be first high at ``D+2`` for an access answered at once and
+  at ``D+12`` for a table high-word write or table read, with the response
+  code of the register map. A read answered ``SLVERR`` must return 0. The
+  response must stay high and unchanged until its handshake, and the slave
+  is idle again at the next edge.
+* A second model gives ``CORE_READY`` as the slave sees it at each edge: 0
+  from the third edge after ``core_rst_n`` falls, 1 from the first
+  ``ctl_clk`` edge at or after the eighth ``core_clk`` edge after the rise,
+  and the third and fourth ``core_clk`` edges in test mode. It decides
+  whether a table access is served. When it drops to 0 at an edge ``Z``
+  while a table access is served, the response must be first high at the
+  edge after ``Z``, or after ``D+11`` if that comes first, with ``SLVERR``
+  when ``Z`` is at or before ``D+7``.
+* For a table access that a line start meets (from 20 core cycles before
+  ``D`` on) and for every table access in test mode, the model takes the
+  response edge as a lower bound only (``D+12``, or ``D+2`` in test mode),
+  not as exact.
+
+Checks by run
+~~~~~~~~~~~~~
+
+Every check below is written from the interface note (AXI4-Lite port,
+First access after a reset, Reset during an access, Reset). The last column
+names the design review's item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Item
+   * - ``registers``
+     - a write and a read with their valids raised together at ``E``
+     - write taken at ``E+1``, handshake ``E+2``; read taken at ``E+4``,
+       handshake ``E+5``, with the written value
+     - A8
+   * - ``registers``
+     - five register writes streamed from ``E`` with ``awvalid`` and
+       ``wvalid`` held high and the next payload 1 ns after each
+       handshake, a read waiting from ``E``
+     - writes taken at ``E+1``, ``E+4``, ``E+7``, ``E+10``, ``E+13`` and
+       answered an edge later; read taken at ``E+16`` with the fifth
+       write's value
+     - A1
+   * - ``registers``
+     - in test mode, a write presented as ``ctl_rst_n`` rises; four 45 ns
+       ``core_rst_n`` pulses with ``STATUS`` and table reads around them
+     - the write taken at the second ``core_clk`` edge after the rise;
+       ``CORE_READY`` 1 at the second and 0 at the third edge after the
+       fall, 0 at the third and 1 at the fourth after the rise; a table
+       read taken at the third edge answers ``SLVERR``, one taken at the
+       fourth is served with its entry
+     - A7
+   * - ``ctl_reset``
+     - the first write after the mid-line reset, with its valid first high
+       at the third edge after the rise
+     - taken at the fourth edge
+     - A5
+   * - ``ctl_reset``
+     - a second line, and during it two 30 ns resets, each followed by a
+       read taken at the fourth edge after the rise: ``STATUS``, then the
+       high word of entry 0
+     - ``STATUS`` with ``BUSY`` and ``CORE_READY`` 1; the table read
+       ``OKAY`` with its word, handshake at the fifteenth edge; the line
+       completes with its data
+     - A6
+   * - ``ctl_reset``
+     - ``ctl_rst_n`` falling with ``BVALID`` held by ``BREADY`` low, and
+       with ``RVALID`` held by ``RREADY`` low
+     - the response low 1 ns after the fall and never given; the written
+       register reads its reset value; an access whose valid is first high
+       at the third edge after the rise is taken at the fourth
+     - A5
+   * - ``ctl_reset``
+     - a 15 ns reset falling 1 ns after each ``core_clk`` edge from
+       ``D-1`` to the one between ``D+11`` and ``D+12`` of a whole-entry
+       high-word write (26 falls)
+     - no response; the entry old for falls before the ``core_clk`` edge
+       between ``D+2`` and ``D+3``, whole and new after it; the high word
+       read at the fourth edge after the rise answers at the fifteenth with
+       the entry's word, and the low word agrees
+     - A2
+   * - ``core_reset``
+     - a 45 ns pulse falling 1 ns after each ``core_clk`` edge from ``D``
+       to the one between ``D+11`` and ``D+12`` of a table read and of a
+       lone high-word write (48 falls)
+     - response at ``min(Z, D+11) + 1``; ``SLVERR`` with data 0 for ``Z``
+       at or before ``D+7``, else ``OKAY`` with the table's word; the
+       write done for falls after the ``core_clk`` edge between ``D+3`` and
+       ``D+4`` and not before, the low word kept
+     - A3, A9
+   * - ``core_reset``
+     - falls 1, 7 and 14 ns after the edge ``D`` at which a table read is
+       chosen, and after edges around ``STATUS`` reads
+     - the read answers ``SLVERR`` with data 0 at ``D+4``; ``STATUS``
+       taken at the second edge after the fall reads ``CORE_READY`` 1, at
+       the third 0
+     - A4
+   * - ``core_reset``
+     - pulses of 15, 30, 45 and 60 ns falling 1 and 8.5 ns after a
+       ``ctl_clk`` edge, the 45 and 60 ns ones also during a table read
+       (64 pulses); ``R`` is the first ``ctl_clk`` edge at or after the
+       eighth ``core_clk`` edge after the rise
+     - ``CORE_READY`` 1 at the second and 0 at the third edge after the
+       fall, 0 at ``R-1`` and 1 at ``R``; the read in progress answers
+       ``SLVERR`` at the fourth edge after its ``D``; a table read taken at
+       ``R-1`` answers ``SLVERR`` at once, one taken at ``R`` is served at
+       ``R+11`` with its entry
+     - A7
+
+These were left out:
+
+* The delay that an engine read adds to a table access (at most one cycle)
+  and the table latency in test mode (handshake at ``D+17``), which the
+  interface note gives, are checked only as the lower bounds above.
+* Core resets shorter than 45 ns that meet a table access, for which the
+  note allows a range of edges, are not run.
+* Every reset pin changes 1 ns after a ``core_clk`` edge, or 7 or 14 ns
+  after a ``ctl_clk`` edge, so a change inside the setup and hold window is
+  not run.
+* The master raises ``awvalid`` and ``wvalid`` together, so a write with
+  one valid high beside a waiting read is not driven.
+
+Failures on bad input
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures of the runs are in `Bench results`_. The checks were seen to
+fail on scratch copies outside the repository, made from ECO 1's patched
+RTL and bench at commit a67975a, whose AXI4-Lite port and table port are
+those of the RTL now:
+
+* With the read word's reset put back into the table port, ``core_reset``
+  fails at exactly the four falls that put ``Z`` at ``D+8`` or ``D+9``,
+  where the read answers ``OKAY`` with data 0. This is the RTL fault of
+  review item A3.
+* On release 1.0.1's RTL, whose readies are combinational, every run fails
+  at its first access, whose ready comes an edge early.
+* Copies of the bench with one expected edge or value moved in each of the
+  stream, the control reset during a table write, the core reset during a
+  table write, the edge ``R``, the test-mode edges and the held-response
+  reset fail at that check.
+
+On ECO 1's patched RTL at commit 13a0f82, the release run (``make
+signoff``, run record Releases 1.0.2 and 1.1, Verdicts at the release
+bars) judged ECO 1's top with these checks. By the main bench alone it
+caught 29 of 30 mutants (one proved equivalent) and 18 of 20 control
+mutants, coverage reached 99.5% of lines and 99.1% of branches, and gate
+simulation passed 24 of 24.
 
 Scan enable
 -----------
@@ -396,16 +589,21 @@ reset after it turns them on again. On the RTL this leaves the design's
 assertions out of the probe's 8,192 edges only. The bench's own checks
 still count there.
 
-``core_reset`` took on the shift probe and the history lines later. Its row
-is from sign-off's bench check of that change (``signoff run
-signoff/mbf_partition.toml --only design,bench,mutants -j 3``), which
-passed all twelve runs with 3.1 s of simulation in all
-(``rtl_simulation_s``). The other rows did not move. ``core_reset`` also passed from three random
-starts (``+verilator+rand+reset+2``, seeds 1 to 3).
+Bench results
+-------------
+
+Sign-off's bench check was run on commit d2c9455 at both levels
+(``signoff run signoff/mbf_top.toml --only design,bench -j 4`` and the same
+with ``signoff/mbf_partition.toml``). Both passed 14 of 14 design items and
+16 of 16 bench items, with ``bench_cycles_per_output=5`` and
+``bench_cycles=6931``. The runs that both levels share gave the same
+figures at both. The two runs of the scan-enable bench are from the
+mutant check's runs of the unchanged design in ``signoff run
+signoff/mbf_top.toml --only mutants -j 4`` on the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 14 14
+   :widths: 28 14 12 14 12
 
    * - Run
      - Core cycles
@@ -413,75 +611,91 @@ starts (``+verilator+rand+reset+2``, seeds 1 to 3).
      - Pairs compared
      - Result
    * - ``workload``
-     - 6,889
+     - 6,931
      - 4
      - 1,024
      - pass, 5.0 cycles per pair
    * - ``pointer_limits``
-     - 6,309
+     - 6,389
      - 7
      - 640
      - pass
    * - ``rate_bound``
-     - 3,277
+     - 3,315
      - 3
      - 384
      - pass
    * - ``rx_start``
-     - 2,501
+     - 2,565
      - 4
      - 128
      - pass
    * - ``die_pos``
-     - 1,663
+     - 1,723
      - 2
      - 128
      - pass
    * - ``codes``
-     - 9,471
+     - 9,617
      - 17
      - 424
      - pass
    * - ``table``
-     - 1,950
+     - 2,037
      - 2
      - 64
      - pass
    * - ``core_reset``
-     - 11,933
+     - 18,073
      - 7
      - 114
      - pass
-   * - ``ctl_reset``
-     - 963
-     - 1
-     - 32
+   * - ``ctl_reset,error_clear_reset`` (top)
+     - 8,417
+     - 10
+     - 96
      - pass
-   * - ``triggers``
-     - 2,411
+   * - ``ctl_reset`` (partition)
+     - 4,753
+     - 2
+     - 64
+     - pass
+   * - ``triggers,frame_restart`` (top)
+     - 12,655
+     - 14
+     - 1,328
+     - pass
+   * - ``triggers`` (partition)
+     - 2,439
      - 4
      - 128
      - pass
    * - ``registers``
-     - 2,906
+     - 3,229
      - 6
      - 20
      - pass
    * - ``basic``
-     - 3,049
+     - 3,143
      - 5
      - 146
      - pass
    * - ``table_scan`` (scan-enable bench)
-     - 301
+     - 327
      - 0
      - 0
      - pass
    * - ``history_scan`` (scan-enable bench)
-     - 2,447
+     - 2,483
      - 5
      - 65
      - pass
+
+``core_reset`` gave ``shift probe: scan_out low on every chain for 8192
+edges, so no flop shifts``, so its lines with ``scan_en`` high were judged.
+It also passed from three random starts (``+verilator+rand+reset+2``,
+seeds 1 to 3) of the bench that the top's bench check built on commit
+d2c9455, with the same figures.
 
 The checks were seen to fail on bad input: against a stand-in top whose
 outputs are tied low every run fails, and a copy of the bench with one
@@ -526,12 +740,22 @@ were not made again. Sign-off's mutants 20 and 108 of the partition make
 the same changes at SRAM 1 alone, and both now fail ``core_reset``
 (`Mutants`_).
 
+The two added tests fail on the RTL whose control faults commit 05cbd49
+mended. On a copy of commit ee1def5 with ECO 1's RTL patch and the bench
+of d2c9455, sign-off's bench check (``signoff run signoff/mbf_top.toml
+--only design,bench``) passed 14 of 16 bench items. It failed
+``ctl_reset,error_clear_reset`` with 4 errors (``ERROR`` read 0x8 after
+the falls 16.00 and 19.75 ns after ``D``) and ``triggers,frame_restart``
+with 490 errors.
+
 Mutants
 -------
 
-Sign-off's mutant check (``signoff run signoff/mbf_top.toml --only
-design,bench,mutants``) runs both benches. The last run (the second pass's sign-off of the top,
-commit ed7ec64) passed both bars.
+Sign-off's mutant check runs both benches on each mutant and names in
+``mutants.csv`` the first run that failed. On commit d2c9455 the top's
+check (``signoff run signoff/mbf_top.toml --only mutants -j 4``, without
+``--release``) passed both bars, and the main bench alone caught every
+mutant that was caught.
 
 .. list-table::
    :header-rows: 1
@@ -544,16 +768,28 @@ commit ed7ec64) passed both bars.
    * - all modules, 30
      - 26
      - 29 (1 replaced as equivalent)
-     - 28
+     - 29
    * - control logic, 20
      - 14
      - 18
      - 18
 
-Mutant 18 (``scan_en`` stuck at 0 at SRAM 0 of partition 0)
-is caught by ``history_scan`` only. Mutant 9 (``countdown`` of the
-sequencer without reset) was proved equivalent. These survivors remain, and
-no short test from the ports reaches them:
+Mutant 11 (``countdown`` of the sequencer without reset) was proved
+equivalent. ``die_pos`` is the first failing run for 40 of the 47 caught
+mutants. Mutant 18 (``scan_en`` ignored at the write select of SRAM 0 in
+partition 2) and control mutant 94 (``init`` of element 22 of partition 2
+without reset, so that the element fetches after a core reset before its
+set-up) first fail ``core_reset``, whose history lines reach them for the
+reasons given below for the partition's mutants 20 and 27.
+
+The run ``+test=triggers,frame_restart`` is the first to fail for control
+mutant 102 (``status_error`` of the sequencer without reset). Its log
+places the one failed check in the ``triggers`` part (``status_error high
+during core reset``), while every line of ``frame_restart`` used and
+matched its expected entry.
+
+These survivors remain, and no short test from the ports reaches them.
+For 105 the reason is an argument from the RTL, not a proof:
 
 .. list-table::
    :header-rows: 1
@@ -568,33 +804,12 @@ no short test from the ports reaches them:
      - The clock root already gates ``adc_clk`` with ``test_mode``, so the
        partition's own gate never sees it high in test mode. Only a bench
        of ``mbf_partition`` reaches it
-   * - 93
-     - ``init`` of element 22, partition 2, without reset
-     - Every line loads every element, which sets ``init``, and the window
-       set-up at the first prime sample empties the slots, so requests made
-       between a reset and the load reach no output
-   * - 96
-     - bit 15 of ``LINES_DONE`` stuck at 0
+   * - 98
+     - bit 15 of ``LINES_DONE`` stuck at 0 (control draw)
      - Needs 32,768 lines
-
-In the ninth pass's sign-off of the top (commit d928660, run record of the
-ninth pass) the draw, numbered afresh, gave 29 of 30 (28 by the main bench
-alone; mutant 10, ``countdown`` of the sequencer without reset, proved
-equivalent) and 18 of 20 control (17 by the main bench alone), both over
-their bars. Mutant 20 is the one above; control mutant 98 is mutant 96
-above (bit 15 of ``lines_done``). Control mutant 105 was not argued here
-before; the reason is an argument from the RTL, read for this note, not a proof:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 50
-
-   * - Mutant
-     - Change
-     - Reason
    * - 105
      - in element 24 of partition 1, the term ``first_slot == (s + 2) % 3``
-       of one slot's fetch request (``take``) stuck at 1
+       of one slot's fetch request (``take``) stuck at 1 (control draw)
      - The change differs from the RTL only when the window's first slot
        is empty while its second is not. The slots that are not empty
        always form a prefix of the window: a request takes the lowest empty
@@ -605,57 +820,32 @@ before; the reason is an argument from the RTL, read for this note, not a proof:
        becomes the last. A clear wins over a claim or fill in the same
        cycle. The state that the change needs is therefore never reached
 
-The same draw at commit 7013a3c gave 29 of 30 and 18 of 20 with both
-benches (``signoff run signoff/mbf_top.toml --only design,bench,mutants -j
-4``) and 28 of 30 and 17
-of 20 by the main bench alone in the release run (``signoff run
-signoff/mbf_top.toml --release -j 4``), with mutant 10 proved
-equivalent. Mutant 18 (``scan_en`` ignored at the write select of SRAM 0
-in partition 2) and control mutant 94 (``init`` of element 22 of
-partition 2 without reset, so that the element fetches after a core reset
-before its set-up) are caught by ``history_scan`` only, for the reasons
-given below for the partition's mutants 20 and 27. The top's release run
-passed every check but ``levels``, which fails with the partition.
-
-With the history lines in ``core_reset`` the same draw (``signoff run
-signoff/mbf_top.toml --only design,bench,mutants -j 3``) gives 29 of 30,
-with mutant 10 proved equivalent, and 18 of 20, all of them by the main
-bench alone. Mutant 18 and control mutant 94 now fail ``core_reset``. The
-survivors are mutant 20 and control mutants 98 and 105, argued above.
+This note gives no release run of the RTL from commit 05cbd49 on. The
+last one, at commit 13a0f82 (``make signoff``, run record Releases 1.0.2 and
+1.1, Verdicts at the release bars), gave the same counts and survivors by
+the main bench alone on release 1.0.1's top and on ECO 1's top.
 
 The partition is tested where it stands, inside both benches of the top.
 Mutant numbers below are those of the partition's draw, which sign-off
 places in ``u_partition0``. The draw follows the RTL's text, so the
 one-cycle grant loop of commit 031b405 (Specification, Fetch and grant)
-drew a new set in the element and the fetch unit. At commit 7013a3c, whose
-RTL differs from that of 031b405 in its checks only, both benches caught
-26 of 30 and 19 of 20, and the main bench alone 24 and 18 in the release
-run (``signoff run signoff/mbf_partition.toml --release -j 4``), which
-failed only its mutant check. Mutants 20 and 108 (``scan_en`` ignored at
-the write and read selects of SRAM 1) and mutant 27 (element 16 requests a
-fetch while it is marked for set-up) were caught by ``history_scan`` of the
-scan-enable bench alone.
+drew a new set in the element and the fetch unit. The partition's RTL has
+not changed since commit 7013a3c. After commit 05cbd49 changed the top's
+RTL around it, ``signoff run signoff/mbf_partition.toml --only mutants -j
+4`` at that RTL and bench gave the same counts by the main bench alone
+(``all: 86.7%``, ``control: 95.0%``, 26 of 30 and 19 of 20).
 
-With the history lines in ``core_reset`` the main bench catches all three.
 The figures below come from ``signoff run signoff/mbf_partition.toml
---only design,bench,mutants -j 3`` on the RTL of this checkout, which is
-that of 7013a3c. Sign-off refuses ``--only`` beside ``--release``
-(``SIGNOFF ERROR: a release runs every check: drop --only``), and a whole
-release run needs the routed database, so the main bench's count is taken
-from the same run. Sign-off tries the main bench's runs before the extra
-bench's, notes the main bench's share as the one that binds at a release
-(``all: 86.7% by the design's own bench alone``), and names in
-``mutants.csv`` the first run that failed for each mutant.
-
-A whole release run of the partition followed on the routed partition of
-the clean build made for ECO 1's development, with the assertions turned
-off during the shift probe (``signoff run signoff/mbf_partition.toml
---release -j 4``, in a folder of its own). It gave ``SIGNOFF PASS
-mbf_partition: 30 passed`` with the mutant check at ``26 of 30 caught``
-and ``19 of 20``, the survivors being 7, 12, 22, 23 and 109. The bar of 26
-is met with no margin, so a single new survivor fails a release. That run
-was not part of a ``make signoff``, and the top was not judged at the
-release bars after it.
+--only design,bench,mutants -j 3`` at commit d36a7cc, which added the
+history lines to ``core_reset``. Sign-off refuses ``--only`` beside
+``--release`` (``SIGNOFF ERROR: a release runs every check: drop
+--only``), so the main bench's count is taken from the same run. Sign-off
+tries the main bench's runs before the extra bench's and notes the main
+bench's share as the one that binds at a release (``all: 86.7% by the
+design's own bench alone``). The release run at commit 13a0f82 (run
+record Releases 1.0.2 and 1.1) gave ``SIGNOFF PASS mbf_partition`` with
+the same counts and survivors by the main bench alone. The bar of 26 is
+met with no margin, so a single new survivor fails a release.
 
 .. list-table::
    :header-rows: 1
@@ -703,11 +893,6 @@ release bars after it.
    * - survived
      - 7, 12, 22, 23
      - 109
-
-The main bench alone therefore meets the release bar of 26 exactly, with
-no margin. No release run of the whole configuration has been made with
-this bench, and the row ``release_partition_mutants`` in
-``signoff/pending`` still gives the earlier 24 of 30.
 
 Mutants 20, 27 and 108 show only in a line with ``scan_en`` high, which is
 why no other check of the main bench catches them:
@@ -1158,250 +1343,8 @@ signoff/LEVEL.toml --release -j 4``):
      - 99.1% (320 of 323)
 
 Sign-off leaves 18 points out of the count at each level, in constant
-functions or in code that constants switch off. ``make ci`` runs the
+functions or in code that constants switch off. The release run of commit
+13a0f82 (run record Releases 1.0.2 and 1.1) gave the same percentages.
+Coverage was not measured for this note on the RTL from commit 05cbd49 on. ``make ci`` runs the
 coverage check at both levels with the lock, design, bench and mutant
 checks.
-
-ECO 1 bench
------------
-
-ECO 1 drives ``awready``, ``wready`` and ``arready`` from registers and
-keeps the beam-table read word through a core reset. Release 1.0.1's bench
-expects a transfer to be taken at the edge where its valid is first high,
-and it drops valid before the handshake, so on the patched RTL it fails
-``ctl_reset`` and ``registers``. The ECO's bench is a patch of ``tb/``
-(``eco/bench.patch``) that ``make eco`` applies to its copy after the RTL
-patch, and sign-off's ECO configuration runs it. Release 1.0.1's own
-``tb/`` is unchanged. The twelve runs keep their names and every check they
-had. The scan-enable bench builds with the changed common file. Its two
-runs are unchanged, and the handshake model below checks them too.
-
-AXI master and handshake model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The master holds valid and its payload until the handshake and takes
-  ready in whatever cycle it comes. A run may hold ``BREADY`` or ``RREADY``
-  low. The master is reset with ``ctl_rst_n``, so a fall ends its access at
-  once, drops its valids and marks the access as lost.
-* The bench counts ``host_clk`` rising edges in the clock process, ahead of
-  each edge, so a run can state in the note's edges when an access is
-  chosen, taken and answered.
-* A model of the slave, taken from the AXI4-Lite port section, follows
-  every ``host_clk`` edge of every run. At an idle edge ``D`` it chooses
-  the write when ``awvalid`` and ``wvalid`` are both high, else the read.
-  It expects that transfer's readies in the cycle after ``D`` and no ready
-  in any other cycle, and the master's valid still high at ``D+1``. The
-  response must be first high at ``D+2`` for an access answered at once and
-  at ``D+12`` for a table high-word write or table read, with the response
-  code of the register map. A read answered ``SLVERR`` must return 0. The
-  response must stay high and unchanged until its handshake, and the slave
-  is idle again at the next edge.
-* A second model gives ``CORE_READY`` as the slave sees it at each edge: 0
-  from the third edge after ``core_rst_n`` falls, 1 from the first
-  ``ctl_clk`` edge at or after the eighth ``core_clk`` edge after the rise,
-  and the third and fourth ``core_clk`` edges in test mode. It decides
-  whether a table access is served. When it drops to 0 at an edge ``Z``
-  while a table access is served, the response must be first high at the
-  edge after ``Z``, or after ``D+11`` if that comes first, with ``SLVERR``
-  when ``Z`` is at or before ``D+7``.
-* The note does not give the delay of an engine read, nor a table latency
-  in test mode. For a table access that a line start meets (from 20 core
-  cycles before ``D`` on) and for every table access in test mode, the
-  model takes its response edge as the earliest allowed, not as exact.
-
-Checks added
-~~~~~~~~~~~~
-
-Every check below is written from the interface note (AXI4-Lite port,
-First access after a reset, Reset during an access, Reset). The last column
-names the design review's item.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 38 12
-
-   * - Run
-     - Drives
-     - Checks
-     - Item
-   * - ``registers``
-     - a write and a read with their valids raised together at ``E``
-     - write taken at ``E+1``, handshake ``E+2``; read taken at ``E+4``,
-       handshake ``E+5``, with the written value
-     - A8
-   * - ``registers``
-     - five register writes streamed from ``E`` with ``awvalid`` and
-       ``wvalid`` held high and the next payload 1 ns after each
-       handshake, a read waiting from ``E``
-     - writes taken at ``E+1``, ``E+4``, ``E+7``, ``E+10``, ``E+13`` and
-       answered an edge later; read taken at ``E+16`` with the fifth
-       write's value
-     - A1
-   * - ``registers``
-     - in test mode, a write presented as ``ctl_rst_n`` rises; four 45 ns
-       ``core_rst_n`` pulses with ``STATUS`` and table reads around them
-     - the write taken at the second ``core_clk`` edge after the rise;
-       ``CORE_READY`` 1 at the second and 0 at the third edge after the
-       fall, 0 at the third and 1 at the fourth after the rise; a table
-       read taken at the third edge answers ``SLVERR``, one taken at the
-       fourth is served with its entry
-     - A7
-   * - ``ctl_reset``
-     - the first write after the mid-line reset, with its valid first high
-       at the third edge after the rise
-     - taken at the fourth edge (the release checked the third)
-     - A5
-   * - ``ctl_reset``
-     - a second line, and during it two 30 ns resets, each followed by a
-       read taken at the fourth edge after the rise: ``STATUS``, then the
-       high word of entry 0
-     - ``STATUS`` with ``BUSY`` and ``CORE_READY`` 1; the table read
-       ``OKAY`` with its word, handshake at the fifteenth edge; the line
-       completes with its data
-     - A6
-   * - ``ctl_reset``
-     - ``ctl_rst_n`` falling with ``BVALID`` held by ``BREADY`` low, and
-       with ``RVALID`` held by ``RREADY`` low
-     - the response low 1 ns after the fall and never given; the written
-       register reads its reset value; an access whose valid is first high
-       at the third edge after the rise is taken at the fourth
-     - A5
-   * - ``ctl_reset``
-     - a 15 ns reset falling 1 ns after each ``core_clk`` edge from
-       ``D-1`` to the one between ``D+11`` and ``D+12`` of a whole-entry
-       high-word write (26 falls)
-     - no response; the entry old for falls before the ``core_clk`` edge
-       between ``D+2`` and ``D+3``, whole and new after it; the high word
-       read at the fourth edge after the rise answers at the fifteenth with
-       the entry's word, and the low word agrees
-     - A2
-   * - ``core_reset``
-     - a 45 ns pulse falling 1 ns after each ``core_clk`` edge from ``D``
-       to the one between ``D+11`` and ``D+12`` of a table read and of a
-       lone high-word write (48 falls)
-     - response at ``min(Z, D+11) + 1``; ``SLVERR`` with data 0 for ``Z``
-       at or before ``D+7``, else ``OKAY`` with the table's word; the
-       write done for falls after the ``core_clk`` edge between ``D+3`` and
-       ``D+4`` and not before, the low word kept
-     - A3, A9
-   * - ``core_reset``
-     - falls 1, 7 and 14 ns after the edge ``D`` at which a table read is
-       chosen, and after edges around ``STATUS`` reads
-     - the read answers ``SLVERR`` with data 0 at ``D+4``; ``STATUS``
-       taken at the second edge after the fall reads ``CORE_READY`` 1, at
-       the third 0
-     - A4
-   * - ``core_reset``
-     - pulses of 15, 30, 45 and 60 ns falling 1 and 8.5 ns after a
-       ``ctl_clk`` edge, the 45 and 60 ns ones also during a table read
-       (64 pulses); ``R`` is the first ``ctl_clk`` edge at or after the
-       eighth ``core_clk`` edge after the rise
-     - ``CORE_READY`` 1 at the second and 0 at the third edge after the
-       fall, 0 at ``R-1`` and 1 at ``R``; the read in progress answers
-       ``SLVERR`` at the fourth edge after its ``D``; a table read taken at
-       ``R-1`` answers ``SLVERR`` at once, one taken at ``R`` is served at
-       ``R+11`` with its entry
-     - A7
-
-These were left out:
-
-* The table latency in test mode and the delay of an engine read, which
-  the note leaves open, are checked only as a lower bound.
-* Core resets shorter than 45 ns that meet a table access, for which the
-  note allows a range of edges, are not run.
-* Every reset pin changes 1 ns after a ``core_clk`` edge, or 7 or 14 ns
-  after a ``ctl_clk`` edge, so a change inside the setup and hold window is
-  not run.
-* The master raises ``awvalid`` and ``wvalid`` together, so a write with
-  one valid high beside a waiting read is not driven.
-
-Results
-~~~~~~~
-
-The ECO bench was run on the patched RTL that ``make eco`` builds. Sign-off's
-``bench`` check (``signoff run signoff/mbf_top_eco1.toml --only
-design,bench``) passed all twelve runs, with 1.5 s of simulation over all
-of them. The three runs with new checks grew as below. The others take up
-to 5% more cycles, since every access takes one cycle more.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Run
-     - Core cycles, release 1.0.1
-     - Core cycles, ECO 1
-     - Result
-   * - ``core_reset``
-     - 1,257
-     - 7,343
-     - pass
-   * - ``ctl_reset``
-     - 963
-     - 4,753
-     - pass
-   * - ``registers``
-     - 2,906
-     - 3,229
-     - pass
-
-No check of the ECO bench fails on the patched RTL. The checks were seen to
-fail on scratch copies outside the repository:
-
-* With the read word's reset put back into the patched table port,
-  ``core_reset`` fails at exactly the four falls that put ``Z`` at ``D+8``
-  or ``D+9``, where the read answers ``OKAY`` with data 0. This is the RTL
-  fault of review item A3.
-* On release 1.0.1's RTL every run fails at its first access, whose ready
-  comes an edge early.
-* Copies of the bench with one expected edge or value moved in each of the
-  stream, the control reset during a table write, the core reset during a
-  table write, the edge ``R``, the test-mode edges and the held-response
-  reset fail at that check.
-
-Sign-off's mutant and coverage checks (``signoff run
-signoff/mbf_top_eco1.toml --only design,bench,mutants,coverage -j 4``)
-passed both bars. Lines and branches reach 99.5% and 99.1% by the main
-bench alone.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 24
-
-   * - Draw
-     - Bar
-     - Caught
-     - By the main bench alone
-   * - all modules, 30
-     - 26
-     - 29 (1 replaced as equivalent)
-     - 28
-   * - control logic, 20
-     - 14
-     - 18
-     - 17
-
-The survivors are mutants 20, 98 and 105 of the ninth pass's draw, argued
-in `Mutants`_. Mutants 18 and 94 are caught by ``history_scan`` only.
-
-Gate simulation (``signoff run signoff/mbf_top_eco1.toml --only
-design,bench,gatesim -j 4``) passed all twelve runs on the ECO's
-synthesized netlist from every start. On the ECO's routed database every
-run fails from every start at the first read after reset: from the random
-starts ``RVALID`` never rises, and from the all-ones start ``ARREADY`` does
-not. Sign-off's equivalence check of the same database (``--only equiv``)
-fails too, with 161 registers whose next state differs from the
-synthesized netlist and 50 loops found only in the routed one. The fault
-therefore lies in the routed ECO database, not in the bench, and the
-routed ECO stays unverified at gate level until a database passes
-``equiv``.
-
-The history lines and the shift probe came into ``tb/`` after these runs.
-``eco/bench.patch`` still applies to it (``patch --dry-run -p1``, hunks 3
-to 8 of the common file at an offset of 12 lines, none with fuzz). We
-copied ``rtl/``, ``tb/`` and ``tests/`` to a scratch folder, applied
-``eco/rtl.patch`` and ``eco/bench.patch``, and built both benches with
-sign-off's Verilator command. The twelve runs of the main bench passed,
-``core_reset`` in 18,073 core cycles with ``shift probe: scan_out low on
-every chain for 8192 edges, so no flop shifts``, and so did ``table_scan``
-and ``history_scan``. Sign-off's ECO configuration was not run again.
