@@ -832,7 +832,7 @@ one-cycle grant loop of commit 031b405 (Specification, Fetch and grant)
 drew a new set in the element and the fetch unit. The partition's RTL has
 not changed since commit 7013a3c. After commit 05cbd49 changed the top's
 RTL around it, ``signoff run signoff/mbf_partition.toml --only mutants -j
-4`` at that RTL and bench gave the same counts by the main bench alone
+4`` at commit 6226a85 gave the same counts by the main bench alone
 (``all: 86.7%``, ``control: 95.0%``, 26 of 30 and 19 of 20).
 
 The figures below come from ``signoff run signoff/mbf_partition.toml
