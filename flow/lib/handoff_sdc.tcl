@@ -33,6 +33,15 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   lappend note [format "# %s: mean arrival at the registers %.3f ns. Its port delays refer to\n# %s, the register nearest that mean." \
     $clock [mean_clock_arrival $clock] $pin]
 }
+# The ctl_clk window reaches this file only as inter-clock uncertainty, so
+# it is also stated in words.
+set handle [open $::env(SDC)]
+set committed [read $handle]
+close $handle
+if {$mode eq "func" && [regexp -line {^\s*set ctl_clk_window ([0-9.]+)} $committed -> window]} {
+  lappend note [format "# ctl_clk may reach its port up to %s ns before or after the core_clk edge it rises\n# with. Paths between the two clocks carry that window in their inter-clock\n# uncertainty, both ways, on top of the clock uncertainty." $window]
+}
+
 set handle [open $file]
 set text [read $handle]
 close $handle
