@@ -260,6 +260,7 @@ proc build_trunks {} {
   # the second pass), and clocked from a gate's own net they came 2.7 ns
   # before the other port registers (port skew).
   set offset 0
+  set enable_flops {}
   foreach gate [concat $gates [list $datapath_gate]] {
     set enable_flop [driver_instance [[$gate findITerm GATE] getNet]]
     while {$enable_flop ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$enable_flop getMaster] getName]]} {
@@ -270,7 +271,28 @@ proc build_trunks {} {
     }
     $enable_flop setLocation [dbu [expr {$nearest_x + 10.0 + $offset}]] [dbu [lindex $rows 3]]
     $enable_flop setPlacementStatus PLACED
+    lappend enable_flops $enable_flop
     set offset [expr {$offset + 12.0}]
+  }
+
+  # A lockup latch that an enable flop launches into moves with that flop
+  # and its tie cell, onto the same tree. Left beside the gates, such a
+  # latch was clocked from an ungated leaf 900 um away, over the 150 ps
+  # clock slew limit at typical.
+  foreach latch [[block] getInsts] {
+    if {![string match scan_lockup* [$latch getName]] || [string match *_tie [$latch getName]]} {
+      continue
+    }
+    set launcher [driver_instance [[$latch findITerm D] getNet]]
+    if {$launcher ne "NULL" && $launcher in $enable_flops} {
+      lassign [$launcher getLocation] x y
+      foreach cell [list $latch [[block] findInst [$latch getName]_tie]] {
+        if {$cell ne "NULL"} {
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+        }
+      }
+    }
   }
 
   # ADC_CLK TRUNK

@@ -149,13 +149,12 @@ shrink the layout pictures for `runs/images/`.
 
 | Command | Work |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels and of ECO 1's patched RTL, the AXI4-Lite path check on the released and ECO 1's synthesized top, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS, the partition's views and the release's hand-off views (1 h 31 min on this machine in the ninth pass, 3 h 16 min in the release run on a loaded machine, most of it the partition's detailed route and ECO stage; `make signoff` then took 1 h 31 min more in the release run) |
-| `make eco` | ECO 1 on the routed top in `build/eco1` (Implementation flow, Functional ECO); fails when the frozen check's exceptions differ from `signoff/mbf_top_eco1_frozen.toml` |
-| `make views-eco1` | ECO 1's top hand-off views in `build/views/mbf_top_eco1`; `make views` writes them beside the release's |
-| `make axi-paths` | `scripts/axi_paths.py` on the released top, which must fail, and on ECO 1's synthesized top |
+| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the AXI4-Lite path check and the control reset path check on the synthesized top with their bad inputs, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
+| `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 25 min on this machine in the release run of 1.2, most of it the partition's detailed route and ECO stage) |
+| `make axi-paths` | `scripts/axi_paths.py` on the synthesized top, and on the top synthesized with combinational readies (`tests/cases/axi_comb_ready.patch`), which must fail |
+| `make ctl-reset-paths` | `scripts/ctl_reset_paths.py` on the synthesized top, and on the top synthesized with the control registers cleared at once (`tests/cases/ctl_reset_async.patch`), which must fail |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
-| `make signoff` | `make all`, then `scripts/signoff.sh`: `make eco`, sign-off of the partition, the top and ECO 1's top at the release bars (`signoff run --release`), and meanwhile the project's own checks (scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS; the same on ECO 1's top, with the AXI4-Lite path check) |
+| `make signoff` | `make all`, then `scripts/signoff.sh`: sign-off of the partition and the top at the release bars (`signoff run --release`), and meanwhile the project's own checks (AXI4-Lite and control reset path checks, scan shift of every chain on the routed netlists, four-state reset, clock targets, clock arrival table, flat timing of the whole block with the flat clock figures and its bad-input test, the stricter antenna deck on the top's GDS) |
 | `make place LEVEL=mbf_partition` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `eco`, `final`) |
 | `$PYTHON_EXE scripts/block_image.py GDS LYP PNG` | a small picture of a level from its merged GDS, hardened blocks drawn (the picture above) |
 | `DB=build/mbf_partition/3_place.odb ITERS=10 OUT=DIR THREADS=4 openroad -no_init -exit scripts/grt_probe.tcl` | a global-route probe of a placed database, with the grt stage's layers and adjustments; `scripts/congestion_map.py DIR/probe_congestion.rpt` sums its report by 100 um tile (run record of the fourth pass) |
