@@ -11,8 +11,9 @@
 # PARTITION_NETLIST, TOP_NETLIST, PARTITION_SPEF, TOP_SPEF and TOP_SDC
 # replace single inputs
 # (tests/cases/flat_timing_broken.sh). Any missing file, an
-# SDC line that matches nothing or an unconstrained endpoint fails it, and
-# so does negative slack.
+# SDC line that matches nothing, negative slack, an unconstrained endpoint
+# that the table of exempt endpoints does not list, or an entry of that
+# table that matches nothing in its mode fails it.
 
 set modes {func shift}
 set corners {slow typ fast}
@@ -98,6 +99,72 @@ if {[llength $misses] > 0} {
   exit 1
 }
 
+# UNCONSTRAINED ENDPOINTS
+
+# Endpoints that may stay unconstrained, as modes, glob pattern on the pin
+# name and reason. An entry that matches nothing in a mode it names fails.
+set exempt_endpoints {}
+
+set unconstrained_file [file rootname $report]_unconstrained.txt
+set clean [check_setup -verbose -unconstrained_endpoints > $unconstrained_file]
+set handle [open $unconstrained_file]
+set unconstrained_text [read $handle]
+close $handle
+
+# Each line must be the warning or one of its pins, the pins must add up to
+# the warning's count, and the text must agree with the command's own
+# verdict, so that an output in another form fails instead of reading as
+# none.
+set unconstrained {}
+set count 0
+foreach line [split [string trimright $unconstrained_text \n] \n] {
+  if {$count == 0 && [regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+    continue
+  }
+  if {$count > 0 && [regexp {^  (\S+)$} $line -> pin]} {
+    lappend unconstrained $pin
+    continue
+  }
+  puts "flat timing: unparsed line in $unconstrained_file: $line"
+  exit 1
+}
+if {$count != [llength $unconstrained] || $clean != ($count == 0)} {
+  puts "flat timing: check_setup counts $count unconstrained endpoints, lists [llength $unconstrained] and returns $clean in $unconstrained_file"
+  exit 1
+}
+
+set unlisted {}
+set listed 0
+foreach pin $unconstrained {
+  set exempt 0
+  foreach {entry_modes pattern reason} $exempt_endpoints {
+    if {$mode in $entry_modes && [string match $pattern $pin]} {
+      set exempt 1
+    }
+  }
+  if {$exempt} {
+    incr listed
+  } else {
+    lappend unlisted $pin
+  }
+}
+foreach pin $unlisted {
+  puts "flat timing: unconstrained endpoint in $mode/$corner: $pin"
+}
+set stale 0
+foreach {entry_modes pattern reason} $exempt_endpoints {
+  foreach entry_mode $entry_modes {
+    if {$entry_mode ni $modes} {
+      puts "flat timing: exempt endpoint $pattern names an unknown mode $entry_mode"
+      incr stale
+    }
+  }
+  if {$mode in $entry_modes && [lsearch -glob $unconstrained $pattern] < 0} {
+    puts "flat timing: exempt endpoint $pattern matches no unconstrained endpoint in $mode/$corner"
+    incr stale
+  }
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
@@ -108,16 +175,17 @@ puts $handle [format "%-24s %10.3f ns" "worst setup slack" $setup]
 puts $handle [format "%-24s %10.1f ns" "setup TNS" $setup_tns]
 puts $handle [format "%-24s %10.3f ns" "worst hold slack" $hold]
 puts $handle [format "%-24s %10.1f ns" "hold TNS" $hold_tns]
+puts $handle [format "%-24s %10d (%d exempt)" "unconstrained endpoints" [llength $unconstrained] $listed]
 close $handle
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $report
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3 >> $report
-check_setup -verbose -unconstrained_endpoints > [file rootname $report]_unconstrained.txt
 
-set result [expr {$setup >= 0.0 && $hold >= 0.0 ? "PASS" : "MISS"}]
-puts [format "flat timing %-6s %-5s setup %8.3f ns (TNS %.1f)  hold %8.3f ns (TNS %.1f)  %s" \
-  $mode $corner $setup $setup_tns $hold $hold_tns $result]
+set met [expr {$setup >= 0.0 && $hold >= 0.0 && [llength $unlisted] == 0 && $stale == 0}]
+set result [expr {$met ? "PASS" : "MISS"}]
+puts [format "flat timing %-6s %-5s setup %8.3f ns (TNS %.1f)  hold %8.3f ns (TNS %.1f)  unconstrained %d (%d exempt)  %s" \
+  $mode $corner $setup $setup_tns $hold $hold_tns [llength $unconstrained] $listed $result]
 
 # AXI4-LITE PORT BUDGETS
 # A report, not a check: the worst setup and hold slack of the paths that
@@ -162,6 +230,31 @@ if {$mode eq "func"} {
     lappend lines [format "%-16s %-6s %9s %9s" {*}$row]
   }
   set handle [open [file join [file dirname $report] axi_ports_$corner.txt] w]
+  puts $handle [join $lines \n]
+  close $handle
+}
+
+# CONTROL CLOCK WINDOW
+# A report, not a check: the worst setup and hold slack between ctl_clk
+# and core_clk each way, which carry the SDC's ctl_clk window on top of
+# the uncertainties.
+if {$mode eq "func"} {
+  set lines [list "ctl_clk window, mode func, corner $corner: worst slack (ns) between ctl_clk and core_clk, from startpoint to endpoint"]
+  foreach {launch capture} {ctl_clk core_clk core_clk ctl_clk} {
+    set line [format "%-8s to %-8s" $launch $capture]
+    foreach {delay check} {max setup min hold} {
+      set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay -sort_by_slack]
+      if {[llength $ends] == 0} {
+        append line "  $check no path"
+        continue
+      }
+      set end [lindex $ends 0]
+      append line [format "  %s %.3f %s to %s" $check [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    lappend lines $line
+  }
+  set handle [open [file join [file dirname $report] clock_window_$corner.txt] w]
   puts $handle [join $lines \n]
   close $handle
 }

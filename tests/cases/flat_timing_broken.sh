@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Bad inputs for scripts/flat_timing.tcl, each of which must make it fail:
-# a missing SPEF, an SDC with a line that matches nothing, and a partition
-# SPEF in which one clock leaf is late. Needs the final netlists and SPEF of
-# both levels (make all).
+# a missing SPEF, an SDC with a line that matches nothing, a partition SPEF
+# in which one clock leaf is late, and an SDC without the output delays of
+# coded_valid. Needs the final netlists and SPEF of both levels (make all).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=build/flat_timing_selftest
@@ -63,5 +63,16 @@ elif ! grep -q "^skew within a partition .* MISS" "$out/late_leaf.log" || ! grep
   echo "flat timing self-test: the late clock leaf failed for another reason"; tail -12 "$out/late_leaf.log"; failed=1
 fi
 
-[ "$failed" -eq 0 ] && echo "flat timing self-test: PASS (all three bad inputs failed)"
+# coded_valid without output delays
+sed 's/ coded_valid}\]/}]/' constraints/mbf_top.sdc > "$out/no_valid_delay.sdc"
+if grep -q coded_valid "$out/no_valid_delay.sdc"; then
+  echo "flat timing self-test: the SDC without the coded_valid delays could not be written"; failed=1
+elif TOP_SDC=$out/no_valid_delay.sdc MODE=func CORNER=slow REPORT=$out/no_valid_delay.txt \
+    sta -no_init -exit scripts/flat_timing.tcl > "$out/no_valid_delay.log" 2>&1; then
+  echo "flat timing self-test: an unconstrained coded_valid passed"; failed=1
+elif ! grep -q "^flat timing: unconstrained endpoint in func/slow: coded_valid$" "$out/no_valid_delay.log"; then
+  echo "flat timing self-test: the unconstrained coded_valid failed for another reason"; tail -5 "$out/no_valid_delay.log"; failed=1
+fi
+
+[ "$failed" -eq 0 ] && echo "flat timing self-test: PASS (all four bad inputs failed)"
 exit "$failed"
