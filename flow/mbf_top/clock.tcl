@@ -279,11 +279,15 @@ proc build_trunks {} {
   # and its tie cell, onto the same tree. Left beside the gates, such a
   # latch was clocked from an ungated leaf 900 um away, over the 150 ps
   # clock slew limit at typical.
+  lassign $::scan_lockup_latch latch_master latch_input
   foreach latch [[block] getInsts] {
-    if {![string match scan_lockup* [$latch getName]] || [string match *_tie [$latch getName]]} {
+    if {![string match scan_lockup* [$latch getName]] || [[$latch getMaster] getName] ne $latch_master} {
       continue
     }
-    set launcher [driver_instance [[$latch findITerm D] getNet]]
+    set launcher [driver_instance [[$latch findITerm $latch_input] getNet]]
+    while {$launcher ne "NULL" && [regexp {^sg13g2_buf_} [[$launcher getMaster] getName]]} {
+      set launcher [driver_instance [[$launcher findITerm A] getNet]]
+    }
     if {$launcher ne "NULL" && $launcher in $enable_flops} {
       lassign [$launcher getLocation] x y
       foreach cell [list $latch [[block] findInst [$latch getName]_tie]] {
