@@ -279,7 +279,7 @@ proc build_trunks {} {
   # and its tie cell, onto the same tree. Left beside the gates, such a
   # latch was clocked from an ungated leaf 900 um away, over the 150 ps
   # clock slew limit at typical.
-  lassign $::scan_lockup_latch latch_master latch_input
+  lassign $::scan_lockup_latch latch_master latch_input latch_gate latch_reset
   foreach latch [[block] getInsts] {
     if {![string match scan_lockup* [$latch getName]] || [[$latch getMaster] getName] ne $latch_master} {
       continue
@@ -290,7 +290,7 @@ proc build_trunks {} {
     }
     if {$launcher ne "NULL" && $launcher in $enable_flops} {
       lassign [$launcher getLocation] x y
-      foreach cell [list $latch [[block] findInst [$latch getName]_tie]] {
+      foreach cell [list $latch [driver_instance [[$latch findITerm $latch_reset] getNet]]] {
         if {$cell ne "NULL"} {
           $cell setLocation $x $y
           $cell setPlacementStatus PLACED
