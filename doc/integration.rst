@@ -200,8 +200,11 @@ its whole 6.0 ns budget against the 15 ns ``ctl_clk`` period. The master
 sees each ready one cycle after the slave has seen its valid, and one
 transfer every three cycles at most (Interface, AXI4-Lite port).
 ``scripts/axi_paths.py`` checks the synthesized and the routed netlists of
-the top for such paths. The slack at
-these ports has not yet been measured on the layout of this release. The
+the top for such paths. In the release run of release 1.2 (run record of
+release 1.2), flat timing gave every AXI4-Lite input at least +1.093 ns of
+setup slack at slow (``s_axi_araddr``), every output at least +6.252 ns
+(``s_axi_awready``), and every
+port at least +0.148 ns of hold slack at fast (``s_axi_rresp``). The
 hand-off SDC keeps the 6.0 ns budgets of the specification, and any slack
 above them is the interconnect's to use, not a promise of the block.
 

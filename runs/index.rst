@@ -372,6 +372,25 @@ area with buffers, from the placed database.
      - 0 at global route
      - 0 router; sign-off DRC pass (no extra rules)
      - 245,830 (sign-off's cell area)
+   * - 5501af9, release 1.2's RTL, first top layout
+     - mbf_top
+     - GDS, sign-off (``-j 7``): SIGNOFF FAIL (clock slew at one lockup
+       latch, 166.22 ps at typical)
+     - +0.354 flow's extraction
+     - 0
+     - +0.050 flow's extraction
+     - not read
+     - 0 router
+     - not recorded
+   * - 3c5c8b9 (layout of 26b3f63), release 1.2, ``make signoff``
+     - mbf_top
+     - GDS, sign-off at the release bars (``-j 7``): SIGNOFF PASS
+     - +0.083
+     - 0
+     - +0.082
+     - not read
+     - 0 router; sign-off DRC pass (no extra rules)
+     - 246,499 (sign-off's cell area)
 
 Records
 -------
@@ -442,6 +461,12 @@ Records
   for the partition, the top and ECO 1's top, and every project check
   passes (21 of 21), with the ECO's figures and the AXI4-Lite port
   budgets before and after.
+* release_1_2.rst: release 1.2, commit 3c5c8b9: ECO 1's change in the
+  RTL, the control registers reset at ``ctl_clk`` edges, the frame restart
+  at entry 0 and the ``ctl_clk`` window, a new top layout (the first one
+  missed the clock slew limit at a lockup latch), and one ``make signoff``:
+  SIGNOFF PASS at the release bars at both levels, every project check
+  passes, with the window's slack and the tests of both faults.
 
 Every row of the top rests on a timing model of the partition. The routed
 levels' figures come from sign-off's own extraction.

@@ -16,51 +16,53 @@ trunk.
 *`mbf_top`, 5549.76 x 1576.26 um (3.52:1), drawn from its merged GDS
 (Metal2 to TopMetal1): the four partitions in a row under the north port
 band, each with its SRAM column on the west side, and the beam table and
-the top's logic in the south strip. The ninth pass's top and partition
-(run record of the ninth pass, commit d928660); the picture is made by
-`scripts/block_image.py`.*
+the top's logic in the south strip. Release 1.2's top (run record of
+release 1.2); the picture is made by `scripts/block_image.py`.*
 
 ## Status
 
-**Signed off at sign-off's release bars: releases 1.0.2 and 1.1 (commit
-13a0f82).** One `make signoff` of a clean checkout (runs/release_1_1.rst)
-gave SIGNOFF PASS with `signoff run --release` for `mbf_partition`,
-`mbf_top` and ECO 1's top (`mbf_top-eco1`), and all 21 steps of
-`scripts/signoff.sh` passed. Figures below name their run; "release run"
+**Release 1.2 (commit 3c5c8b9) is signed off at sign-off's release bars.**
+One `make signoff` (runs/release_1_2.rst) gave SIGNOFF PASS with `signoff
+run --release` for `mbf_partition` and `mbf_top`, and all 13 steps of
+`scripts/signoff.sh` passed. That `make signoff` remade no stage: its
+build folder was filled by `make` at earlier commits with the same build
+inputs (run record, The run). Figures below name their run; "release run"
 is that `make signoff`.
 
-* **RTL.** Frozen at commit 604dba0 and changed since for one stated
-  requirement: the grant loop closes in one cycle again (commit 031b405,
-  Specification, Fetch and grant), with port B's address registered after
-  the grant. A review given only the requirements and that section raised
-  nine items, none of which needs an RTL change (Design review, F1 to F9).
-  Commit fb73dae arms the partition's own assertions once their unit has
-  been in reset; synthesis removes them, so the netlist is unchanged.
-  ECO 1's RTL change is a patch in `eco/`, applied to a copy.
-* **Partition: SIGNOFF PASS at the release bars** (29 checks passed;
-  mutants 26 of 30 and 19 of 20 by the main bench alone, setup +0.219 ns,
-  hold +0.086 ns, gate simulation 24 of 24).
-* **Top (release 1.0.2): SIGNOFF PASS at the release bars** (30 checks;
-  setup +0.230 ns at the port budget `s_axi_awvalid` to `s_axi_arready`,
-  hold +0.089 ns, mutants 29 of 30 and 18 of 20, LVS, gate simulation 24
-  of 24).
-* **ECO 1 top (release 1.1): SIGNOFF PASS at the release bars** (31
-  checks; setup +0.255 ns, hold +0.059 ns, frozen with every exception
-  listed, equivalence with the patched RTL, goals: 857 cells added, 734
-  removed, none moved or resized, 2,224 nets rerouted). Every AXI4-Lite
-  output now comes from a register; the AXI4-Lite path check finds no
-  combinational path from an `s_axi_*` input to an output.
-* **Project checks: all pass** on both tops: scan shift, four-state
-  reset, clock targets and arrival table, flat timing in every mode and
-  corner with the flat clock figures, the two self-tests, the stricter
-  antenna deck (no marker) and the hand-off views.
-* **Open.** The partition's mutant bar of 26 is met with no margin, and
-  survivors stand on arguments from the RTL, not proofs (Verification
-  notes). ECO 1's flat hold margin at fast is +0.015 ns in `shift` and
-  +0.016 ns in `func`. Density is not checked at either level, and at a
-  release of over 10,000 cells sign-off leaves out the kit's extra DRC
-  rules. Figures that rest on the partition's timing view are marked
-  "est." or named below.
+* **RTL.** ECO 1's change is part of the RTL, and the top is laid out from
+  it: every AXI4-Lite output comes from a register, and the table read word
+  has no reset. The control registers take the control reset at the next
+  `ctl_clk` edge, and a line during which `ENABLE` was 0 leaves the line
+  index at 0 (commit 05cbd49). The bench's `error_clear_reset` and
+  `frame_restart` fail on the RTL before these two mends and pass on it
+  after (commit d2c9455).
+* **Constraints.** `ctl_clk` may reach its port up to 0.15 ns before or
+  after the `core_clk` edge it rises with. Paths between the two clocks
+  carry that window on top of the uncertainties, and the hand-off SDC
+  states it.
+* **Partition: SIGNOFF PASS at the release bars** (29 checks; mutants 26
+  of 30 and 19 of 20 by the main bench alone, setup +0.219 ns, hold
+  +0.086 ns, gate simulation 24 of 24), built from the same inputs as
+  release 1.1's partition.
+* **Top: SIGNOFF PASS at the release bars** (30 checks; setup +0.083 ns on
+  the beam table read, hold +0.082 ns, mutants 29 of 30 and 18 of 20, LVS,
+  gate simulation 24 of 24).
+* **Project checks: all pass**, among them the control reset path check
+  (no flop that `ctl_rst_n` clears at once reaches the core domain), the
+  AXI4-Lite path check, and flat timing in every mode and corner with no
+  unconstrained endpoint.
+* **ECO 1's scripts** (`eco/`, `flow/lib/functional_eco*.tcl`,
+  `flow/lib/eco_cones.py`, `flow/lib/eco_nets.tcl`,
+  `signoff/mbf_top_eco1*.toml`, `designs/mbf_top_eco1.json`) stay in the
+  tree and run at commit 13a0f82 (`make eco`, `make views-eco1`). The
+  build and CI no longer use them.
+* **Open.** The top's setup slack is +0.083 ns, down from +0.230 ns in
+  release 1.0.2. The partition's mutant bar of 26 is met with no margin,
+  and survivors stand on arguments from the RTL, not proofs (Verification
+  notes). The flat insertion delay at slow is 5.067 ns against 5.1 ns.
+  Density is not checked at either level, and at a release of over 10,000
+  cells sign-off leaves out the kit's extra DRC rules. Figures that rest on
+  the partition's timing view are marked "est." or named below.
 
 ## Releases
 
@@ -72,69 +74,65 @@ The repository carries branch `main`; a release is named by its commit.
 | 1.0.1 | d137cf0 | sign-off at the release bars, flat clock skew, release 1.0's survivors and the main bench's limits written down; RTL, constraints and flow unchanged | `make signoff` of a clean checkout of d137cf0 (runs/release_1_0_1.rst): SIGNOFF FAIL at the release bars on the partition's mutants (24 of 30 by the main bench) and the top's `levels` with it; every other check and every project check pass, and the databases are the ninth pass's |
 | 1.0.2 | 13a0f82 | release 1.0.1's RTL, constraints, flow and layout, judged with the main bench's shift probe at the end of `core_reset` (commit d36a7cc) | `make signoff` of a clean checkout (runs/release_1_1.rst; its `make all` ran on f02ac97, whose build inputs are the same): SIGNOFF PASS at the release bars at both levels |
 | 1.1 | 13a0f82 | ECO 1: AXI4-Lite outputs from registers, table read word kept through a core reset, as an ECO on release 1.0.2's routed top (`make eco`) | the same `make signoff`: SIGNOFF PASS at the release bars for ECO 1's top, every project check passes |
+| 1.2 | 3c5c8b9 | ECO 1's change in the RTL and a new top layout from it; control registers reset at `ctl_clk` edges; the line index restarts at entry 0; a 0.15 ns `ctl_clk` window in the constraints; flat timing fails on unconstrained endpoints; the control reset path check | `make signoff` (runs/release_1_2.rst; its build came from `make` calls at earlier commits with the same build inputs): SIGNOFF PASS at the release bars at both levels, every project check passes |
 
 ## Targets and results
 
-Figures name their run and commit. "est." marks parasitics estimated by
-the flow or timing that rests on the partition's timing model. "Ninth
-pass" is one `make signoff` of a clean checkout of commit d928660 (RTL
-031b405 with the checks armed of fb73dae; runs/ninth_pass.rst). "Release
-run" is the `make signoff` of commit 13a0f82 (runs/release_1_1.rst), whose
-power, setup and hold figures at both levels equal those of release
-1.0.1's run; rows that name the ninth pass keep that run's figures.
+Figures name their run. "est." marks parasitics estimated by the flow or
+timing that rests on the partition's timing model. "Release run" is the
+`make signoff` of release 1.2 (commit 3c5c8b9, runs/release_1_2.rst).
+"Ninth pass" is one `make signoff` of a clean checkout of commit d928660
+(runs/ninth_pass.rst), whose partition layout release 1.2 still uses.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, `mbf_partition` / `mbf_top` / ECO 1 top, release bars | SIGNOFF PASS | **PASS** at all three (29, 30 and 31 checks passed) | release run (runs/release_1_1.rst) |
-| Sign-off without `--release` | SIGNOFF PASS | PASS (30 and 31 checks passed) | `make signoff`, ninth pass |
-| Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, sign-off, ninth pass |
+| Sign-off, `mbf_partition` / `mbf_top`, release bars | SIGNOFF PASS | **PASS** at both (29 and 30 checks passed, record 17 of 17 at each) | release run |
+| Throughput | 5.0 core cycles per coded pair | 5.0 | bench run `workload`, release run |
 | Grant loop | one cycle | one cycle; met routed | sign-off, ninth pass |
-| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.219 ns (a recovery path; setup +0.225 ns), every corner and mode met; the flow's own extraction +0.048 ns | sign-off, ninth pass |
-| Hold, `mbf_partition`, routed | 0 ns at every corner | +0.086 ns at fast; the flow's own extraction +0.051 ns | sign-off, ninth pass |
-| Slew, capacitance, fanout, `mbf_partition` | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | sign-off, ninth pass |
-| Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.230 ns (port budget `s_axi_awvalid` to `s_axi_arready`; +0.260 ns inside) / +0.089 ns, func and shift, every corner | sign-off, ninth pass |
-| Flat timing, every mode and corner | 0 ns | release top: func slow setup +0.048, hold +0.113 ns; func fast hold +0.043 ns; shift typ hold +0.029 ns. ECO 1 top: func slow setup +0.048 ns, func fast hold +0.016 ns, shift fast hold +0.015 ns; every mode and corner met at both | `scripts/flat_timing.tcl`, release run |
-| Insertion delay, slow | 5.1 ns | flat on every flop: 5.023 ns (ECO 1 top 5.020); fast 2.140 ns. From the partition's view (est.): 4.969 ns; fast 2.109 ns | `scripts/flat_timing.tcl` in the release run; view figures from clock targets, release 1.0.1 run |
-| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.402 ns at both tops; fast 0.183 / 0.296 ns (ECO 1 top 0.183 / 0.330). From the partition's view (est.): 0.333 / 0.519 ns; fast 0.215 / 0.265 ns | `scripts/flat_timing.tcl` in the release run; view figures from clock targets, release 1.0.1 run |
-| Partition clock pin spread | 0.25 ns | 0.106 ns slow, 0.045 ns fast | clock targets, ninth pass |
-| `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 1.277 to 1.352 ns slow, 0.263 to 0.300 ns fast; spread 0.043 / 0.025 ns (0.4) | clock targets, ninth pass |
-| Flops behind regional gates | 90% | 98.82% | clock targets, ninth pass |
-| Static IR drop, partition / top | 1.5% each | 0.17% (VDD) / 0.13% (VSS; an estimate: the partitions' power at the top is what their views state) | sign-off, ninth pass |
-| Power at the sustained workload, top | none stated | 505.5 mW (partition 120.9 mW, its clock 42.9 mW) | sign-off, ninth pass |
-| Routing, antennas, LVS, DRC | no violation | pass at both levels (DRC: density not checked; the top without the kit's extra rules, which the partition's run checks) | sign-off, ninth pass |
-| Gate simulation, both levels | every run passes | 24 of 24 at each level | sign-off, ninth pass |
-| Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules (eighth pass: 8 markers at one place, worst 200.1; seventh: worst 201.4) | `scripts/antenna_strict.sh`, ninth pass |
+| Setup, `mbf_partition`, routed | 0 ns at slow, 5% OCV, 0.22 ns | +0.219 ns (a recovery path; setup +0.225 ns), every corner and mode met | release run |
+| Hold, `mbf_partition`, routed | 0 ns at every corner | +0.086 ns at fast | release run |
+| Slew, capacitance, fanout, both levels | Liberty's limits | met (sign-off counts diodes as capacitance, not as fanout) | release run |
+| Setup / hold, `mbf_top`, routed | 0 ns at every corner | +0.083 ns (beam table `A_DOUT[52]` to `u_table_port.read_half[20]`, slow) / +0.082 ns (fast, a scan data pin in the beam engine), func and shift, every corner | release run |
+| `ctl_clk` window at the ports | 0.15 ns before or after its `core_clk` edge, timed both ways with positive slack | flat, with the window: `ctl_clk` to `core_clk` setup +2.515 ns at slow, hold +0.060 ns at fast; `core_clk` to `ctl_clk` setup +0.237 ns at slow (the input `scan_in[8]` to a scan data pin), hold +0.221 ns at fast | `scripts/flat_timing.tcl` (`clock_window_CORNER.txt`), release run |
+| Flat timing, every mode and corner | 0 ns, no unconstrained endpoint | func slow setup +0.048 ns, func fast hold +0.048 ns, shift fast hold +0.051 ns; 0 unconstrained endpoints in every mode and corner | `scripts/flat_timing.tcl`, release run |
+| Insertion delay, slow | 5.1 ns | flat on every flop: 5.067 ns; fast 2.151 ns. From the partition's view (est.): 5.013 ns; fast 2.120 ns | `scripts/flat_timing.tcl` and clock targets, release run |
+| Skew within a partition / across the block, slow | 0.6 / 0.8 ns | flat on every flop: 0.295 / 0.427 ns; fast 0.183 / 0.305 ns. From the partition's view (est.): 0.333 / 0.544 ns; fast 0.215 / 0.275 ns | `scripts/flat_timing.tcl` and clock targets, release run |
+| Partition clock pin spread | 0.25 ns | 0.132 ns slow, 0.046 ns fast | clock targets, release run |
+| `adc_clk_out` after the leaf edge | 0 to 2.5 ns at both corners | 0.925 to 1.269 ns slow, 0.142 to 0.291 ns fast; spread 0.227 / 0.117 ns (0.4) | clock targets, release run |
+| Flops behind regional gates | 90% | 98.815% | clock targets, release run |
+| Static IR drop, partition / top | 1.5% each | 0.17% / 0.11% (VDD; the top's is an estimate, since the partitions' power at the top is what their views state) | release run |
+| Power at the sustained workload, top | none stated | 500.9 mW (partition 120.0 mW) | release run |
+| Routing, antennas, LVS, DRC | no violation | pass at both levels (DRC: density not checked; the top without the kit's extra rules, which the partition's run checks) | release run |
+| Gate simulation, both levels | every run passes | 24 of 24 at each level | release run |
+| Stricter antenna deck, top GDS | no marker (ratio 200) | **no marker** in 31 rules | `scripts/antenna_strict.sh`, release run |
 | Outline | about 3.5:1, 52% utilization | 5549.76 x 1576.26 um (3.52:1); partition 1362.24 x 1304.10 um, fixed, 50.3% at the floorplan for RTL 031b405 | doc/plan.rst (Outline at 52% utilization) |
 | Delay quantization | under 1/8 carrier period | 2.3 ns step error; worst total 37.7 ns against 41.7 ns at 3 MHz | doc/model.rst |
-| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | 26 of 30 and 19 of 20 by the main bench alone (24 and 18 in release 1.0.1's run) | release run |
-| Mutants caught, top and ECO 1 top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 29 of 30 (1 proved equivalent) and 18 of 20 at each | release run |
-| Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.5% / 99.1% | sign-off, ninth pass |
-| ECO 1: cells added / removed | 950 / 950, set before the first layout run | 857 / 734 | ECO 1's sign-off goals, release run |
-| ECO 1: cells moved / resized | 0 / 0 | 0 / 0; frozen ports, pins, pin order, outline, placement and clock tree with every exception listed | ECO 1's sign-off, release run |
-| ECO 1: nets rerouted | 3,040 | 2,224 | ECO 1's sign-off goals, release run |
-| ECO 1 top: setup / hold, routed | 0 ns at every corner | +0.255 ns / +0.059 ns | ECO 1's sign-off, release run |
-| AXI4-Lite readies, setup slack at slow | 0 ns against 6.0 ns budgets | release top +0.208 ns (`s_axi_awvalid` to `s_axi_arready`, flat); ECO 1 top +7.526 ns or more; tightest ECO 1 AXI4-Lite budget +1.093 ns (`s_axi_wstrb` input) | `scripts/flat_timing.tcl` (`axi_ports_slow.txt`), release run; integration notes, Port budgets |
-| Combinational path from `s_axi_*` input to output | none | none in ECO 1's routed netlist (65 input, 41 output bits) | `scripts/axi_paths.py`, release run; the release top's netlist, its bad input, fails it in CI (`make axi-paths`) |
+| Mutants caught, partition | 26 of 30, 14 of 20 control; at a release by the main bench alone | 26 of 30 and 19 of 20 | release run |
+| Mutants caught, top | 26 of 30, 14 of 20 control; at a release by the main bench alone | 29 of 30 (1 proved equivalent) and 18 of 20 | release run |
+| Coverage, main bench | 90% lines and branches | partition 100% / 100%, top 99.6% / 99.1% | release run |
+| AXI4-Lite port budgets | 0 ns against 6.0 ns budgets | setup at slow: inputs +1.093 ns or more (`s_axi_araddr`), outputs +6.252 ns or more (`s_axi_awready`); hold at fast +0.148 ns or more (`s_axi_rresp`) | `scripts/flat_timing.tcl` (`axi_ports_CORNER.txt`), release run |
+| Combinational path from `s_axi_*` input to output | none | none in the routed netlist | `scripts/axi_paths.py`, release run; its bad input fails in CI (`make axi-paths`) |
+| Flop cleared by `ctl_rst_n` at once that feeds the core domain | none, but through a listed synchronizer | none: 86 such flops, 6,588 core loads, one listed crossing (`request` into the table port's synchronizer) | `scripts/ctl_reset_paths.py` on the routed netlist, release run; its bad input fails in CI (`make ctl-reset-paths`) |
 
 ## Project checks
 
 `make signoff` runs these beside sign-off. They are the project's own, and
 a miss among them is listed here and in the run record. Their last results
-come from the release run (`make signoff` of commit 13a0f82,
-runs/release_1_1.rst); "both tops" means release 1.0.2's top and ECO 1's.
+come from the release run (runs/release_1_2.rst).
 
 | Check | Last result |
 | --- | --- |
-| Scan shift simulation, partition (2 chains) and both tops (10 chains), routed netlists | pass, every chain 256 bits; ECO 1's chain 8 holds 837 flops, two more than the release's (238 s, 1,022 s and 1,123 s) |
-| Four-state reset check (`scripts/reset_x_check.sh`), both tops | pass (40 s and 34 s) |
-| AXI4-Lite path check (`scripts/axi_paths.py`), ECO 1's routed netlist | pass, no combinational path from an `s_axi_*` input to an output (16 s) |
-| Clock targets (`scripts/clock_targets.tcl`), slow and fast, both tops | pass at both corners; at slow the flat figures 5.023 (ECO 1: 5.020), 0.295 and 0.402 ns, and beside them the view's (est.) 4.969, 0.333 and 0.519 ns (ECO 1: 4.887, 0.333 and 0.439 ns) |
-| Clock arrival table (`scripts/clock_table.tcl`), both tops | pass at both corners, 64 points; `build/mbf_top/reports/clock_table.csv`, `build/eco1/reports/clock_table.csv` |
-| Flat timing (`scripts/flat_timing.tcl`), every mode and corner, both tops | pass (1,061 s and 956 s); it also measures insertion delay and both skews on every flop at slow and fast, fails on a miss, and writes the AXI4-Lite port budgets |
-| Stricter antenna deck (`scripts/antenna_strict.sh`), both tops' GDS | pass: 31 rules, no marker (2,086 s and 2,078 s) |
-| Window checks (`scripts/window_check.sh`) | pass on RTL 031b405, 17 runs; the strict run stops as it must (not run in the release run) |
-| Bad-input cases of flat timing, the chain tracer, the stricter antenna check, the hand-off SDC comparison, the AXI4-Lite path check and the congestion map | flat timing and the chain tracer pass in the release run (each bad input failed); the others in CI |
-| Hand-off views (`make views`, `make views-eco1`) | written for both levels and ECO 1's top; each hand-off SDC times its level as the committed one does (1 ps tolerance) |
+| AXI4-Lite path check (`scripts/axi_paths.py`), routed top | pass, no combinational path from an `s_axi_*` input to an output (15 s) |
+| Control reset path check (`scripts/ctl_reset_paths.py`), routed top | pass, no path from a flop that `ctl_rst_n` clears at once into the core domain but the listed synchronizer (14 s) |
+| Scan shift simulation, partition (2 chains) and top (10 chains), routed netlists | pass, every chain 256 bits; the top's chains 8 and 9 hold 836 and 837 flops (163 s and 990 s) |
+| Four-state reset check (`scripts/reset_x_check.sh`) | pass, control outputs known for 200 core cycles after reset (21 s) |
+| Clock targets (`scripts/clock_targets.tcl`), slow and fast | pass at both corners; at slow the flat figures 5.067, 0.295 and 0.427 ns, and beside them the view's (est.) 5.013, 0.333 and 0.544 ns |
+| Clock arrival table (`scripts/clock_table.tcl`) | pass at both corners, 65 points in `build/mbf_top/reports/clock_table.csv` |
+| Flat timing (`scripts/flat_timing.tcl`), every mode and corner | pass (700 s); it fails on negative slack, on an unconstrained endpoint that its exempt table does not list (the table is empty) and on a skew miss, measures insertion delay and both skews on every flop at slow and fast, and writes the AXI4-Lite port budgets and the `ctl_clk` window's slack |
+| Stricter antenna deck (`scripts/antenna_strict.sh`), top GDS | pass: 31 rules, no marker (1,116 s) |
+| Window checks (`scripts/window_check.sh`) | pass in CI on commit 3c5c8b9 (1,477 s) |
+| Bad-input cases of flat timing (four), the chain tracer, the stricter antenna check, the hand-off SDC comparison, the AXI4-Lite and control reset path checks and the congestion map | flat timing and the chain tracer pass in the release run (each bad input failed); the others in CI |
+| Hand-off views (`make views`) | written for both levels; each hand-off SDC times its level as the committed one does (1 ps tolerance), and the top's `func` files state the `ctl_clk` window |
 
 ## Tools
 
@@ -150,7 +148,7 @@ shrink the layout pictures for `runs/images/`.
 | Command | Work |
 | --- | --- |
 | `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the AXI4-Lite path check and the control reset path check on the synthesized top with their bad inputs, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
-| `make all` | both levels to GDS, the partition's views and the hand-off views (1 h 25 min on this machine in the release run of 1.2, most of it the partition's detailed route and ECO stage) |
+| `make all` | both levels to GDS, the partition's views and the hand-off views (in the release run of 1.2 the partition took 58 min, most of it its detailed route and ECO stage, and the top with the views 15 min) |
 | `make axi-paths` | `scripts/axi_paths.py` on the synthesized top, and on the top synthesized with combinational readies (`tests/cases/axi_comb_ready.patch`), which must fail |
 | `make ctl-reset-paths` | `scripts/ctl_reset_paths.py` on the synthesized top, and on the top synthesized with the control registers cleared at once (`tests/cases/ctl_reset_async.patch`), which must fail |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and corner, pin tables), with the hand-off SDC timed against the committed one; `make views-selftest` shows that check failing on a changed budget (integration notes, Hand-off views) |
@@ -176,4 +174,5 @@ shrink the layout pictures for `runs/images/`.
 | `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, design review, constraints, flow, model and verification notes |
 | `runs/` | run table and run records |
-| `scripts/` | CI and sign-off scripts, floorplan check, scan stitching, scan shift simulation, four-state reset check, clock target and arrival-table scripts, flat timing, stricter antenna check, block picture |
+| `eco/` | ECO 1's RTL and bench patches, which run at commit 13a0f82 (now part of `rtl/` and `tb/`) |
+| `scripts/` | CI and sign-off scripts, floorplan check, scan stitching, scan shift simulation, four-state reset check, AXI4-Lite and control reset path checks, clock target and arrival-table scripts, flat timing, stricter antenna check, block picture |
