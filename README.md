@@ -82,7 +82,8 @@ Figures name their run. "est." marks parasitics estimated by the flow or
 timing that rests on the partition's timing model. "Release run" is the
 `make signoff` of release 1.2 (commit 3c5c8b9, runs/release_1_2.rst).
 "Ninth pass" is one `make signoff` of a clean checkout of commit d928660
-(runs/ninth_pass.rst), whose partition layout release 1.2 still uses.
+(runs/ninth_pass.rst), whose partition release 1.2 builds from the same
+inputs.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -147,7 +148,7 @@ shrink the layout pictures for `runs/images/`.
 
 | Command | Work |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, sign-off's lock, design, bench, mutant and coverage checks at both levels, the AXI4-Lite path check and the control reset path check on the synthesized top with their bad inputs, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
+| `make ci` | the test command, run by `.ci/run`: model tests, the LANES test, the window checks, sign-off's lock, design, bench, mutant and coverage checks at both levels, the AXI4-Lite path check and the control reset path check on the synthesized top with their bad inputs, the partition through placement, the floorplan check and its self-test, the stricter antenna check's self-test (`make antenna-selftest`), the congestion map's bad-input case, and `signoff run --early` on both levels |
 | `make all` | both levels to GDS, the partition's views and the hand-off views (in the release run of 1.2 the partition took 58 min, most of it its detailed route and ECO stage, and the top with the views 15 min) |
 | `make axi-paths` | `scripts/axi_paths.py` on the synthesized top, and on the top synthesized with combinational readies (`tests/cases/axi_comb_ready.patch`), which must fail |
 | `make ctl-reset-paths` | `scripts/ctl_reset_paths.py` on the synthesized top, and on the top synthesized with the control registers cleared at once (`tests/cases/ctl_reset_async.patch`), which must fail |
