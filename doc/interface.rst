@@ -475,12 +475,17 @@ active. Call the edge at which it is first seen high ``T``.
   starts it so that ``C(0) = T+4`` exactly. From then on it runs
   continuously, so every die that sees the same trigger edge samples on the
   same edges.
-* The line uses beam-table entry ``STATUS.LINE``, read after ``T``. Its
-  parameters ``RX_START`` (``S``), ``RX_LENGTH`` (``L``) and ``DIE_POS`` are
-  taken at ``T``, so a write of them during a line takes effect at the next
-  line. A register write taken at ``T``, ``ENABLE`` included, is not seen
-  by that trigger or its line. An ``ENABLE`` of 0 written at ``T`` counts
-  from ``T+1`` as 0 during the line.
+* The line uses the beam-table entry that ``STATUS.LINE`` holds in the
+  cycle after ``T``. Its parameters ``RX_START`` (``S``), ``RX_LENGTH``
+  (``L``) and ``DIE_POS`` are taken at ``T``, so a write of them during a
+  line takes effect at the next line.
+* A register write taken at ``T`` is not seen by that trigger: whether it
+  starts a line depends on the ``ENABLE`` held before ``T``, and its line
+  keeps the ``RX_START``, ``RX_LENGTH`` and ``DIE_POS`` taken at ``T``.
+  ``ENABLE`` and ``LINE_LAST`` written at ``T`` take effect from ``T+1``, as
+  at any other edge of the line: an ``ENABLE`` of 0 makes ``STATUS.LINE``
+  read 0 from ``T+1`` and sends the index to 0 at the line's end, and a
+  ``LINE_LAST`` is used at the line's end unless written again before it.
 * Receive sample ``i`` (0 to ``L-1``) is formed from line samples up to
   ``S+i-5``. Its coded pair is registered on the outputs at edge
   ``C(S+i+4)``, and ``coded_valid`` is high in the cycle after that edge.
@@ -488,8 +493,8 @@ active. Call the edge at which it is first seen high ``T``.
 * The line ends at edge ``C(S+L+5)``. There ``BUSY`` falls, the regional
   gates close, ``LINES_DONE`` counts up, and the line index moves to the
   next entry, or to 0 when it is at or above the ``LINE_LAST`` held before
-  that edge or when ``ENABLE`` was 0 at any time during the line. A trigger
-  seen at ``C(S+L+5)`` or later starts the next line.
+  that edge or when ``ENABLE`` was 0 at any edge from ``T+1`` to that edge.
+  A trigger seen at ``C(S+L+5)`` or later starts the next line.
 * A trigger edge with ``ENABLE`` at 1 while a line is active (from ``T`` up
   to the edge before ``C(S+L+5)``) is ignored and sets
   ``ERROR.TRIGGER_IGNORED``.
