@@ -383,8 +383,10 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - [0] ``BUSY``, [1] ``CORE_READY``, [15:8] ``LINE``: index of the
-       active line, or of the next line when idle
+     - [0] ``BUSY``, [1] ``CORE_READY``, [15:8] ``LINE``: the line index.
+       When idle it gives the entry of the next line. During a line it
+       gives the line's entry up to the first edge from ``T+1`` on at which
+       ``ENABLE`` is 0, and 0 after that edge (see `Line timing`_)
    * - 0x018
      - ``ERROR``
      - W1C
@@ -475,17 +477,18 @@ active. Call the edge at which it is first seen high ``T``.
   starts it so that ``C(0) = T+4`` exactly. From then on it runs
   continuously, so every die that sees the same trigger edge samples on the
   same edges.
-* The line uses the beam-table entry that ``STATUS.LINE`` holds in the
-  cycle after ``T``. Its parameters ``RX_START`` (``S``), ``RX_LENGTH``
-  (``L``) and ``DIE_POS`` are taken at ``T``, so a write of them during a
-  line takes effect at the next line.
+* The line uses the beam-table entry of the line index held in the cycle
+  after ``T``, also when an ``ENABLE`` of 0 is written at ``T``. Its
+  parameters ``RX_START`` (``S``), ``RX_LENGTH`` (``L``) and ``DIE_POS``
+  are taken at ``T``, so a write of them during a line is used from the
+  next line.
 * A register write taken at ``T`` is not seen by that trigger: whether it
   starts a line depends on the ``ENABLE`` held before ``T``, and its line
-  keeps the ``RX_START``, ``RX_LENGTH`` and ``DIE_POS`` taken at ``T``.
-  ``ENABLE`` and ``LINE_LAST`` written at ``T`` take effect from ``T+1``, as
-  at any other edge of the line: an ``ENABLE`` of 0 makes ``STATUS.LINE``
-  read 0 from ``T+1`` and sends the index to 0 at the line's end, and a
-  ``LINE_LAST`` is used at the line's end unless written again before it.
+  keeps the entry, ``RX_START``, ``RX_LENGTH`` and ``DIE_POS`` given above.
+  ``ENABLE`` and ``LINE_LAST`` written at ``T`` are seen from ``T+1``, as at
+  any other edge of the line: an ``ENABLE`` of 0 makes ``STATUS.LINE`` read
+  0 and sends the index to 0 at the line's end, and a ``LINE_LAST`` is used
+  at the line's end unless written again before it.
 * Receive sample ``i`` (0 to ``L-1``) is formed from line samples up to
   ``S+i-5``. Its coded pair is registered on the outputs at edge
   ``C(S+i+4)``, and ``coded_valid`` is high in the cycle after that edge.
